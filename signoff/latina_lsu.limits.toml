@@ -1,0 +1,116 @@
+# Latina-LSU limits from the specification
+kind = "block"
+kit = "asap7"
+
+# Ceiling on the synthesized size, twice the 50,000-instance estimate
+cells = 100000
+
+# Static IR drop of 3% per rail at 1.25 times power-virus power, which is 2.4% at the power virus itself
+[limits]
+ir_drop_pct = 2.4
+
+# Signals on M1 to M7, M8 and M9 for power only
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Power-virus activity over its steady window, at the typical corner.
+# Each data macro counts 3.0 mW and each tag macro 2.0 mW. Their Liberty clock-pin energy already gives
+# 2.15 mW at 800 MHz, so a data macro gets the remaining 0.85 mW and a tag macro nothing more.
+[power]
+workload = "+test=power_virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+corner = "TT"
+macro_mw = { fakeram_256x128 = 0.85 }
+
+# Asynchronous reset inputs
+[timing]
+max_delay_ns = 1.25
+
+# Clocks
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "capture"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = ["ctrl_clk"]
+modes = ["func", "capture"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+# Clock port drivers
+[[timing.port]]
+name = ["clk", "scan_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+# West: load, store, retirement; the address-generation partition is adjacent
+[[timing.port]]
+name = ["ld_*", "st_*", "rob_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# East: load results and ordering replays toward the register file
+[[timing.port]]
+name = ["ldr_*", "ord_*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# North: L2 and snoop channels
+[[timing.port]]
+name = ["l2_*", "snp_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# South: AXI4-Lite configuration port on the control clock
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 1.125]
+output_ns = [0.0, 1.125]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# South: other control ports, half a core period
+[[timing.port]]
+name = ["*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan shift, half a shift period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# One load per cycle sustained
+[[goal]]
+figure = "bench_load_rate"
+min = 1.0
+
+# Load-to-use latency of a hit, input register to output register
+[[goal]]
+figure = "bench_max_hit_latency_cycles"
+max = 5
