@@ -1,0 +1,198 @@
+=============
+Design review
+=============
+
+The plan of Latina-LSU was reviewed before any design work, against the requirements
+alone, by working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and the design's
+own ordering hazards. Every finding below came with a failing case, and every fix is part
+of the specification and the interface document. Bench tests are runs of the top-level
+testbench with the named ``+test``.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A younger load matched the store queue in A in the cycle an older store to the same
+       bytes was taken, and completed with stale data, because the store's check only
+       looked at completed loads. A snoop between the load's tag read and its completion
+       missed it the same way.
+     - high
+     - A load is performed from stage A. Late stores, atomic results and snoops flag every
+       younger performed load, and a snoop compares in the cycle its main-tag write lands.
+     - ``+test=directed`` (older store 0 to 4 cycles after the load, a snoop in each
+       stage), the pipeline protocol model
+   * - R2
+     - A load missed, a younger atomic then locked its line, and the reissued load replayed
+       on the lock forever, while the atomic could not retire before it.
+     - high
+     - The lock never replays loads. Younger loads forward the atomic's value, older ones
+       read the cache.
+     - ``+test=directed`` (both accesses missing, under a watchdog), deadlock check in the
+       protocol models
+   * - R3
+     - A retired atomic's drain got no free cycle under a load every cycle, a snoop to its
+       line waited, and the hold-off timer flagged an atomic that could no longer be
+       flushed. The L2 waited on the snoop forever.
+     - high
+     - The hold-off limit applies only to atomics that have not returned their result.
+       After that a waiting snoop raises the atomic's drain above loads, and the snoop is
+       answered within a stated bound.
+     - ``+test=atomics`` (load every cycle, retired atomic, snoop to its line, response
+       bound checked)
+   * - R4
+     - An atomic add read its line from the cache while an older retired store to the same
+       doubleword still waited in the queue, so memory ended up without the store.
+     - high
+     - An atomic reads through the store-queue match like a load, forwarding on full cover
+       and waiting on a partial overlap.
+     - ``+test=directed`` (store then atomic to one doubleword with a load every cycle,
+       against the reference model)
+   * - R5
+     - Two snoops read one set, the first lost slots to fill beats, and the second wrote its
+       stale row after it, making an invalidated line valid again. A drain could likewise
+       write an old row into a line that was replaced between its read and write.
+     - high
+     - A pending-write register on each tag macro that every tag read checks, one open
+       read-modify-write per set, and a drain pins its line from read to write, with the
+       write within 4 cycles.
+     - ``+test=snoops`` (two snoops to one set with fill beats between),
+       ``+test=directed`` (victim and snoop during a drain), ``+test=power_virus``, the
+       pipeline protocol model
+   * - R6
+     - The control-clock phase register was reset by ``rst_n``. A core reset then stopped
+       ``ctrl_clk`` or ran it at the core rate, so AXI transfers were lost or taken twice.
+     - high
+     - The phase register has no reset and reloads from its pin every cycle, and
+       ``ctrl_clk`` runs through a core reset.
+     - ``+test=resets`` (``rst_n`` alone during AXI writes, both resets at minimum length
+       from random starts, one ``ctrl_clk`` pulse per two ``clk`` cycles in reset)
+   * - R7
+     - Four younger atomics filled the lock table while the oldest waited for its line, and
+       a full store queue or load queue kept out the older access that would free it.
+     - high
+     - The last lock entry is kept for the atomic at the retirement pointer. A full queue
+       with no retired entry flags its youngest entry after FULL_TIMEOUT cycles.
+     - ``+test=directed`` (five atomics, ``SQ_DEPTH`` + 1 stores, 41 loads, the oldest of
+       each delayed, under a watchdog)
+   * - R8
+     - ``scan_en`` selected the root clock, so it was held in every mode and its tree to
+       the scan flops and clock-gate test pins was timed nowhere.
+     - medium
+     - In ``func`` the clock multiplexer is held by ``test_mode`` alone, so ``scan_en`` is
+       free and timed at the core clock.
+     - sign-off timing in ``func``, with ``scan_en`` paths to scan-enable and clock-gate
+       test pins reported
+   * - R9
+     - A macro clock lead of 40 ps set at SS shrank to about 22 ps at FF, leaving about
+       -13 ps of hold on macro inputs and about 8,000 hold buffers.
+     - medium-high
+     - The lead is specified at FF, at least 45 ps there (about 80 ps at SS), and setup
+       into the macros keeps about 1 ns.
+     - FF hold report on macro inputs after the clock tree, with the hold-buffer count
+   * - R10
+     - The outline assumed 10,000 um2 of cells where about 7,000 is likely, utilization was
+       defined on a different netlist than the one checked, and the band with a tag macro
+       at its end did not fit the width.
+     - medium
+     - Utilization is counted on the placed design after scan insertion, before the clock
+       tree. Both tags move to the north strip, and the die follows from the first
+       synthesis.
+     - first synthesis area against the estimate, placed-design floorplan check
+   * - R11
+     - The duplicate tag was turned to fit a 42 um north strip, which put its pins at
+       0.048 um pitch on a horizontal edge, out of reach of the router.
+     - medium
+     - Every macro is upright (R0 or MY), and the north strip is at least 51 um high.
+     - placed-design floorplan check (rejects turned macros), pin-access errors of the
+       detailed route
+   * - R12
+     - Macro power was counted twice, since the Liberty views already give 2.15 mW of
+       clock-pin power, which gave 49.5 mW of macros against 28 mW stated.
+     - medium
+     - Sign-off adds 0.85 mW to each data macro and nothing to the tag macros.
+     - power report in the power-virus sign-off run (each data macro at least 3.0 mW,
+       each tag macro at least 2.0 mW)
+
+Two points were raised without a failing case and settled in the specification. A core
+reset while the L2 still owes fills or is owed snoop responses cannot happen, because the
+L2 shares ``rst_n`` and both sides abandon their transfers (``+test=resets``). An atomic
+that snoops take away again and again makes progress because the fill hold gives it one
+use of its line, and its result is returned at once when it is the oldest access
+(``+test=atomics``).
+
+Second review of the plan
+=========================
+
+A second review of the plan worked six more cases through it. All six are fixed in the
+interface document and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Covered by
+   * - 1
+     - A load whose line was evicted was never flagged by a later invalidating snoop,
+       because the snoop missed in the tags and compared nothing.
+     - high
+     - Every invalidating snoop compares the load queue by line, hit or miss, and a victim
+       eviction flags the performed, unretired loads of the victim line.
+     - ``+test=directed``, ``+test=snoops``
+   * - 2
+     - An older store taken late did not flag a younger atomic that had already executed
+       on the same doubleword.
+     - high
+     - Each store taken and each atomic result compares the lock table and flags a younger
+       executed atomic on the same doubleword on ``ord_``. A flagged atomic returns no
+       result.
+     - ``+test=directed``, ``+test=atomics``
+   * - 3
+     - An atomic returned its result and retired while an older store still waited for its
+       miss. The atomic could not drain before that store, the L2 held the store's fill
+       behind a snoop to the atomic's line, and the lock held that snoop off without limit.
+     - high
+     - An atomic returns its result only at the retirement pointer with no older store in
+       the store queue. Before that the hold-off limit can flag it, and the flush frees the
+       lock.
+     - ``+test=directed``, ``+test=atomics``
+   * - 4
+     - Loads replaying on a partial overlap took every array slot, so the retired store
+       that they waited for never drained.
+     - medium
+     - After a partial-overlap replay, retired stores drain ahead of loads until none is
+       left in the store queue.
+     - ``+test=directed``, ``+test=power_virus``
+   * - 5
+     - The core retired a load before the ordering replay for a late older store reached
+       it.
+     - high
+     - ``ord_`` reports at most 3 cycles after the store is taken, and the core keeps the
+       retirement pointer from passing a store for 4 cycles after taking it. The
+       testbench's core model obeys this and asserts the 3-cycle bound.
+     - ``+test=directed``, ``+test=random``
+   * - 6
+     - A contended line was snooped away right after its fill, before the access that
+       asked for it could use it, again and again.
+     - medium
+     - Snoops to a just-filled line are held off until the requesting access has used it
+       once, or FILL_HOLD cycles (16 at reset) have passed.
+     - ``+test=directed``, ``+test=snoops``
+
+Protocol model findings
+=======================
+
+The results of the protocol models are listed in this section.

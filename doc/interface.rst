@@ -1,0 +1,608 @@
+=====================
+Latina-LSU interface
+=====================
+
+Latina-LSU (top module ``latina_lsu``) is the load-store unit of one core. It takes one
+load and one store or atomic per cycle from the core on its west edge, returns load
+results and ordering replays on its east edge, talks to the L2 partition and its snoops on
+the north edge, and holds configuration, clocks, resets and test on the south edge. This
+document gives what can be seen at those ports. The block has one parameter, ``SQ_DEPTH``,
+the number of store-queue entries (24 by default, legal from 16 to 32). Nothing at the
+ports depends on it except how many stores can be waiting.
+
+All core-side channels run on ``clk`` (1.25 ns). The configuration port runs on
+``ctrl_clk``, a clock at half that rate made inside the block. "Edge" below always means a
+rising edge of ``clk`` unless ``ctrl_clk`` is named, and "cycle" a ``clk`` period.
+
+
+Ports
+=====
+
+Widths are in bits. Every ready and valid output comes from a flop.
+
+Clocks, resets and test (south)
+-------------------------------
+
+================  ====  =====  ===========================================================
+Port              Dir   Width  Meaning
+================  ====  =====  ===========================================================
+clk               in    1      core clock, 1.25 ns
+rst_n             in    1      core reset, active low, asynchronous at the pin
+ctrl_rst_n        in    1      control reset, active low, asynchronous at the pin
+ctrl_clk_phase    in    1      high in every other core cycle, selects the ``ctrl_clk`` pulses
+scan_clk          in    1      scan shift clock, 10 ns, asynchronous to ``clk``
+test_mode         in    1      1 in scan shift and scan capture
+scan_en           in    1      scan enable, and test enable of every clock gate
+scan_in           in    16     scan chain inputs
+scan_out          out   16     scan chain outputs
+================  ====  =====  ===========================================================
+
+Load request (west)
+-------------------
+
+================  ====  =====  ===========================================================
+Port              Dir   Width  Meaning
+================  ====  =====  ===========================================================
+ld_valid          in    1      load request valid
+ld_ready          out   1      load request taken at this edge if ``ld_valid`` is high
+ld_addr           in    36     physical byte address, bits [2:0] are ignored
+ld_age            in    8      program age
+ld_mask           in    8      bytes of the doubleword ``ld_addr[35:3]`` (bit i is byte i), never 0
+================  ====  =====  ===========================================================
+
+Store and atomic request (west)
+-------------------------------
+
+================  ====  =====  ===========================================================
+Port              Dir   Width  Meaning
+================  ====  =====  ===========================================================
+st_valid          in    1      store or atomic valid
+st_ready          out   1      request taken at this edge if ``st_valid`` is high
+st_addr           in    36     physical byte address, bits [2:0] are ignored
+st_age            in    8      program age
+st_mask           in    8      bytes written, never 0 (atomics use 8'h0F, 8'hF0 or 8'hFF)
+st_data           in    64     store data or atomic operand, in the byte lanes of the doubleword
+st_op             in    4      operation, see `Atomics`_ (0 is a plain store)
+================  ====  =====  ===========================================================
+
+Retirement and flush (west)
+---------------------------
+
+================  ====  =====  ===========================================================
+Port              Dir   Width  Meaning
+================  ====  =====  ===========================================================
+rob_retire_age    in    8      age of the oldest unretired instruction
+rob_flush_valid   in    1      flush, one cycle per flush
+rob_flush_age     in    8      every access at this age or younger is removed
+================  ====  =====  ===========================================================
+
+Load result and ordering replay (east)
+--------------------------------------
+
+================  ====  =====  ===========================================================
+Port              Dir   Width  Meaning
+================  ====  =====  ===========================================================
+ldr_valid         out   1      load or atomic result valid, one cycle per result
+ldr_age           out   8      age of the load or atomic
+ldr_data          out   64     data, zero outside the access's mask and zero on a replay
+ldr_replay        out   1      1 when the load returns no data and must be issued again
+ldr_cause         out   3      replay cause, see `Load results`_ (0 when ``ldr_replay`` is 0)
+ord_valid         out   1      ordering replay, one cycle per report
+ord_age           out   8      the core must flush from this age on and issue it again
+================  ====  =====  ===========================================================
+
+These two channels have no ready. The core takes every result.
+
+L2 miss request, fill and writeback (north)
+-------------------------------------------
+
+================  ====  =====  ===========================================================
+Port              Dir   Width  Meaning
+================  ====  =====  ===========================================================
+l2_req_valid      out   1      miss request valid
+l2_req_ready      in    1      request taken at this edge
+l2_req_addr       out   30     line address (address bits [35:6])
+l2_req_id         out   2      miss table entry, 0 to 3
+l2_req_excl       out   1      1 when ownership is wanted (store, atomic, upgrade from S)
+l2_fill_valid     in    1      fill beat valid
+l2_fill_ready     out   1      beat taken at this edge
+l2_fill_id        in    2      miss table entry that the fill answers
+l2_fill_beat      in    2      beat 0 to 3, row of the line (address bits [5:4])
+l2_fill_data      in    128    beat data, byte i of the row in bits [8i+7:8i]
+l2_fill_state     in    2      granted state, 1 S, 2 E, 3 M (0 is not used)
+l2_wb_valid       out   1      writeback or snoop data beat valid
+l2_wb_ready       in    1      beat taken at this edge
+l2_wb_addr        out   30     line address
+l2_wb_beat        out   2      beat 0 to 3
+l2_wb_data        out   128    beat data
+l2_wb_snoop       out   1      1 for data answering a snoop, 0 for a dirty victim
+================  ====  =====  ===========================================================
+
+Snoop request and response (north)
+----------------------------------
+
+================  ====  =====  ===========================================================
+Port              Dir   Width  Meaning
+================  ====  =====  ===========================================================
+snp_req_valid     in    1      snoop valid
+snp_req_ready     out   1      snoop taken at this edge
+snp_req_addr      in    30     line address
+snp_req_type      in    2      0 share (M or E to S), 1 invalidate (to I), 2 and 3 act as 1
+snp_resp_valid    out   1      snoop response valid, responses in snoop order
+snp_resp_ready    in    1      response taken at this edge
+snp_resp_hit      out   1      the line was present
+snp_resp_dirty    out   1      the line was M and its data went out on ``l2_wb_`` first
+================  ====  =====  ===========================================================
+
+Configuration, AXI4-Lite slave (south, on ``ctrl_clk``)
+-------------------------------------------------------
+
+================  ====  =====  ===========================================================
+Port              Dir   Width  Meaning
+================  ====  =====  ===========================================================
+cfg_awvalid       in    1      write address valid
+cfg_awready       out   1      write address ready
+cfg_awaddr        in    12     write byte address, bits [1:0] ignored
+cfg_wvalid        in    1      write data valid
+cfg_wready        out   1      write data ready
+cfg_wdata         in    32     write data
+cfg_wstrb         in    4      write byte strobes
+cfg_bvalid        out   1      write response valid
+cfg_bready        in    1      write response ready
+cfg_bresp         out   2      always 0 (OKAY)
+cfg_arvalid       in    1      read address valid
+cfg_arready       out   1      read address ready
+cfg_araddr        in    12     read byte address, bits [1:0] ignored
+cfg_rvalid        out   1      read data valid
+cfg_rready        in    1      read data ready
+cfg_rdata         out   32     read data
+cfg_rresp         out   2      always 0 (OKAY)
+================  ====  =====  ===========================================================
+
+There are no protection signals.
+
+
+Handshakes
+==========
+
+A transfer takes place at every edge at which valid and ready are both high. The sender
+must hold valid, and keep the payload unchanged, until the transfer is taken. This holds on
+every channel in both directions, with one exception: the core may drop a load or store
+request that has not been taken once a flush has removed its age. A ready never depends
+combinationally on the valid that it answers, and it may be high while nothing is offered.
+Ready outputs of the block are low in these cases:
+
+=================  ===============================================================================
+Ready              Low when
+=================  ===============================================================================
+ld_ready           core reset or tag walk, all 40 load-queue entries in use, or one cycle to make room for an atomic result
+st_ready           core reset or tag walk, all ``SQ_DEPTH`` store-queue entries in use
+snp_req_ready      core reset or tag walk, the snoop unit holds all the snoops it can (at least two)
+l2_fill_ready      core reset or tag walk, and in any other cycle in which the beat cannot be written yet
+cfg_awready        control reset, or a write already in progress
+cfg_wready         control reset, or a write already in progress
+cfg_arready        control reset, or a read already in progress
+=================  ===============================================================================
+
+The configuration slave accepts the write address and the write data in either order and
+returns the write response once it has both. It handles one write and one read at a time.
+Valid and ready outputs are never unknown once the reset has been applied. Other outputs
+have no meaning while their valid is low.
+
+
+Ages and retirement
+===================
+
+Ages are 8 bits and modular. Age a is older than age b when (a - b) mod 256 is 128 or
+more. The core keeps every age in flight within a window of 128. An access is retired once
+its age is older than ``rob_retire_age``. The retirement pointer only moves forward.
+
+The core must not move ``rob_retire_age`` past a store or atomic until 4 cycles after the
+edge at which it was taken on ``st_``. This gives the late-store check time to report (see
+`Ordering replay`_).
+
+A flush sampled at edge f (``rob_flush_valid`` high in the cycle before f) removes every
+load, store and atomic whose age is ``rob_flush_age`` or younger, in every queue and
+pipeline stage. Retired accesses are never removed. Requests taken at edge f itself are
+not removed, because they are taken as the first accesses after the flush. After edge f
+no ``ldr_`` or ``ord_`` output names a removed access. A result shown in the cycle before
+edge f (the flush cycle itself) may still name one, and the core drops it.
+
+
+Load results
+============
+
+The load pipeline has five registers: I, A, T, M and O. A load taken at edge e is in I
+after e, in A after e+1, in T after e+2, in M after e+3 and in O after e+4, so
+``ldr_valid`` is high with its result in the cycle after edge e+4. This is the same for a
+hit, a forwarded load and a replay, so a hit takes 4 cycles from I to O. Every load that
+is taken gives exactly one result unless a flush removes it first, and load results leave
+in the order the loads were taken.
+
+A load performs in A, where it samples the store queue and reads the tags and data. It
+sees every store and atomic that was taken at or before edge e+1. The youngest older store
+or executed atomic that writes any byte of the load decides the result:
+
+* If it writes every byte of the load, the load returns that entry's bytes (forwarding),
+  whatever the state of the line.
+* If it writes only some bytes, the load replays with cause 2.
+* With the forwarding-off bit in CTRL set, any overlap replays with cause 2.
+
+An older overlapping atomic that has not executed yet makes the load replay with cause 4.
+Younger stores and atomics never affect a load. When no older store overlaps, the load
+reads the cache. Bytes outside ``ld_mask`` read as zero in every case, and a replay
+returns zero data.
+
+The cause on a replay is the first in this list that applies.
+
+=====  ===========================  ==========================================================================
+Cause  Name                         Condition
+=====  ===========================  ==========================================================================
+4      older atomic                 an older overlapping atomic has not executed
+2      partial overlap              the youngest older overlapping store covers only part of the load, or forwarding is off
+\-     (forwarded data)             the youngest older overlapping store covers the load, no replay
+6      array slot conflict          the array slot in A went to a fill beat, tag write, snoop or victim read, or a raised drain
+7      tag parity error             a way of the set read in A has a tag parity error
+3      line pending                 fill beats are arriving for the line, a drain pins it, its set has an open tag read-modify-write, or an invalidating snoop to it is in progress
+1      miss                         the line is absent, a miss request is made or merged with the one pending for the line
+5      miss table full              the line is absent and all four miss table entries are busy with other lines
+=====  ===========================  ==========================================================================
+
+A load to a line held in S, E or M that none of these stops returns its data. A load never
+replays for a locked line. After a miss the core issues the load again with the same age.
+
+A tag parity error is checked on every tag read, in every way. The way is treated as
+invalid, the error is logged in PARITY_LOG if that register is empty, and the way is
+invalidated in both tag macros. Its data is lost, because the tag cannot be trusted, so the
+reissued load misses. Loads, stores and atomics never see data from a way with a parity
+error.
+
+
+Stores and the drain
+====================
+
+A store is written into its store-queue entry at the edge at which it is taken, so every
+load that enters A after that edge sees it (a load taken at the edge before, or later).
+Stores and loads arrive in any order of age. A store retires with ``rob_retire_age`` and is then written into the cache by the
+drain, oldest retired store first, so stores become visible to snoops and to the L2 in age
+order. The drain reads the row and writes it back with the new bytes, because the macros
+have no write mask. The write follows the read within 4 cycles, and the line is pinned
+between them (loads to it replay with cause 3, snoops and victim choice wait). The entry
+leaves the store queue when the write lands, so until then loads forward from it.
+
+A store needs its line in E or M. If the line is absent or in S, the store asks for it with
+``l2_req_excl`` = 1 (a line in S is upgraded by a new fill) and drains once it holds it.
+Stores to a line that a snoop takes away ask again.
+
+Stores normally drain only in cycles in which no load takes the array slot, so a load every
+cycle keeps its full rate. The drain goes ahead of loads (a load in A then replays with
+cause 6) while any of these holds:
+
+===========================================================  =================================================
+Condition                                                    Until
+===========================================================  =================================================
+a load replayed with cause 2                                 no retired store is left in the store queue
+the store queue is full and holds a retired store            the store queue is no longer full
+the atomic at the retirement pointer waits for older stores  no older store is left
+a snoop waits for the line of a retired atomic               that atomic has drained and freed its lock
+a just-filled line is held for a waiting retired store       that store has drained or the fill hold has ended
+===========================================================  =================================================
+
+
+Atomics
+=======
+
+Atomics arrive on ``st_`` with a non-zero ``st_op`` and take a store-queue entry like a
+store. The operand is in the byte lanes given by the mask. A mask of 8'h0F or 8'hF0 makes
+a 4-byte atomic on that word, and 8'hFF an 8-byte atomic. An atomic ``st_op`` with any other
+mask, and ``st_op`` values 10 to 15, act as a plain store.
+
+======  =====  ================================================
+st_op   Name   New value
+======  =====  ================================================
+0       store  (plain store)
+1       swap   operand
+2       add    old + operand, modulo 2^32 or 2^64
+3       and    old AND operand
+4       or     old OR operand
+5       xor    old XOR operand
+6       smin   smaller of old and operand, signed
+7       smax   larger of old and operand, signed
+8       umin   smaller of old and operand, unsigned
+9       umax   larger of old and operand, unsigned
+======  =====  ================================================
+
+An atomic executes before it retires, once its line is held in E or M and a lock entry is
+free. The last free entry of the 4-entry lock table is kept for the atomic at the
+retirement pointer. With the "atomics only when oldest" bit in CTRL set, an atomic executes
+only at the retirement pointer with no older store in the store queue. Execution reads the
+old value through the store-queue match exactly as a load does (forwarding on full cover,
+waiting on a partial overlap or on an older unexecuted atomic), computes the new value,
+writes it into the atomic's store-queue entry, where later loads can forward from it, and
+locks the line. The atomic at the retirement pointer takes the array slot ahead of loads.
+
+The result is the old value, returned on ``ldr_`` with the atomic's age, ``ldr_replay`` 0,
+cause 0 and zero outside the mask. It is returned only when the atomic has executed, its age
+equals ``rob_retire_age`` and no older store remains in the store queue, and then within 8
+cycles. It leaves in a cycle in which no load result is due, and ``ld_ready`` is held low
+for one cycle to make that gap when loads arrive every cycle. The core then retires the
+atomic, it drains as the oldest store, and the lock is freed when its write lands.
+
+An atomic either returns its result or is reported on ``ord_``, never both. An atomic
+reported on ``ord_`` waits for the flush. A flush removes an unretired atomic at once, with
+its store-queue entry and its lock.
+
+A lock holds off snoops to the line and keeps the line from being chosen as a victim. It
+never makes a load replay. A younger load forwards the atomic's new value from the store
+queue, and an older load reads the cache, which still holds the old value.
+
+
+Ordering replay
+===============
+
+A report on ``ord_`` tells the core to flush from ``ord_age`` on and issue those accesses
+again. These events flag an access:
+
+===============================================  ==========================================================================
+Event                                            Flags
+===============================================  ==========================================================================
+a store or atomic is taken on ``st_``            every younger, performed, unretired load that shares a byte with it in the same doubleword
+an atomic computes its result                    the same loads, compared with its bytes
+a store or atomic is taken on ``st_``            a younger atomic that has executed on the same doubleword and not returned its result
+an invalidating snoop (hit or miss)              every performed, unretired load of the line, compared at the snoop's tag write, or in the cycle after the lookup when it misses
+a victim line is evicted                         every performed, unretired load of the victim line
+a snoop held off longer than HOLDOFF_LIMIT       the oldest atomic locking the line that has not returned its result
+a full queue without retired entries             its youngest entry (after FULL_TIMEOUT cycles with its ready low)
+===============================================  ==========================================================================
+
+A load is performed from the edge at which it enters A until it retires, replays or is
+flushed, whatever its result turns out to be. So an older overlapping store taken at edge
+e+2 or later flags a load taken at edge e, and one taken at edge e+1 or before is seen by
+the load instead.
+
+Every flag is reported within 3 cycles after the edge of the event that raised it: the
+report is in ``ord_`` no later than the cycle after edge s+3 for a store taken at edge s.
+One age is reported per cycle, the oldest flagged one first. A flag is dropped when an age
+at or older than it has already been reported, and when its access is flushed. A snoop or
+eviction flag is also dropped if the load retires first, which is harmless because every
+older access has then completed. The core ignores a report for an age that it has already
+retired.
+
+
+L2 channels
+===========
+
+A load miss sends ``l2_req_excl`` = 0, and a store or atomic that needs ownership sends 1.
+Each request takes one of four miss table entries, whose number is ``l2_req_id``. There is
+at most one entry per line. A load miss to a line that already has an entry merges with it.
+A store or atomic that needs ownership while a shared request for its line is pending waits
+for that fill and then asks again.
+
+Before a request is sent a victim way is chosen by pseudo-LRU in the set, skipping locked,
+pinned and pending ways. If every way is blocked, the request waits. A dirty victim is
+written back on ``l2_wb_`` (4 beats, ``l2_wb_snoop`` = 0) before the miss request goes out.
+A clean victim is dropped silently.
+
+The fill for an entry arrives as beats 0, 1, 2 and 3 in that order, and the beats of one
+line are never interleaved with another line's. After the last beat the line is installed
+in ``l2_fill_state`` in both tag macros. An exclusive request must be granted E or M. A
+grant of S installs the line in S, and the store or atomic asks again.
+
+On ``l2_wb_`` every line goes out as four beats in order (0 to 3), never interleaved with
+another line. For a snoop the beats carry ``l2_wb_snoop`` = 1 and precede that snoop's
+response.
+
+
+Snoops
+======
+
+The snoop unit reads the duplicate tag for every snoop. A snoop that misses there, or that
+hits and changes nothing, uses no array slot. Responses go out in snoop order.
+
+===========  ==========  ===============  ===============  ==============================
+Snoop type   Line state  New state        Data on l2_wb    Response hit, dirty
+===========  ==========  ===============  ===============  ==============================
+share        I           I                none             0, 0
+share        S           S                none             1, 0
+share        E           S                none             1, 0
+share        M           S                4 beats          1, 1
+invalidate   I           I                none             0, 0
+invalidate   S or E      I                none             1, 0
+invalidate   M           I                4 beats          1, 1
+===========  ==========  ===============  ===============  ==============================
+
+A snoop waits while its line is locked, pinned by a drain, being filled, held after a
+fill or written back as a victim, or while its set has an open tag read-modify-write. It
+then acts on the line's state at that time. A waiting snoop blocks the ``snp_req_`` channel
+only once the snoop unit is full. A snoop held off by a lock whose atomic has not returned its result
+flags that atomic after HOLDOFF_LIMIT cycles. Once the atomic has returned its result, the
+drain of that atomic goes ahead of loads, and the snoop is answered within 32 cycles after
+the result, provided that ``l2_wb_ready`` and ``snp_resp_ready`` are high, no fill beat
+arrives and no earlier snoop is waiting.
+
+
+Configuration registers
+=======================
+
+The registers are 32 bits wide at 12-bit byte addresses. Unmapped addresses read 0 and
+ignore writes. Every response is OKAY. Bits not listed read 0. A write with all strobes
+low changes nothing. Otherwise a read-write register takes the strobed bytes.
+
+===========  =============  ==============  ======  ====================================================
+Offset       Name           Reset           Access  Contents
+===========  =============  ==============  ======  ====================================================
+0x000        CTRL           0               RW      bit 0 store forwarding off, bit 1 atomics only when oldest
+0x004        HOLDOFF_LIMIT  256             RW      [15:0] cycles a snoop is held off before the atomic is flagged
+0x008        FULL_TIMEOUT   64              RW      [15:0] cycles of a full queue before its youngest entry is flagged
+0x00C        FILL_HOLD      16              RW      [7:0] cycles a just-filled line is held from snoops
+0x010        PARITY_LOG     0               RW1C    bit 31 valid, [8:3] set, [2:0] way, writing 1 to bit 31 clears it
+0x014        ID             32'h4C53_0001   RO      block identity
+0x100-0x11C  counters       0               RO      see below, a write of any value clears the counter
+===========  =============  ==============  ======  ====================================================
+
+A HOLDOFF_LIMIT or FULL_TIMEOUT of 0 acts as 1. A FILL_HOLD of 0 turns the fill hold off.
+PARITY_LOG keeps the first error until it is cleared. An error in the same cycle as the
+clear is logged.
+
+The counters are 32 bits, wrap, and count in the core domain.
+
+======  ================  =====================================================
+Offset  Counter           Counts
+======  ================  =====================================================
+0x100   loads accepted    transfers on ``ld_``
+0x104   load hits         load results with ``ldr_replay`` 0 (atomics excluded)
+0x108   load replays      load results with ``ldr_replay`` 1
+0x10C   stores drained    store and atomic writes into the cache
+0x110   snoops            transfers on ``snp_req_``
+0x114   snoop hits        snoop responses with ``snp_resp_hit`` 1
+0x118   ordering replays  reports on ``ord_``
+0x11C   misses            transfers on ``l2_req_``
+======  ================  =====================================================
+
+A register write takes effect in the core domain no later than the ``ctrl_clk`` edge at
+which ``cfg_bvalid`` rises. Accesses in flight at that time may use the old or the new
+value. A running timer is compared with the current limit, so a lower limit can expire it at
+once.
+
+
+Clocks, resets and modes
+========================
+
+``ctrl_clk`` is ``clk`` passed through a clock gate whose enable is a flop loaded from
+``ctrl_clk_phase`` at every edge. That flop has no reset. When ``ctrl_clk_phase`` is high in
+the cycle before edge n, the ``clk`` pulse that starts at edge n+1 passes, so ``ctrl_clk``
+rises at edge n+1 and falls half a ``clk`` period later (period 2.5 ns, high for 0.625 ns).
+The chip's clock controller drives ``ctrl_clk_phase`` high in every other cycle, through
+resets too, and the configuration bus master uses the same phase. Every ``cfg_`` port is
+launched and sampled at ``ctrl_clk`` rising edges. ``ctrl_clk`` keeps running during
+either reset.
+
+Each reset is asynchronous at its pin and passes through a two-flop synchronizer in its
+own domain. Every register inside resets synchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Reset
+     - Minimum low time
+     - A reset of this domain alone
+   * - rst_n
+     - 4 ``clk`` cycles
+     - Clears the load and store queues, the pipeline, the miss table, the locks and the
+       snoop unit. Transfers in flight on ``ld_``, ``st_``, ``l2_`` and ``snp_`` are
+       abandoned on both sides, since the core and the L2 share ``rst_n``. The counters
+       clear and read 0 while it lasts. The configuration registers and an AXI transfer in
+       flight are kept. The tag walk follows.
+   * - ctrl_rst_n
+     - 4 ``ctrl_clk`` cycles (8 ``clk`` cycles)
+     - Returns the AXI slave and the configuration registers, PARITY_LOG included, to
+       their reset values. An AXI transfer in flight is abandoned, since the bus master
+       shares ``ctrl_rst_n``. Core traffic goes on and uses the reset values from then on.
+       The counters keep counting.
+
+Both resets may be low together, in any order. The minimum lengths cover the synchronizer
+and one cycle of reset in every register. Counting the domain's own clock edges after the
+reset pin falls, readies behind it are low after the third edge, and stay low until the
+reset and, for ``rst_n``, the tag walk have ended. A transfer taken at one of those first
+three edges is lost with the rest of that domain's state.
+
+After ``rst_n`` rises, the block invalidates all 64 sets in both tag macros, one set per
+cycle. During this tag walk ``ld_ready``, ``st_ready``, ``snp_req_ready`` and
+``l2_fill_ready`` stay low, ``ldr_valid``, ``ord_valid``, ``l2_req_valid``, ``l2_wb_valid``
+and ``snp_resp_valid`` stay low, and ``rob_`` inputs are ignored. The readies rise between
+64 and 72 cycles after ``rst_n`` rises, and a request can be taken in the first cycle in
+which its ready is high. The data macros are not cleared, since no line is valid.
+
+==========  ===========  =========  =====================  ======================================
+Mode        test_mode    scan_en    Clock at the root      Ports
+==========  ===========  =========  =====================  ======================================
+func        0            0 or 1     ``clk``                every functional port
+shift       1            1          ``scan_clk``           ``scan_in`` and ``scan_out`` only
+capture     1            0          ``clk``                functional ports at speed
+==========  ===========  =========  =====================  ======================================
+
+In ``func`` the clock selection is held by ``test_mode`` alone, so ``scan_en`` may toggle
+there without any effect on the function. In ``shift`` every register is on one of the 16
+scan chains between ``scan_in[i]`` and ``scan_out[i]``, the clock gates pass every pulse,
+and the other outputs toggle with the chains and must be ignored. The chains are stitched
+after placement, have near-equal length, and invert, since the scan flop has only an
+inverted output. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
+
+
+Requests that meet
+==================
+
+These tables give the outcome wherever two requests meet on one address or resource, or
+say that the order is free. Load L is taken at edge e. A store overlaps L when it writes at
+least one of L's bytes, and covers L fully when it writes all of them.
+
+Loads and stores
+----------------
+
+===============================================  =============================================================================================
+Case                                             Outcome
+===============================================  =============================================================================================
+older store taken at or before e+1, full         L returns the store's bytes
+older store taken at or before e+1, partial      L replays with cause 2
+older store taken at edge e, the same edge as L  as above, L sees the store
+older store taken at e+2 or later, overlapping   L returns what it read and is flagged on ``ord_`` within 3 cycles
+younger store, taken at any time                 no effect on L
+several older stores overlapping                 the youngest of them alone decides
+older store already drained                      L reads the new value from the cache
+load and drain on one line                       L replays with cause 3 while the line is pinned, and the store forwards until its write lands
+replaying loads and a retired store              after a cause 2 replay, retired stores drain ahead of loads until none is left
+retirement pointer and a just-taken store        the core keeps the pointer behind the store for 4 cycles, and ``ord_`` reports within 3
+full queue with no retired entry                 after FULL_TIMEOUT cycles its youngest entry is flagged on ``ord_``
+===============================================  =============================================================================================
+
+Atomic accesses
+---------------
+
+================================================  ==============================================================================================
+Case                                              Outcome
+================================================  ==============================================================================================
+older atomic not executed, overlapping L          L replays with cause 4
+older atomic executed, overlapping L              as an older store holding the new value
+younger atomic, executed or not                   no effect, L reads the cache and never replays for the lock
+late older store and an executed atomic           the atomic is flagged on ``ord_``, returns no result and waits for the flush
+two atomics to one doubleword                     the younger forwards the older's new value, or waits for it
+atomic and older retired stores                   the atomic may execute, and its result waits until those stores have drained
+atomic whose line is snooped away before it runs  it asks for the line again, and the fill hold gives it one use
+flush and atomic                                  the atomic, its entry and its lock go at once, no result follows, and a held-off snoop goes on
+hold-off limit and atomic result in one cycle     either the result or the ``ord_`` report, never both
+================================================  ==============================================================================================
+
+Snoops, fills and the drain
+---------------------------
+
+========================================  =============================================================================================================================
+Case                                      Outcome
+========================================  =============================================================================================================================
+snoop and a store not yet drained         the snoop takes the line, and the store asks for it again
+snoop and a drain in progress             the snoop waits for the write and then sees the new data
+snoop and a locked line                   held off, an unreturned atomic is flagged after HOLDOFF_LIMIT cycles, a returned one drains ahead of loads
+snoop and a load of the line              an invalidating snoop flags L if L performed before the snoop's tag write, otherwise L replays with cause 3 or misses
+two snoops to one set or line             one after the other, with one open tag read-modify-write per set and responses in snoop order
+snoop and a victim writeback of the line  the writeback finishes first, then the snoop answers hit 0
+snoop to a line whose miss is pending     before the first beat it acts on the present state (absent, or S for an upgrade), after it waits for the fill
+snoop and a just-filled line              held off until the requesting access (by age) has used the line once, FILL_HOLD cycles have passed, or that access is flushed
+load and fill on one line                 L replays with cause 3 while beats arrive, and hits after the tag write
+load and a fill beat in one cycle         the beat takes the array slot, L replays with cause 6
+fill and drain on one line                the drain waits for the fill's tag write, and a victim is never a pinned way
+========================================  =============================================================================================================================
+
+Flush, reset and configuration
+------------------------------
+
+===========================================  ========================================================================
+Case                                         Outcome
+===========================================  ========================================================================
+flush and a request taken at the flush edge  the request is kept
+flush and retired accesses                   retired accesses are never removed
+reset and a transfer in flight               lost on both sides, see `Clocks, resets and modes`_
+configuration write and traffic              in effect by the write response, accesses in flight may use either value
+counter clear and an event in one cycle      the event may or may not be counted
+counter read and events                      the value is taken at one edge during the read
+PARITY_LOG clear and a new error             the new error is logged
+===========================================  ========================================================================
