@@ -180,9 +180,11 @@ interface document and the specification.
      - The core retired a load before the ordering replay for a late older store reached
        it.
      - high
-     - ``ord_`` reports at most 3 cycles after the store is taken, and the core keeps the
-       retirement pointer from passing a store for 4 cycles after taking it. The
-       testbench's core model obeys this and asserts the 3-cycle bound.
+     - ``ord_`` names the flagged load or an older access at most 3 cycles after the store
+       is taken, and the core keeps the retirement pointer from passing a store for 4
+       cycles after taking it. A report of an age that the core has just retired makes it
+       flush from its oldest unretired age. The testbench's core model obeys this and
+       asserts the 3-cycle bound.
      - ``+test=directed``, ``+test=random``
    * - 6
      - A contended line was snooped away right after its fill, before the access that
@@ -195,4 +197,71 @@ interface document and the specification.
 Protocol model findings
 =======================
 
-The results of the protocol models are listed in this section.
+The message and pipeline models (see the Protocol models document) found five more
+failing cases while they were written. Each is fixed in the interface document and the
+specification, and the models pass with the fixes in place, so every ``make model`` run
+checks them again. The mutant self-test of ``make model`` removes other rules (no snoop
+during a fill, and the late-store check), so it does not cover these five. Bench cases are
+named as ``+test=RUN`` with the case inside that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The hold-off limit flushed an atomic whose lock held a snoop, and the core issued the
+       atomic again at once, which locked the line before the snoop was served, so the
+       flush repeated without end.
+     - high
+     - A snoop that waits for a line blocks a new lock of it, unless the line's fill is
+       held for that atomic.
+     - ``+test=atomics``, case ``atomic_holdoff_relock``, the message model (its mutant 4
+       removes the fix and fails the progress bound)
+   * - P2
+     - A load missed in S while an atomic to the same line waited, so the fill hold went to
+       the load, and a snoop took the line before the atomic ran, again and again.
+     - high
+     - A load miss to a line that the store queue waits to own asks for ownership, the
+       fill hold goes to the oldest waiting store or atomic, and victim choice skips a held
+       line.
+     - ``+test=atomics``, case ``atomic_contended`` (invalidating snoops every few cycles,
+       atomic result under a watchdog), the message model
+   * - P3
+     - With a load every cycle, a retired store held the fill for its line but never got a
+       free cycle to drain, so the atomic behind it never returned its result.
+     - high
+     - The drain goes ahead of loads while a fill is held for a retired store and while the
+       atomic at the retirement pointer waits for older stores.
+     - ``+test=atomics``, case ``atomic_behind_store``, the pipeline model
+   * - P4
+     - With a load every cycle, the store queue filled with retired stores that never got a
+       free cycle, and the next store could not enter. The full-queue escape does not fire,
+       because the queue holds retired entries.
+     - high
+     - The drain goes ahead of loads while the store queue is full and holds a retired
+       store.
+     - ``+test=directed``, case ``sq_full_stream``, the pipeline model
+   * - P5
+     - With a load every cycle, a fill was held for a younger atomic, but the pick chose the
+       older ready atomic, which may only run in a free cycle, so neither ran and the hold
+       never ended.
+     - high
+     - The atomic at the retirement pointer and one with a held fill go ahead of loads and
+       of every other ready atomic.
+     - ``+test=atomics``, case ``atomic_held_fill`` (younger atomic's fill first), the
+       pipeline model
+
+Writing the models also forced these rules, which the interface document carries:
+
+* The L2 takes our transfers on ``l2_req_``, ``l2_wb_`` and ``snp_resp_`` in handshake
+  order, sends no snoop for a line during its fill, and takes and serves our requests while
+  it waits on a snoop. The testbench's L2 model follows these rules.
+* ``l2_fill_ready`` is low while a tag read-modify-write of the fill's set is open.
+* The drain write goes ahead of snoop and victim reads.
+* HOLDOFF_LIMIT must be longer than the time that the atomic at the retirement pointer
+  needs to return its result when nothing outside the block holds it back.

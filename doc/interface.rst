@@ -175,14 +175,19 @@ Ready outputs of the block are low in these cases:
 =================  ===============================================================================
 Ready              Low when
 =================  ===============================================================================
-ld_ready           core reset or tag walk, all 40 load-queue entries in use, or one cycle to make room for an atomic result
+ld_ready           core reset or tag walk, all 40 load-queue entries in use, one cycle to make room for an atomic result, the cycle after a flush
 st_ready           core reset or tag walk, all ``SQ_DEPTH`` store-queue entries in use
 snp_req_ready      core reset or tag walk, the snoop unit holds all the snoops it can (at least two)
-l2_fill_ready      core reset or tag walk, and in any other cycle in which the beat cannot be written yet
+l2_fill_ready      core reset or tag walk, a tag read-modify-write of the fill's set is open, or the beat cannot be written yet
 cfg_awready        control reset, or a write already in progress
 cfg_wready         control reset, or a write already in progress
 cfg_arready        control reset, or a read already in progress
 =================  ===============================================================================
+
+A load-queue entry is in use from the load's transfer until the load retires, returns a
+replay or is flushed. A flagged load that replays keeps its entry until its report (see
+`Ordering replay`_). Outside reset and the tag walk, ``ld_ready`` is never low for more than
+8 consecutive cycles while at least two load-queue entries are free.
 
 The configuration slave accepts the write address and the write data in either order and
 returns the write response once it has both. It handles one write and one read at a time.
@@ -197,9 +202,11 @@ Ages are 8 bits and modular. Age a is older than age b when (a - b) mod 256 is 1
 more. The core keeps every age in flight within a window of 128. An access is retired once
 its age is older than ``rob_retire_age``. The retirement pointer only moves forward.
 
-The core must not move ``rob_retire_age`` past a store or atomic until 4 cycles after the
-edge at which it was taken on ``st_``. This gives the late-store check time to report (see
-`Ordering replay`_).
+For a store or atomic taken on ``st_`` at edge s, ``rob_retire_age`` may name an age
+younger than it only from the cycle after edge s+4 on. A load that the store flags is
+reported, or covered by the report of an older age, by the cycle after edge s+3 (see
+`Ordering replay`_), so the core has one cycle to act on it before the pointer can pass the
+store.
 
 A flush sampled at edge f (``rob_flush_valid`` high in the cycle before f) removes every
 load, store and atomic whose age is ``rob_flush_age`` or younger, in every queue and
@@ -241,7 +248,7 @@ Cause  Name                         Condition
 4      older atomic                 an older overlapping atomic has not executed
 2      partial overlap              the youngest older overlapping store covers only part of the load, or forwarding is off
 \-     (forwarded data)             the youngest older overlapping store covers the load, no replay
-6      array slot conflict          the array slot in A went to a fill beat, tag write, snoop or victim read, or a raised drain
+6      array slot conflict          the array slot in A went to a fill beat, a tag write, a drain write, a snoop or victim read, a favoured atomic or a raised drain
 7      tag parity error             a way of the set read in A has a tag parity error
 3      line pending                 fill beats are arriving for the line, a drain pins it, its set has an open tag read-modify-write, or an invalidating snoop to it is in progress
 1      miss                         the line is absent, a miss request is made or merged with the one pending for the line
@@ -267,8 +274,9 @@ Stores and loads arrive in any order of age. A store retires with ``rob_retire_a
 drain, oldest retired store first, so stores become visible to snoops and to the L2 in age
 order. The drain reads the row and writes it back with the new bytes, because the macros
 have no write mask. The write follows the read within 4 cycles, and the line is pinned
-between them (loads to it replay with cause 3, snoops and victim choice wait). The entry
-leaves the store queue when the write lands, so until then loads forward from it.
+between them (loads to it replay with cause 3, snoops and victim choice wait). The drain
+write takes the array slot ahead of snoop and victim reads, so a pin never waits on them.
+The entry leaves the store queue when the write lands, so until then loads forward from it.
 
 A store needs its line in E or M. If the line is absent or in S, the store asks for it with
 ``l2_req_excl`` = 1 (a line in S is upgraded by a new fill) and drains once it holds it.
@@ -319,7 +327,16 @@ only at the retirement pointer with no older store in the store queue. Execution
 old value through the store-queue match exactly as a load does (forwarding on full cover,
 waiting on a partial overlap or on an older unexecuted atomic), computes the new value,
 writes it into the atomic's store-queue entry, where later loads can forward from it, and
-locks the line. The atomic at the retirement pointer takes the array slot ahead of loads.
+locks the line.
+
+Two atomics are favoured: the one at the retirement pointer, and one for which a just-filled
+line is held (see `L2 channels`_). A favoured atomic takes the array slot ahead of loads
+(a load in A then replays with cause 6) and executes before any other atomic that is ready.
+Other atomics execute only in cycles that no load wants.
+
+An atomic does not lock a line for which a snoop is waiting, unless the line's fill is held
+for that atomic. So an atomic that the hold-off limit flagged, and that the core issues again
+at once, finds the waiting snoop answered before it can lock the line again.
 
 The result is the old value, returned on ``ldr_`` with the atomic's age, ``ldr_replay`` 0,
 cause 0 and zero outside the mask. It is returned only when the atomic has executed, its age
@@ -355,31 +372,49 @@ a snoop held off longer than HOLDOFF_LIMIT       the oldest atomic locking the l
 a full queue without retired entries             its youngest entry (after FULL_TIMEOUT cycles with its ready low)
 ===============================================  ==========================================================================
 
-A load is performed from the edge at which it enters A until it retires, replays or is
-flushed, whatever its result turns out to be. So an older overlapping store taken at edge
-e+2 or later flags a load taken at edge e, and one taken at edge e+1 or before is seen by
-the load instead.
+A load is performed from the edge at which it enters A until it retires, returns a replay
+or is flushed, whatever its result turns out to be. So an older overlapping store taken at
+edge e+2 or later flags a load taken at edge e, and one taken at edge e+1 or before is seen
+by the load instead. A load flagged before its replay result leaves is still reported, and
+it keeps its load-queue entry until then.
 
-Every flag is reported within 3 cycles after the edge of the event that raised it: the
-report is in ``ord_`` no later than the cycle after edge s+3 for a store taken at edge s.
-One age is reported per cycle, the oldest flagged one first. A flag is dropped when an age
-at or older than it has already been reported, and when its access is flushed. A snoop or
-eviction flag is also dropped if the load retires first, which is harmless because every
-older access has then completed. The core ignores a report for an age that it has already
-retired.
+One age is reported per cycle, the oldest flagged one first. The oldest flagged access is
+reported within 3 cycles after the edge of the event that raised it, so for a store taken at
+edge s its report is in ``ord_`` no later than the cycle after edge s+3. A flag on a younger
+access raised in that time waits behind the older report and is covered by it.
+
+A reported age holds back every flag at or younger than it until the core flushes from that
+age or the age retires. Those flags are then dropped, because the core's flush removes their
+accesses. A flag is also dropped when its access is flushed. A snoop or eviction flag may be
+dropped when its load retires first, which is harmless because every older access has then
+completed. A report may name an age that the core retired in the last two cycles.
+
+The core must flush from ``ord_age`` before it retires that age or any younger one. If it
+has already retired ``ord_age``, it flushes from its oldest unretired age instead. With the
+rule in `Ages and retirement`_ this catches every late store. A load that a store taken at
+edge s flags is younger than the store, so it cannot retire before the cycle after edge s+4,
+and the report for it or for an older age has been seen a cycle earlier.
+
+For example, in the cycle in which a store of age 9 taken at edge s flags load 12, a snoop
+flags load 5. Only load 5 is reported, in the cycle after edge s+3 at the latest. If load 5
+is still unretired, the core flushes from 5, which removes the store and load 12. If load 5
+has just retired, the core flushes from its oldest unretired age, which is at or before the
+store.
 
 
 L2 channels
 ===========
 
 A load miss sends ``l2_req_excl`` = 0, and a store or atomic that needs ownership sends 1.
+A load miss to a line that a store or atomic in the store queue waits to own also sends 1.
 Each request takes one of four miss table entries, whose number is ``l2_req_id``. There is
 at most one entry per line. A load miss to a line that already has an entry merges with it.
 A store or atomic that needs ownership while a shared request for its line is pending waits
 for that fill and then asks again.
 
 Before a request is sent a victim way is chosen by pseudo-LRU in the set, skipping locked,
-pinned and pending ways. If every way is blocked, the request waits. A dirty victim is
+pinned and pending ways and a line held after its fill. If every way is blocked, the
+request waits. A dirty victim is
 written back on ``l2_wb_`` (4 beats, ``l2_wb_snoop`` = 0) before the miss request goes out.
 A clean victim is dropped silently.
 
@@ -391,6 +426,24 @@ grant of S installs the line in S, and the store or atomic asks again.
 On ``l2_wb_`` every line goes out as four beats in order (0 to 3), never interleaved with
 another line. For a snoop the beats carry ``l2_wb_snoop`` = 1 and precede that snoop's
 response.
+
+After a fill, snoops to the line are held off until the line has been used once by the
+oldest store or atomic waiting for it, or by the load that missed when no store or atomic
+waits. The hold also ends after FILL_HOLD cycles or when that access is flushed. A held
+store or atomic gets the array slot within that time.
+
+The L2 must follow three rules, and the testbench's L2 model obeys them:
+
+* It takes the block's transfers on ``l2_req_``, ``l2_wb_`` and ``snp_resp_`` in the order
+  of their handshakes, as one stream. So a dirty victim written back before a snoop response
+  is seen by the L2 before that response.
+* It sends no snoop for a line from the first fill beat of that line to this block until the
+  last beat has been taken.
+* It takes a miss request while it waits for a snoop response, and it serves a waiting
+  request from this block before it starts a new job for another core on the same line.
+
+Together with the hold-off limit, these rules keep the block and the L2 moving when a snoop
+waits on a lock while an older access of this block waits on the L2.
 
 
 Snoops
@@ -441,10 +494,20 @@ Offset       Name           Reset           Access  Contents
 ===========  =============  ==============  ======  ====================================================
 
 A HOLDOFF_LIMIT or FULL_TIMEOUT of 0 acts as 1. A FILL_HOLD of 0 turns the fill hold off.
-PARITY_LOG keeps the first error until it is cleared. An error in the same cycle as the
-clear is logged.
 
-The counters are 32 bits, wrap, and count in the core domain.
+HOLDOFF_LIMIT must be longer than the time that the atomic at the retirement pointer needs
+to return its result when nothing outside the block holds it back, that is with every older
+store's line owned and no fill, snoop or request of this block outstanding at the L2. That
+time covers the drain of the older stores, ahead of loads, and the 8 cycles of the result.
+The block keeps it below 256 cycles at every ``SQ_DEPTH``, so the reset value is safe. A
+shorter limit can flag the same atomic every time the core issues it again.
+
+PARITY_LOG keeps the first error until it is cleared. Writing 1 to bit 31 clears the whole
+register, set and way included. An error in the same cycle as the clear is logged.
+
+The counters are 32 bits, wrap, and count in the core domain. A counter counts an event one
+cycle after it: a transfer at edge e, or a result or report shown in the cycle before edge e,
+is in the counter from edge e+1 on.
 
 ======  ================  =====================================================
 Offset  Counter           Counts
@@ -585,8 +648,9 @@ snoop and a locked line                   held off, an unreturned atomic is flag
 snoop and a load of the line              an invalidating snoop flags L if L performed before the snoop's tag write, otherwise L replays with cause 3 or misses
 two snoops to one set or line             one after the other, with one open tag read-modify-write per set and responses in snoop order
 snoop and a victim writeback of the line  the writeback finishes first, then the snoop answers hit 0
-snoop to a line whose miss is pending     before the first beat it acts on the present state (absent, or S for an upgrade), after it waits for the fill
-snoop and a just-filled line              held off until the requesting access (by age) has used the line once, FILL_HOLD cycles have passed, or that access is flushed
+snoop to a line whose miss is pending     acts on the present state (absent answers hit 0, an S line waiting for an upgrade answers as S), the L2 sends none while beats are due
+snoop and a just-filled line              held off as given in `L2 channels`_, then acts on the line's state
+snoop waiting and a new lock of the line  the lock waits until the snoop is answered, unless the fill is held for that atomic
 load and fill on one line                 L replays with cause 3 while beats arrive, and hits after the tag write
 load and a fill beat in one cycle         the beat takes the array slot, L replays with cause 6
 fill and drain on one line                the drain waits for the fill's tag write, and a victim is never a pinned way

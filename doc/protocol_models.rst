@@ -321,24 +321,24 @@ one of the decisions above. Each should become a bench test.
      - Messages
      - An atomic locks the line, a snoop waits on it, and the hold-off limit flushes the atomic. The core reissues the atomic, which locks the line again before the snoop is served. The flush repeats without end.
      - Decision 5
-     - ``+test=atomic_holdoff_relock``: hold-off flush, atomic reissued at once, snoop response due before the atomic's result
+     - case ``atomic_holdoff_relock`` of ``+test=atomics``: hold-off flush, atomic reissued at once, snoop response due before the atomic's result
    * - 2
      - Messages
      - A load misses shared while an atomic waits behind it. The fill hold goes to the load, the load uses the line, and a snoop takes the line before the atomic executes. Repeated loads and snoops starve the atomic.
      - Decision 6
-     - ``+test=atomic_contended``: load and atomic to one line, invalidating snoops to it every few cycles, atomic result under a watchdog
+     - case ``atomic_contended`` of ``+test=atomics``: load and atomic to one line, invalidating snoops to it every few cycles, atomic result under a watchdog
    * - 3
      - Pipeline
      - Store, atomic and store to one line, load stream. The retired store holds the fill for its line but never gets a free cycle to drain, so the atomic behind it cannot return its result.
      - Decision 8 (fill held for the store, atomic at the retirement pointer)
-     - ``+test=atomic_behind_store``: store then atomic to one line with a load every cycle, atomic result under a watchdog
+     - case ``atomic_behind_store`` of ``+test=atomics``: store then atomic to one line with a load every cycle, atomic result under a watchdog
    * - 4
      - Pipeline
      - Atomic, store and store to one line, load stream. Both store-queue entries are retired and the third store cannot enter, because the drain gets no free cycle.
      - Decision 8 (store queue full)
-     - ``+test=sq_full_stream``: store queue filled with retired stores with a load every cycle, next store accepted under a watchdog
+     - case ``sq_full_stream`` of ``+test=directed``: store queue filled with retired stores with a load every cycle, next store accepted under a watchdog
    * - 5
      - Pipeline
      - Load, atomic and atomic, load stream. The fill for the younger atomic's line is held for it, but the pick took the older ready atomic first, which may only run in a free cycle, so neither ran and the hold never ended.
      - Decision 9
-     - ``+test=atomic_held_fill``: two atomics to two lines with a load every cycle, fill of the younger one first
+     - case ``atomic_held_fill`` of ``+test=atomics``: two atomics to two lines with a load every cycle, fill of the younger one first

@@ -15,7 +15,9 @@ most (the store-queue match and the way select) free of budgets between partitio
 there is only one level, the whole IR-drop limit belongs to it.
 
 What the ports and registers show, with every rule that a testbench checks, is given in
-the Latina-LSU interface document. This document describes how the design meets it.
+the Latina-LSU interface document. This document describes how the design meets it. The
+ordering and progress rules below, and the duties of the L2, were settled while the
+protocol was model-checked, as described in the Protocol models document.
 
 
 Function
@@ -98,20 +100,24 @@ gets them. This is the array slot, and it is granted in this order:
 
 1. fill beat write,
 2. tag write (the second half of a tag read-modify-write),
-3. snoop or victim data read,
-4. load,
-5. store drain or atomic execution.
+3. drain write,
+4. snoop or victim data read,
+5. a favoured atomic (the one at the retirement pointer, or one that a fill is held for),
+6. raised drain read,
+7. load,
+8. any other atomic,
+9. drain read.
 
-The drain and the atomic at the retirement pointer move above loads in the cases listed
-in the interface document, section Stores and the drain. Each of those cases exists
-because something outside waits on the store: a replaying load, a full store queue, a
-snoop or the retirement of an atomic. Without them a load every cycle could hold a retired
-store in the queue forever. A load that loses the slot replays, so its result timing is not
-affected.
+The drain read is raised above loads in the cases listed in the interface document,
+section Stores and the drain. Each of those cases exists because something outside waits
+on the store: a replaying load, a full store queue, a snoop or the retirement of an atomic.
+Without them a load every cycle could hold a retired store in the queue forever. A load that
+loses the slot replays, so its result timing is not affected.
 
 The drain is split into a read and a write. Between them the line is pinned, which makes
-snoops and the victim choice wait and makes loads to the line replay, and the write follows
-within 4 cycles even if higher-priority users arrive. The store-queue entry is freed only
+snoops and the victim choice wait and makes loads to the line replay. The write ranks above
+snoop and victim reads and so follows within 4 cycles, with only fill beats and tag writes
+able to delay it. The store-queue entry is freed only
 when the write lands, so a load that reads the row in between still forwards from the
 entry.
 
@@ -142,6 +148,14 @@ pointer so that four younger atomics cannot starve the oldest. Execution uses th
 and the store-queue match exactly like a load, so it forwards from an older store that
 covers it and waits on a partial overlap. The ALU in the drain computes the new value, which
 goes into the atomic's own store-queue entry, and the old value goes into its lock entry.
+
+Favoured atomics go ahead of other ready atomics as well as loads. With a load every cycle
+an ordinary atomic never runs, so if the pick took an older ready atomic first, a younger one
+with a held fill would wait, its hold would never end, and neither would run.
+
+A snoop that waits for a line blocks a new lock of it, unless the line's fill is held for
+that atomic. Otherwise an atomic flushed by the hold-off limit, and issued again at once,
+would lock the line again before the snoop and be flushed again without end.
 
 The lock keeps the line from being a victim and holds off snoops to it. It never replays a
 load, because a younger load forwards the new value from the store queue and an older load
@@ -174,23 +188,45 @@ compares every younger performed load by doubleword and bytes, and the lock tabl
 doubleword, so a younger atomic that already executed is flagged too. The oldest flag goes
 out on the ordering port.
 
-The late-store check must reach a load before the core retires it. The report leaves at
-most 3 cycles after the store is taken, and the core keeps its retirement pointer behind
-every store for 4 cycles after taking it, so the two meet with one cycle to spare.
+Reports leave through a short pipeline. A store taken at edge s is compared with the load
+queue in the next cycle and sets its flags at edge s+1. In the cycle after that the load
+queue picks its oldest flagged load into a candidate register, then the candidate is merged,
+oldest first, with the lock table's flag and the two full-queue escapes, and the winner is
+registered onto ``ord_``, where the core sees it in the cycle after edge s+3. The reported
+age then becomes a floor. Flags at or younger than it are held back and dropped until the
+core flushes from it or it retires, because the core's flush removes their loads.
 
-After a fill completes, snoops to that line are held off until the access that requested it
-(recorded by age in the miss table entry) has used the line once, or FILL_HOLD cycles have
-passed. A waiting store or atomic gets the array slot within that time. Without the hold a
-contended line could be snooped away before the requester ever uses it.
+A candidate is reported even if its load retires between the pick and the merge. Dropping it
+would cost the younger flags behind it one cycle for every older flagged load that retires in
+turn, and a late-store flag could then leave after the core has moved past the store. The
+core flushes from its oldest unretired age when a report names an age that it has already
+retired, and keeps its retirement pointer behind a store until the cycle after edge s+4. So
+it always sees a report for the flagged load, or for an older one, a cycle before it could
+retire that load.
+
+After a fill completes, snoops to that line are held off until the line has been used once
+by the oldest store or atomic waiting for it, or else by the load that missed (recorded by
+age in the miss table entry), or until FILL_HOLD cycles have passed. A held store or atomic
+gets the array slot within that time, since a fill held for a retired store raises the drain
+and an atomic with a held fill is favoured. Without the hold a contended line could be
+snooped away before the requester ever uses it. The hold goes to a waiting store or atomic
+rather than to a load, because otherwise a stream of loads and snoops could take the line
+each time before the atomic runs, and victim choice skips a held line, as it skips locked
+and pinned ones.
 
 
 Miss handling
 -------------
 
-The miss table has 4 entries, one per line. A load miss merges with an entry for its line.
-Before a request is sent, a victim way is chosen by pseudo-LRU, skipping locked, pinned and
-pending ways, and a dirty victim is written back in four beats. The fill beats of one line
-come in order and are written one row per beat with the top array-slot priority. After the
+The miss table has 4 entries, one per line. A load miss merges with an entry for its line,
+and asks for ownership if a store or atomic in the store queue waits to own the line, so
+that one fill serves both. Before a request is sent, a victim way is chosen by pseudo-LRU,
+skipping locked, pinned, pending and held ways, and a dirty victim is written back in four
+beats. The fill beats of one line come in order and are written one row per beat with the
+top array-slot priority. The miss unit keeps ``l2_fill_ready`` low while a tag
+read-modify-write of the fill's set is open. The L2 side owes three rules of its own (order
+of our transfers, no snoop during a fill, and serving our requests while it waits on a
+snoop), given in the interface document, section L2 channels. After the
 last beat a tag read-modify-write installs the granted state in both tags. A store or atomic
 asks for ownership, and a line in S is upgraded by a new fill of the whole line. When a
 queue is full of accesses that cannot move because an older one cannot enter, the
