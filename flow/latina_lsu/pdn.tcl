@@ -1,0 +1,67 @@
+# Power grid of latina_lsu
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bumps
+# The bump array has a 50 um pitch from (25, 25) um, VDD and VSS alternating as a checkerboard.
+# Every bump column and row has both nets, so M9 and M8 straps come in VDD/VSS pairs centred on
+# the bump lines, two straps of each net under every 16 um pad. At 1.8 um in 6.25 um each rail
+# takes 29% of M8 and of M9, which the drop estimate asks for over the queues and channels.
+set bump_pitch 50.0
+set bump_origin 25.0
+set strap_pitch 6.25
+set strap_width 1.8
+set pair_offset 1.56
+
+set core [[ord::get_db_block] getCoreArea]
+set grid_x0 [ord::dbu_to_microns [$core xMin]]
+set grid_y0 [ord::dbu_to_microns [$core yMin]]
+proc strap_offset {origin first_edge pitch} {
+  set offset [expr {fmod($first_edge - $origin, $pitch)}]
+  expr {$offset < 0 ? $offset + $pitch : $offset}
+}
+set upper_edge [expr {$bump_origin - $pair_offset - $strap_width / 2}]
+set upper_spacing [expr {2 * $pair_offset - $strap_width}]
+
+# M7 straps sit under every second M9 pair, to save signal tracks
+set m7_width 0.544
+set m7_pitch 12.5
+set m7_edge [expr {$bump_origin - $pair_offset - $m7_width / 2}]
+set m7_spacing [expr {2 * $pair_offset - $m7_width}]
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 0.54
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [strap_offset $grid_x0 $m7_edge $m7_pitch]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $upper_spacing -pitch $strap_pitch \
+  -offset [strap_offset $grid_y0 $upper_edge $strap_pitch]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $upper_spacing -pitch $strap_pitch \
+  -offset [strap_offset $grid_x0 $upper_edge $strap_pitch]
+
+# Cut pitches above M5 keep the deck's via spacing
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macro grids
+# The fakerams bring VDD and VSS as M4 stripes across their whole width: M5 straps cross them
+# and M6 joins the core grid's M7.
+define_pdn_grid -name macros -macro -cells [list $data_macro $tag_macro] -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 0.54
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+pdngen

@@ -1,0 +1,68 @@
+# Placement of latina_lsu
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+source $flow_dir/scan.tcl
+load_stage floorplan
+set block [ord::get_db_block]
+set reports [stage_dir place]
+
+# First placement, for the scan chains
+# A target density of 0.75 packs the tag engine and lock table closer than the stock 0.6, whose paths
+# cross the tag pair; over three seeds of the first full netlist it gave -8 to -25 ps of setup slack,
+# against -45 to -75 ps.
+set density 0.75
+global_placement -density $density -skip_io
+stitch_scan_chains $reports/scan_chains.json
+build_scan_enable_tree
+
+# Timing-driven placement of the stitched netlist
+global_placement -density $density -timing_driven -incremental
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# Legalization stretches a few nets past their slew limit, so repair runs once more on legal places
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage place
+
+# Reports at the slow corner with ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/setup_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+# Unconstrained endpoints stop the flow, but for the first synchronizer stages, which the SDC bounds by
+# set_max_delay alone with no hold check
+check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
+set first_stages [synchronizer_inputs]
+set unconstrained {}
+set report_file [open $reports/unconstrained.rpt]
+foreach line [split [read $report_file] "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> endpoint]} continue
+  set inst [$block findInst [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]]
+  if {$inst eq "NULL" || ![dict exists $first_stages $inst]} {
+    lappend unconstrained $endpoint
+  }
+}
+close $report_file
+if {[llength $unconstrained] > 0} {
+  error "place: [llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
+}
+
+report_worst_slack -max -digits 1 > $reports/summary.rpt
+report_tns -digits 1 >> $reports/summary.rpt
+report_worst_slack -min -digits 1 >> $reports/summary.rpt
+report_design_area >> $reports/summary.rpt
+
+# Congestion of a trial global route, not kept
+global_route -verbose -allow_congestion

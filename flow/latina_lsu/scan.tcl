@@ -1,0 +1,284 @@
+# Scan insertion of latina_lsu: flop swap after the floorplan, chains stitched by location
+
+set scan_chains 16
+set scan_enable_port scan_en
+set control_clock ctrl_clk
+set asynchronous_inputs {rst_n ctrl_rst_n}
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set enable_levels {{BUFx6f_ASAP7_75t_R 48} {BUFx12f_ASAP7_75t_R 12}}
+set enable_root BUFx16f_ASAP7_75t_R
+
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+    return "SDFHx${drive}_ASAP7_75t_$vt"
+  }
+  return ""
+}
+
+# ASAP7's scan flop keeps D, CLK and QN of the plain one, so each flop is replaced in place
+proc swap_scan_flops {} {
+  global scan_enable_port
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable [[$block findBTerm $scan_enable_port] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} continue
+    set name [$inst getName]
+    set scan_flop [odb::dbInst_create $block [$db findMaster $twin] "${name}_scan"]
+    foreach pin {D CLK QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $enable
+    odb::dbInst_destroy $inst
+    $scan_flop rename $name
+    incr swapped
+  }
+  set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF|^DHL|^DLL}]]
+  puts "scan: $swapped flops swapped, $plain plain registers left"
+  if {$plain > 0} {
+    error "scan: plain registers have no scan twin"
+  }
+}
+
+# First stages of synchronizers take an asynchronous input through buffers or inverters only
+proc synchronizer_inputs {} {
+  global asynchronous_inputs
+  set block [ord::get_db_block]
+  set first_stages [dict create]
+  foreach port $asynchronous_inputs {
+    set frontier [list [[$block findBTerm $port] getNet]]
+    while {[llength $frontier] > 0} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+          dict set first_stages $inst 1
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          lappend frontier [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return $first_stages
+}
+
+proc scan_location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Chains by location
+# Flops are cut by x into equal stripes, one a chain, each run north in its west half and back
+# south in its east half, so that both ends lie at the south edge with the scan pins. Control
+# clock flops go first in their chain, so a chain crosses between the clock branches at most once,
+# through a lockup latch clocked by the launching branch.
+proc stitch_scan_chains {record_file} {
+  global scan_chains control_clock lockup_master scan_out_buffer
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [scan_location $inst] x y
+      set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+      set branch [expr {[lsearch [lmap clock $clocks {get_property $clock name}] $control_clock] >= 0 ? "control" : "core"}]
+      lappend flops [list $inst $x $y $branch]
+    }
+  }
+  set first_stages [synchronizer_inputs]
+
+  set flops [lsort -integer -index 1 $flops]
+  set total [llength $flops]
+  set start 0
+  set record {}
+  set lockups 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains ? 1 : 0)}]
+    set stripe [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+    set half [expr {[llength $stripe] / 2}]
+    set north [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+    set order [concat $north $south]
+    set order [concat [lsearch -all -inline -index 3 $order control] [lsearch -all -inline -index 3 $order core]]
+
+    # A chain never ends on a synchronizer's first stage
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [dict exists $first_stages [lindex $order $last 0]]} {
+      incr last -1
+    }
+    if {$last < [llength $order] - 1} {
+      set order [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] [list [lindex $order $last]]]
+    }
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $net
+    }
+    set elements {}
+    set previous ""
+    foreach flop $order {
+      lassign $flop inst x y branch
+      if {$previous ne "" && [lindex $previous 3] ne $branch} {
+        set launch [lindex $previous 0]
+        set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_$lockups"]
+        [$latch findITerm D] connect $net
+        [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+        set net [odb::dbNet_create $block "scan_lockup_$lockups"]
+        [$latch findITerm Q] connect $net
+        $latch setLocation [lindex $previous 1] [lindex $previous 2]
+        $latch setPlacementStatus PLACED
+        lappend elements [dict create name [$latch getName] kind lockup branch [lindex $previous 3]]
+        incr lockups
+      }
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        [$inst findITerm QN] connect $net
+      }
+      lappend elements [dict create name [$inst getName] kind flop branch $branch]
+      set previous $flop
+    }
+
+    # The scan output was tied off in synthesis: its driver goes, and a buffer takes the last flop
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set out_net [$scan_out getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        $iterm disconnect
+        remove_dead_logic $driver
+      }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+    lassign [lrange [lindex $order end] 1 2] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    lappend record [dict create chain $chain scan_in "scan_in\[$chain\]" scan_out "scan_out\[$chain\]" \
+      length [llength $order] elements $elements]
+  }
+  puts "scan: $total flops in $scan_chains chains, $lockups lockup latches"
+  write_chain_record $record_file $record
+}
+
+# Cells whose outputs drive nothing, and then their drivers in turn
+proc remove_dead_logic {inst} {
+  set frontier [list $inst]
+  while {[llength $frontier] > 0} {
+    set inst [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[[$inst getMaster] isBlock]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} { set used 1 }
+      }
+    }
+    if {$used} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        $iterm disconnect
+        if {$driver ne "NULL"} { lappend frontier [$driver getInst] }
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Chain order for the shift simulation: every flop inverts (QN to SI), a lockup latch does not
+proc write_chain_record {file_name record} {
+  set out [open $file_name w]
+  puts $out "{\n  \"flop_output\": \"QN\",\n  \"chains\": \["
+  set chain_texts {}
+  foreach chain $record {
+    set element_texts {}
+    foreach element [dict get $chain elements] {
+      lappend element_texts [format {      {"name": "%s", "kind": "%s", "branch": "%s"}} \
+        [string map {\\ \\\\ \" \\\"} [dict get $element name]] [dict get $element kind] [dict get $element branch]]
+    }
+    lappend chain_texts [format "    {\"chain\": %d, \"scan_in\": \"%s\", \"scan_out\": \"%s\", \"length\": %d, \"elements\": \[\n%s\n    \]}" \
+      [dict get $chain chain] [dict get $chain scan_in] [dict get $chain scan_out] [dict get $chain length] \
+      [join $element_texts ",\n"]]
+  }
+  puts $out [join $chain_texts ",\n"]
+  puts $out "  \]\n}"
+  close $out
+}
+
+# Groups of at most size items, each {x y object}, by halving along the wider side
+proc split_by_location {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set items [lsort -integer -index $wide $items]
+  set half [expr {[llength $items] / 2}]
+  concat [split_by_location [lrange $items 0 [expr {$half - 1}]] $size] [split_by_location [lrange $items $half end] $size]
+}
+
+# One buffer at the centre of a group of loads, each {x y iterm}; returns the buffer's input
+proc buffer_group {group master name} {
+  set block [ord::get_db_block]
+  set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  foreach item $group {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  list $x $y [$buffer findITerm A]
+}
+
+# Scan enable tree
+# Every scan flop and clock-gate test pin hangs on scan_en, which is timed at the core clock in the
+# functional mode. Loads are grouped by location into leaves, leaves into branches, and each group
+# gets a buffer at its centre, so that no load sits more than three buffers from the port.
+proc build_scan_enable_tree {} {
+  global scan_enable_port enable_levels enable_root
+  set block [ord::get_db_block]
+  set source [[$block findBTerm $scan_enable_port] getNet]
+  set items {}
+  foreach iterm [$source getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [list {*}[scan_location [$iterm getInst]] $iterm]
+    }
+  }
+  set loads [llength $items]
+  set created 0
+  foreach level $enable_levels {
+    lassign $level master size
+    set groups [split_by_location $items $size]
+    set items {}
+    foreach group $groups {
+      lappend items [buffer_group $group $master "scan_enable_[incr created]"]
+    }
+  }
+  set root [buffer_group $items $enable_root "scan_enable_[incr created]"]
+  [lindex $root 2] connect $source
+  puts "scan: scan_en drives $loads pins through $created buffers"
+}
