@@ -1,0 +1,182 @@
+# Slow and fast corners for the stages from the clock tree on
+
+# Hold is met at FF as well as SS, so every stage after placement times both in one session. The
+# macros have a typical view only, which serves both corners under the SDC's 10% derate.
+proc load_corners {stage} {
+  global design build_root liberty_files
+  define_corners slow fast
+  set slow_files $liberty_files
+  set liberty_files {}
+  read_libraries
+  set liberty_files $slow_files
+  foreach lib $slow_files {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+  }
+  read_db $build_root/$stage/$design.odb
+  read_constraints
+  bar_cells
+}
+
+# Constraints after the tree: the ideal macro lead goes, and port budgets follow the tree's mean arrival
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+  unset_clock_latency [get_pins -of_objects $macros -filter "name == clk"]
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# Latency of a clock pin at a corner, early or late, from the timer's arrival report
+proc clock_arrival {pin corner side} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\((?:clk|ctrl_clk) \^\) r\s+(-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin] ($corner)"
+  }
+  expr {$side eq "early" ? $early : $late}
+}
+
+# Worst slack, total negative slack and failing endpoints of one check at one corner
+proc corner_slack {corner side} {
+  set ends [find_timing_paths -scenes $corner -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -slack_max 0]
+  set worst [get_property [lindex [find_timing_paths -scenes $corner -path_delay $side -sort_by_slack] 0] slack]
+  set total 0.0
+  foreach end $ends {
+    set total [expr {$total + [get_property $end slack]}]
+  }
+  format "%.1f %.1f %d" $worst $total [llength $ends]
+}
+
+proc write_timing_summary {file_name} {
+  set out [open $file_name w]
+  foreach {check side corner} {setup max slow hold min fast setup max fast hold min slow} {
+    lassign [corner_slack $corner $side] worst total failing
+    puts $out [format "%-5s %-4s WNS %8.1f ps  TNS %10.1f ps  failing %d" $check $corner $worst $total $failing]
+  }
+  set slowest ""
+  set slew 0.0
+  foreach pin [all_registers -clock_pins] {
+    set pin_slew [get_property $pin slew_max]
+    if {$pin_slew > $slew} {
+      set slew $pin_slew
+      set slowest [get_full_name $pin]
+    }
+  }
+  puts $out [format "clock pin slew at most %.1f ps (%s), over both corners" $slew $slowest]
+  foreach corner {slow fast} {
+    foreach clock {clk ctrl_clk} {
+      set early {}
+      set late {}
+      foreach pin [all_registers -clock_pins -clock $clock] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match fakeram* $master] || [string match ICG* $master]} continue
+        lappend early [clock_arrival $pin $corner early]
+        lappend late [clock_arrival $pin $corner late]
+      }
+      set first [tcl::mathfunc::min {*}$early]
+      set last [tcl::mathfunc::max {*}$late]
+      puts $out [format "%-8s %-4s register latency %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" $clock $corner \
+        $first $last [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $early])}] \
+        [expr {$last - $first}]]
+    }
+  }
+  close $out
+}
+
+# Hold buffers by what they feed (macro inputs, scan inputs or other pins): the cells that are not
+# among those before a hold repair and whose names fit the pattern
+proc hold_buffer_kinds {cells_before {pattern *}} {
+  set kinds [dict create total 0 macro 0 scan 0 other 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $cells_before [$inst getName]] || ![string match $pattern [$inst getName]]} continue
+    set kind other
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set kind macro
+      } elseif {$kind eq "other" && [[$load getMTerm] getName] eq "SI"} {
+        set kind scan
+      }
+    }
+    dict incr kinds total
+    dict incr kinds $kind
+  }
+  return $kinds
+}
+
+# Markers in a report of the router's kind; a report that was not written has none
+proc marker_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}
+
+proc macro_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# Macro clock lead and macro input hold
+# The lead of a macro is the earliest clock arrival at a register that drives one of its inputs, less
+# the latest arrival at its own clock pin. Every macro input is listed with its hold slack at each corner.
+proc write_macro_clock_report {lead_file hold_file hold_buffers} {
+  set leads [open $lead_file w]
+  set holds [open $hold_file w]
+  puts $leads "# hold_buffers $hold_buffers"
+  puts $leads [join {macro corner macro_late register_early lead inputs hold_worst hold_failing} "\t"]
+  puts $holds [join {pin corner hold_slack} "\t"]
+  foreach inst [macro_instances] {
+    set cell [get_cells [$inst getName]]
+    set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
+    set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+    set registers {}
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+      if {[get_property $start is_register_clock]} {
+        lappend registers $start
+      }
+    }
+    foreach corner {slow fast} {
+      set macro_late [clock_arrival $clock_pin $corner late]
+      set register_early [tcl::mathfunc::min {*}[lmap pin $registers {clock_arrival $pin $corner early}]]
+      set ends [find_timing_paths -to $inputs -scenes $corner -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+      set worst ""
+      set failing 0
+      foreach end $ends {
+        set slack [get_property $end slack]
+        puts $holds [format "%s\t%s\t%.1f" [get_full_name [get_property $end endpoint]] $corner $slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$slack < 0} { incr failing }
+      }
+      puts $leads [format "%s\t%s\t%.1f\t%.1f\t%.1f\t%d\t%.1f\t%d" [get_full_name $cell] $corner $macro_late \
+        $register_early [expr {$register_early - $macro_late}] [llength $ends] $worst $failing]
+    }
+  }
+  close $leads
+  close $holds
+}
+
+# Timing, clock and electrical reports of a stage
+proc write_stage_reports {reports hold_buffers} {
+  write_timing_summary $reports/summary.rpt
+  write_macro_clock_report $reports/macro_clock.tsv $reports/macro_hold.tsv $hold_buffers
+  foreach corner {slow fast} {
+    report_clock_skew -scenes $corner -digits 1 > $reports/skew_$corner.rpt
+    report_clock_skew -hold -scenes $corner -digits 1 >> $reports/skew_$corner.rpt
+    report_clock_latency -scenes $corner -digits 1 > $reports/latency_$corner.rpt
+  }
+  report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/setup_paths.rpt
+  report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+  report_design_area >> $reports/summary.rpt
+}

@@ -1,0 +1,101 @@
+# Routing of latina_lsu
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+source $flow_dir/corners.tcl
+load_corners cts
+read_built_constraints
+set block [ord::get_db_block]
+set reports [stage_dir route]
+set platform_rules $platform/rcx_patterns.rules
+
+# Layers
+# Signals on M2 to M7 and clocks on M4 to M7; M8 and M9 carry the supply straps alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# Global route
+# M2 and M3 keep a share of their tracks for the pin access of the dense queue rows, and the upper
+# layers a little room for the detailed router. Any overflow stops the run here.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.1
+set_global_routing_layer_adjustment M4-M7 0.0
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
+set overflow [marker_count $reports/congestion.rpt]
+puts "route: global route overflow on $overflow gcell edges"
+if {$overflow > 0} {
+  error "route: the global route overflows"
+}
+
+# Repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -skip_last_gasp
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 5
+set hold_buffers [hold_buffer_kinds $cells_before]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+set overflow [marker_count $reports/congestion_repaired.rpt]
+puts "route: global route overflow on $overflow gcell edges after repair"
+
+# An incremental route that overflows gets one whole route again
+if {$overflow > 0} {
+  global_route -congestion_report_file $reports/congestion_repaired.rpt -congestion_iterations 100
+  set overflow [marker_count $reports/congestion_repaired.rpt]
+  puts "route: global route overflow on $overflow gcell edges after a new route"
+}
+if {$overflow > 0} {
+  error "route: the global route overflows after repair"
+}
+estimate_parasitics -global_routing
+
+write_db $reports/${design}_global.odb
+write_timing_summary $reports/global_summary.rpt
+write_macro_clock_report $reports/global_macro_clock.tsv $reports/global_macro_hold.tsv $hold_buffers
+puts "route: hold buffers $hold_buffers"
+
+# Detailed routing only starts from a timing that is nearly met
+set setup_floor -25.0
+lassign [corner_slack slow max] setup_worst
+lassign [corner_slack fast min] hold_worst
+puts [format "route: on global routes setup %.1f ps at SS, hold %.1f ps at FF" $setup_worst $hold_worst]
+if {$setup_worst < $setup_floor || $hold_worst < 0.0} {
+  error "route: timing on global routes is too far from met for detailed routing"
+}
+
+# Detailed route
+# A run that does not converge in the time limit stops with its violations, which the checks below report.
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -droute_time_limit 4500 -verbose 1
+set violations [finish_route]
+puts "route: $violations violations left"
+
+# Timing on extracted wires
+# A miss is repaired on the routed design, which reroutes and extracts again.
+set_extraction_rules_file $platform_rules
+extract_parasitics -for_timing
+lassign [corner_slack slow max] setup_worst
+lassign [corner_slack fast min] hold_worst
+lassign [corner_slack slow min] slow_hold_worst
+if {$setup_worst < 0.0 || $hold_worst < 0.0 || $slow_hold_worst < 0.0} {
+  repair_routed_timing -rounds 3 -hold_margin 2 -repair_args {-skip_pin_swap} -extract_args [list -ext_model_file $platform_rules]
+  set violations [finish_route]
+}
+
+check_antennas -report_file $reports/antenna.rpt
+set opens [check_wiring]
+detailed_route -check_only -output_drc $reports/drc_check.rpt
+set violations [marker_count $reports/drc_check.rpt]
+puts "route: $violations violations, $opens wiring faults"
+if {$violations > 0 || $opens > 0} {
+  error "route: the routed design has violations or wiring faults"
+}
+
+save_stage route
+
+write_stage_reports $reports [hold_buffer_kinds {} hold*]
