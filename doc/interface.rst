@@ -7,7 +7,7 @@ load and one store or atomic per cycle from the core on its west edge, returns l
 results and ordering replays on its east edge, talks to the L2 partition and its snoops on
 the north edge, and holds configuration, clocks, resets and test on the south edge. This
 document gives what can be seen at those ports. The block has one parameter, ``SQ_DEPTH``,
-the number of store-queue entries (24 by default, legal from 16 to 32). Nothing at the
+the number of store-queue entries (16 by default, legal from 16 to 32). Nothing at the
 ports depends on it except how many stores can be waiting.
 
 All core-side channels run on ``clk`` (1.25 ns). The configuration port runs on

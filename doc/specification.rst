@@ -317,7 +317,7 @@ sizing parameter. Each entry holds about 125 flops (doubleword address, mask, ag
 operation and state) and its share of the age matrix, plus a 33-bit comparator, the cover
 logic, its clock gate and its leg of the forwarding multiplexer, about 350 instances in all
 (an estimate). The accepted range of 16 to 32 therefore moves the count by about 2,800
-instances either way from the default of 24.
+instances either way from the planned 24.
 
 The first synthesis runs at 24 and at 16 entries, giving counts N24 and N16. With the cost
 of one entry k = (N24 - N16) / 8, the depth is::
@@ -328,6 +328,10 @@ The age matrix grows with the square of the depth, so the chosen depth is synthe
 more to confirm the count. If the limited depth still misses 50,000 by more than the cost
 of a few entries, the planned size is corrected and the function kept. The load rate does
 not depend on the depth.
+
+The first synthesis gave 55,790 cells at 24 entries and 50,666 at 16, so k is about 640 and
+the formula asks for 16 (it gives 15, limited to 16). ``SQ_DEPTH`` is therefore 16. The
+synthesis run record in ``runs/`` has the counts at 16, 20, 24 and 32.
 
 
 Floorplan

@@ -2,7 +2,7 @@
 module latina_lsu
   import lsu_pkg::*;
 #(
-  parameter int SQ_DEPTH = 24
+  parameter int SQ_DEPTH = 16
 ) (
   // Clocks, resets and test
   input  logic clk,
@@ -149,6 +149,22 @@ module latina_lsu
   assign flush_valid = rob_flush_valid && !core_block;
   assign flush_age = rob_flush_age;
 
+  // The flush pins are registered once here, at the west edge. The queues, the lock table, the miss table and
+  // the atomic in flight remove flushed entries one edge late from this copy, and only the load pipeline, the
+  // ord_ register and two issue gates see the pins in the flush cycle.
+  logic late_flush_valid;
+  logic [AGE_W-1:0] late_flush_age;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      late_flush_valid <= 1'b0;
+      late_flush_age <= '0;
+    end else begin
+      late_flush_valid <= flush_valid;
+      late_flush_age <= flush_age;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       retire_age_q <= '0;
@@ -285,8 +301,8 @@ module latina_lsu
     .alloc_age(st_age),
     .alloc_op(st_op),
     .retire_age(retire_age_q),
-    .flush_valid(flush_valid),
-    .flush_age(flush_age),
+    .late_flush_valid(late_flush_valid),
+    .late_flush_age(late_flush_age),
     .match_valid(sq_match_valid),
     .match_addr(sq_match_addr),
     .match_mask(sq_match_mask),
@@ -366,6 +382,8 @@ module latina_lsu
     .retire_age(retire_age_q),
     .flush_valid(flush_valid),
     .flush_age(flush_age),
+    .late_flush_valid(late_flush_valid),
+    .late_flush_age(late_flush_age),
     .store_check_valid(store_take),
     .store_check_addr(st_addr[ADDR_W-1:3]),
     .store_check_mask(st_mask),
@@ -416,8 +434,8 @@ module latina_lsu
     .rst_n(core_rst_n),
     .holdoff_limit(holdoff_limit),
     .retire_age(retire_age_q),
-    .flush_valid(flush_valid),
-    .flush_age(flush_age),
+    .late_flush_valid(late_flush_valid),
+    .late_flush_age(late_flush_age),
     .request_age(lock_request_age),
     .request_ok(lock_request_ok),
     .lock_valid(lock_valid),
@@ -461,6 +479,8 @@ module latina_lsu
   logic load_parity_error;
   logic open_valid;
   logic [SET_W-1:0] open_set;
+  logic open_next_valid;
+  logic [SET_W-1:0] open_next_set;
   logic touch_valid;
   logic [SET_W-1:0] touch_set;
   logic [2:0] touch_way;
@@ -527,6 +547,12 @@ module latina_lsu
   logic [LINE_W-1:0] snoop_inval_line;
   logic atomic_busy_valid;
   logic [LINE_W-1:0] atomic_busy_line;
+  logic head_wait_valid;
+  logic [LINE_W-1:0] head_wait_line;
+  logic [AGE_W-1:0] head_wait_age;
+  logic atomic_wait_valid;
+  logic [LINE_W-1:0] atomic_wait_line;
+  logic [AGE_W-1:0] atomic_wait_age;
 
   // Tag control
   logic dup_read_request;
@@ -553,6 +579,8 @@ module latina_lsu
     .load_parity_error(load_parity_error),
     .open_valid(open_valid),
     .open_set(open_set),
+    .open_next_valid(open_next_valid),
+    .open_next_set(open_next_set),
     .touch_valid(touch_valid),
     .touch_set(touch_set),
     .touch_way(touch_way),
@@ -802,8 +830,8 @@ module latina_lsu
     .scan_en(scan_en),
     .core_block(core_block),
     .fill_hold(fill_hold),
-    .flush_valid(flush_valid),
-    .flush_age(flush_age),
+    .late_flush_valid(late_flush_valid),
+    .late_flush_age(late_flush_age),
     .pipe_request(pipe_miss_request),
     .pipe_line(pipe_miss_line),
     .pipe_excl(pipe_miss_excl),
@@ -813,6 +841,12 @@ module latina_lsu
     .drain_line(drain_miss_line),
     .drain_age(drain_miss_age),
     .drain_accept(drain_miss_accept),
+    .head_wait_valid(head_wait_valid),
+    .head_wait_line(head_wait_line),
+    .head_wait_age(head_wait_age),
+    .atomic_wait_valid(atomic_wait_valid),
+    .atomic_wait_line(atomic_wait_line),
+    .atomic_wait_age(atomic_wait_age),
     .busy_valid(miss_busy_valid),
     .busy_line(miss_busy_line),
     .filling_valid(miss_filling_valid),
@@ -849,6 +883,8 @@ module latina_lsu
     .l2_fill_data(l2_fill_data),
     .l2_fill_state(l2_fill_state),
     .fill_block(fill_block),
+    .open_next_valid(open_next_valid),
+    .open_next_set(open_next_set),
     .fill_request(fill_request),
     .fill_way(fill_way),
     .fill_address(fill_address),
@@ -903,6 +939,7 @@ module latina_lsu
     .pin_line(pin_line),
     .victim_valid(miss_victim_valid),
     .victim_line(miss_victim_line),
+    .filling_valid(miss_filling_valid),
     .hold_valid(miss_hold_valid),
     .entry_line(miss_entry_line),
     .open_valid(open_valid),
@@ -938,7 +975,8 @@ module latina_lsu
     .scan_en(scan_en),
     .core_block(core_block),
     .flush_valid(flush_valid),
-    .flush_age(flush_age),
+    .late_flush_valid(late_flush_valid),
+    .late_flush_age(late_flush_age),
     .retire_age(retire_age_q),
     .atomic_oldest_only(atomic_oldest_only),
     .head_valid(sq_head_valid),
@@ -994,6 +1032,14 @@ module latina_lsu
     .atomic_way(atomic_way),
     .atomic_busy_valid(atomic_busy_valid),
     .atomic_busy_line(atomic_busy_line),
+    .head_wait_valid(head_wait_valid),
+    .head_wait_line(head_wait_line),
+    .head_wait_age(head_wait_age),
+    .atomic_wait_valid(atomic_wait_valid),
+    .atomic_wait_line(atomic_wait_line),
+    .atomic_wait_age(atomic_wait_age),
+    .snoop_wait_valid(lock_query_valid),
+    .snoop_wait_line(lock_query_line),
     .return_request(return_request),
     .return_age(return_age),
     .return_data(return_data),

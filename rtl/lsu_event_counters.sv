@@ -31,12 +31,34 @@ module lsu_event_counters
     end
   end
 
+  // Increment with carry lookahead over groups of four bits. Written out, because synthesis maps a plain +1
+  // as a ripple chain that misses the cycle.
+  function automatic logic [31:0] increment(input logic [31:0] value);
+    logic [7:0] group_ones;
+    logic [7:0] group_carry;
+    logic [31:0] carry;
+    for (int g = 0; g < 8; g++) begin
+      group_ones[g] = &value[g*4 +: 4];
+    end
+    group_carry[0] = 1'b1;
+    for (int g = 1; g < 8; g++) begin
+      group_carry[g] = &(group_ones | ~8'((1 << g) - 1));
+    end
+    for (int g = 0; g < 8; g++) begin
+      carry[g*4] = group_carry[g];
+      carry[g*4+1] = group_carry[g] && value[g*4];
+      carry[g*4+2] = group_carry[g] && (&value[g*4 +: 2]);
+      carry[g*4+3] = group_carry[g] && (&value[g*4 +: 3]);
+    end
+    return value ^ carry;
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < COUNTERS; k++) begin
       if (!rst_n || counter_clear[k]) begin
         counter_value[k] <= '0;
       end else if (event_q[k]) begin
-        counter_value[k] <= counter_value[k] + 32'd1;
+        counter_value[k] <= increment(counter_value[k]);
       end
     end
   end

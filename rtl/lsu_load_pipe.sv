@@ -3,7 +3,8 @@
 // A load taken at edge e wins or loses the array slot in I, drives the tag and data macros and the
 // store-queue match from A, compares tags and registers every way's doubleword in T, and selects the hit
 // way or the forwarded store in M, so O drives the east pins exactly four edges after the load was taken.
-// An atomic's read uses the same stages and may take the place of the load in I, which then replays.
+// An atomic's read uses the same stages and enters I only in a cycle without a new load; for a favoured
+// atomic ld_ready drops for one cycle to make that room.
 // The arbiter gives the tag macro and each data way to one user per cycle, in the order fill beat, drain
 // write, tag write, engine read, line read, load, drain read.
 module lsu_load_pipe
@@ -170,7 +171,7 @@ module lsu_load_pipe
   logic i_enable;
 
   assign load_take = ld_valid && ld_ready_q;
-  assign atomic_taken = atomic_issue && (!load_take || atomic_raise) && !core_block;
+  assign atomic_taken = atomic_issue && !load_take && !core_block;
   assign i_enable = load_take || atomic_taken;
   assign ld_ready = ld_ready_q;
   assign lq_accept = load_take;
@@ -364,8 +365,9 @@ module lsu_load_pipe
       if (filling_valid[m] && (filling_line[m] == t_line)) begin
         line_pending = 1'b1;
       end
-      // An atomic must not lock a line that is being evicted, because the lock could not keep it
-      if (t_atomic_q && victim_valid[m] && (victim_line[m] == t_line)) begin
+      // A victim line replays from the lookup that chose it, since its writeback may already have reached
+      // the L2, and an atomic could not lock it anyway
+      if (victim_valid[m] && (victim_line[m] == t_line)) begin
         line_pending = 1'b1;
       end
     end
@@ -396,7 +398,7 @@ module lsu_load_pipe
     end
   end
 
-  assign miss_request = t_access_q && t_slot_q && !sq_match_atomic && !sq_match_partial
+  assign miss_request = (t_load_q || t_atomic_q) && t_slot_q && !sq_match_atomic && !sq_match_partial
     && !load_parity_error && !line_pending && needs_line;
   assign miss_line = t_line;
   assign miss_excl = t_atomic_q;
@@ -408,7 +410,6 @@ module lsu_load_pipe
   logic m_load_q;
   logic m_access_q;
   logic m_atomic_q;
-  logic m_displaced_q;
   logic [AGE_W-1:0] m_load_age_q;
   logic [5:0] m_lq_q;
   logic [2:0] m_cause_q;
@@ -441,7 +442,6 @@ module lsu_load_pipe
   end
 
   always_ff @(posedge m_clock) begin
-    m_displaced_q <= t_atomic_q;
     m_load_age_q <= t_q.load_age;
     m_lq_q <= t_q.lq;
     m_cause_q <= t_cause;
@@ -472,7 +472,7 @@ module lsu_load_pipe
   end
 
   assign merged = (m_forward_q ? m_forward_data_q : way_data) & byte_mask;
-  assign m_replay = m_displaced_q || (m_cause_q != CAUSE_NONE);
+  assign m_replay = (m_cause_q != CAUSE_NONE);
   assign m_hit_line = m_access_q && (m_cause_q == CAUSE_NONE) && (|m_hit_ways_q);
 
   assign touch_valid = m_hit_line;
@@ -525,8 +525,9 @@ module lsu_load_pipe
   logic o_return_q;
   logic [5:0] o_lq_q;
 
+  // Only the valid bit depends on the flush pins in this cycle; the result fields load regardless
   assign m_result = m_load_q && !flushed(m_load_age_q, flush_valid, flush_age);
-  assign return_taken = return_request && !m_load_q && !flushed(return_age, flush_valid, flush_age);
+  assign return_taken = return_request && !m_load_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -540,11 +541,11 @@ module lsu_load_pipe
     end else begin
       o_valid_q <= m_result || return_taken;
       o_return_q <= return_taken;
-      if (m_result) begin
+      if (m_load_q) begin
         o_age_q <= m_load_age_q;
         o_data_q <= m_replay ? '0 : merged;
         o_replay_q <= m_replay;
-        o_cause_q <= m_displaced_q ? CAUSE_CONFLICT : m_cause_q;
+        o_cause_q <= m_cause_q;
         o_lq_q <= m_lq_q;
       end else if (return_taken) begin
         o_age_q <= return_age;
@@ -565,18 +566,21 @@ module lsu_load_pipe
   assign result_hit = o_valid_q && !o_replay_q && !o_return_q;
   assign result_partial = o_valid_q && (o_cause_q == CAUSE_PARTIAL);
 
-  // Load ready, with a one-cycle gap when an atomic result waits behind loads
+  // Load ready, with a one-cycle gap when an atomic result waits behind loads, or when a favoured atomic
+  // waits for stage I
   logic [2:0] gap_wait_q;
   logic gap_request;
+  logic room_request;
 
   assign gap_request = return_request && !return_taken && (gap_wait_q == '0);
+  assign room_request = atomic_issue && atomic_raise && load_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ld_ready_q <= 1'b0;
       gap_wait_q <= '0;
     end else begin
-      ld_ready_q <= !core_block && lq_space_next && !gap_request;
+      ld_ready_q <= !core_block && lq_space_next && !gap_request && !room_request;
       if (gap_request) begin
         gap_wait_q <= 3'd5;
       end else if (gap_wait_q != '0) begin

@@ -39,6 +39,8 @@ module lsu_load_queue
   input  logic [AGE_W-1:0] retire_age,
   input  logic flush_valid,
   input  logic [AGE_W-1:0] flush_age,
+  input  logic late_flush_valid,
+  input  logic [AGE_W-1:0] late_flush_age,
 
   // Late store check
   input  logic store_check_valid,
@@ -123,25 +125,11 @@ module lsu_load_queue
   logic [LQ_DEPTH-1:0] perform_hit;
   logic [LQ_DEPTH-1:0] held_q;
 
-  // Flush, one edge late
-  logic flush_q;
-  logic [AGE_W-1:0] flush_age_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_q <= 1'b0;
-      flush_age_q <= '0;
-    end else begin
-      flush_q <= flush_valid;
-      flush_age_q <= flush_age;
-    end
-  end
-
   assign alloc_write = free_first & {LQ_DEPTH{alloc_valid}};
 
   for (genvar i = 0; i < LQ_DEPTH; i++) begin : g_entry_age
     assign alloc_older[i] = age_older(alloc_age, age_q[i]);
-    assign flush_hit[i] = flush_q && !age_older(age_q[i], flush_age_q);
+    assign flush_hit[i] = late_flush_valid && !age_older(age_q[i], late_flush_age);
     assign retire_hit[i] = age_older(age_q[i], retire_age);
     assign free_hit[i] = free_valid && free_index == INDEX_W'(i);
     assign perform_hit[i] = perform_valid && perform_index == INDEX_W'(i);
@@ -300,7 +288,7 @@ module lsu_load_queue
     .rst_n(rst_n),
     .full_timeout(full_timeout),
     .valid(valid_q),
-    .hold(flush_q),
+    .hold(late_flush_valid),
     .older(older),
     .age(age_q),
     .escape_valid(escape_q),
@@ -328,7 +316,8 @@ module lsu_load_queue
   end
 
   // Merge, oldest first. A candidate at or younger than the floor is held back, since the core's flush from the
-  // floor removes it, and so is one that the last flush removed or that retired after it was taken.
+  // floor removes it, and so is one that the last flush removed. A load candidate that retired after it was
+  // picked is still reported, because dropping it would delay the younger flags behind it.
   logic [3:0] source_valid;
   logic [AGE_W-1:0] source_age [4];
 
@@ -344,7 +333,11 @@ module lsu_load_queue
   logic [3:0] source_live;
 
   for (genvar k = 0; k < 4; k++) begin : g_source
-    assign source_live[k] = source_valid[k] && !(floor_q && !age_older(source_age[k], floor_age_q)) && !(flush_q && !age_older(source_age[k], flush_age_q)) && !age_older(source_age[k], retire_age);
+    logic retired;
+
+    assign retired = (k != 0) && age_older(source_age[k], retire_age);
+    assign source_live[k] = source_valid[k] && !(floor_q && !age_older(source_age[k], floor_age_q))
+      && !(late_flush_valid && !age_older(source_age[k], late_flush_age)) && !retired;
   end
 
   logic first_valid;

@@ -16,8 +16,8 @@ module lsu_lock_table
 
   // Retirement and flush
   input  logic [AGE_W-1:0] retire_age,
-  input  logic flush_valid,
-  input  logic [AGE_W-1:0] flush_age,
+  input  logic late_flush_valid,
+  input  logic [AGE_W-1:0] late_flush_age,
 
   // Lock request
   input  logic [AGE_W-1:0] request_age,
@@ -110,20 +110,6 @@ module lsu_lock_table
 
   assign lock_write = free_first & {LOCKS{lock_valid}};
 
-  // Flush, one edge late
-  logic flush_q;
-  logic [AGE_W-1:0] flush_age_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_q <= 1'b0;
-      flush_age_q <= '0;
-    end else begin
-      flush_q <= flush_valid;
-      flush_age_q <= flush_age;
-    end
-  end
-
   logic store_check_q;
   logic [DWORD_W-1:0] store_check_addr_q;
   logic [AGE_W-1:0] store_check_age_q;
@@ -146,7 +132,7 @@ module lsu_lock_table
 
     assign open = valid_q[i] && !returned_q[i] && !retired_q[i];
     assign retire_hit[i] = age_older(age_q[i], retire_age);
-    assign flush_hit[i] = flush_q && !retired_q[i] && !age_older(age_q[i], flush_age_q);
+    assign flush_hit[i] = late_flush_valid && !retired_q[i] && !age_older(age_q[i], late_flush_age);
     assign complete_hit[i] = complete_valid && age_q[i] == complete_age;
     assign cancel_hit[i] = cancel_valid && !retired_q[i] && !executed_q[i] && age_q[i] == cancel_age;
     assign release_hit[i] = release_valid && retired_q[i] && age_q[i] == release_age;

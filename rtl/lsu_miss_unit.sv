@@ -13,8 +13,8 @@ module lsu_miss_unit
   input  logic scan_en,
   input  logic core_block,
   input  logic [7:0] fill_hold,
-  input  logic flush_valid,
-  input  logic [AGE_W-1:0] flush_age,
+  input  logic late_flush_valid,
+  input  logic [AGE_W-1:0] late_flush_age,
 
   // Miss requests from the load pipeline and the drain
   input  logic pipe_request,
@@ -26,6 +26,14 @@ module lsu_miss_unit
   input  logic [LINE_W-1:0] drain_line,
   input  logic [AGE_W-1:0] drain_age,
   output logic drain_accept,
+
+  // Store-queue accesses that wait to own a line: the drain head and the oldest atomic
+  input  logic head_wait_valid,
+  input  logic [LINE_W-1:0] head_wait_line,
+  input  logic [AGE_W-1:0] head_wait_age,
+  input  logic atomic_wait_valid,
+  input  logic [LINE_W-1:0] atomic_wait_line,
+  input  logic [AGE_W-1:0] atomic_wait_age,
 
   // Entry status
   output logic [MISS_IDS-1:0] busy_valid,
@@ -70,6 +78,8 @@ module lsu_miss_unit
   input  logic [127:0] l2_fill_data,
   input  logic [1:0] l2_fill_state,
   input  logic fill_block,
+  input  logic open_next_valid,
+  input  logic [SET_W-1:0] open_next_set,
   output logic fill_request,
   output logic [2:0] fill_way,
   output logic [7:0] fill_address,
@@ -148,6 +158,29 @@ module lsu_miss_unit
 
   assign first_free = lowest(free);
 
+  // A load miss to a line that a store or atomic waits to own asks for ownership, and its fill is held for
+  // that store or atomic rather than for the load
+  logic head_waits;
+  logic atomic_waits;
+  logic pipe_owner;
+  logic [AGE_W-1:0] pipe_owner_age;
+
+  assign head_waits = head_wait_valid && (head_wait_line == pipe_line);
+  assign atomic_waits = atomic_wait_valid && (atomic_wait_line == pipe_line);
+  assign pipe_owner = pipe_excl || head_waits || atomic_waits;
+
+  always_comb begin
+    if (pipe_excl) begin
+      pipe_owner_age = pipe_age;
+    end else if (head_waits) begin
+      pipe_owner_age = head_wait_age;
+    end else if (atomic_waits) begin
+      pipe_owner_age = atomic_wait_age;
+    end else begin
+      pipe_owner_age = pipe_age;
+    end
+  end
+
   assign pipe_alloc = pipe_request && !(|pipe_match) && (|free);
   assign pipe_accept = pipe_request && ((|pipe_match) || (|free));
   assign drain_alloc = drain_request && !(|drain_match) && (|free) && !pipe_alloc;
@@ -195,12 +228,24 @@ module lsu_miss_unit
   assign fill_take = l2_fill_valid && fill_ready_q;
   assign l2_fill_ready = fill_ready_q;
 
+  // No beat is taken while a tag read-modify-write of a set with a fill due is open
+  logic fill_set_open;
+
+  always_comb begin
+    fill_set_open = 1'b0;
+    for (int m = 0; m < MISS_IDS; m++) begin
+      if (((state_q[m] == MISS_SENT) || (state_q[m] == MISS_FILL)) && (line_set(line_q[m]) == open_next_set)) begin
+        fill_set_open = open_next_valid;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_ready_q <= 1'b0;
       fill_valid_q <= 1'b0;
     end else begin
-      fill_ready_q <= !core_block && !fill_block;
+      fill_ready_q <= !core_block && !fill_block && !fill_set_open;
       fill_valid_q <= fill_take;
     end
   end
@@ -346,9 +391,11 @@ module lsu_miss_unit
   logic [1:0] send_pick;
   logic send_load;
 
+  // A line whose snoop data is still going out is asked for only after its last beat, so the L2 never sees
+  // the request ahead of the data
   always_comb begin
     for (int m = 0; m < MISS_IDS; m++) begin
-      wants_send[m] = (state_q[m] == MISS_REQUEST);
+      wants_send[m] = (state_q[m] == MISS_REQUEST) && !(snoop_read_request && (snoop_read_line == line_q[m]));
     end
   end
 
@@ -406,6 +453,9 @@ module lsu_miss_unit
     logic [LINE_W-1:0] line;
     logic excl;
     logic [AGE_W-1:0] age;
+    logic owner;
+    logic pipe_takes_hold;
+    logic drain_takes_hold;
     logic [2:0] way;
     logic [TAG_W-1:0] victim_tag;
     logic [1:0] grant;
@@ -429,9 +479,14 @@ module lsu_miss_unit
     assign mine_op_done = op_done && op_busy_q && (op_owner_q == 2'(m));
     assign used = (pipe_used_valid && (pipe_used_line == line) && (pipe_used_age == age))
       || (drain_used_valid && (drain_used_line == line) && (drain_used_age == age));
-    assign flushed_requester = flush_valid && !age_older(age, flush_age);
+    assign flushed_requester = late_flush_valid && !age_older(age, late_flush_age);
     assign allocate = (pipe_alloc || drain_alloc) && (first_free == 2'(m));
-    assign merge_excl = ((pipe_request && pipe_excl && pipe_match[m]) || (drain_request && drain_match[m])) && unsent[m];
+    assign merge_excl = ((pipe_request && pipe_owner && pipe_match[m]) || (drain_request && drain_match[m])) && unsent[m];
+    // The hold goes to the oldest store or atomic that asks for the line before its fill is installed
+    assign pipe_takes_hold = pipe_request && pipe_owner && pipe_match[m] && (excl || unsent[m])
+      && (!owner || age_older(pipe_owner_age, age));
+    assign drain_takes_hold = drain_request && drain_match[m] && (excl || unsent[m])
+      && (!owner || age_older(drain_age, age));
     // The gate opens from registered state only, since an allocation and a fill beat are known late in the
     // cycle. The fields change in no other state than these.
     assign entry_enable = (state != MISS_INSTALL) && (state != MISS_HOLD);
@@ -458,10 +513,20 @@ module lsu_miss_unit
     always_ff @(posedge entry_clock) begin
       if (allocate) begin
         line <= pipe_alloc ? pipe_line : drain_line;
-        excl <= pipe_alloc ? pipe_excl : 1'b1;
-        age <= pipe_alloc ? pipe_age : drain_age;
-      end else if (merge_excl) begin
-        excl <= 1'b1;
+        excl <= pipe_alloc ? pipe_owner : 1'b1;
+        age <= pipe_alloc ? pipe_owner_age : drain_age;
+        owner <= pipe_alloc ? pipe_owner : 1'b1;
+      end else begin
+        if (merge_excl) begin
+          excl <= 1'b1;
+        end
+        if (pipe_takes_hold) begin
+          age <= pipe_owner_age;
+          owner <= 1'b1;
+        end else if (drain_takes_hold) begin
+          age <= drain_age;
+          owner <= 1'b1;
+        end
       end
       if (mine_op_done && (state == MISS_LOOKUP)) begin
         if (result_hit) begin
@@ -553,7 +618,8 @@ module lsu_miss_unit
     assign hold_valid[m] = (state == MISS_HOLD);
     assign victim_valid[m] = (state == MISS_WRITEBACK) || (state == MISS_INVALIDATE);
     assign victim_line[m] = {victim_tag, line_set(line)};
-    assign reserved_valid[m] = !free[m] && (state != MISS_LOOKUP) && (state != MISS_HOLD);
+    // A held line keeps its way out of the victim choice too
+    assign reserved_valid[m] = !free[m] && (state != MISS_LOOKUP);
     assign reserved_set[m] = line_set(line);
     assign reserved_way[m] = way;
   end

@@ -2,10 +2,10 @@
 //
 // Snoops queue in a two-entry buffer and flow through a read stage and a compare stage, so a snoop
 // that misses or changes nothing is answered one per cycle without touching the array. A snoop whose
-// line is locked, pinned, being evicted, held after a fill, or whose set has an open read-modify-write
-// waits in the compare stage and looks the line up again. A hit that changes the state goes to the tag
-// engine, which decides from the main tag, and a line in M is read out on the writeback channel before
-// the response.
+// line is locked, pinned, being evicted, being filled or held after a fill, or whose set has an open
+// read-modify-write waits in the compare stage and looks the line up again. A hit that changes the state
+// goes to the tag engine, which decides from the main tag, and a line in M is read out on the writeback
+// channel before the response.
 module lsu_snoop
   import lsu_pkg::*;
 (
@@ -39,6 +39,7 @@ module lsu_snoop
   input  logic [LINE_W-1:0] pin_line,
   input  logic [MISS_IDS-1:0] victim_valid,
   input  logic [MISS_IDS-1:0][LINE_W-1:0] victim_line,
+  input  logic [MISS_IDS-1:0] filling_valid,
   input  logic [MISS_IDS-1:0] hold_valid,
   input  logic [MISS_IDS-1:0][LINE_W-1:0] entry_line,
   input  logic open_valid,
@@ -140,7 +141,8 @@ module lsu_snoop
       || (open_valid && (open_set == line_set(c_line_q)))
       || (atomic_busy_valid && (atomic_busy_line == c_line_q));
     for (int m = 0; m < MISS_IDS; m++) begin
-      if ((victim_valid[m] && (victim_line[m] == c_line_q)) || (hold_valid[m] && (entry_line[m] == c_line_q))) begin
+      if ((victim_valid[m] && (victim_line[m] == c_line_q))
+          || ((filling_valid[m] || hold_valid[m]) && (entry_line[m] == c_line_q))) begin
         hazard = 1'b1;
       end
     end

@@ -17,7 +17,8 @@ module lsu_store_drain
   input  logic scan_en,
   input  logic core_block,
   input  logic flush_valid,
-  input  logic [AGE_W-1:0] flush_age,
+  input  logic late_flush_valid,
+  input  logic [AGE_W-1:0] late_flush_age,
   input  logic [AGE_W-1:0] retire_age,
   input  logic atomic_oldest_only,
 
@@ -81,6 +82,14 @@ module lsu_store_drain
   input  logic [2:0] atomic_way,
   output logic atomic_busy_valid,
   output logic [LINE_W-1:0] atomic_busy_line,
+  output logic head_wait_valid,
+  output logic [LINE_W-1:0] head_wait_line,
+  output logic [AGE_W-1:0] head_wait_age,
+  output logic atomic_wait_valid,
+  output logic [LINE_W-1:0] atomic_wait_line,
+  output logic [AGE_W-1:0] atomic_wait_age,
+  input  logic snoop_wait_valid,
+  input  logic [LINE_W-1:0] snoop_wait_line,
 
   // Result return on the load result port
   output logic return_request,
@@ -208,8 +217,11 @@ module lsu_store_drain
 
   assign drain_raise = raise_q;
 
-  // Drain sequence
+  // Drain sequence. The head line is copied into the drain at the start, so the miss table, the tag engine
+  // and the victim choice see a register close to them rather than the store queue's head.
   drain_state_t drain_q;
+  logic [LINE_W-1:0] line_q;
+  logic [AGE_W-1:0] age_q;
   logic [2:0] way_q;
   logic [1:0] wait_q;
   logic [127:0] row_q;
@@ -226,7 +238,13 @@ module lsu_store_drain
       drain_q <= DRAIN_IDLE;
       way_q <= '0;
       wait_q <= '0;
+      line_q <= '0;
+      age_q <= '0;
     end else begin
+      if (start) begin
+        line_q <= head_line;
+        age_q <= head_age;
+      end
       wait_q <= (drain_q == DRAIN_READ) ? wait_q + 2'd1 : '0;
       case (drain_q)
         DRAIN_IDLE: begin
@@ -237,7 +255,7 @@ module lsu_store_drain
         DRAIN_LOOKUP: begin
           if (op_done) begin
             way_q <= result_way;
-            if (line_busy(head_line, busy_valid, busy_line, victim_valid, victim_line)) begin
+            if (line_busy(line_q, busy_valid, busy_line, victim_valid, victim_line)) begin
               drain_q <= DRAIN_IDLE;
             end else if (result_hit && result_state[1]) begin
               drain_q <= DRAIN_READ;
@@ -278,11 +296,11 @@ module lsu_store_drain
 
   assign op_request = (drain_q == DRAIN_LOOKUP);
   assign op_code = TOP_OWN;
-  assign op_line = head_line;
+  assign op_line = line_q;
 
   assign miss_request = (drain_q == DRAIN_MISS);
-  assign miss_line = head_line;
-  assign miss_age = head_age;
+  assign miss_line = line_q;
+  assign miss_age = age_q;
 
   assign drain_read_request = (drain_q == DRAIN_READ);
   assign drain_write_request = (drain_q == DRAIN_WRITE);
@@ -322,11 +340,11 @@ module lsu_store_drain
   assign release_valid = pop && head_atomic;
   assign release_age = head_age;
   assign used_valid = pop;
-  assign used_line = head_line;
-  assign used_age = head_age;
+  assign used_line = line_q;
+  assign used_age = age_q;
 
   assign pin_valid = (drain_q != DRAIN_IDLE) && (drain_q != DRAIN_MISS);
-  assign pin_line = head_line;
+  assign pin_line = line_q;
   assign pin_way_valid = pin_valid && (drain_q != DRAIN_LOOKUP);
   assign pin_way = way_q;
 
@@ -348,7 +366,9 @@ module lsu_store_drain
   logic lock_take;
   logic execute;
 
-  assign flight_flushed = flush_valid && !age_older(flight_age_q, flush_age);
+  // The atomic in flight sees the flush one edge late. A lock or result that lands at the flush edge itself is
+  // removed one edge later by the lock table and the store queue.
+  assign flight_flushed = late_flush_valid && !age_older(flight_age_q, late_flush_age);
   // The oldest atomic is checked one cycle after it is presented, from registers
   logic candidate_valid_q;
   logic [LINE_W-1:0] candidate_line_q;
@@ -367,6 +387,39 @@ module lsu_store_drain
   end
 
   assign line_waiting = line_busy(candidate_line_q, busy_valid, busy_line, victim_valid, victim_line);
+  // The head store waits to own its line; a registered copy goes to the miss table
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_wait_valid <= 1'b0;
+      head_wait_line <= '0;
+      head_wait_age <= '0;
+    end else begin
+      head_wait_valid <= head_valid;
+      head_wait_line <= head_line;
+      head_wait_age <= head_age;
+    end
+  end
+
+  assign atomic_wait_valid = candidate_valid_q;
+  assign atomic_wait_line = candidate_line_q;
+  assign atomic_wait_age = candidate_age_q;
+
+  // An atomic whose line fill is held for it is favoured like the one at the retirement pointer
+  logic held_for_candidate;
+  logic held_for_flight;
+
+  always_comb begin
+    held_for_candidate = 1'b0;
+    held_for_flight = 1'b0;
+    for (int m = 0; m < MISS_IDS; m++) begin
+      if (hold_valid[m] && (entry_line[m] == candidate_line_q)) begin
+        held_for_candidate = 1'b1;
+      end
+      if (hold_valid[m] && (entry_line[m] == flight_addr_q[DWORD_W-1:3])) begin
+        held_for_flight = 1'b1;
+      end
+    end
+  end
   assign oldest_ok = !atomic_oldest_only || ((candidate_age_q == retire_age) && !retired_present);
 
   // The line, order and lock checks are registered too, and hold while the same age is presented
@@ -383,11 +436,10 @@ module lsu_store_drain
     end
   end
 
-  // The store queue drops flushed entries one edge late, so an atomic that this cycle's flush removes is
-  // not issued
+  // The store queue drops flushed entries one edge late, so no atomic is issued in a flush cycle
   assign atomic_issue = atomic_valid && issue_ok_q && (issue_ok_age_q == atomic_age) && !flight_q && (backoff_q == '0)
-    && !(flush_valid && !age_older(atomic_age, flush_age));
-  assign atomic_raise = (atomic_age == retire_age);
+    && !flush_valid;
+  assign atomic_raise = (atomic_age == retire_age) || held_for_candidate;
   assign issue_addr = atomic_addr;
   assign issue_mask = atomic_mask;
   assign issue_age = atomic_age;
@@ -412,8 +464,13 @@ module lsu_store_drain
     flight_age_q <= atomic_age;
   end
 
-  // The line is locked in the cycle the atomic samples the store queue and the tags
-  assign lock_take = atomic_in_a && flight_q && !abort_q && !flight_flushed && lock_request_ok;
+  // The line is locked in the cycle the atomic samples the store queue and the tags. A snoop waiting for the
+  // line keeps the lock off unless the fill is held for this atomic, so that an atomic flagged by the hold-off
+  // limit and issued again at once cannot lock the line again before that snoop is answered.
+  logic snoop_blocks;
+
+  assign snoop_blocks = snoop_wait_valid && (snoop_wait_line == flight_addr_q[DWORD_W-1:3]) && !held_for_flight;
+  assign lock_take = atomic_in_a && flight_q && !abort_q && !flight_flushed && lock_request_ok && !snoop_blocks;
   assign execute = atomic_done && atomic_ok && locked_q && !abort_q && !flight_flushed;
 
   always_ff @(posedge clk) begin
@@ -514,7 +571,8 @@ module lsu_store_drain
   assign cancel_age = flight_age_q;
 
   // Old value back to the core
-  assign return_request = lock_return_valid && !retired_present && !(flush_valid && !age_older(lock_return_age, flush_age));
+  // No result leaves in a flush cycle, so the flush pins reach only this gate here
+  assign return_request = lock_return_valid && !retired_present && !flush_valid;
   assign return_age = lock_return_age;
   assign return_data = lock_return_data;
   assign lock_returned = return_taken;

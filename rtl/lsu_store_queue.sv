@@ -7,7 +7,7 @@
 module lsu_store_queue
   import lsu_pkg::*;
 #(
-  parameter int SQ_DEPTH = 24,
+  parameter int SQ_DEPTH = 16,
   localparam int INDEX_W = $clog2(SQ_DEPTH)
 ) (
   input  logic clk,
@@ -29,8 +29,8 @@ module lsu_store_queue
 
   // Retirement and flush
   input  logic [AGE_W-1:0] retire_age,
-  input  logic flush_valid,
-  input  logic [AGE_W-1:0] flush_age,
+  input  logic late_flush_valid,
+  input  logic [AGE_W-1:0] late_flush_age,
 
   // Load match request, stage A
   input  logic match_valid,
@@ -125,19 +125,13 @@ module lsu_store_queue
   assign free_two = |(free_vector & (free_vector - 1'b1));
   assign space_next = free_two | (free_one & !alloc_valid);
 
-  // Flush, one edge late
-  logic flush_q;
-  logic [AGE_W-1:0] flush_age_q;
+  // Flush, one edge late; the entry written at the flush edge is kept
   logic [SQ_DEPTH-1:0] new_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush_q <= 1'b0;
-      flush_age_q <= '0;
       new_q <= '0;
     end else begin
-      flush_q <= flush_valid;
-      flush_age_q <= flush_age;
       new_q <= alloc_write;
     end
   end
@@ -145,7 +139,7 @@ module lsu_store_queue
   // Per-entry age tests
   for (genvar i = 0; i < SQ_DEPTH; i++) begin : g_entry_age
     assign alloc_older[i] = !retired_q[i] && age_older(alloc_age, age_q[i]);
-    assign flush_hit[i] = flush_q && valid_q[i] && !new_q[i] && !retired_q[i] && !age_older(age_q[i], flush_age_q);
+    assign flush_hit[i] = late_flush_valid && valid_q[i] && !new_q[i] && !retired_q[i] && !age_older(age_q[i], late_flush_age);
     assign retire_hit[i] = age_older(age_q[i], retire_age);
     assign result_write[i] = result_valid && result_index == INDEX_W'(i) && valid_q[i] && atomic_q[i] && !executed_q[i] && age_q[i] == result_age;
   end
@@ -379,7 +373,7 @@ module lsu_store_queue
     .rst_n(rst_n),
     .full_timeout(full_timeout),
     .valid(valid_q),
-    .hold(retired_present || flush_q),
+    .hold(retired_present || late_flush_valid),
     .older(older),
     .age(age_q),
     .escape_valid(escape_valid),

@@ -27,9 +27,11 @@ module lsu_tag_ctrl
   output logic [1:0] load_hit_state,
   output logic load_parity_error,
 
-  // Open read-modify-write, for loads and snoops
+  // Open read-modify-write, for loads and snoops, and the one open in the next cycle for the fill ready
   output logic open_valid,
   output logic [SET_W-1:0] open_set,
+  output logic open_next_valid,
+  output logic [SET_W-1:0] open_next_set,
 
   // Pseudo-LRU update by load hits
   input  logic touch_valid,
@@ -333,6 +335,7 @@ module lsu_tag_ctrl
 
   // Way decode of both rows
   logic [WAYS-1:0] main_bad;
+  logic [WAYS-1:0] main_state_valid;
   logic [WAYS-1:0] main_present;
   logic [WAYS-1:0] main_tag_match;
   logic [WAYS-1:0] main_match;
@@ -345,7 +348,8 @@ module lsu_tag_ctrl
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       main_bad[w] = entry_bad(main_row[w*ENTRY_W +: ENTRY_W]);
-      main_present[w] = (main_row[w*ENTRY_W+TAG_W +: 2] != MESI_I) && !main_bad[w];
+      main_state_valid[w] = (main_row[w*ENTRY_W+TAG_W +: 2] != MESI_I);
+      main_present[w] = main_state_valid[w] && !main_bad[w];
       main_tag_match[w] = (main_row[w*ENTRY_W+TAG_W +: 2] != MESI_I) && (main_row[w*ENTRY_W +: TAG_W] == compare_tag);
       main_match[w] = main_tag_match[w] && !main_bad[w];
       dup_bad[w] = entry_bad(dup_row[w*ENTRY_W +: ENTRY_W]);
@@ -422,8 +426,22 @@ module lsu_tag_ctrl
   end
 
   assign free_ways = ~blocked;
-  assign empty_ways = free_ways & ~main_present;
-  assign plru_way = plru_victim(plru_trees[op_set]);
+  // Empty ways are found from the state bits alone, to keep the parity trees off the victim choice. A way
+  // with a parity error is given back as an invalid victim below.
+  assign empty_ways = free_ways & ~main_state_valid;
+  // The pseudo-LRU way is taken in the access cycle, one cycle before the row arrives. A touch in between
+  // only makes the choice a little less recent, and blocked ways are still skipped below.
+  logic [2:0] plru_way_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plru_way_q <= '0;
+    end else if (engine_q == ENGINE_ACCESS) begin
+      plru_way_q <= plru_victim(plru_trees[op_set]);
+    end
+  end
+
+  assign plru_way = plru_way_q;
 
   always_comb begin
     if (|empty_ways) begin
@@ -536,14 +554,22 @@ module lsu_tag_ctrl
 
   assign open_valid = may_write_q && (engine_q != ENGINE_IDLE);
   assign open_set = op_set;
+  assign open_next_valid = (engine_read_grant && (pick_code != TOP_LOOKUP))
+    || (may_write_q && ((engine_q == ENGINE_ACCESS) || (engine_q == ENGINE_READ)));
+  assign open_next_set = engine_read_grant ? line_set(pick_line) : op_set;
 
-  // Results and load-queue check
+  // Results and load-queue check. A lock taken by an atomic that read the set just before the victim choice
+  // is seen only here, so the victim is dropped again and the miss looks the set up once more.
+  logic result_victim_valid_q;
+
+  assign result_victim_valid = result_victim_valid_q && !victim_locked_ways[result_victim_way];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_hit <= 1'b0;
       result_way <= '0;
       result_state <= MESI_I;
-      result_victim_valid <= 1'b0;
+      result_victim_valid_q <= 1'b0;
       result_victim_way <= '0;
       result_victim_tag <= '0;
       result_victim_state <= MESI_I;
@@ -554,7 +580,7 @@ module lsu_tag_ctrl
       result_hit <= |main_match;
       result_way <= main_hit_way;
       result_state <= main_hit_state;
-      result_victim_valid <= |free_ways;
+      result_victim_valid_q <= |free_ways;
       result_victim_way <= victim_way;
       result_victim_tag <= main_row[victim_way*ENTRY_W +: TAG_W];
       result_victim_state <= main_bad[victim_way] ? MESI_I : main_row[victim_way*ENTRY_W+TAG_W +: 2];
@@ -570,16 +596,35 @@ module lsu_tag_ctrl
   assign check_valid = check_pending_q && (engine_q == ENGINE_WRITE);
   assign check_line = check_line_q;
 
-  // Parity errors found by any read start a scrub of that way
+  // Parity errors found by any read start a scrub of that way. The per-way errors are registered first, so
+  // the error log and the scrub start one cycle after the read.
+  logic [WAYS-1:0] main_bad_q;
+  logic [WAYS-1:0] dup_bad_q;
+  logic [SET_W-1:0] main_bad_set_q;
+  logic [SET_W-1:0] dup_bad_set_q;
   logic main_error;
   logic dup_error;
   logic [SET_W-1:0] error_set;
   logic [2:0] error_way;
 
-  assign main_error = main_read_valid_q && (|main_bad);
-  assign dup_error = dup_read_valid_q && (|dup_bad);
-  assign error_set = main_error ? main_read_set_q : dup_read_set_q;
-  assign error_way = main_error ? first_index(main_bad) : first_index(dup_bad);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_bad_q <= '0;
+      dup_bad_q <= '0;
+      main_bad_set_q <= '0;
+      dup_bad_set_q <= '0;
+    end else begin
+      main_bad_q <= main_read_valid_q ? main_bad : '0;
+      dup_bad_q <= dup_read_valid_q ? dup_bad : '0;
+      main_bad_set_q <= main_read_set_q;
+      dup_bad_set_q <= dup_read_set_q;
+    end
+  end
+
+  assign main_error = |main_bad_q;
+  assign dup_error = |dup_bad_q;
+  assign error_set = main_error ? main_bad_set_q : dup_bad_set_q;
+  assign error_way = main_error ? first_index(main_bad_q) : first_index(dup_bad_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
