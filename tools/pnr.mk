@@ -1,0 +1,166 @@
+# Place and route of latina_lsu with laypnr, included by the top Makefile
+# Each stage runs in its own folder and publishes only the files whose content changed.
+
+PNR_VERSION := $(shell laypnr --version)
+PNR_THREADS ?= 8
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+FLOORPLAN_FLOW := $(addprefix flow/latina_lsu/,setup.tcl query.tcl scan.tcl floorplan.tcl pdn.tcl)
+PLACE_FLOW := $(addprefix flow/latina_lsu/,setup.tcl scan.tcl place.tcl)
+LAYOUT_RESULTS := $(DESIGN).odb $(DESIGN).def $(DESIGN).v
+pnr_run = LAYOUT_DIR=$(BUILD) LAYOUT_OUT=$(BUILD)/$(1)/run LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
+	laypnr $(2) -threads $(PNR_THREADS) -exit flow/latina_lsu/$(1).tcl > $(BUILD)/$(1)/run/$(1).log 2>&1 \
+	|| { grep -E '^(Error|\[ERROR)' $(BUILD)/$(1)/run/$(1).log | tail -20; exit 1; }
+
+# The floorplan reads the constraints first, and stops on any that matches nothing or is dropped
+PNR_STRICT := --no-guess
+
+floorplan: $(BUILD)/floorplan/done
+place: $(BUILD)/place/done
+
+$(BUILD)/floorplan/done: $(LAYOUT_NETLIST) \
+    $(call content_stamp,floorplan,$(FLOORPLAN_FLOW) $(CONSTRAINTS),$(PNR_VERSION) $(PNR_THREADS))
+	rm -rf $(BUILD)/floorplan/run
+	mkdir -p $(BUILD)/floorplan/run
+	$(call pnr_run,floorplan,$(PNR_STRICT))
+	grep -E '^(floorplan|scan):' $(BUILD)/floorplan/run/floorplan.log
+	$(call publish,$(BUILD)/floorplan/run,$(LAYOUT_RESULTS) floorplan.log,$(BUILD)/floorplan)
+	touch $@
+
+$(BUILD)/place/done: $(BUILD)/floorplan/$(DESIGN).odb \
+    $(call content_stamp,place,$(PLACE_FLOW) $(CONSTRAINTS),$(PNR_VERSION) $(PNR_THREADS))
+	rm -rf $(BUILD)/place/run
+	mkdir -p $(BUILD)/place/run
+	$(call pnr_run,place)
+	sed -n '/GRT-0053/,/GRT-0014/p' $(BUILD)/place/run/place.log > $(BUILD)/place/run/congestion.rpt
+	cat $(BUILD)/place/run/summary.rpt
+	$(call publish,$(BUILD)/place/run,$(LAYOUT_RESULTS) place.log scan_chains.json summary.rpt \
+	  setup_paths.rpt setup_ends.rpt hold_paths.rpt electrical.rpt congestion.rpt,$(BUILD)/place)
+	touch $@
+
+$(addprefix $(BUILD)/floorplan/,$(LAYOUT_RESULTS)): $(BUILD)/floorplan/done ;
+$(addprefix $(BUILD)/place/,$(LAYOUT_RESULTS) scan_chains.json): $(BUILD)/place/done ;
+
+# Clock tree, routing and the final layout
+CTS_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl cts.tcl)
+ROUTE_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl route.tcl)
+FINAL_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl final.tcl)
+STAGE_REPORTS := summary.rpt macro_clock.tsv macro_hold.tsv skew_slow.rpt skew_fast.rpt latency_slow.rpt \
+	latency_fast.rpt setup_paths.rpt hold_paths.rpt electrical.rpt
+
+cts: $(BUILD)/cts/done
+route: $(BUILD)/route/done
+final: $(BUILD)/final/done $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/cts/done: $(BUILD)/place/$(DESIGN).odb \
+    $(call content_stamp,cts,$(CTS_FLOW) $(CONSTRAINTS),$(PNR_VERSION) $(PNR_THREADS))
+	rm -rf $(BUILD)/cts/run
+	mkdir -p $(BUILD)/cts/run
+	$(call pnr_run,cts)
+	cat $(BUILD)/cts/run/summary.rpt
+	$(call publish,$(BUILD)/cts/run,$(LAYOUT_RESULTS) cts.log cts.rpt $(STAGE_REPORTS),$(BUILD)/cts)
+	touch $@
+
+$(BUILD)/route/done: $(BUILD)/cts/$(DESIGN).odb \
+    $(call content_stamp,route,$(ROUTE_FLOW) $(CONSTRAINTS),$(PNR_VERSION) $(PNR_THREADS))
+	rm -rf $(BUILD)/route/run
+	mkdir -p $(BUILD)/route/run
+	$(call pnr_run,route)
+	cat $(BUILD)/route/run/global_summary.rpt $(BUILD)/route/run/summary.rpt
+	$(call publish,$(BUILD)/route/run,$(LAYOUT_RESULTS) route.log $(STAGE_REPORTS) global_summary.rpt \
+	  global_macro_clock.tsv global_macro_hold.tsv $(DESIGN)_global.odb drc.rpt drc_check.rpt \
+	  antenna.rpt,$(BUILD)/route)
+	touch $@
+
+$(BUILD)/final/done: $(BUILD)/route/$(DESIGN).odb \
+    $(call content_stamp,final,$(FINAL_FLOW) $(CONSTRAINTS),$(PNR_VERSION) $(PNR_THREADS))
+	rm -rf $(BUILD)/final/run
+	mkdir -p $(BUILD)/final/run
+	$(call pnr_run,final)
+	cat $(BUILD)/final/run/summary.rpt
+	$(call publish,$(BUILD)/final/run,$(LAYOUT_RESULTS) final.log $(STAGE_REPORTS),$(BUILD)/final)
+	touch $@
+
+$(addprefix $(BUILD)/cts/,$(LAYOUT_RESULTS)): $(BUILD)/cts/done ;
+$(addprefix $(BUILD)/route/,$(LAYOUT_RESULTS)): $(BUILD)/route/done ;
+$(addprefix $(BUILD)/final/,$(LAYOUT_RESULTS)): $(BUILD)/final/done ;
+
+# GDS of the final layout, streamed from its DEF with the kit's cell layouts; the fakerams ship no layout
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/merge_gds.py
+	klayout -zz -rd def_file=$< -rd gds_file=$@.new -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
+	  -rd gds="$(GDS_CELLS)" -rd allow_empty='fakeram.*' -r scripts/merge_gds.py > $(BUILD)/final/gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/final/gds.log; exit 1; }
+	mv $@.new $@
+
+# Pictures of each stage
+LAYOUT_IMAGES := $(foreach stage,cts route final,$(BUILD)/$(stage)/$(DESIGN).png)
+.PHONY: cts-image route-image final-image final-image-small
+cts-image route-image final-image: %-image: $(BUILD)/%/$(DESIGN).png
+
+$(LAYOUT_IMAGES): $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/latina_lsu/image.tcl
+	LAYOUT_DIR=$(BUILD) LAYOUT_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit flow/latina_lsu/image.tcl \
+	  > $(BUILD)/$*/image.log 2>&1
+
+# Timing repair on the routed database, one session a mode; each session starts from the last database
+# written, and a mode with nothing to fix writes none
+ECO_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl eco.tcl)
+ECO_MODES := func shift capture
+.PHONY: eco views
+
+eco: $(BUILD)/eco/done
+
+$(BUILD)/eco/done: $(BUILD)/final/done \
+    $(call content_stamp,eco,$(ECO_FLOW) $(CONSTRAINTS),$(PNR_VERSION) $(PNR_THREADS))
+	rm -rf $(BUILD)/eco/run $(addprefix $(BUILD)/eco/,$(LAYOUT_RESULTS) summary.rpt)
+	mkdir -p $(BUILD)/eco/run
+	input=$(BUILD)/final/$(DESIGN).odb; \
+	for mode in $(ECO_MODES); do \
+	  mkdir -p $(BUILD)/eco/run/$$mode; \
+	  LAYOUT_DIR=$(BUILD) LAYOUT_OUT=$(BUILD)/eco/run/$$mode LAYOUT_SDC=constraints/$$mode.sdc ECO_INPUT=$$input \
+	    laypnr -threads $(PNR_THREADS) -exit flow/latina_lsu/eco.tcl > $(BUILD)/eco/run/$$mode/eco.log 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $(BUILD)/eco/run/$$mode/eco.log | tail -20; exit 1; }; \
+	  grep '^eco:' $(BUILD)/eco/run/$$mode/eco.log; \
+	  if [ -f $(BUILD)/eco/run/$$mode/$(DESIGN).odb ]; then input=$(BUILD)/eco/run/$$mode/$(DESIGN).odb; fi; \
+	done; \
+	if [ $$input = $(BUILD)/final/$(DESIGN).odb ]; then \
+	  echo "eco: no mode had a violation, the final database stands"; \
+	else \
+	  folder=$$(dirname $$input); \
+	  for file in $(LAYOUT_RESULTS) summary.rpt; do cp $$folder/$$file $(BUILD)/eco/$$file; done; \
+	fi
+	touch $@
+
+# Hand-off views from the final database: Liberty and SPEF in a session a corner, from constraints without
+# the driving cells; the constraints of each mode; the abstract, netlist and pin order
+VIEWS_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl views.tcl)
+VIEW_CORNERS := SS TT FF
+VIEWS_DIR := $(BUILD)/views
+view_run = LAYOUT_DIR=$(BUILD) LAYOUT_OUT=$(VIEWS_DIR) laypnr -threads $(PNR_THREADS) -exit flow/latina_lsu/views.tcl
+
+views: $(VIEWS_DIR)/done
+
+$(VIEWS_DIR)/done: $(BUILD)/final/done \
+    $(call content_stamp,views,$(VIEWS_FLOW) $(CONSTRAINTS),$(PNR_VERSION) $(PNR_THREADS))
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/constraints
+	for file in $(CONSTRAINTS); do grep -v '^ *set_driving_cell' $$file > $(VIEWS_DIR)/constraints/$$(basename $$file); done
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner LAYOUT_SDC=$(VIEWS_DIR)/constraints/func.sdc $(view_run) > $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $(VIEWS_DIR)/logs/$$corner.log | tail -20; exit 1; }; \
+	done
+	for mode in $(ECO_MODES); do \
+	  LAYOUT_SDC=constraints/$$mode.sdc $(view_run) > $(VIEWS_DIR)/logs/$$mode.log 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $(VIEWS_DIR)/logs/$$mode.log | tail -20; exit 1; }; \
+	done
+	grep -h '^views:' $(VIEWS_DIR)/logs/*.log
+	touch $@
+
+# Small picture of the final layout for the README
+final-image-small: $(BUILD)/final/$(DESIGN)_small.png
+$(BUILD)/final/$(DESIGN)_small.png: $(BUILD)/final/$(DESIGN).def flow/latina_lsu/image.tcl
+	LAYOUT_DIR=$(BUILD) LAYOUT_STAGE=final LAYOUT_IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit \
+	  flow/latina_lsu/image.tcl > $(BUILD)/final/image_small.log 2>&1
