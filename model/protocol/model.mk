@@ -46,7 +46,7 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 model-check-%: $(MODEL_BUILD)/%.verifier
 	@ulimit -v $(MODEL_MEMORY_KB); \
 	start=$$(date +%s); \
-	timeout $(MODEL_TIMEOUT_S) $< > $(MODEL_BUILD)/$*.log 2>&1; status=$$?; \
+	status=0; timeout $(MODEL_TIMEOUT_S) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
 	end=$$(date +%s); \
 	echo "model $*: $$(grep -E '^[[:space:]]*[0-9]+ states, ' $(MODEL_BUILD)/$*.log | tail -n 1 | sed 's/^[[:space:]]*//; s/\.$$//'), $$((end - start)) s wall"; \
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
@@ -58,7 +58,7 @@ model-check-%: $(MODEL_BUILD)/%.verifier
 # The mutant must fail with an error trace.
 model-selftest-%: $(MODEL_BUILD)/%-mutant.verifier
 	@ulimit -v $(MODEL_MEMORY_KB); \
-	timeout $(MODEL_TIMEOUT_S) $< > $(MODEL_BUILD)/$*-mutant.log 2>&1; status=$$?; \
+	status=0; timeout $(MODEL_TIMEOUT_S) $< > $(MODEL_BUILD)/$*-mutant.log 2>&1 || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q 'error trace for' $(MODEL_BUILD)/$*-mutant.log; then \
 	  echo "model $* mutant $(MODEL_MUTANT_$*): caught, $$(grep -A 2 'error trace for' $(MODEL_BUILD)/$*-mutant.log | sed -n '3s/^[[:space:]]*//p')"; \
 	else \
