@@ -123,7 +123,7 @@ module lsu_load_pipe
   input  logic snoop_inval_valid,
   input  logic [LINE_W-1:0] snoop_inval_line,
 
-  // Miss request in stage T
+  // Miss request in stage T, answered in stage M
   output logic miss_request,
   output logic [LINE_W-1:0] miss_line,
   output logic miss_excl,
@@ -391,10 +391,8 @@ module lsu_load_pipe
       t_cause = CAUSE_PENDING;
     end else if (!needs_line) begin
       t_cause = CAUSE_NONE;
-    end else if (miss_accept) begin
-      t_cause = CAUSE_MISS;
     end else begin
-      t_cause = CAUSE_MISS_FULL;
+      t_cause = CAUSE_MISS;
     end
   end
 
@@ -545,7 +543,7 @@ module lsu_load_pipe
         o_age_q <= m_load_age_q;
         o_data_q <= m_replay ? '0 : merged;
         o_replay_q <= m_replay;
-        o_cause_q <= m_cause_q;
+        o_cause_q <= ((m_cause_q == CAUSE_MISS) && !miss_accept) ? CAUSE_MISS_FULL : m_cause_q;
         o_lq_q <= m_lq_q;
       end else if (return_taken) begin
         o_age_q <= return_age;

@@ -139,24 +139,13 @@ module lsu_miss_unit
 
   // Request matching and allocation
   logic [MISS_IDS-1:0] free;
-  logic [MISS_IDS-1:0] pipe_match;
+  logic [MISS_IDS-1:0] candidate_match;
   logic [MISS_IDS-1:0] drain_match;
   logic [MISS_IDS-1:0] unsent;
-  logic pipe_alloc;
+  logic [MISS_IDS-1:0] allocate;
+  logic candidate_alloc;
   logic drain_alloc;
   logic [1:0] first_free;
-
-  always_comb begin
-    for (int m = 0; m < MISS_IDS; m++) begin
-      free[m] = (state_q[m] == MISS_FREE);
-      pipe_match[m] = !free[m] && (line_q[m] == pipe_line);
-      drain_match[m] = !free[m] && (line_q[m] == drain_line);
-      unsent[m] = (state_q[m] == MISS_LOOKUP) || (state_q[m] == MISS_WRITEBACK)
-        || (state_q[m] == MISS_INVALIDATE) || (state_q[m] == MISS_REQUEST);
-    end
-  end
-
-  assign first_free = lowest(free);
 
   // A load miss to a line that a store or atomic waits to own asks for ownership, and its fill is held for
   // that store or atomic rather than for the load
@@ -181,10 +170,71 @@ module lsu_miss_unit
     end
   end
 
-  assign pipe_alloc = pipe_request && !(|pipe_match) && (|free);
-  assign pipe_accept = pipe_request && ((|pipe_match) || (|free));
-  assign drain_alloc = drain_request && !(|drain_match) && (|free) && !pipe_alloc;
-  assign drain_accept = drain_request && ((|drain_match) || ((|free) && !pipe_alloc));
+  // Load miss candidate
+  // The pipeline's request is registered with its line compares and takes or merges with an entry one cycle
+  // later, because the compares and the allocation together do not fit in T. An entry allocated at that edge
+  // gets the line of the previous candidate or of the drain, so the new line is compared with both as well.
+  logic candidate_valid_q;
+  logic [LINE_W-1:0] candidate_line_q;
+  logic candidate_owner_q;
+  logic [AGE_W-1:0] candidate_age_q;
+  logic [MISS_IDS-1:0] candidate_entry_same_q;
+  logic candidate_previous_same_q;
+  logic candidate_drain_same_q;
+  logic [MISS_IDS-1:0] allocated_q;
+  logic allocated_candidate_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid_q <= 1'b0;
+      allocated_q <= '0;
+      allocated_candidate_q <= 1'b0;
+    end else begin
+      candidate_valid_q <= pipe_request;
+      allocated_q <= allocate;
+      allocated_candidate_q <= candidate_alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_line_q <= pipe_line;
+    candidate_owner_q <= pipe_owner;
+    candidate_age_q <= pipe_owner_age;
+    for (int m = 0; m < MISS_IDS; m++) begin
+      candidate_entry_same_q[m] <= (line_q[m] == pipe_line);
+    end
+    candidate_previous_same_q <= (candidate_line_q == pipe_line);
+    candidate_drain_same_q <= (drain_line == pipe_line);
+  end
+
+  always_comb begin
+    for (int m = 0; m < MISS_IDS; m++) begin
+      free[m] = (state_q[m] == MISS_FREE);
+      if (!allocated_q[m]) begin
+        candidate_match[m] = !free[m] && candidate_entry_same_q[m];
+      end else if (allocated_candidate_q) begin
+        candidate_match[m] = !free[m] && candidate_previous_same_q;
+      end else begin
+        candidate_match[m] = !free[m] && candidate_drain_same_q;
+      end
+      drain_match[m] = !free[m] && (line_q[m] == drain_line);
+      unsent[m] = (state_q[m] == MISS_LOOKUP) || (state_q[m] == MISS_WRITEBACK)
+        || (state_q[m] == MISS_INVALIDATE) || (state_q[m] == MISS_REQUEST);
+    end
+  end
+
+  assign first_free = lowest(free);
+
+  assign candidate_alloc = candidate_valid_q && !(|candidate_match) && (|free);
+  assign pipe_accept = candidate_valid_q && ((|candidate_match) || (|free));
+  assign drain_alloc = drain_request && !(|drain_match) && (|free) && !candidate_alloc;
+  assign drain_accept = drain_request && ((|drain_match) || ((|free) && !candidate_alloc));
+
+  always_comb begin
+    for (int m = 0; m < MISS_IDS; m++) begin
+      allocate[m] = (candidate_alloc || drain_alloc) && (first_free == 2'(m));
+    end
+  end
 
   // Engine operations, one entry at a time
   logic op_busy_q;
@@ -463,7 +513,6 @@ module lsu_miss_unit
     logic mine_op_done;
     logic used;
     logic flushed_requester;
-    logic allocate;
     logic merge_excl;
     logic hit_reserved;
     logic entry_clock;
@@ -480,11 +529,11 @@ module lsu_miss_unit
     assign used = (pipe_used_valid && (pipe_used_line == line) && (pipe_used_age == age))
       || (drain_used_valid && (drain_used_line == line) && (drain_used_age == age));
     assign flushed_requester = late_flush_valid && !age_older(age, late_flush_age);
-    assign allocate = (pipe_alloc || drain_alloc) && (first_free == 2'(m));
-    assign merge_excl = ((pipe_request && pipe_owner && pipe_match[m]) || (drain_request && drain_match[m])) && unsent[m];
+    assign merge_excl = ((candidate_valid_q && candidate_owner_q && candidate_match[m])
+      || (drain_request && drain_match[m])) && unsent[m];
     // The hold goes to the oldest store or atomic that asks for the line before its fill is installed
-    assign pipe_takes_hold = pipe_request && pipe_owner && pipe_match[m] && (excl || unsent[m])
-      && (!owner || age_older(pipe_owner_age, age));
+    assign pipe_takes_hold = candidate_valid_q && candidate_owner_q && candidate_match[m] && (excl || unsent[m])
+      && (!owner || age_older(candidate_age_q, age));
     assign drain_takes_hold = drain_request && drain_match[m] && (excl || unsent[m])
       && (!owner || age_older(drain_age, age));
     // The gate opens from registered state only, since an allocation and a fill beat are known late in the
@@ -511,17 +560,17 @@ module lsu_miss_unit
     );
 
     always_ff @(posedge entry_clock) begin
-      if (allocate) begin
-        line <= pipe_alloc ? pipe_line : drain_line;
-        excl <= pipe_alloc ? pipe_owner : 1'b1;
-        age <= pipe_alloc ? pipe_owner_age : drain_age;
-        owner <= pipe_alloc ? pipe_owner : 1'b1;
+      if (allocate[m]) begin
+        line <= candidate_alloc ? candidate_line_q : drain_line;
+        excl <= candidate_alloc ? candidate_owner_q : 1'b1;
+        age <= candidate_alloc ? candidate_age_q : drain_age;
+        owner <= candidate_alloc ? candidate_owner_q : 1'b1;
       end else begin
         if (merge_excl) begin
           excl <= 1'b1;
         end
         if (pipe_takes_hold) begin
-          age <= pipe_owner_age;
+          age <= candidate_age_q;
           owner <= 1'b1;
         end else if (drain_takes_hold) begin
           age <= drain_age;
@@ -549,7 +598,7 @@ module lsu_miss_unit
       end else begin
         case (state)
           MISS_FREE: begin
-            if (allocate) begin
+            if (allocate[m]) begin
               state <= MISS_LOOKUP;
             end
           end
@@ -558,7 +607,8 @@ module lsu_miss_unit
               if (result_hit && (result_state[1] || !excl)) begin
                 state <= MISS_FREE;
               end else if (result_hit && !hit_reserved) begin
-                state <= MISS_INVALIDATE;
+                // An S line is upgraded in place and stays S until the fill lands, so snoops still find it
+                state <= MISS_REQUEST;
               end else if (result_hit || !result_victim_valid) begin
                 state <= MISS_LOOKUP;
               end else if (result_victim_state == MESI_M) begin

@@ -21,7 +21,12 @@ module lsu_pair_queue #(
     end else if (pop) begin
       valid_q[0] <= valid_q[1] || push;
       valid_q[1] <= valid_q[1] && push;
-      data_q[0] <= valid_q[1] ? data_q[1] : push_data;
+      // Slot 0 loads only what becomes valid, so an idle output holds known data
+      if (valid_q[1]) begin
+        data_q[0] <= data_q[1];
+      end else if (push) begin
+        data_q[0] <= push_data;
+      end
       if (valid_q[1] && push) begin
         data_q[1] <= push_data;
       end

@@ -311,11 +311,14 @@ module lsu_store_drain
   // Byte merge into the row read back
   logic [127:0] merged_row;
 
+  // Constant slices only, as in the tag row write
   always_comb begin
     merged_row = row_data;
-    for (int b = 0; b < 8; b++) begin
-      if (head_mask[b]) begin
-        merged_row[head_addr[0]*64 + b*8 +: 8] = head_data[b*8 +: 8];
+    for (int half = 0; half < 2; half++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (head_mask[b] && head_addr[0] == 1'(half)) begin
+          merged_row[half*64 + b*8 +: 8] = head_data[b*8 +: 8];
+        end
       end
     end
   end
@@ -571,8 +574,20 @@ module lsu_store_drain
   assign cancel_age = flight_age_q;
 
   // Old value back to the core
-  // No result leaves in a flush cycle, so the flush pins reach only this gate here
-  assign return_request = lock_return_valid && !retired_present && !flush_valid;
+  // The store queue marks its entries retired one edge after the pointer moves, so a result waits until the
+  // pointer has stood for a cycle. Otherwise it could leave ahead of an older store that the pointer has
+  // just passed. No result leaves in a flush cycle, so the flush pins reach only this gate here.
+  logic [AGE_W-1:0] retire_age_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_age_q <= '0;
+    end else begin
+      retire_age_q <= retire_age;
+    end
+  end
+
+  assign return_request = lock_return_valid && (retire_age_q == retire_age) && !retired_present && !flush_valid;
   assign return_age = lock_return_age;
   assign return_data = lock_return_data;
   assign lock_returned = return_taken;

@@ -490,10 +490,14 @@ module lsu_tag_ctrl
     endcase
   end
 
+  // Written by constant slices. A write at a variable offset turns into a select with a negative offset in
+  // the netlist that Yosys writes, and Verilator reads that select as if the offset were zero.
   always_comb begin
     new_row = main_row;
-    if (write_needed) begin
-      new_row[target_way*ENTRY_W +: ENTRY_W] = target_entry;
+    for (int w = 0; w < WAYS; w++) begin
+      if (write_needed && target_way == 3'(w)) begin
+        new_row[w*ENTRY_W +: ENTRY_W] = target_entry;
+      end
     end
   end
 
