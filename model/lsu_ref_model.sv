@@ -204,6 +204,11 @@ package lsu_ref_model;
     lsu_op       ops[$];
     lsu_op       retired_stores[$];
 
+    // Stores taken as written back that may still be queued, with the count of stores retired before them
+    lsu_op       maybe_queued[$];
+    longint      maybe_queued_serial[$];
+    longint      retired_serial;
+
     // Bytes of retired stores that are certainly in the cache, since the store queue cannot hold them
     bit [63:0]   absorbed_data[bit [32:0]];
     bit [7:0]    absorbed_mask[bit [32:0]];
@@ -211,10 +216,13 @@ package lsu_ref_model;
 
     function new(int store_queue_bound);
       queue_bound = store_queue_bound;
+      retired_serial = 0;
     endfunction
 
     // A core reset loses the cache contents and every access in flight
     function void reset_core();
+      maybe_queued.delete();
+      maybe_queued_serial.delete();
       state.delete();
       granted_dirty.delete();
       ops.delete();
@@ -339,6 +347,15 @@ package lsu_ref_model;
       return (store.mask & load.mask) != 0;
     endfunction
 
+    // An older store that may still be queued although its bytes were seen in memory
+    function bit maybe_queued_overlap(lsu_op load);
+      foreach (maybe_queued[i])
+        if (maybe_queued[i].dword == load.dword && (maybe_queued[i].mask & load.mask) != 0 &&
+            older(maybe_queued[i].age, load.age))
+          return 1;
+      return 0;
+    endfunction
+
     function bit unretired_at(lsu_op op, longint edge_limit);
       return !op.retired || edge_limit < 0 || op.retired_edge > edge_limit;
     endfunction
@@ -368,8 +385,9 @@ package lsu_ref_model;
     endfunction
 
     // Finds how many of the line's pending stores a written-back line holds: the longest prefix in age
-    // order, of at most limit stores, that matches every byte. Returns -1 when none matches.
-    function int match_line(bit [29:0] line, bit [127:0] rows[4], int limit);
+    // order, of at most limit stores, that matches every byte. Returns -1 when none matches. The shortest
+    // matching prefix is returned too, because a store that writes the bytes already there leaves no trace.
+    function int match_line(bit [29:0] line, bit [127:0] rows[4], int limit, output int shortest);
       lsu_op list[$];
       bit [63:0] candidate[8];
       int best;
@@ -377,6 +395,7 @@ package lsu_ref_model;
       for (int d = 0; d < 8; d++)
         candidate[d] = base_value({line, 3'(d)});
       best = -1;
+      shortest = -1;
       for (int k = 0; k <= list.size() && k <= limit; k++) begin
         bit same;
         if (k > 0) begin
@@ -392,8 +411,11 @@ package lsu_ref_model;
         for (int d = 0; d < 8; d++)
           if (candidate[d] != rows[d/2][64*(d%2) +: 64])
             same = 0;
-        if (same)
+        if (same) begin
           best = k;
+          if (shortest < 0)
+            shortest = k;
+        end
       end
       return best;
     endfunction
@@ -409,12 +431,18 @@ package lsu_ref_model;
       return count;
     endfunction
 
-    // Takes a written-back line into memory and marks the first count pending stores visible
-    function void accept_line(bit [29:0] line, bit [127:0] rows[4], int count);
+    // Takes a written-back line into memory and marks the first count pending stores visible. Those after the
+    // first certain ones may still wait in the store queue.
+    function void accept_line(bit [29:0] line, bit [127:0] rows[4], int count, int certain);
       lsu_op list[$];
       pending_stores(line, list);
-      for (int k = 0; k < count && k < list.size(); k++)
+      for (int k = 0; k < count && k < list.size(); k++) begin
         list[k].visible = 1;
+        if (k >= certain) begin
+          maybe_queued.push_back(list[k]);
+          maybe_queued_serial.push_back(retired_serial);
+        end
+      end
       for (int d = 0; d < 8; d++) begin
         image[{line, 3'(d)}] = rows[d/2][64*(d%2) +: 64];
         absorbed_data.delete({line, 3'(d)});
@@ -436,8 +464,15 @@ package lsu_ref_model;
       while (ops.size() > 0 && ops[0].retired) begin
         lsu_op first;
         first = ops.pop_front();
-        if (first.kind != KIND_LOAD && !first.visible)
-          retired_stores.push_back(first);
+        if (first.kind != KIND_LOAD) begin
+          retired_serial++;
+          if (!first.visible)
+            retired_stores.push_back(first);
+        end
+      end
+      while (maybe_queued.size() > 0 && retired_serial - maybe_queued_serial[0] > queue_bound) begin
+        void'(maybe_queued.pop_front());
+        void'(maybe_queued_serial.pop_front());
       end
       while (retired_stores.size() > queue_bound) begin
         lsu_op store;

@@ -9,6 +9,7 @@ module latina_lsu_tb;
   localparam int WALK_MIN = 64;
   localparam int WALK_MAX = 72;
   localparam int OTHER_WRITE_DELAY = 8;
+  localparam int RETIRED_REPORT_CYCLES = 2;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   // Clocks, resets and test
@@ -104,7 +105,6 @@ module latina_lsu_tb;
 
   class obligation;
     lsu_op  load;
-    longint load_taken = 0;
     longint deadline = 0;
     bit [7:0] store_age = 0;
   endclass
@@ -149,6 +149,7 @@ module latina_lsu_tb;
     bit [31:0] expect_value = 0;
     bit        effect_done = 0;
     bit        data_shown = 0;
+    longint    data_edge = 0;
   endclass
 
   class store_event;
@@ -216,7 +217,6 @@ module latina_lsu_tb;
   int        lq_in_use;
   int        sq_depth;
   int        lq_history[4];
-  longint    last_pointer_atomic;
   int        ld_low_cycles;
   int        errors_before;
   int        busy_history[8];
@@ -338,6 +338,7 @@ module latina_lsu_tb;
   endfunction
 
   bit trace;
+  bit [7:0] traced_pointer;
 
   function automatic void note(string message);
     if (trace)
@@ -368,6 +369,9 @@ module latina_lsu_tb;
       note($sformatf("store age %0d addr %h mask %h op %0d data %h", st_age, st_addr, st_mask, st_op, st_data));
     if (rob_flush_valid)
       note($sformatf("flush age %0d", rob_flush_age));
+    if (rob_retire_age != traced_pointer)
+      note($sformatf("retirement pointer %0d", rob_retire_age));
+    traced_pointer = rob_retire_age;
   endfunction
 
   // Clocks
@@ -473,7 +477,6 @@ module latina_lsu_tb;
     lq_in_use = 0;
     foreach (lq_history[i])
       lq_history[i] = 0;
-    last_pointer_atomic = -100;
     ld_low_cycles = 0;
     foreach (busy_history[i])
       busy_history[i] = 0;
@@ -850,10 +853,13 @@ module latina_lsu_tb;
             fail($sformatf("%s: cause 4 without an older overlapping atomic in flight", who));
         end
         CAUSE_PARTIAL: begin
-          if (youngest == null)
-            fail($sformatf("%s: cause 2 without an older overlapping store", who));
-          else if (!partial && !fwd_off && !fwd_uncertain && !(atomic_possible))
-            fail($sformatf("%s: cause 2, but store age %0d covers every byte", who, youngest.age));
+          // A store whose bytes matched memory may still wait in the store queue
+          if (!reference.maybe_queued_overlap(load)) begin
+            if (youngest == null)
+              fail($sformatf("%s: cause 2 without an older overlapping store", who));
+            else if (!partial && !fwd_off && !fwd_uncertain && !(atomic_possible))
+              fail($sformatf("%s: cause 2, but store age %0d covers every byte", who, youngest.age));
+          end
         end
         default: begin
           if (!cache_path_allowed && !atomic_possible)
@@ -887,8 +893,8 @@ module latina_lsu_tb;
     if (has_youngest && in_queue && (partial || (fwd_off && !fwd_uncertain)) && !atomic_possible)
       fail($sformatf("%s: returned data, but older store age %0d overlaps it only in part (or forwarding is off)",
                      who, youngest.age));
-    if ((!has_youngest || partial || fwd_off) && !(has_youngest && in_queue && !partial) &&
-        line_certainly_absent(line, slot.taken_edge))
+    if ((!has_youngest || partial || (fwd_off && !fwd_uncertain)) && !(has_youngest && in_queue && !partial) &&
+        !reference.maybe_queued_overlap(load) && line_certainly_absent(line, slot.taken_edge))
       fail($sformatf("%s: hit on a line that the cache does not hold", who));
 
     load.done = 1;
@@ -943,8 +949,9 @@ module latina_lsu_tb;
         end
       end
       CAUSE_PENDING: begin
+        // A miss in the set opens a tag read-modify-write for its victim before any request shows
         if (!set_recently_active(set, taken_edge, 40) && !store_possible_in_set(set) && !line_requested(line) &&
-            !snoop_pending_for(line))
+            !snoop_pending_for(line) && !(set_disturb_edge.exists(set) && set_disturb_edge[set] >= taken_edge - 40))
           fail($sformatf("%s: cause 3 with no fill, drain, tag update or snoop on its line or set", load.describe()));
       end
       CAUSE_CONFLICT: begin
@@ -970,6 +977,17 @@ module latina_lsu_tb;
       fail($sformatf("%s: atomic returned a result after its ord_ report", atomic.describe()));
     if (retire_pointer != atomic.age || retire_pointer_since > now - 1)
       fail($sformatf("%s: atomic result while the retirement pointer is %0d", atomic.describe(), retire_pointer));
+
+    // An older store whose line the L2 never granted E or M cannot have been written, so it is still queued
+    foreach (reference.retired_stores[i]) begin
+      lsu_op store;
+      line_state_t state;
+      store = reference.retired_stores[i];
+      state = reference.line_state(store.line());
+      if (!store.visible && state != LINE_E && state != LINE_M)
+        fail($sformatf("%s: atomic result while older %s is still in the store queue", atomic.describe(),
+                       store.describe()));
+    end
     expected = reference.view(atomic, -1, known);
     if (!known)
       fail($sformatf("%s: atomic result while an older atomic has none", atomic.describe()));
@@ -1055,13 +1073,14 @@ module latina_lsu_tb;
     ord_reports++;
     count_event(6);
     owner = find_age(ord_age);
-    if (owner == null) begin
-      if (!retired_ages.exists(ord_age) || now - retired_age_edge[ord_age] > 64)
+    if (owner == null || owner.retired) begin
+      if (!retired_ages.exists(ord_age))
         fail($sformatf("ord_ names age %0d, which no access in flight has", ord_age));
+      else if (now - retired_age_edge[ord_age] > RETIRED_REPORT_CYCLES)
+        fail($sformatf("ord_ names age %0d, retired %0d cycles ago", ord_age, now - retired_age_edge[ord_age]));
+      flush_from_oldest();
       return;
     end
-    if (owner.retired)
-      return;
     if (!owner.taken && !owner.done && now - owner.replayed_at > 4)
       fail($sformatf("ord_ names %s, which is not in the unit", owner.describe()));
     else if (!ord_has_cause(owner))
@@ -1076,9 +1095,35 @@ module latina_lsu_tb;
     owner.last_flagged_at = now;
     if (!flush_pending || older(ord_age, flush_pending_age)) begin
       if (!flush_pending)
-        flush_at = now + pick(3);
+        flush_at = now + flush_delay();
       flush_pending = 1;
       flush_pending_age = ord_age;
+    end
+  endfunction
+
+  // The core flushes soon after a report, now and then only after some cycles
+  function automatic int flush_delay();
+    return chance(20) ? pick(12) : pick(3);
+  endfunction
+
+  // A report of an age that has already retired flushes from the retirement pointer instead
+  function automatic void flush_from_oldest();
+    bit [7:0] oldest;
+    bit found;
+    found = 0;
+    foreach (reference.ops[i])
+      if (!reference.ops[i].retired) begin
+        oldest = reference.ops[i].age;
+        found = 1;
+        break;
+      end
+    if (!found)
+      return;
+    if (!flush_pending || older(oldest, flush_pending_age)) begin
+      if (!flush_pending)
+        flush_at = now + flush_delay();
+      flush_pending = 1;
+      flush_pending_age = oldest;
     end
   endfunction
 
@@ -1130,7 +1175,7 @@ module latina_lsu_tb;
         continue;
       if (op.kind == KIND_LOAD && op.taken)
         foreach (slots[k])
-          if (slots[k].op == op && slots[k].due >= at_edge) begin
+          if (slots[k].op == op && slots[k].due >= at_edge && !slots[k].removed) begin
             slots[k].removed = 1;
             lq_in_use--;
             if (slots[k].taken_edge + 2 <= at_edge && !line_certainly_present(op.line(), at_edge))
@@ -1153,14 +1198,14 @@ module latina_lsu_tb;
     foreach (obligations[i]) begin
       obligation item;
       item = obligations[i];
-      if (item.load.taken_edge != item.load_taken || item.load.retired) begin
-        if (item.load.retired && item.load.taken_edge == item.load_taken)
-          fail($sformatf("%s retired without the ord_ report that store age %0d owed it",
-                         item.load.describe(), item.store_age));
-        continue;
-      end
+      // The flag stays when the load replays and is issued again, so only a report or a flush ends it
       if (item.load.flagged || (flush_pending && older_or_same(flush_pending_age, item.load.age)))
         continue;
+      if (item.load.retired) begin
+        fail($sformatf("%s retired without the ord_ report that store age %0d owed it", item.load.describe(),
+                       item.store_age));
+        continue;
+      end
       if (now >= item.deadline) begin
         fail($sformatf("%s performed before older store age %0d was taken and was not reported on ord_ within 3 cycles",
                        item.load.describe(), item.store_age));
@@ -1188,7 +1233,6 @@ module latina_lsu_tb;
           continue;
         item = new();
         item.load = load;
-        item.load_taken = load.taken_edge;
         item.deadline = at_edge + 3;
         item.store_age = store.age;
         obligations.push_back(item);
@@ -1227,10 +1271,11 @@ module latina_lsu_tb;
         break;
       if (flush_pending && older_or_same(flush_pending_age, op.age))
         break;
+      // The pointer may pass a store taken at edge s only from the cycle after edge s+4
       case (op.kind)
         KIND_LOAD: ready = op.done && !op.flagged;
-        KIND_STORE: ready = op.taken && at_edge >= op.taken_edge + 4;
-        default: ready = op.done && !op.flagged && at_edge >= op.taken_edge + 4;
+        KIND_STORE: ready = op.taken && at_edge >= op.taken_edge + 5;
+        default: ready = op.done && !op.flagged && at_edge >= op.taken_edge + 5;
       endcase
       if (!ready)
         break;
@@ -1426,26 +1471,16 @@ module latina_lsu_tb;
 
   // Readies
 
-  function automatic bit pointer_atomic_waiting();
-    foreach (reference.ops[i])
-      if (!reference.ops[i].retired)
-        return reference.ops[i].kind == KIND_ATOMIC && reference.ops[i].taken && !reference.ops[i].done;
-    return 0;
-  endfunction
-
   function automatic void check_readies();
     if (!core_up || now < core_up_edge + 2)
       return;
-    // The ready table names when ld_ready is low but does not say "only", so a short drop is allowed and a
-    // drop of more than 8 cycles with room in the queue is not
+    // ld_ready may drop for short spells, but never for more than 8 cycles with two entries free
     lq_history[now % 4] = lq_in_use;
     if (lq_in_use >= LQ_DEPTH - 1)
       lq_full_edge = now;
     if (!st_ready)
       sq_full_edge = now;
-    if (pointer_atomic_waiting())
-      last_pointer_atomic = now;
-    if (!ld_ready && now - last_pointer_atomic > 10) begin
+    if (!ld_ready) begin
       int most;
       most = 0;
       foreach (lq_history[i])
@@ -1583,18 +1618,20 @@ module latina_lsu_tb;
 
   function automatic void accept_written_line(bit [29:0] line, bit snoop);
     int count;
+    int certain;
     int limit;
     limit = reference.retired_pending(line);
-    count = reference.match_line(line, wb_rows, limit);
+    count = reference.match_line(line, wb_rows, limit, certain);
     if (count < 0) begin
-      if (reference.match_line(line, wb_rows, 1000) >= 0)
+      if (reference.match_line(line, wb_rows, 1000, certain) >= 0)
         fail($sformatf("%s data of line %h holds a store that has not retired", snoop ? "snoop" : "victim", line));
       else
         fail($sformatf("%s data of line %h matches no order of its stores", snoop ? "snoop" : "victim", line));
       count = 0;
+      certain = 0;
     end
     stores_visible_total += count;
-    reference.accept_line(line, wb_rows, count);
+    reference.accept_line(line, wb_rows, count, certain);
   endfunction
 
   function automatic void take_writeback_beat();
@@ -1708,8 +1745,8 @@ module latina_lsu_tb;
     end
     if (snoop_present == null)
       if (snoop_queue.size() > 0)
-        if (snoop_queue[0].forced || !line_requested(snoop_queue[0].line) && !filling(snoop_queue[0].line))
-        snoop_present = snoop_queue.pop_front();
+        if ((snoop_queue[0].forced || !line_requested(snoop_queue[0].line)) && !filling(snoop_queue[0].line))
+          snoop_present = snoop_queue.pop_front();
     if (snoop_present == null)
       return;
     snp_req_valid = 1'b1;
@@ -1900,12 +1937,10 @@ module latina_lsu_tb;
     end else begin
       longint low;
       longint high;
-      low = counter_at(counter, txn.addr_edge - 3) - counter_base_hi[counter];
-      high = counter_total[counter] - counter_base_lo[counter];
-      if (counter == 7 && l2_req_valid)
-        high++;
-      if (counter == 5 && snp_resp_valid)
-        high++;
+      // The value is taken at one edge between the address and the data, and a counter shows an event from
+      // the edge after it
+      low = counter_at(counter, txn.addr_edge - 2) - counter_base_hi[counter];
+      high = counter_at(counter, txn.data_edge) - counter_base_lo[counter];
       if (low < 0)
         low = 0;
       if (txn.check && (longint'(value) < low || longint'(value) > high))
@@ -1974,6 +2009,8 @@ module latina_lsu_tb;
       end else begin
         if (axi_read.data_shown && cfg_rdata != axi_read.rdata)
           fail("read data changed before it was taken");
+        if (!axi_read.data_shown)
+          axi_read.data_edge = now;
         axi_read.data_shown = 1;
         axi_read.rdata = cfg_rdata;
         if (cfg_rready) begin
@@ -2365,6 +2402,14 @@ module latina_lsu_tb;
     cycles(4);
   endtask
 
+  // A write with the given strobes, then a read that expects the merged value
+  task automatic cfg_strobed(bit [11:0] address, bit [31:0] data, bit [3:0] strobes, bit [31:0] expected);
+    bit [31:0] unused;
+    axi(1, address, data, strobes, 1, 0, unused);
+    cycles(4);
+    cfg_expect(address, expected);
+  endtask
+
   task automatic cfg_read(bit [11:0] address, output bit [31:0] value);
     axi(0, address, 0, 0, 1, 32'hFFFF_FFFF, value);
   endtask
@@ -2492,16 +2537,21 @@ module latina_lsu_tb;
     load_stream = 1;
   endtask
 
-  // Holds a line in E and keeps a load every cycle going to four other held lines
-  task automatic stream_beside(bit [29:0] line, int tag, int first_set);
+  // Keeps a load every cycle going to four held lines
+  task automatic stream_over(int tag, int first_set);
     bit [29:0] others[$];
-    warm(line, 2);
     for (int i = 0; i < 4; i++) begin
       others.push_back(make_line(tag + i, first_set + i));
       warm(others[i], 2);
     end
     start_stream(others);
     cycles(10);
+  endtask
+
+  // Holds a line in E and keeps a load every cycle going to four other held lines
+  task automatic stream_beside(bit [29:0] line, int tag, int first_set);
+    warm(line, 2);
+    stream_over(tag, first_set);
   endtask
 
   task automatic stop_stream();
@@ -2708,6 +2758,91 @@ module latina_lsu_tb;
     case_done("R7_full_store_queue");
   endtask
 
+  // A store queue full of retired stores under a load every cycle still takes the next store, because a full
+  // queue with a retired entry raises the drain
+  task automatic case_sq_full_stream();
+    bit [29:0] line;
+    lsu_op atomic;
+    lsu_op stores[$];
+    longint longest;
+    line = make_line(220, 56);
+    stream_beside(line, 224, 57);
+    atomic = add_atomic(dword_address(line, 0), 4'd2, 8'hFF, 64'd1);
+    for (int i = 0; i < sq_depth + 8; i++)
+      stores.push_back(add_store(dword_address(line, 1 + i % 7), 8'(1 << (i % 8)), {$urandom(), $urandom()}));
+    wait_for(stores[stores.size() - 1], "taken", 1500);
+    longest = 0;
+    for (int i = sq_depth; i < stores.size(); i++)
+      if (stores[i].taken && stores[i].first_taken_edge - stores[i - 1].first_taken_edge > longest)
+        longest = stores[i].first_taken_edge - stores[i - 1].first_taken_edge;
+    if (longest > 40)
+      fail($sformatf("a full store queue of retired stores took %0d cycles to take the next store under loads",
+                     longest));
+    stop_stream();
+    case_done("sq_full_stream");
+  endtask
+
+  // Retired stores wait in the queue while a load arrives every cycle, and the loads never lose the slot
+  task automatic case_stores_wait_under_loads();
+    bit [29:0] line;
+    lsu_op stores[$];
+    int conflicts;
+    line = make_line(226, 60);
+    stream_beside(line, 244, 16);
+    for (int i = 0; i < 3; i++)
+      stores.push_back(add_store(dword_address(line, 2 * i), 8'hFF, {$urandom(), $urandom()}));
+    wait_for(stores[2], "retired", 200);
+    conflicts = replay_count[CAUSE_CONFLICT];
+    cycles(80);
+    if (replay_count[CAUSE_CONFLICT] != conflicts)
+      fail($sformatf("%0d loads of a steady stream lost the slot to retired stores that nothing waits for",
+                     replay_count[CAUSE_CONFLICT] - conflicts));
+    stop_stream();
+    case_done("stores_wait_under_loads");
+  endtask
+
+  // Pseudo-LRU never chooses the most recently used way, whatever other sets install meanwhile
+  task automatic case_recent_line_kept();
+    bit [29:0] lines[$];
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(make_line(250 + i, 7));
+      warm(lines[i], 2);
+    end
+    for (int round = 0; round < 4; round++) begin
+      lsu_op load;
+      load = add_load(dword_address(lines[round], 1), 8'hFF);
+      wait_for(load, "retired", 200);
+      for (int k = 0; k < 3; k++)
+        warm(make_line(260 + 3 * round + k, 8 + k), 2);
+      warm(make_line(280 + round, 7), 2);
+      wait_quiet(400);
+      load = add_load(dword_address(lines[round], 2), 8'hFF);
+      wait_for(load, "retired", 400);
+      if (load.replays > 0 && load.first_cause == CAUSE_MISS)
+        fail($sformatf("line %h was evicted right after it was used, as the victim of line %h", lines[round],
+                       make_line(280 + round, 7)));
+      lines[round] = make_line(280 + round, 7);
+    end
+    case_done("recent_line_kept");
+  endtask
+
+  // Capture mode keeps clk at the root, so the function runs at speed
+  task automatic case_capture_mode();
+    bit [29:0] line;
+    lsu_op load;
+    test_mode = 1'b1;
+    cycles(4);
+    line = make_line(227, 61);
+    warm(line, 2);
+    load = add_load(dword_address(line, 3), 8'hFF);
+    wait_for(load, "retired", 100);
+    if (load.replays != 0 || load.done_at - load.taken_edge != 4)
+      fail("a load hit in capture mode did not return in 4 cycles");
+    test_mode = 1'b0;
+    cycles(4);
+    case_done("capture_mode_at_speed");
+  endtask
+
   task automatic case_full_load_queue();
     bit [29:0] line;
     lsu_op first;
@@ -2775,16 +2910,29 @@ module latina_lsu_tb;
   endtask
 
   // Second review, case 2: an older store taken after a younger atomic executed
+  // Two executed atomics are flagged by one store, and only the older is reported
   task automatic case_late_store_atomic();
     bit [29:0] line;
     lsu_op store;
+    lsu_op first;
     lsu_op atomic;
+    lsu_op younger;
     line = make_line(56, 32);
     warm(line, 2);
+    warm(make_line(57, 32), 2);
+
+    // The first atomic holds a lock entry while the older flagged one locks, and frees it before the younger
+    // one locks, so the two flagged atomics sit in either order of entries
+    first = add_atomic(dword_address(make_line(57, 32), 0), 4'd2, 8'hFF, 64'h1);
     store = add_store(dword_address(line, 0), 8'hFF, 64'h77);
     store.hold_issue = 1;
     atomic = add_atomic(dword_address(line, 0), 4'd5, 8'hFF, 64'h0101);
-    wait_for(atomic, "taken", 100);
+    younger = add_atomic(dword_address(line, 0), 4'd2, 8'hFF, 64'h0202);
+    younger.hold_issue = 1;
+    wait_for(first, "retired", 200);
+    cycles(40);
+    younger.hold_issue = 0;
+    wait_for(younger, "taken", 100);
     cycles(40);
     store.hold_issue = 0;
     wait_for(store, "taken", 100);
@@ -2792,6 +2940,9 @@ module latina_lsu_tb;
       cycles(1);
     if (atomic.last_flagged_at < 0 || atomic.last_flagged_at > store.taken_edge + 3)
       fail("case 2: an executed atomic was not flagged within 3 cycles of an older store to its doubleword");
+    if (younger.last_flagged_at >= 0)
+      fail($sformatf("case 2: the younger of two flagged atomics was reported %s the older one",
+                     younger.last_flagged_at < atomic.last_flagged_at ? "before" : "after"));
     wait_quiet(1000);
     case_done("second_review_2_late_store_flags_atomic");
   endtask
@@ -2923,28 +3074,27 @@ module latina_lsu_tb;
     cfg_expect(12'h018, 32'd0);
     cfg_expect(12'h0FC, 32'd0);
     cfg_expect(12'h120, 32'd0);
-    cfg_write(12'h004, 32'hFFFF_1234);
-    cfg_expect(12'h004, 32'h0000_1234);
-    axi(1, 12'h004, 32'h0000_5600, 4'b0010, 1, 0, value);
-    cycles(4);
-    cfg_expect(12'h004, 32'h0000_5634);
-    axi(1, 12'h008, 32'hFFFF_FFFF, 4'b0000, 1, 0, value);
-    cycles(4);
-    cfg_expect(12'h008, 32'd64);
-    cfg_write(12'h008, 32'h0001_0040);
-    cfg_expect(12'h008, 32'h40);
-    cfg_write(12'h00C, 32'h1FF);
-    cfg_expect(12'h00C, 32'hFF);
+    cfg_strobed(12'h004, 32'hFFFF_1234, 4'hF, 32'h0000_1234);
+    cfg_strobed(12'h004, 32'h0000_5600, 4'b0010, 32'h0000_5634);
+    cfg_strobed(12'h008, 32'hFFFF_FFFF, 4'b0000, 32'd64);
+    cfg_strobed(12'h008, 32'h0001_0040, 4'hF, 32'h40);
+    cfg_strobed(12'h008, 32'h0000_A5C3, 4'hF, 32'h0000_A5C3);
+    cfg_strobed(12'h008, 32'h0000_1200, 4'b0010, 32'h0000_12C3);
+    cfg_strobed(12'h008, 32'h0000_005A, 4'b0001, 32'h0000_125A);
+    cfg_write(12'h008, 32'd64);
+    cfg_strobed(12'h004, 32'h0000_C35A, 4'hF, 32'h0000_C35A);
+    cfg_strobed(12'h00C, 32'h0000_00A5, 4'hF, 32'h0000_00A5);
+    cfg_strobed(12'h000, 32'h3, 4'hF, 32'h3);
+    cfg_strobed(12'h000, 32'h0, 4'b0010, 32'h3);
+    cfg_write(12'h000, 32'h0);
+    cfg_strobed(12'h00C, 32'h1FF, 4'hF, 32'hFF);
     cfg_write(12'h00C, 32'd16);
     cfg_write(12'h004, 32'd256);
-    cfg_write(12'h000, 32'hFFFF_FFFC);
-    cfg_expect(12'h000, 32'h0);
-    cfg_write(12'h014, 32'h0);
-    cfg_expect(12'h014, 32'h4C53_0001);
-    cfg_write(12'h010, 32'h8000_0000);
-    cfg_expect(12'h010, 32'h0);
-    cfg_write(12'h018, 32'h1234_5678);
-    cfg_expect(12'h018, 32'h0);
+    cfg_strobed(12'h000, 32'hFFFF_FFFC, 4'hF, 32'h0);
+    cfg_strobed(12'h014, 32'h0, 4'hF, 32'h4C53_0001);
+    cfg_strobed(12'h010, 32'h8000_0000, 4'hF, 32'h0);
+    cfg_strobed(12'h010, 32'h7FFF_FFFF, 4'hF, 32'h0);
+    cfg_strobed(12'h018, 32'h1234_5678, 4'hF, 32'h0);
     for (int k = 0; k < 8; k++)
       cfg_read(12'h100 + 12'(4 * k), value);
     cfg_write(12'h100, 32'h0);
@@ -2969,6 +3119,10 @@ module latina_lsu_tb;
     case_store_then_atomic();
     case_set_conflicts();
     case_full_store_queue();
+    case_sq_full_stream();
+    case_stores_wait_under_loads();
+    case_recent_line_kept();
+    case_capture_mode();
     case_full_load_queue();
     case_lock_table();
     case_snoop_forwarded_load();
@@ -3018,21 +3172,27 @@ module latina_lsu_tb;
     case_done("two_atomics_one_doubleword");
   endtask
 
-  task automatic case_holdoff();
+  // An atomic that cannot return its result, behind a held older load, locks a line and a snoop to it waits
+  task automatic held_off_snoop(int tag, int set, output lsu_op blocker, output lsu_op atomic,
+                                output snoop_record record);
     bit [29:0] line;
-    lsu_op blocker;
-    lsu_op atomic;
-    snoop_record record;
-    line = make_line(112, 46);
+    line = make_line(tag, set);
     warm(line, 2);
     cfg_write(12'h004, 32'd24);
-    blocker = add_load(dword_address(make_line(113, 47), 0), 8'hFF);
+    blocker = add_load(dword_address(make_line(tag + 1, set + 1), 0), 8'hFF);
     blocker.hold_retire = 1;
-    atomic = add_atomic(dword_address(line, 0), 4'd1, 8'hFF, 64'h1234);
+    atomic = add_atomic(dword_address(line, 0), 4'd1, 8'hFF, {$urandom(), $urandom()});
     wait_for(atomic, "taken", 100);
     cycles(30);
     queue_snoop(line, 1);
-    record = snoop_queue[0];
+    record = snoop_queue[snoop_queue.size() - 1];
+  endtask
+
+  task automatic case_holdoff();
+    lsu_op blocker;
+    lsu_op atomic;
+    snoop_record record;
+    held_off_snoop(112, 46, blocker, atomic, record);
     while (atomic.last_flagged_at < 0 && now < atomic.taken_edge + 300)
       cycles(1);
     if (atomic.last_flagged_at < 0)
@@ -3044,6 +3204,174 @@ module latina_lsu_tb;
     wait_quiet(1000);
     cfg_write(12'h004, 32'd256);
     case_done("snoop_hold_off_limit");
+  endtask
+
+  // Waits for an atomic's result and returns the cycles from the later of its reaching the retirement pointer
+  // and the fill of its line
+  task automatic wait_atomic(lsu_op atomic, int limit, output longint waited);
+    longint at_pointer;
+    at_pointer = -1;
+    for (int guard = 0; guard < limit && !atomic.done; guard++) begin
+      if (retire_pointer == atomic.age && at_pointer < 0)
+        at_pointer = now;
+      if (retire_pointer != atomic.age)
+        at_pointer = -1;
+      cycles(1);
+    end
+    waited = -1;
+    if (!atomic.done) begin
+      fail($sformatf("%s: no result within %0d cycles", atomic.describe(), limit));
+      return;
+    end
+    if (line_fill_edge.exists(atomic.line()) && line_fill_edge[atomic.line()] > at_pointer)
+      at_pointer = line_fill_edge[atomic.line()];
+    waited = atomic.done_at - at_pointer;
+  endtask
+
+  // Three executed atomics hold their lines, and a snoop to each in turn flags it after HOLDOFF_LIMIT
+  task automatic case_holdoff_each_entry();
+    bit [29:0] lines[3];
+    lsu_op atomics[3];
+    lsu_op blocker;
+    for (int i = 0; i < 3; i++) begin
+      lines[i] = make_line(246 + i, 20 + i);
+      warm(lines[i], 2);
+    end
+    cfg_write(12'h004, 32'd24);
+    blocker = add_load(dword_address(make_line(249, 23), 0), 8'hFF);
+    blocker.hold_retire = 1;
+    for (int i = 0; i < 3; i++)
+      atomics[i] = add_atomic(dword_address(lines[i], 0), 4'd1, 8'hFF, {$urandom(), $urandom()});
+    wait_for(atomics[2], "taken", 100);
+    cycles(40);
+    for (int i = 2; i >= 0; i--) begin
+      snoop_record record;
+      int flushes;
+      flushes = atomics[i].flushes;
+      queue_snoop(lines[i], 1);
+      record = snoop_queue[snoop_queue.size() - 1];
+      while (!record.responded && now < atomics[i].first_taken_edge + 2000)
+        cycles(1);
+      if (atomics[i].flushes == flushes)
+        fail($sformatf("hold-off: %s was not flagged by the snoop it held off", atomics[i].describe()));
+      else if (atomics[i].last_flagged_at < record.taken_edge + 24 || atomics[i].last_flagged_at > record.taken_edge + 36)
+        fail($sformatf("hold-off: %s flagged %0d cycles after the snoop, HOLDOFF_LIMIT is 24", atomics[i].describe(),
+                       atomics[i].last_flagged_at - record.taken_edge));
+      cycles(20);
+    end
+    blocker.hold_retire = 0;
+    wait_quiet(1000);
+    cfg_write(12'h004, 32'd256);
+    case_done("snoop_hold_off_each_lock_entry");
+  endtask
+
+  // A hold-off flush and the atomic issued again at once: the waiting snoop is answered before the atomic can
+  // lock its line again
+  task automatic case_atomic_holdoff_relock();
+    lsu_op blocker;
+    lsu_op atomic;
+    snoop_record record;
+    longint flushed;
+    held_off_snoop(230, 58, blocker, atomic, record);
+    while (atomic.flushes == 0 && now < atomic.first_taken_edge + 400)
+      cycles(1);
+    flushed = now;
+    while (!record.responded && now < flushed + 200)
+      cycles(1);
+    if (atomic.flushes == 0)
+      fail("holdoff relock: the atomic holding off a snoop was never flagged");
+    else if (!record.responded)
+      fail("holdoff relock: the snoop was not answered after the flagged atomic was flushed");
+    else if (atomic.flushes > 1)
+      fail($sformatf("holdoff relock: the atomic issued again locked the line first and was flagged %0d times",
+                     atomic.flushes));
+    blocker.hold_retire = 0;
+    wait_for(atomic, "retired", 600);
+    wait_quiet(1000);
+    cfg_write(12'h004, 32'd256);
+    case_done("atomic_holdoff_relock");
+  endtask
+
+  // A load and an atomic to one line that another core keeps invalidating: the fill hold lets the atomic run
+  task automatic case_atomic_contended();
+    bit [29:0] line;
+    lsu_op load;
+    lsu_op atomic;
+    longint start;
+    line = make_line(232, 60);
+    load = add_load(dword_address(line, 1), 8'hFF);
+    atomic = add_atomic(dword_address(line, 0), 4'd4, 8'h0F, {$urandom(), $urandom()});
+    start = now;
+    while (!atomic.done && now < start + 2000) begin
+      if ((now - start) % 5 == 0 && snoop_allowed(line))
+        queue_snoop(line, 1);
+      cycles(1);
+    end
+    if (!atomic.done)
+      fail("contended atomic: no result under repeated invalidating snoops");
+    wait_for(atomic, "retired", 600);
+    wait_quiet(1000);
+    case_done("atomic_contended");
+  endtask
+
+  // A store, an atomic and a store to one absent line with a load every cycle: the retired store holds the fill
+  // and drains ahead of loads, so the atomic returns its result
+  task automatic case_atomic_behind_store();
+    bit [29:0] line;
+    lsu_op first;
+    lsu_op atomic;
+    lsu_op last;
+    longint waited;
+    line = make_line(233, 61);
+    stream_over(234, 0);
+    first = add_store(dword_address(line, 1), 8'hFF, {$urandom(), $urandom()});
+    atomic = add_atomic(dword_address(line, 0), 4'd2, 8'hFF, 64'd5);
+    last = add_store(dword_address(line, 2), 8'h0F, {$urandom(), $urandom()});
+    wait_atomic(atomic, 1000, waited);
+    if (waited >= 256)
+      fail($sformatf("atomic behind a store: result %0d cycles after it was oldest and its line held", waited));
+    wait_for(last, "retired", 600);
+    stop_stream();
+    case_done("atomic_behind_store");
+  endtask
+
+  // Two atomics to two lines under a load stream, the younger one's fill first: the fill is held for it, so it
+  // runs ahead of the older ready atomic and locks its line before a waiting snoop takes it
+  task automatic case_atomic_held_fill();
+    bit [29:0] older_line;
+    bit [29:0] younger_line;
+    bit [29:0] slow_line;
+    lsu_op blocker;
+    lsu_op first;
+    lsu_op second;
+    snoop_record record;
+    older_line = make_line(238, 62);
+    younger_line = make_line(239, 63);
+    slow_line = make_line(240, 62);
+    warm(older_line, 2);
+    stream_over(241, 4);
+    fill_latency_override[slow_line] = 60;
+    fill_latency_override[younger_line] = 4;
+    blocker = add_load(dword_address(slow_line, 0), 8'hFF);
+    first = add_atomic(dword_address(older_line, 0), 4'd2, 8'hFF, 64'd1);
+    second = add_atomic(dword_address(younger_line, 0), 4'd2, 8'hFF, 64'd2);
+    for (int guard = 0; guard < 300 && !line_requested(younger_line); guard++)
+      cycles(1);
+    if (!line_requested(younger_line))
+      fail("held fill: no request for the younger atomic's line");
+    queue_snoop(younger_line, 1);
+    record = snoop_queue[snoop_queue.size() - 1];
+    wait_for(second, "done", 1000);
+    while (!record.responded && now < second.done_at + 200)
+      cycles(1);
+    if (!record.responded)
+      fail("held fill: the snoop to the younger atomic's line was never answered");
+    else if (second.done && record.resp_edge < second.done_at)
+      fail($sformatf("held fill: the snoop took the younger atomic's line %0d cycles before its result, so the held fill went unused",
+                     second.done_at - record.resp_edge));
+    fill_latency_override.delete();
+    stop_stream();
+    case_done("atomic_held_fill");
   endtask
 
   task automatic case_oldest_only();
@@ -3063,6 +3391,11 @@ module latina_lsu_tb;
     case_every_atomic();
     case_two_atomics();
     case_holdoff();
+    case_holdoff_each_entry();
+    case_atomic_holdoff_relock();
+    case_atomic_contended();
+    case_atomic_behind_store();
+    case_atomic_held_fill();
     case_lock_table();
     case_oldest_only();
     mixed_traffic(45, 25, 25, 3, 80);
@@ -3099,35 +3432,42 @@ module latina_lsu_tb;
     case_done("snoop_every_line_state");
   endtask
 
-  // A snoop to a line with a miss outstanding acts on the old state before the first fill beat, and waits for
-  // the fill once a beat has arrived
+  // A snoop to a line with a miss outstanding acts on the state before the fill: an absent line answers hit 0,
+  // and an S line waiting for its upgrade answers as S. The L2 sends it before the first beat.
   task automatic case_snoop_pending_miss();
-    bit [29:0] line;
-    lsu_op load;
-    snoop_record record;
-    for (int late = 0; late < 2; late++) begin
-      line = make_line(132 + late, 51);
+    for (int upgrade = 0; upgrade < 2; upgrade++) begin
+      bit [29:0] line;
+      lsu_op access;
+      snoop_record record;
+      line = make_line(132 + upgrade, 51);
+      if (upgrade) begin
+        warm(line, 1);
+        access = add_store(dword_address(line, 3), 8'hFF, {$urandom(), $urandom()});
+      end else begin
+        access = add_load(dword_address(line, 3), 8'hFF);
+      end
       fill_latency_override[line] = 30;
       grant_override[line] = 2;
-      load = add_load(dword_address(line, 3), 8'hFF);
-      wait_for(load, "taken", 100);
-      while (!line_requested(line) && now < load.first_taken_edge + 300)
+      wait_for(access, "taken", 100);
+      while (!line_requested(line) && now < access.first_taken_edge + 300)
         cycles(1);
-      if (late) begin
-        while (!(filling(line) && fill_beat >= 1) && line_requested(line))
-          cycles(1);
-      end
+      if (!line_requested(line))
+        fail($sformatf("no miss request for line %h", line));
       queue_snoop(line, 1);
       record = snoop_queue[snoop_queue.size() - 1];
       record.forced = 1;
-      while (!record.responded && now < load.first_taken_edge + 600)
+      while (!record.responded && now < access.first_taken_edge + 600)
         cycles(1);
       if (!record.responded)
         fail("a snoop to a line with a miss outstanding was never answered");
-      else if (record.resp_hit != late)
-        fail($sformatf("a snoop to a line with a miss outstanding, taken %s the first fill beat, answered hit %0d",
-                       late ? "after" : "before", record.resp_hit));
-      wait_for(load, "retired", 600);
+      else if (record.resp_hit != upgrade || record.resp_dirty) begin
+        string state_name;
+        state_name = upgrade ? "an S" : "an absent";
+        fail($sformatf("a snoop to %s line with a miss outstanding answered hit %0d dirty %0d",
+                       state_name, record.resp_hit, record.resp_dirty));
+      end
+      wait_for(access, "retired", 600);
+      wait_quiet(600);
       grant_override.delete(line);
       fill_latency_override.delete(line);
     end
