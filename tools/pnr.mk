@@ -84,27 +84,6 @@ $(addprefix $(BUILD)/cts/,$(LAYOUT_RESULTS)): $(BUILD)/cts/done ;
 $(addprefix $(BUILD)/route/,$(LAYOUT_RESULTS)): $(BUILD)/route/done ;
 $(addprefix $(BUILD)/final/,$(LAYOUT_RESULTS)): $(BUILD)/final/done ;
 
-# GDS of the final layout, streamed from its DEF with the kit's cell layouts; the fakerams ship no layout
-PLATFORM := $(FLOW_HOME)/platforms/asap7
-GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x256.lef
-GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/merge_gds.py
-	klayout -zz -rd def_file=$< -rd gds_file=$@.new -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
-	  -rd gds="$(GDS_CELLS)" -rd allow_empty='fakeram.*' -r scripts/merge_gds.py > $(BUILD)/final/gds.log 2>&1 \
-	  || { tail -5 $(BUILD)/final/gds.log; exit 1; }
-	mv $@.new $@
-
-# Pictures of each stage
-LAYOUT_IMAGES := $(foreach stage,cts route final,$(BUILD)/$(stage)/$(DESIGN).png)
-.PHONY: cts-image route-image final-image final-image-small
-cts-image route-image final-image: %-image: $(BUILD)/%/$(DESIGN).png
-
-$(LAYOUT_IMAGES): $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/latina_lsu/image.tcl
-	LAYOUT_DIR=$(BUILD) LAYOUT_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit flow/latina_lsu/image.tcl \
-	  > $(BUILD)/$*/image.log 2>&1
-
 # Timing repair on the routed database, one session a mode; each session starts from the last database
 # written, and a mode with nothing to fix writes none
 ECO_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl eco.tcl)
@@ -158,9 +137,3 @@ $(VIEWS_DIR)/done: $(BUILD)/final/done \
 	done
 	grep -h '^views:' $(VIEWS_DIR)/logs/*.log
 	touch $@
-
-# Small picture of the final layout for the README
-final-image-small: $(BUILD)/final/$(DESIGN)_small.png
-$(BUILD)/final/$(DESIGN)_small.png: $(BUILD)/final/$(DESIGN).def flow/latina_lsu/image.tcl
-	LAYOUT_DIR=$(BUILD) LAYOUT_STAGE=final LAYOUT_IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit \
-	  flow/latina_lsu/image.tcl > $(BUILD)/final/image_small.log 2>&1
