@@ -82,8 +82,40 @@ bench:
 early: $(BUILD)/place/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off: the layout to GDS with its ECO round and views, the project's own checks, then the command
+signoff: final eco views check-floorplan check-clock
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+
+# Feed points of the power grid from the bump array, written into the sign-off configuration
+.PHONY: power-sources
+power-sources: $(BUILD)/final/done
+	python3 scripts/bump_sources.py $(BUILD)/final/$(DESIGN).def --config $(SIGNOFF_CONFIG)
+
+# GDS of the final layout, streamed from its DEF with the kit's cell layouts; the fakerams ship no layout
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/merge_gds.py
+	klayout -zz -rd def_file=$< -rd gds_file=$@.new -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
+	  -rd gds="$(GDS_CELLS)" -rd allow_empty='fakeram.*' -r scripts/merge_gds.py > $(BUILD)/final/gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/final/gds.log; exit 1; }
+	mv $@.new $@
+
+# Pictures of each stage
+LAYOUT_IMAGES := $(foreach stage,cts route final,$(BUILD)/$(stage)/$(DESIGN).png)
+.PHONY: cts-image route-image final-image final-image-small
+cts-image route-image final-image: %-image: $(BUILD)/%/$(DESIGN).png
+
+$(LAYOUT_IMAGES): $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/latina_lsu/image.tcl
+	LAYOUT_DIR=$(BUILD) LAYOUT_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit flow/latina_lsu/image.tcl \
+	  > $(BUILD)/$*/image.log 2>&1
+
+# Small picture of the final layout for the README, a palette copy of the full one
+final-image-small: $(BUILD)/final/$(DESIGN)_small.png
+$(BUILD)/final/$(DESIGN)_small.png: $(BUILD)/final/$(DESIGN).png
+	convert $< -resize 800x -colors 64 PNG8:$@
 
 # Continuous integration
 # Every step runs, and the target fails at the end if any of them failed.

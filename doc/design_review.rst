@@ -47,7 +47,7 @@ Review of the plan
      - The hold-off limit applies only to atomics that have not returned their result.
        After that a waiting snoop raises the atomic's drain above loads, and the snoop is
        answered within a stated bound.
-     - ``+test=atomics`` (load every cycle, retired atomic, snoop to its line, response
+     - ``+test=directed`` (load every cycle, retired atomic, snoop to its line, response
        bound checked)
    * - R4
      - An atomic add read its line from the cache while an older retired store to the same

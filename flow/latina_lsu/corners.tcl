@@ -1,24 +1,32 @@
-# Slow and fast corners for the stages from the clock tree on
+# Slow, typical and fast corners for the stages from the clock tree on
 
-# Hold is met at FF as well as SS, so every stage after placement times both in one session. The
-# macros have a typical view only, which serves both corners under the SDC's 10% derate.
+# Layout tool commands behind the project's names
+source [file join [file dirname [info script]] .. .. tools layout_hooks.tcl]
+
+# Sign-off checks hold at SS, TT and FF, so every stage after placement times all three in one session. The
+# macros have a typical view only, which serves every corner under the SDC's 10% derate.
+# A stage name reads that stage's database; a path reads that file.
 proc load_corners {stage} {
   global design build_root liberty_files
-  define_corners slow fast
+  define_corners slow typical fast
   set slow_files $liberty_files
   set liberty_files {}
   read_libraries
   set liberty_files $slow_files
   foreach lib $slow_files {
     read_liberty -corner slow $lib
+    read_liberty -corner typical [string map {_SS_ _TT_} $lib]
     read_liberty -corner fast [string map {_SS_ _FF_} $lib]
   }
-  read_db $build_root/$stage/$design.odb
+  read_db [expr {[string match *.odb $stage] ? $stage : "$build_root/$stage/$design.odb"}]
   read_constraints
   bar_cells
 }
 
 # Constraints after the tree: the ideal macro lead goes, and port budgets follow the tree's mean arrival
+# The budgets count from the register whose clock arrival is nearest the mean, and without wires in the tree
+# a register 18 ps late at FF was taken. So a stage reads them again once its wires are estimated or extracted,
+# as sign-off does after reading its parasitics.
 proc read_built_constraints {} {
   set ::clock_tree_built 1
   set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
@@ -50,7 +58,7 @@ proc corner_slack {corner side} {
 
 proc write_timing_summary {file_name} {
   set out [open $file_name w]
-  foreach {check side corner} {setup max slow hold min fast setup max fast hold min slow} {
+  foreach {check side corner} {setup max slow hold min fast setup max fast hold min slow hold min typical} {
     lassign [corner_slack $corner $side] worst total failing
     puts $out [format "%-5s %-4s WNS %8.1f ps  TNS %10.1f ps  failing %d" $check $corner $worst $total $failing]
   }
@@ -63,7 +71,7 @@ proc write_timing_summary {file_name} {
       set slowest [get_full_name $pin]
     }
   }
-  puts $out [format "clock pin slew at most %.1f ps (%s), over both corners" $slew $slowest]
+  puts $out [format "clock pin slew at most %.1f ps (%s), over every corner" $slew $slowest]
   foreach corner {slow fast} {
     foreach clock {clk ctrl_clk} {
       set early {}
@@ -179,4 +187,24 @@ proc write_stage_reports {reports hold_buffers} {
   report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold_paths.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
   report_design_area >> $reports/summary.rpt
+}
+
+# Fill and the checks of a filled design
+# Every gap in the rows gets a filler of its neighbours' threshold flavour, with no metal beyond the
+# rails. Decap cells are left out, because added after routing they can break spacing to the wires.
+proc fill_and_check {stage reports} {
+  global vt_flavours
+  filler_placement [concat {*}[lmap vt $vt_flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+  global_connect
+  check_placement -verbose
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+  detailed_route -check_only -output_drc $reports/drc.rpt
+  set violations [marker_count $reports/drc.rpt]
+  set antennas [check_antennas -report_file $reports/antenna.rpt]
+  set opens [wiring_faults]
+  puts "$stage: $violations violations, $antennas antenna violations, $opens wiring faults"
+  if {$violations > 0 || $antennas > 0 || $opens > 0} {
+    error "$stage: the filled design has violations, antenna faults or wiring faults"
+  }
 }

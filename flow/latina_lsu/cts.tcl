@@ -37,8 +37,8 @@ clock_tree_synthesis \
   -apply_ndr none
 report_cts -out_file $reports/cts.rpt
 
-read_built_constraints
 estimate_parasitics -placement
+read_built_constraints
 
 # Setup repair
 # It may resize the register tree, so it runs before the macro branch is measured against that tree.
@@ -52,7 +52,9 @@ detailed_placement
 # short as it can be, so the lead is made by delay stages at the root of the register tree, added until
 # every macro leads by lead_aim at FF. Port budgets follow the registers' mean arrival, so the later
 # register tree costs the ports nothing.
-set lead_aim 48.0
+# The aim stands 10 ps over the 45 ps that the macros need at FF, because the routed branch is slower
+# than its placement estimate: the final layout lost up to 8 ps of lead at FF against this stage.
+set lead_aim 55.0
 set lead_most 130.0
 set halo 2.0
 set branch_cells {}
@@ -206,6 +208,7 @@ foreach master {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASA
   }
 }
 estimate_parasitics -placement
+read_built_constraints
 lassign [lead_range fast] least
 lassign [lead_range slow] slow_least most
 puts [format "cts: driver [[$driver getMaster] getName], macro lead %.1f ps or more at FF, %.1f to %.1f ps at SS" $least $slow_least $most]
@@ -229,6 +232,7 @@ set hold_buffers [hold_buffer_kinds $cells_before]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+read_built_constraints
 
 # Clock cells in the pin channels
 set fenced 0

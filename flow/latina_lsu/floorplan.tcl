@@ -248,7 +248,7 @@ foreach channel $channels {
       if {![dict exists $branches $net]} {
         set name "write_buffer_${channel_index}_[dict size $branches]"
         set buffer [odb::dbInst_create $block [$db findMaster $write_buffer] $name]
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $branch
         dict set branches $net $branch

@@ -23,13 +23,14 @@ proc strap_offset {origin first_edge pitch} {
   set offset [expr {fmod($first_edge - $origin, $pitch)}]
   expr {$offset < 0 ? $offset + $pitch : $offset}
 }
-set upper_edge [expr {$bump_origin - $pair_offset - $strap_width / 2}]
+# The grid places a strap's centre line at its offset, so the first VDD strap of a pair is given
+# by its centre, pair_offset short of the bump line.
+set upper_centre [expr {$bump_origin - $pair_offset}]
 set upper_spacing [expr {2 * $pair_offset - $strap_width}]
 
 # M7 straps sit under every second M9 pair, to save signal tracks
 set m7_width 0.544
 set m7_pitch 12.5
-set m7_edge [expr {$bump_origin - $pair_offset - $m7_width / 2}]
 set m7_spacing [expr {2 * $pair_offset - $m7_width}]
 
 # Core grid
@@ -39,11 +40,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 0.54
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
-  -offset [strap_offset $grid_x0 $m7_edge $m7_pitch]
+  -offset [strap_offset $grid_x0 $upper_centre $m7_pitch]
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $upper_spacing -pitch $strap_pitch \
-  -offset [strap_offset $grid_y0 $upper_edge $strap_pitch]
+  -offset [strap_offset $grid_y0 $upper_centre $strap_pitch]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $upper_spacing -pitch $strap_pitch \
-  -offset [strap_offset $grid_x0 $upper_edge $strap_pitch]
+  -offset [strap_offset $grid_x0 $upper_centre $strap_pitch]
 
 # Cut pitches above M5 keep the deck's via spacing
 add_pdn_connect -grid core -layers {M1 M2}

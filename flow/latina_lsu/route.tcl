@@ -15,20 +15,32 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
 # Global route
-# M2 and M3 keep a share of their tracks for the pin access of the dense queue rows, and the upper
-# layers a little room for the detailed router. Any overflow stops the run here.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.1
+# M2 and M3 keep a share of their tracks for the pin access of the dense queue rows. A placement that
+# overflows those shares by a few edges is routed again with smaller ones, since the edges still have
+# free tracks. Overflow at the smallest shares stops the run here.
+# A route that finds no congestion writes no report and leaves the last route's markers in place, so
+# both go first.
 set_global_routing_layer_adjustment M4-M7 0.0
-global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
-set overflow [marker_count $reports/congestion.rpt]
-puts "route: global route overflow on $overflow gcell edges"
+foreach {m2_share m3_share} {0.25 0.1 0.15 0.05 0.1 0.0} {
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  file delete $reports/congestion.rpt
+  set_global_routing_layer_adjustment M2 $m2_share
+  set_global_routing_layer_adjustment M3 $m3_share
+  global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
+  set overflow [marker_count $reports/congestion.rpt]
+  puts "route: global route overflow on $overflow gcell edges, M2 share $m2_share, M3 share $m3_share"
+  if {$overflow == 0} break
+}
 if {$overflow > 0} {
   error "route: the global route overflows"
 }
 
 # Repair on global routes
 estimate_parasitics -global_routing
+read_built_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -skip_last_gasp
@@ -36,16 +48,21 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
-repair_timing -hold -hold_margin 5
+# Hold is repaired at every corner, with 20 ps in hand for what the detailed routes and sign-off's
+# extraction take from the global-route estimate.
+repair_timing -hold -hold_margin 20
 set hold_buffers [hold_buffer_kinds $cells_before]
 detailed_placement
 check_placement -verbose
+file delete $reports/congestion_repaired.rpt
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 set overflow [marker_count $reports/congestion_repaired.rpt]
 puts "route: global route overflow on $overflow gcell edges after repair"
 
 # An incremental route that overflows gets one whole route again
 if {$overflow > 0} {
+  odb::dbMarkerCategory_destroy [$block findMarkerCategory "Global route"]
+  file delete $reports/congestion_repaired.rpt
   global_route -congestion_report_file $reports/congestion_repaired.rpt -congestion_iterations 100
   set overflow [marker_count $reports/congestion_repaired.rpt]
   puts "route: global route overflow on $overflow gcell edges after a new route"
@@ -54,6 +71,7 @@ if {$overflow > 0} {
   error "route: the global route overflows after repair"
 }
 estimate_parasitics -global_routing
+read_built_constraints
 
 write_db $reports/${design}_global.odb
 write_timing_summary $reports/global_summary.rpt
@@ -63,32 +81,32 @@ puts "route: hold buffers $hold_buffers"
 # Detailed routing only starts from a timing that is nearly met
 set setup_floor -25.0
 lassign [corner_slack slow max] setup_worst
-lassign [corner_slack fast min] hold_worst
-puts [format "route: on global routes setup %.1f ps at SS, hold %.1f ps at FF" $setup_worst $hold_worst]
+set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow typical fast} {lindex [corner_slack $corner min] 0}]]
+puts [format "route: on global routes setup %.1f ps at SS, hold %.1f ps at the worst corner" $setup_worst $hold_worst]
 if {$setup_worst < $setup_floor || $hold_worst < 0.0} {
   error "route: timing on global routes is too far from met for detailed routing"
 }
 
 # Detailed route
 # A run that does not converge in the time limit stops with its violations, which the checks below report.
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -droute_time_limit 4500 -verbose 1
-set violations [finish_route]
+detailed_route_within 4500 -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+set violations [mend_route_markers]
 puts "route: $violations violations left"
 
 # Timing on extracted wires
 # A miss is repaired on the routed design, which reroutes and extracts again.
-set_extraction_rules_file $platform_rules
-extract_parasitics -for_timing
+use_extraction_rules $platform_rules
+extract_for_timing
+read_built_constraints
 lassign [corner_slack slow max] setup_worst
-lassign [corner_slack fast min] hold_worst
-lassign [corner_slack slow min] slow_hold_worst
-if {$setup_worst < 0.0 || $hold_worst < 0.0 || $slow_hold_worst < 0.0} {
-  repair_routed_timing -rounds 3 -hold_margin 2 -repair_args {-skip_pin_swap} -extract_args [list -ext_model_file $platform_rules]
-  set violations [finish_route]
+set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow typical fast} {lindex [corner_slack $corner min] 0}]]
+if {$setup_worst < 0.0 || $hold_worst < 0.0} {
+  repair_routed -rounds 3 -hold_margin 2 -repair_args {-skip_pin_swap} -extract_args [list -ext_model_file $platform_rules]
+  set violations [mend_route_markers]
 }
 
 check_antennas -report_file $reports/antenna.rpt
-set opens [check_wiring]
+set opens [wiring_faults]
 detailed_route -check_only -output_drc $reports/drc_check.rpt
 set violations [marker_count $reports/drc_check.rpt]
 puts "route: $violations violations, $opens wiring faults"

@@ -71,6 +71,26 @@ proc synchronizer_inputs {} {
   return $first_stages
 }
 
+# Second stage of a synchronizer: the scan flop whose D its first stage drives through buffers or inverters
+proc synchronizer_second_stage {first} {
+  set frontier [list [[$first findITerm QN] getNet]]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
 proc scan_location {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -86,16 +106,25 @@ proc stitch_scan_chains {record_file} {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
+  # A synchronizer's second stage is sorted at its first stage's place, so that both fall into one chain
+  set first_stages [synchronizer_inputs]
+  set sorted_at [dict create]
+  foreach first [dict keys $first_stages] {
+    set second [synchronizer_second_stage $first]
+    if {$second ne ""} {
+      dict set sorted_at $second $first
+    }
+  }
+
   set flops {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lassign [scan_location $inst] x y
+      lassign [scan_location [expr {[dict exists $sorted_at $inst] ? [dict get $sorted_at $inst] : $inst}]] x y
       set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
       set branch [expr {[lsearch [lmap clock $clocks {get_property $clock name}] $control_clock] >= 0 ? "control" : "core"}]
       lappend flops [list $inst $x $y $branch]
     }
   }
-  set first_stages [synchronizer_inputs]
 
   set flops [lsort -integer -index 1 $flops]
   set total [llength $flops]
@@ -111,6 +140,19 @@ proc stitch_scan_chains {record_file} {
     set south [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
     set order [concat $north $south]
     set order [concat [lsearch -all -inline -index 3 $order control] [lsearch -all -inline -index 3 $order core]]
+
+    # Each synchronizer's first stage is stitched straight into its own second stage, so that its output
+    # reaches no other flop through the chain
+    foreach first [dict keys $first_stages] {
+      set first_index [lsearch -exact -index 0 $order $first]
+      set second [synchronizer_second_stage $first]
+      set second_index [expr {$second eq "" ? -1 : [lsearch -exact -index 0 $order $second]}]
+      if {$first_index < 0 || $second_index < 0} continue
+      set second_entry [lindex $order $second_index]
+      set order [lreplace $order $second_index $second_index]
+      set first_index [lsearch -exact -index 0 $order $first]
+      set order [linsert $order [expr {$first_index + 1}] $second_entry]
+    }
 
     # A chain never ends on a synchronizer's first stage
     set last [expr {[llength $order] - 1}]
@@ -136,7 +178,7 @@ proc stitch_scan_chains {record_file} {
         set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_$lockups"]
         [$latch findITerm D] connect $net
         [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
-        set net [odb::dbNet_create $block "scan_lockup_$lockups"]
+        set net [odb::dbNet_create $block "scan_lockup_${lockups}_net"]
         [$latch findITerm Q] connect $net
         $latch setLocation [lindex $previous 1] [lindex $previous 2]
         $latch setPlacementStatus PLACED
@@ -242,7 +284,7 @@ proc buffer_group {group master name} {
   set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
   set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   foreach item $group {
     set iterm [lindex $item 2]
     $iterm disconnect
