@@ -122,20 +122,22 @@ $(BUILD)/final/$(DESIGN)_small.png: $(BUILD)/final/$(DESIGN).png
 CI_STEPS := ci-lock ci-function place check-floorplan check-floorplan-bad equivalence-place early
 
 ci:
-	failed=""; \
+	failed=""; passed=0; failures=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed="$$failed $$step"; failures=$$((failures + 1)); fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
-	echo "CI passed"
+	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; fi; \
+	echo "ci: $$passed passed, $$failures failed"; \
+	[ $$failures -eq 0 ]
 
 .PHONY: ci-lock ci-function
 ci-lock:
 	signoff lock
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/ci/function
 
 clean:
 	rm -rf $(BUILD) build/ci build/signoff
