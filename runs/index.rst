@@ -1,0 +1,27 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at SS for setup and at FF
+for hold, in ps. Each run has its record beside this table.
+
+===  =====================  ======================  =====  ======  ====  =========  ===  ==========
+Run  Design                 Stage reached           WNS    TNS     Hold  Overflow   DRC  Area (um2)
+===  =====================  ======================  =====  ======  ====  =========  ===  ==========
+01   ``df48ba6``, depth 16  synthesis               n/a    n/a     n/a   n/a        n/a  21,416.7
+02   working RTL, depth 24  placement               -75.0  -329.9  +8.6  0 (trial)  n/a  n/a
+02   working RTL, depth 24  placement               -38.9  -142.2  +8.2  0 (trial)  n/a  n/a
+03   working RTL, depth 16  detailed route          +50.7  0       +6.2  0          0    n/a
+04   working RTL, depth 16  final, sign-off groups  +57.5  0       +7.0  0          0    23,913
+05   ``dbb5225``            global route (fails)    -47.9  -240.3  +7.9  2          n/a  23,369
+===  =====================  ======================  =====  ======  ====  =========  ===  ==========
+
+Run 02's placements time ideal clocks before timing repair; runs 03 and 04 are routed and
+extracted, run 04's figures are the sign-off command's own. Area is the synthesized cell
+area for run 01 and the design area reported by the flow otherwise.
+
+- Run 01: store-queue depth from the first synthesis (``r01_store_queue_depth.rst``)
+- Run 02: first placements and the long paths they showed (``r02_first_placements.rst``)
+- Run 03: first clock tree, route and sign-off timing (``r03_first_route.rst``)
+- Run 04: sign-off timing, layout, power and IR groups on a routed design (``r04_signoff_groups.rst``)
+- Run 05: the committed design through the flow (``r05_committed_flow.rst``)
+
