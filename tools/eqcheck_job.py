@@ -34,10 +34,33 @@ def bridge_lockups(text, cell, buffer):
     """
     latch = re.compile(rf"\b{re.escape(cell)}\s+(\S+)\s*\(\s*\.CLK\([^)]*\),\s*\.D\(([^)]*)\),\s*\.Q\(([^)]*)\)\s*\);")
     outputs = {match.group(3).strip() for match in latch.finditer(text)}
+
+    # Loads of each net, and the output of each buffer or inverter by its input net
+    loads = {}
+    passes = {}
     for master, name, pins in re.findall(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
-        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins):
-            if net.strip() in outputs and pin != "SI" and not (master == cell and pin == "Q"):
-                sys.exit(f"eqcheck_job: lockup output {net.strip()} reaches {name}/{pin}")
+        connections = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins))
+        for pin, net in connections.items():
+            if not (master == cell and pin == "Q") and pin not in ("Y", "QN", "Q"):
+                loads.setdefault(net, []).append((master, name, pin))
+        if re.match(r"(BUF|INV|HB)", master) and "A" in connections and "Y" in connections:
+            passes[(name, connections["A"])] = connections["Y"]
+
+    # A lockup output may reach scan inputs through buffers and inverters that layout repair added
+    frontier = list(outputs)
+    seen = set(frontier)
+    while frontier:
+        net = frontier.pop()
+        for master, name, pin in loads.get(net, []):
+            if pin == "SI":
+                continue
+            if (name, net) in passes and pin == "A":
+                following = passes[(name, net)]
+                if following not in seen:
+                    seen.add(following)
+                    frontier.append(following)
+                continue
+            sys.exit(f"eqcheck_job: lockup output {net} reaches {name}/{pin}")
 
     def bridge(match):
         name, data, output = (group.strip() for group in match.groups())
