@@ -413,8 +413,9 @@ A store or atomic that needs ownership while a shared request for its line is pe
 for that fill and then asks again.
 
 Before a request is sent a victim way is chosen by pseudo-LRU in the set, skipping locked,
-pinned and pending ways and a line held after its fill. If every way is blocked, the
-request waits. A dirty victim is
+pinned and pending ways and a line held after its fill. A load hit and the install of a
+filled line both count as a use of the way, so the line just installed is never the next
+victim of its set. If every way is blocked, the request waits. A dirty victim is
 written back on ``l2_wb_`` (4 beats, ``l2_wb_snoop`` = 0) before the miss request goes out.
 A clean victim is dropped silently.
 

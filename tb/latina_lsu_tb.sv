@@ -182,6 +182,7 @@ module latina_lsu_tb;
   int  odd_op_pct;
   int  snoop_pct;
   int  flush_per_mille;
+  int  flush_wait;
   int  reorder_pct;
   int  late_store_pct;
   int  req_ready_pct;
@@ -443,6 +444,7 @@ module latina_lsu_tb;
     odd_op_pct = 2;
     snoop_pct = 0;
     flush_per_mille = 0;
+    flush_wait = 0;
     reorder_pct = 10;
     late_store_pct = 10;
     req_ready_pct = 85;
@@ -1103,7 +1105,7 @@ module latina_lsu_tb;
 
   // The core flushes soon after a report, now and then only after some cycles
   function automatic int flush_delay();
-    return chance(20) ? pick(12) : pick(3);
+    return flush_wait + (chance(20) ? pick(12) : pick(3));
   endfunction
 
   // A report of an age that has already retired flushes from the retirement pointer instead
@@ -2826,6 +2828,30 @@ module latina_lsu_tb;
     case_done("recent_line_kept");
   endtask
 
+  // A line just installed is the most recently used way of its set, so the next miss there evicts another way.
+  // The load that missed is kept from issuing again, so only the install marks the way as used.
+  task automatic case_installed_line_kept(int set);
+    bit [29:0] line;
+    lsu_op load;
+    lsu_op next;
+    for (int i = 0; i < 8; i++)
+      warm(make_line(300 + i, set), 2);
+    line = make_line(310, set);
+    load = add_load(dword_address(line, 0), 8'hFF);
+    wait_for(load, "taken", 100);
+    load.hold_issue = 1;
+    cycles(60);
+    next = add_load(dword_address(make_line(311, set), 0), 8'hFF);
+    wait_for(next, "done", 400);
+    cycles(10);
+    load.hold_issue = 0;
+    wait_for(load, "retired", 400);
+    if (load.replays > 1)
+      fail($sformatf("set %0d: line %h was evicted by the next miss right after its install", set, line));
+    wait_quiet(400);
+    case_done($sformatf("installed_line_kept_set_%0d", set));
+  endtask
+
   // Capture mode keeps clk at the root, so the function runs at speed
   task automatic case_capture_mode();
     bit [29:0] line;
@@ -2868,6 +2894,105 @@ module latina_lsu_tb;
       fail($sformatf("R7: full load queue flagged after %0d cycles", loads[LQ_DEPTH - 1].last_flagged_at - low_since));
     wait_quiet(2000);
     case_done("R7_full_load_queue");
+  endtask
+
+  // With FULL_TIMEOUT at 1 a full load queue flags its youngest entry in the cycle after it fills
+  task automatic case_full_load_queue_short();
+    bit [29:0] line;
+    lsu_op first;
+    lsu_op loads[$];
+    lsu_op youngest;
+    line = make_line(55, 25);
+    warm(line, 2);
+    cfg_write(12'h008, 32'd1);
+    first = add_load(dword_address(line, 0), 8'hFF);
+    first.hold_issue = 1;
+    for (int i = 0; i < LQ_DEPTH; i++)
+      loads.push_back(add_load(dword_address(line, i % 8), 8'hFF));
+    youngest = loads[LQ_DEPTH - 1];
+    wait_for(youngest, "taken", 200);
+    while (youngest.last_flagged_at < 0 && now < youngest.first_taken_edge + 40)
+      cycles(1);
+    if (youngest.last_flagged_at < 0)
+      fail("R7: with FULL_TIMEOUT 1 the youngest load of a full queue was not flagged");
+    else if (youngest.last_flagged_at > youngest.first_taken_edge + 8)
+      fail($sformatf("R7: with FULL_TIMEOUT 1 the full load queue was flagged after %0d cycles",
+                     youngest.last_flagged_at - youngest.first_taken_edge));
+    first.hold_issue = 0;
+    wait_quiet(2000);
+    cfg_write(12'h008, 32'd64);
+    case_done("R7_full_load_queue_timeout_1");
+  endtask
+
+  // The load queue fills from its lowest free entry, so after the queue empties the n-th load taken sits in
+  // entry n. A load in the given entry is flagged by an older store taken late, or by an invalidating snoop to a
+  // line with a high tag.
+  task automatic case_flag_in_entry(int entry, bit snoop);
+    bit [29:0] line;
+    bit [29:0] target_line;
+    lsu_op first;
+    lsu_op store;
+    lsu_op target;
+    longint start;
+    line = make_line(56, 25);
+    target_line = snoop ? make_line(24'hA0_0039, 26) : make_line(58, 27);
+    warm(line, 2);
+    warm(target_line, 2);
+    wait_quiet(400);
+    first = add_load(dword_address(line, 0), 8'hFF);
+    first.hold_issue = 1;
+    if (!snoop) begin
+      store = add_store(dword_address(target_line, 3), 8'hFF, {$urandom(), $urandom()});
+      store.hold_issue = 1;
+    end
+    for (int i = 0; i < entry; i++)
+      void'(add_load(dword_address(line, i % 8), 8'hFF));
+    target = add_load(dword_address(target_line, 3), 8'hFF);
+    wait_for(target, "done", 400);
+    cycles(4);
+    start = now;
+    if (snoop)
+      queue_snoop(target_line, 1);
+    else
+      store.hold_issue = 0;
+    while (target.last_flagged_at < 0 && now < start + 100)
+      cycles(1);
+    if (target.last_flagged_at < 0)
+      fail($sformatf("the load in load-queue entry %0d was not flagged by the %s", entry, snoop ? "snoop" : "store"));
+    first.hold_issue = 0;
+    wait_quiet(2000);
+    case_done($sformatf("flag_in_load_queue_entry_%0d", entry));
+  endtask
+
+  // A load older than a reported age, taken as the report is made, is not held back by it: a late older store
+  // still flags it while the core waits to flush
+  task automatic case_load_at_report(int delay);
+    bit [29:0] line;
+    lsu_op late;
+    lsu_op older_load;
+    lsu_op store;
+    lsu_op load;
+    line = make_line(59, 28);
+    warm(line, 2);
+    flush_wait = 10;
+    late = add_store(dword_address(line, 2), 8'hFF, {$urandom(), $urandom()});
+    late.hold_issue = 1;
+    older_load = add_load(dword_address(line, 2), 8'hFF);
+    older_load.hold_issue = 1;
+    store = add_store(dword_address(line, 1), 8'hFF, {$urandom(), $urandom()});
+    store.hold_issue = 1;
+    load = add_load(dword_address(line, 1), 8'hFF);
+    wait_for(load, "done", 200);
+    store.hold_issue = 0;
+    wait_for(store, "taken", 100);
+    cycles(delay);
+    older_load.hold_issue = 0;
+    wait_for(older_load, "taken", 100);
+    cycles(2);
+    late.hold_issue = 0;
+    wait_quiet(1000);
+    flush_wait = 0;
+    case_done($sformatf("load_taken_at_report_%0d", delay));
   endtask
 
   task automatic case_lock_table();
@@ -3122,8 +3247,15 @@ module latina_lsu_tb;
     case_sq_full_stream();
     case_stores_wait_under_loads();
     case_recent_line_kept();
+    case_installed_line_kept(11);
+    case_installed_line_kept(63);
     case_capture_mode();
     case_full_load_queue();
+    case_full_load_queue_short();
+    case_flag_in_entry(21, 0);
+    case_flag_in_entry(37, 1);
+    for (int delay = 0; delay <= 4; delay++)
+      case_load_at_report(delay);
     case_lock_table();
     case_snoop_forwarded_load();
     case_late_store_atomic();
@@ -3374,6 +3506,86 @@ module latina_lsu_tb;
     case_done("atomic_held_fill");
   endtask
 
+  // Three younger atomics hold lock entries before the oldest is issued, so the oldest needs the last entry.
+  // A retired store waiting for a slow fill keeps the oldest from returning its result, and a snoop to its line
+  // flags it after HOLDOFF_LIMIT.
+  task automatic case_reserved_lock_entry();
+    bit [29:0] lines[4];
+    bit [29:0] slow;
+    lsu_op store;
+    lsu_op oldest;
+    lsu_op younger[3];
+    snoop_record record;
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = make_line(120 + i, 30 + i);
+      warm(lines[i], 2);
+    end
+    slow = make_line(124, 34);
+    cfg_write(12'h004, 32'd24);
+    fill_latency_override[slow] = 300;
+    store = add_store(dword_address(slow, 0), 8'hFF, {$urandom(), $urandom()});
+    oldest = add_atomic(dword_address(lines[0], 0), 4'd2, 8'hFF, 64'd3);
+    oldest.hold_issue = 1;
+    for (int i = 0; i < 3; i++)
+      younger[i] = add_atomic(dword_address(lines[i + 1], 0), 4'd2, 8'hFF, 64'(i + 5));
+    wait_for(younger[2], "taken", 100);
+    cycles(20);
+    oldest.hold_issue = 0;
+    wait_for(oldest, "taken", 100);
+    cycles(20);
+    queue_snoop(lines[0], 1);
+    record = snoop_queue[snoop_queue.size() - 1];
+    while (oldest.last_flagged_at < 0 && now < oldest.first_taken_edge + 200)
+      cycles(1);
+    if (oldest.last_flagged_at < 0)
+      fail("R7: the oldest atomic, locking the last entry, was not flagged by the snoop it held off");
+    else if (oldest.last_flagged_at < record.taken_edge + 24 || oldest.last_flagged_at > record.taken_edge + 36)
+      fail($sformatf("R7: the oldest atomic was flagged %0d cycles after the snoop, HOLDOFF_LIMIT is 24",
+                     oldest.last_flagged_at - record.taken_edge));
+    wait_for(younger[2], "retired", 1500);
+    fill_latency_override.delete();
+    wait_quiet(1000);
+    cfg_write(12'h004, 32'd256);
+    case_done("R7_last_lock_entry_for_the_oldest");
+  endtask
+
+  // With atomics only when oldest, an atomic behind a held load waits in the store queue for its absent line,
+  // so a load that misses on that line asks for ownership
+  task automatic case_load_miss_for_waiting_atomic();
+    bit [29:0] line;
+    lsu_op blocker;
+    lsu_op atomic;
+    lsu_op load;
+    bit excl;
+    bit seen;
+    line = make_line(126, 36);
+    cfg_write(12'h000, 32'h2);
+    blocker = add_load(dword_address(make_line(127, 37), 0), 8'hFF);
+    blocker.hold_retire = 1;
+    atomic = add_atomic(dword_address(line, 0), 4'd2, 8'hFF, 64'd1);
+    wait_for(atomic, "taken", 100);
+    cycles(10);
+    load = add_load(dword_address(line, 1), 8'hFF);
+    seen = 0;
+    for (int guard = 0; guard < 200 && !seen; guard++) begin
+      foreach (misses[i])
+        if (misses[i] != null && misses[i].line == line) begin
+          seen = 1;
+          excl = misses[i].excl;
+        end
+      cycles(1);
+    end
+    if (!seen)
+      fail("no request for a line missed by a load while an atomic waits for it");
+    else if (!excl)
+      fail("a load miss to a line that a waiting atomic needs to own sent a shared request");
+    blocker.hold_retire = 0;
+    wait_for(atomic, "retired", 600);
+    wait_quiet(1000);
+    cfg_write(12'h000, 32'h0);
+    case_done("load_miss_for_waiting_atomic");
+  endtask
+
   task automatic case_oldest_only();
     cfg_write(12'h000, 32'h2);
     setup_pool(2, 3, 48);
@@ -3397,6 +3609,8 @@ module latina_lsu_tb;
     case_atomic_behind_store();
     case_atomic_held_fill();
     case_lock_table();
+    case_reserved_lock_entry();
+    case_load_miss_for_waiting_atomic();
     case_oldest_only();
     mixed_traffic(45, 25, 25, 3, 80);
     retire_stall_pct = 10;
