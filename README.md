@@ -28,6 +28,8 @@ an earlier netlist, run 05 the committed design, which does not route yet.
 | Hold | met at SS and FF | +7.0 ps (shift, FF), +15.7 ps (func, FF) | 04 |
 | Sustained load rate | one load per cycle | 1.000 | bench `+test=workload` |
 | Hit latency | at most 5 cycles | 4 cycles | bench |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | CI, commit `5600644` |
+| Coverage | 90% of lines and branches (from RTL freeze) | 98.0% of lines, 97.3% of branches, not yet in CI | bench of commit `69b04ab` |
 | Size | about 50,000 instances, ceiling 100,000 | 51,327 cells with the 10 macros, `SQ_DEPTH` 16 | 05, 01 |
 | Outline | 1.5:1, long side east-west, 54% utilization | 261.63 x 174.42 um die, 54% placed | 05 |
 | Vt mix | SLVT at most 35% of cells | 1.9% after synthesis | 05 |
@@ -36,9 +38,8 @@ an earlier netlist, run 05 the committed design, which does not route yet.
 | Macro clock lead | at least 45 ps at FF | 53.7 ps, no hold buffer on the 1,632 macro inputs | 04 |
 | Sign-off | SIGNOFF PASS | not run as a whole; groups slack, clocks, electrical, parasitics, placement, macros, grid, routing, power and ir passed in run 04 | 04 |
 
-Open items stand in `signoff/pending`: the mutant score (22 of 30 and 11 of 20, against 26 and
-14), the global-route overflow of the committed design, and the scan shift and four-state
-reset simulations, which are not written yet. Drc, lvs, gate simulation and the equivalence
+Open items stand in `signoff/pending`: the global-route overflow of the committed design, and
+the scan shift and four-state reset simulations, which are not written yet. Drc, lvs, gate simulation and the equivalence
 checks of the sign-off command have not been run on a layout. The flow's own equivalence
 proofs (synthesized netlist against the RTL, placed netlist against the synthesized one) pass
 in CI. The block is flat, so there is no lower level and the whole IR-drop limit is its own.
