@@ -3,7 +3,7 @@ Run 03: first clock tree, route and sign-off timing
 
 The placed design of the 05:42 working RTL (``SQ_DEPTH`` 16) was taken through the clock
 tree, global and detailed routing and the final stage with the scripts of commit
-``3d668cb``, with SS and FF loaded as two corners and laypnr at 8 threads. Floorplan to GDS
+``3d668cb``, with SS and FF loaded as two corners and the layout tool at 8 threads. Floorplan to GDS
 took 6 min 20 s.
 
 ==========================  ================  ===============  ========  ===

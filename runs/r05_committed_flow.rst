@@ -2,7 +2,7 @@ Run 05: the committed design through the flow
 =============================================
 
 A clean clone of commit ``dbb5225`` was built with ``make final`` (synthesis, floorplan,
-placement, clock tree, routing), laypnr at 8 threads. It stopped at global routing.
+placement, clock tree, routing), the layout tool at 8 threads. It stopped at global routing.
 
 .. image:: img/r05_placed.png
    :width: 600
