@@ -346,13 +346,12 @@ def check_channels(design, sizes, macros, failures):
             if overlaps(box, channel) and name not in members and not component["master"].startswith("TAPCELL"):
                 strangers.append(name)
         failures.check(not strangers, f"channels: pin channel {index} holds {len(strangers)} other cells, such as {strangers[:3]}")
-        reach = 2 * HALO_UM * dbu + 1
         across = [b["box"] for b in design["blockages"]
-                  if b["soft"] and b["box"][0] <= channel[0] + 1 and b["box"][2] >= channel[2] - 1]
-        failures.check(any(channel[1] - reach <= box[3] <= channel[1] for box in across),
-                       f"keep-outs: pin channel {index} has no soft blockage at its south mouth")
-        failures.check(any(channel[3] <= box[1] <= channel[3] + reach for box in across),
-                       f"keep-outs: pin channel {index} has no soft blockage at its north mouth")
+                  if not b["soft"] and b["box"][0] <= channel[0] + 1 and b["box"][2] >= channel[2] - 1]
+        failures.check(any(box[1] < channel[1] and abs(box[3] - channel[1]) <= 2 for box in across),
+                       f"keep-outs: pin channel {index} has no hard blockage at its south mouth")
+        failures.check(any(abs(box[1] - channel[3]) <= 2 and box[3] > channel[3] for box in across),
+                       f"keep-outs: pin channel {index} has no hard blockage at its north mouth")
 
 
 def check_pins(design, failures):

@@ -165,15 +165,17 @@ foreach macro $macros {
   }
 }
 
-# Least lead over the macros at a corner, and the greatest
+# Lead of one macro at a corner, and the least and greatest over the macros
+proc macro_lead {macro corner} {
+  global drivers
+  set register_early [tcl::mathfunc::min {*}[lmap pin [dict get $drivers $macro] {clock_arrival $pin $corner early}]]
+  set pin [get_pins -of_objects [get_cells [$macro getName]] -filter "name == clk"]
+  expr {$register_early - [clock_arrival $pin $corner late]}
+}
+
 proc lead_range {corner} {
-  global macros drivers
-  set leads {}
-  foreach macro $macros {
-    set register_early [tcl::mathfunc::min {*}[lmap pin [dict get $drivers $macro] {clock_arrival $pin $corner early}]]
-    set pin [get_pins -of_objects [get_cells [$macro getName]] -filter "name == clk"]
-    lappend leads [expr {$register_early - [clock_arrival $pin $corner late]}]
-  }
+  global macros
+  set leads [lmap macro $macros {macro_lead $macro $corner}]
   list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]
 }
 
@@ -208,10 +210,39 @@ foreach master {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASA
   }
 }
 estimate_parasitics -placement
-read_built_constraints
 lassign [lead_range fast] least
 lassign [lead_range slow] slow_least most
 puts [format "cts: driver [[$driver getMaster] getName], macro lead %.1f ps or more at FF, %.1f to %.1f ps at SS" $least $slow_least $most]
+
+# A leaf whose macros lead by more than lead_most at SS gets one more stage, kept only where the lead at FF
+# holds. The lead at SS is about twice that at FF, and the registers that feed the macros sit at different
+# depths of the register tree, so a spread that the leaf arrivals alone do not show remains.
+foreach leaf $leaf_cells {
+  set output [$leaf findITerm Y]
+  set members [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[tcl::mathfunc::max {*}[lmap macro $members {macro_lead $macro slow}]] <= $lead_most} continue
+  set input [$leaf findITerm A]
+  set feed [$input getNet]
+  lassign [centre [$leaf getBBox]] x y
+  $input disconnect
+  set stage_net [branch_buffer macro_clock_even_[llength $branch_cells] BUFx2_ASAP7_75t_L $feed $x $y]
+  $input connect $stage_net
+  detailed_placement
+  estimate_parasitics -placement
+  if {[tcl::mathfunc::min {*}[lmap macro $members {macro_lead $macro fast}]] < $lead_aim} {
+    set stage [lindex $branch_cells end]
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $stage_net
+    set branch_cells [lrange $branch_cells 0 end-1]
+    estimate_parasitics -placement
+  }
+}
+read_built_constraints
+lassign [lead_range fast] least
+lassign [lead_range slow] slow_least most
+puts [format "cts: leaves evened by lead, macro lead %.1f ps or more at FF, %.1f to %.1f ps at SS" $least $slow_least $most]
 if {$least < $lead_aim || $most > $lead_most} {
   error "cts: the macro lead is $least ps at FF and up to $most ps at SS, against $lead_aim and $lead_most ps"
 }

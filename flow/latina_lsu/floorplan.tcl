@@ -266,20 +266,54 @@ foreach channel $channels {
   incr channel_index
 }
 
-# Channel mouths
-# Soft blockages keep logic off the ends of each channel, where the wires into it gather.
-set mouth 3.0
-foreach channel $channels {
-  lassign $channel x0 y0 x1 y1
-  create_blockage -soft -region [list $x0 [expr {$y0 - $halo - $mouth}] $x1 [expr {$y0 - $halo}]]
-  create_blockage -soft -region [list $x0 [expr {$y1 + $halo}] $x1 [expr {min($y1 + $halo + $mouth, $tag_y - $halo)}]]
-}
-
 # Taps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
+
+# Channel mouths
+# The ends of each channel, between the halos of its two macros, are kept free of cells, repair buffers
+# too, for the wires that gather there. Their rows and the taps on them go, and a hard blockage marks each
+# mouth. The top row of a north mouth stays for the clock leaf of the channel's two macros, whose clock
+# pins are at the top of the pin edge; under the tags there is no other row near them. When the mouths
+# held cells, repair buffers filled the north mouth of the second channel and global routing overflowed
+# at the corner of way 3.
+proc rows_across {x0 y0 x1 y1} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend rows $row
+    }
+  }
+  return $rows
+}
+
+foreach channel $channels {
+  lassign [lmap value $channel { expr {[string is double $value] ? [um $value] : $value} }] x0 y0 x1 y1
+  set south_rows [rows_across $x0 [expr {$y0 - [um $halo]}] $x1 $y0]
+  set north_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+    [rows_across $x0 $y1 $x1 [expr {$y1 + [um $halo]}]]]
+  set leaf_row [lindex $north_rows end]
+  set leaf_row_y [[$leaf_row getBBox] yMin]
+  set leaf_row_top [[$leaf_row getBBox] yMax]
+  set south_edge [tcl::mathfunc::min $y0 {*}[lmap row $south_rows {[$row getBBox] yMin}]]
+  foreach row [concat $south_rows [lrange $north_rows 0 end-1]] {
+    set row_y [[$row getBBox] yMin]
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$cell yMin] == $row_y && [$cell xMin] >= $x0 &&
+          [$cell xMax] <= $x1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbRow_destroy $row
+  }
+  create_blockage -region [lmap value [list $x0 $south_edge $x1 $y0] { ord::dbu_to_microns $value }]
+  create_blockage -region [lmap value [list $x0 $y1 $x1 $leaf_row_y] { ord::dbu_to_microns $value }]
+  create_blockage -soft -region [lmap value [list $x0 $leaf_row_y $x1 $leaf_row_top] { ord::dbu_to_microns $value }]
+}
 
 # Power grid
 source $flow_dir/pdn.tcl
