@@ -94,7 +94,7 @@ eco: $(BUILD)/eco/done
 
 $(BUILD)/eco/done: $(BUILD)/final/done \
     $(call content_stamp,eco,$(ECO_FLOW) $(CONSTRAINTS),$(PNR_VERSION) $(PNR_THREADS))
-	rm -rf $(BUILD)/eco/run $(addprefix $(BUILD)/eco/,$(LAYOUT_RESULTS) summary.rpt)
+	rm -rf $(BUILD)/eco/run $(addprefix $(BUILD)/eco/,$(LAYOUT_RESULTS) $(STAGE_REPORTS))
 	mkdir -p $(BUILD)/eco/run
 	input=$(BUILD)/final/$(DESIGN).odb; \
 	for mode in $(ECO_MODES); do \
@@ -107,13 +107,14 @@ $(BUILD)/eco/done: $(BUILD)/final/done \
 	done; \
 	if [ $$input = $(BUILD)/final/$(DESIGN).odb ]; then \
 	  echo "eco: no mode had a violation, the final database stands"; \
-	else \
-	  folder=$$(dirname $$input); \
-	  for file in $(LAYOUT_RESULTS) summary.rpt; do cp $$folder/$$file $(BUILD)/eco/$$file; done; \
-	fi
+	fi; \
+	folder=$$(dirname $$input); \
+	for file in $(LAYOUT_RESULTS) $(STAGE_REPORTS); do cp $$folder/$$file $(BUILD)/eco/$$file; done
 	touch $@
 
-# Hand-off views from the final database: Liberty and SPEF in a session a corner, from constraints without
+$(addprefix $(BUILD)/eco/,$(LAYOUT_RESULTS)): $(BUILD)/eco/done ;
+
+# Hand-off views from the database after the ECO round: Liberty and SPEF in a session a corner, from constraints without
 # the driving cells; the constraints of each mode; the abstract, netlist and pin order
 VIEWS_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl views.tcl)
 VIEW_CORNERS := SS TT FF
@@ -122,7 +123,7 @@ view_run = LAYOUT_DIR=$(BUILD) LAYOUT_OUT=$(VIEWS_DIR) laypnr -threads $(PNR_THR
 
 views: $(VIEWS_DIR)/done
 
-$(VIEWS_DIR)/done: $(BUILD)/final/done \
+$(VIEWS_DIR)/done: $(BUILD)/eco/done \
     $(call content_stamp,views,$(VIEWS_FLOW) $(CONSTRAINTS),$(PNR_VERSION) $(PNR_THREADS))
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/constraints

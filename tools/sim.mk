@@ -19,7 +19,7 @@ $(SIM_CELL_COPIES)/%_SL.v: $(SIM_CELL_DIR)/%.v
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
 # Scan shift
-SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+SCAN_NETLIST ?= $(BUILD)/eco/$(DESIGN).v
 SCAN_CHAINS ?= $(BUILD)/place/scan_chains.json
 SCAN_DIR := $(BUILD)/scan_shift
 
