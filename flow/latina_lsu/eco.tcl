@@ -17,7 +17,51 @@ read_built_constraints
 lassign [corner_slack slow max] setup_worst
 set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow typical fast} {lindex [corner_slack $corner min] 0}]]
 puts [format "eco: %s on the routed design, setup %.1f ps at SS, hold %.1f ps at the worst corner" $mode $setup_worst $hold_worst]
-if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
+
+# Input ports that reach logic other than a buffer
+# Timing repair can take a port buffer out where it splits the port's loads, so the port then meets logic.
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set logic [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+  }]
+  if {[llength $logic] > 0} {
+    lappend bare_ports [list $bterm $logic]
+  }
+}
+
+# Registers whose clock arrives far from the mean
+# Sign-off holds every register on a port path within 62.5 ps of the mean arrival of its clock at every corner.
+# Registers past 55 ps get the clock buffer that drives them one size larger.
+set skew_aim 55.0
+set clock_buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+set late_drivers [dict create]
+foreach clock [lmap item [all_clocks] {get_name $item}] {
+  set pins [lmap pin [all_registers -clock_pins -clock $clock] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    expr {[string match fakeram* $master] || [string match ICG* $master] ? [continue] : $pin}
+  }]
+  if {[llength $pins] < 2} continue
+  # A register that the clock does not reach in this mode, such as the phase register in shift, is left out
+  set pins [lmap pin $pins {expr {[catch {clock_arrival $pin slow late}] ? [continue] : $pin}}]
+  if {[llength $pins] < 2} continue
+  foreach corner {slow typical fast} {
+    set arrivals [lmap pin $pins {clock_arrival $pin $corner late}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach pin $pins arrival $arrivals {
+      if {$arrival - $mean <= $skew_aim} continue
+      set driver [[[[$block findITerm [get_full_name $pin]] getNet] getFirstOutput] getInst]
+      dict set late_drivers [$driver getName] $driver
+      puts [format "eco: %s at %.1f ps against a mean of %.1f ps at %s, driven by %s" [get_full_name $pin] $arrival \
+        $mean $corner [$driver getName]]
+    }
+  }
+}
+
+puts "eco: [llength $bare_ports] input ports without a buffer, [dict size $late_drivers] clock buffers to enlarge"
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && [llength $bare_ports] == 0 && [dict size $late_drivers] == 0} {
   puts "eco: nothing to fix in $mode, the database is left as it is"
   exit
 }
@@ -41,10 +85,43 @@ foreach net [$block getNets] {
 # Fillers go first to free the rows. Hold aims 5 ps past zero, for the reroute of the touched nets.
 remove_fillers
 global_route -start_incremental
-if {$setup_worst < 0.0} {
+
+# A buffer at each bare port takes over its logic loads, placed at the port's pin
+set port_index 0
+foreach entry $bare_ports {
+  lassign $entry bterm logic
+  set name "port_buffer_$port_index"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
+  set branch [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect [$bterm getNet]
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $logic {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_index
+}
+
+# Clock buffers of the late registers, one size up in the same flavour
+dict for {name driver} $late_drivers {
+  set master [[$driver getMaster] getName]
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size flavour]} {
+    puts "eco: $name is a $master, left as it is"
+    continue
+  }
+  set index [lsearch $clock_buffer_sizes $size]
+  if {$index < 0 || $index == [llength $clock_buffer_sizes] - 1} continue
+  $driver swapMaster [[ord::get_db] findMaster "[lindex $clock_buffer_sizes [expr {$index + 1}]]$flavour"]
+}
+# A port buffer lengthens its port's paths, so setup is repaired after it too
+if {$setup_worst < 0.0 || [llength $bare_ports] > 0} {
   repair_timing -setup -skip_pin_swap -skip_last_gasp
 }
-if {$hold_worst < 0.0} {
+# A faster clock branch can take hold from the paths it launches, so hold is repaired after it too
+if {$hold_worst < 0.0 || [dict size $late_drivers] > 0} {
   repair_timing -hold -hold_margin 5
 }
 

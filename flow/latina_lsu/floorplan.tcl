@@ -82,10 +82,12 @@ proc place_edge_pins {side layer spans ports} {
   }
 }
 
-# Outline from the area to be placed
-# Utilization counts cells, taps and macros over the core after scan insertion and before the
-# clock tree. Port buffers, placement repair and the scan_en tree add about 7.5% to the scan
-# netlist's cells, and taps take one 0.029 um2 cell per 25 um of row with two more at the row ends.
+# Outline
+# The outline is fixed at RTL freeze: 315 row pairs, a core of 255.15 x 170.10 um. It was sized from the
+# scan netlist's area at 54% utilization, counted as cells, taps and macros over the core after scan
+# insertion and before the clock tree. Port buffers, placement repair and the scan_en tree add about 7.5% to
+# the scan netlist's cells, and taps take one 0.029 um2 cell per 25 um of row with two more at the row ends.
+# The same estimate is still printed, so that a netlist that has outgrown the outline shows at once.
 set target_utilization 0.54
 set repair_growth 1.075
 set cell_area 0.0
@@ -110,7 +112,8 @@ set tap_area [expr {($core_height / $row_height) * (1.5 * $core_height / 25.0 + 
 set core_estimate [expr {($cell_area * $repair_growth + $tap_area + $macro_area) / $target_utilization}]
 
 # Core rows come in pairs, so that a width of 1.5 heights is a whole number of sites
-set row_pairs [expr {round(sqrt($core_estimate / 1.5) / (2 * $row_height))}]
+set row_pairs 315
+set estimated_pairs [expr {round(sqrt($core_estimate / 1.5) / (2 * $row_height))}]
 set core_height [expr {$row_pairs * 2 * $row_height}]
 set core_width [expr {1.5 * $core_height}]
 set margin_y 2.16
@@ -123,6 +126,8 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, taps %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $tap_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: %d row pairs fixed, %d estimated for %.0f%% utilization" $row_pairs $estimated_pairs \
+  [expr {100 * $target_utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

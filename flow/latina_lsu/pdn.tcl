@@ -66,3 +66,30 @@ add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
+
+# Slivers
+# Where a core M5 strap meets the macro grids between the band and the tags, at the top of the two
+# channels under the tags, the grid leaves a piece of it 24 nm wide, which fails the V5 enclosure rule and
+# feeds the clock leaf rows through a thin wire. Each such piece is widened to the strap width.
+set strap_width_dbu [ord::microns_to_dbu 0.12]
+set slivers {}
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      set width [expr {[$box xMax] - [$box xMin]}]
+      if {$width < $strap_width_dbu && [$box getDY] > $width} {
+        lappend slivers [list $swire $box]
+      }
+    }
+  }
+}
+foreach sliver $slivers {
+  lassign $sliver swire box
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set half [expr {$strap_width_dbu / 2}]
+  odb::dbSBox_create $swire [$box getTechLayer] [expr {$centre - $half}] [$box yMin] [expr {$centre + $half}] \
+    [$box yMax] STRIPE
+  odb::dbSBox_destroy $box
+}
+puts "floorplan: [llength $slivers] narrow M5 strap pieces widened"

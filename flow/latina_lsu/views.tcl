@@ -1,4 +1,4 @@
-# Hand-off views of latina_lsu from the final database
+# Hand-off views of latina_lsu from the database after the ECO round
 # With VIEW_CORNER set, a session writes the Liberty model and SPEF of that corner alone: with several
 # corners loaded, every model would take the slow corner's clock-to-output. Otherwise it writes the
 # constraints of the mode in LAYOUT_SDC, and for the functional mode the abstract, netlist and pin order.
@@ -11,7 +11,7 @@ set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 if {$corner ne ""} {
   set liberty_files [string map [list _SS_ _${corner}_] $liberty_files]
 }
-load_stage final
+load_stage eco
 read_built_constraints
 
 # Parasitics
