@@ -30,11 +30,15 @@ publish = for file in $(2); do cmp -s $(1)/$$file $(3)/$$file || cp $(1)/$$file 
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/sim.mk
+include tools/reset_check.mk
 include model/protocol/model.mk
 
 .PHONY: synth floorplan place place-image check-floorplan check-floorplan-bad check-clock check-clock-bad
 .PHONY: equivalence equivalence-synth equivalence-place
 .PHONY: bench early signoff ci clean
+.PHONY: reset-x-check reset-x-check-bad
+.PHONY: scan-shift scan-shift-bad
 
 synth: $(SYNTH_NETLIST)
 
@@ -60,8 +64,8 @@ check-floorplan-bad:
 	grep -q 'FAIL SLVT holds' $(BUILD)/vt_mix_bad.log
 
 # Macro clock lead and macro input hold after the tree
-check-clock: $(BUILD)/final/done
-	python3 scripts/clock_report.py $(BUILD)/final/macro_clock.tsv $(BUILD)/final/macro_hold.tsv
+check-clock: $(BUILD)/eco/done
+	python3 scripts/clock_report.py $(BUILD)/eco/macro_clock.tsv $(BUILD)/eco/macro_hold.tsv
 
 check-clock-bad:
 	mkdir -p $(BUILD)
@@ -69,6 +73,57 @@ check-clock-bad:
 	  > $(BUILD)/check_clock_bad.log
 	grep -q 'leads its registers by 22.0 ps at FF' $(BUILD)/check_clock_bad.log
 	grep -q 'misses hold by 6.5 ps at FF' $(BUILD)/check_clock_bad.log
+
+# Four-state reset check: no valid or ready output unknown after both resets, on the RTL and on the netlist
+reset-x-check: $(SIM_CELLS) $(RESET_X_NETLIST)
+	mkdir -p $(RESET_X_DIR)
+	rm -f $(RESET_X_DIR)/rtl.* $(RESET_X_DIR)/netlist.*
+	status=0; \
+	$(RESET_X_RTL_RUN) || status=1; \
+	$(RESET_X_NETLIST_RUN) || status=1; \
+	for run in rtl netlist; do \
+	  echo "$$run:"; \
+	  cat $(RESET_X_DIR)/$$run.rpt || status=1; \
+	  grep -q 'RESET X CHECK PASS' $(RESET_X_DIR)/$$run.rpt || { status=1; grep -m 20 -i error $(RESET_X_DIR)/$$run.log; }; \
+	done; \
+	exit $$status
+
+# The same check on a copy of the RTL whose cfg_bvalid register has lost its reset
+reset-x-check-bad: $(SIM_CELLS)
+	rm -rf $(RESET_X_BAD_DIR) $(RESET_X_DIR)/bad.*
+	mkdir -p $(RESET_X_BAD_DIR)
+	cp -r rtl $(RESET_X_BAD_DIR)
+	patch -s -p1 -d $(RESET_X_BAD_DIR) < tests/cases/reset_x_bvalid_no_reset.patch
+	! $(RESET_X_BAD_RUN)
+	grep -q 'cfg_bvalid is unknown' $(RESET_X_DIR)/bad.log
+	grep -q 'RESET X CHECK FAIL' $(RESET_X_DIR)/bad.rpt
+
+# Scan shift through all 16 chains of the stitched netlist, each held to its depth and polarity in the chain record
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_CELLS)
+	mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_DIR)/netlist.*
+	$(SCAN_STRIP)
+	python3 scripts/scan_chain_expect.py $(SCAN_CHAINS) -o $(SCAN_DIR)/netlist.hex
+	status=0; \
+	$(call scan_shift_sim,netlist) || status=1; \
+	cat $(SCAN_DIR)/netlist.rpt || status=1; \
+	grep -q 'SCAN SHIFT PASS' $(SCAN_DIR)/netlist.rpt || { status=1; grep -m 20 -iE 'error|fatal' $(SCAN_DIR)/netlist.log; }; \
+	exit $$status
+
+# The same check against a record that has lost the last flop of chain 5, and a record at odds with itself
+scan-shift-bad: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_CELLS)
+	mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_DIR)/bad.* $(SCAN_DIR)/bad_length.*
+	$(SCAN_STRIP)
+	jq -f tests/cases/scan_chain_dropped_flop.jq $(SCAN_CHAINS) > $(SCAN_DIR)/bad.json
+	python3 scripts/scan_chain_expect.py $(SCAN_DIR)/bad.json -o $(SCAN_DIR)/bad.hex
+	! $(call scan_shift_sim,bad)
+	grep -qE 'chain 5: expected [0-9]+ shifts [a-z]+, seen [0-9]+ shifts' $(SCAN_DIR)/bad.log
+	grep -q 'SCAN SHIFT FAIL: 15 of 16 chains pass' $(SCAN_DIR)/bad.rpt
+	jq -f tests/cases/scan_chain_wrong_length.jq $(SCAN_CHAINS) > $(SCAN_DIR)/bad_length.json
+	! python3 scripts/scan_chain_expect.py $(SCAN_DIR)/bad_length.json -o $(SCAN_DIR)/bad_length.hex \
+	  2> $(SCAN_DIR)/bad_length.log
+	grep -qE 'chain 3 lists [0-9]+ flops but gives length' $(SCAN_DIR)/bad_length.log
 
 place-image: $(BUILD)/place/$(DESIGN).png
 
@@ -82,31 +137,77 @@ bench:
 early: $(BUILD)/place/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
-# The whole sign-off: the layout to GDS with its ECO round and views, the project's own checks, then the command
-signoff: final eco views check-floorplan check-clock
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+# The whole sign-off: the layout to GDS with its ECO round and views, the project's own checks, the command, and
+# the IR maps of both workloads, which are drawn whatever the command's verdict. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: final eco views check-floorplan check-clock scan-shift reset-x-check
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=$$?; \
+	$(MAKE) --no-print-directory signoff-sustained ir-maps || status=1; \
+	exit $$status
 
 # Feed points of the power grid from the bump array, written into the sign-off configuration
 .PHONY: power-sources
 power-sources: $(BUILD)/final/done
 	python3 scripts/bump_sources.py $(BUILD)/final/$(DESIGN).def --config $(SIGNOFF_CONFIG)
 
-# GDS of the final layout, streamed from its DEF with the kit's cell layouts; the fakerams ship no layout
+# IR-drop maps of the power virus and of the sustained workload
+.PHONY: signoff-sustained ir-maps ir-maps-bad
+IR_DEF ?= $(BUILD)/eco/$(DESIGN).def
+IR_VIRUS_RUN ?= $(BUILD)/signoff/full
+IR_SUSTAINED_RUN ?= $(BUILD)/signoff/sustained
+SUSTAINED_DIR := $(BUILD)/sustained
+SUSTAINED_CONFIG := $(SUSTAINED_DIR)/$(DESIGN)_sustained.toml
+SUSTAINED_FROM ?= "sustained_start_ns"
+SUSTAINED_TO ?= "sustained_end_ns"
+
+# The locked limits fix the power window on the power virus, and an included file can't be overridden. So the
+# sustained run reads a copy of the limits in which only the workload and its window differ.
+$(SUSTAINED_CONFIG): signoff/$(DESIGN).limits.toml $(SIGNOFF_CONFIG)
+	mkdir -p $(SUSTAINED_DIR)
+	sed -e 's/^workload = .*/workload = "+test=workload"/' -e 's/^from_ns = .*/from_ns = $(SUSTAINED_FROM)/' \
+	  -e 's/^to_ns = .*/to_ns = $(SUSTAINED_TO)/' $< > $(SUSTAINED_DIR)/$(DESIGN).limits.toml
+	test "$$(diff $< $(SUSTAINED_DIR)/$(DESIGN).limits.toml | grep -c '^>')" -eq 3
+	sed 's|^include = "$<"|include = "$(SUSTAINED_DIR)/$(DESIGN).limits.toml"|' $(SIGNOFF_CONFIG) > $@
+	grep -q '^include = "$(SUSTAINED_DIR)/' $@
+	signoff validate $@
+
+signoff-sustained: $(SUSTAINED_CONFIG) $(BUILD)/eco/done
+	signoff run $(SUSTAINED_CONFIG) --only power,ir -j 4 --out $(IR_SUSTAINED_RUN)
+
+ir-maps:
+	python3 scripts/ir_map.py $(IR_VIRUS_RUN) --def $(IR_DEF) --workload "Power virus" --out $(BUILD)/ir_maps
+	python3 scripts/ir_map.py $(IR_SUSTAINED_RUN) --def $(IR_DEF) --workload "Sustained workload" --out $(BUILD)/ir_maps
+
+ir-maps-bad:
+	mkdir -p $(BUILD)
+	! python3 scripts/ir_map.py tests/cases/ir_truncated --def tests/cases/floorplan_turned_macro.def --workload truncated \
+	  --out $(BUILD)/ir_maps_bad > $(BUILD)/ir_maps_bad.log
+	grep -q 'VDD.voltage.csv is cut off in its last line' $(BUILD)/ir_maps_bad.log
+	! python3 scripts/ir_map.py tests/cases/ir_truncated --def tests/cases/floorplan_turned_macro.def --workload truncated \
+	  --out $(BUILD)/ir_maps_bad --nets VSS > $(BUILD)/ir_maps_bad.log
+	grep -q 'VSS.voltage.csv is missing' $(BUILD)/ir_maps_bad.log
+
+# GDS of the final layout and of the layout after the ECO round, streamed from the DEF with the kit's cell layouts;
+# the fakerams ship no layout
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x256.lef
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def scripts/merge_gds.py
+eco: $(BUILD)/eco/$(DESIGN).gds
+
+$(BUILD)/final/$(DESIGN).gds $(BUILD)/eco/$(DESIGN).gds: $(BUILD)/%/$(DESIGN).gds: $(BUILD)/%/$(DESIGN).def scripts/merge_gds.py
 	klayout -zz -rd def_file=$< -rd gds_file=$@.new -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
-	  -rd gds="$(GDS_CELLS)" -rd allow_empty='fakeram.*' -r scripts/merge_gds.py > $(BUILD)/final/gds.log 2>&1 \
-	  || { tail -5 $(BUILD)/final/gds.log; exit 1; }
+	  -rd gds="$(GDS_CELLS)" -rd allow_empty='fakeram.*' -r scripts/merge_gds.py > $(BUILD)/$*/gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/$*/gds.log; exit 1; }
 	mv $@.new $@
 
 # Pictures of each stage
-LAYOUT_IMAGES := $(foreach stage,cts route final,$(BUILD)/$(stage)/$(DESIGN).png)
-.PHONY: cts-image route-image final-image final-image-small
-cts-image route-image final-image: %-image: $(BUILD)/%/$(DESIGN).png
+LAYOUT_IMAGES := $(foreach stage,cts route final eco,$(BUILD)/$(stage)/$(DESIGN).png)
+.PHONY: cts-image route-image final-image eco-image final-image-small
+cts-image route-image final-image eco-image: %-image: $(BUILD)/%/$(DESIGN).png
 
 $(LAYOUT_IMAGES): $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/latina_lsu/image.tcl
 	LAYOUT_DIR=$(BUILD) LAYOUT_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit flow/latina_lsu/image.tcl \
@@ -119,7 +220,8 @@ $(BUILD)/final/$(DESIGN)_small.png: $(BUILD)/final/$(DESIGN).png
 
 # Continuous integration
 # Every step runs, and the target fails at the end if any of them failed.
-CI_STEPS := ci-lock ci-function place check-floorplan check-floorplan-bad equivalence-place early
+CI_STEPS := ci-lock ci-function reset-x-check reset-x-check-bad place check-floorplan check-floorplan-bad \
+  ci-scan-shift equivalence-place early
 
 ci:
 	failed=""; passed=0; failures=0; \
@@ -137,7 +239,12 @@ ci-lock:
 	signoff lock
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
+
+# Scan shift on the placed netlist, which already holds the stitched chains, and its bad cases
+.PHONY: ci-scan-shift
+ci-scan-shift:
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(BUILD)/place/$(DESIGN).v
 
 clean:
 	rm -rf $(BUILD) build/ci build/signoff

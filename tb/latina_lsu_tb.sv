@@ -10,6 +10,9 @@ module latina_lsu_tb;
   localparam int WALK_MAX = 72;
   localparam int OTHER_WRITE_DELAY = 8;
   localparam int RETIRED_REPORT_CYCLES = 2;
+  localparam int STEADY_CYCLES = 2000;
+  localparam int VIRUS_STORE_GAP = 64;
+  localparam int VIRUS_MISS_GAP = 128;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   // Clocks, resets and test
@@ -3884,58 +3887,99 @@ module latina_lsu_tb;
     cycles(200);
     start_loads = loads_taken;
     start_cycle = now;
-    cycles(2000);
+    $display("FIGURE sustained_start_ns %0d", longint'($realtime) + 1);
+    cycles(STEADY_CYCLES);
+    $display("FIGURE sustained_end_ns %0d", longint'($realtime));
     $display("FIGURE load_rate %0.3f", real'(loads_taken - start_loads) / real'(now - start_cycle));
     stop_stream();
   endtask
 
+  // Every way of both load sets holds a shared line, so each load reads eight rows of live data. A load never
+  // overlaps a queued store, because an overlap would make the drain take slots from loads until no retired store
+  // is left. Stores and fills come only every few dozen cycles, since each drain and each fill takes array slots
+  // from loads, which replay, and the load path draws more than either.
   task automatic test_power_virus();
-    bit [29:0] lines[$];
+    bit [29:0] load_lines[$];
     bit [29:0] store_lines[$];
+    bit [29:0] absent_lines[$];
+    bit queue_full;
     int store_count;
+    int miss_count;
+    int snoop_count;
     quiet_profile();
-    for (int i = 0; i < 3; i++) begin
-      lines.push_back(make_line(150 + i, 10));
-      lines.push_back(make_line(150 + i, 11));
+
+    // Two load sets with complementary index and tag bits
+    for (int i = 0; i < 8; i++) begin
+      load_lines.push_back(make_line(24'h5A5A50 + i, 21));
+      load_lines.push_back(make_line(24'hA5A5AF - i, 42));
     end
-    foreach (lines[i])
-      warm(lines[i], 2);
+    foreach (load_lines[i])
+      warm(load_lines[i], 1);
+
+    // Store lines held in M in the neighbouring sets, and snoop lines that stay absent
     for (int i = 0; i < 2; i++) begin
-      store_lines.push_back(make_line(170 + i, 10));
-      store_lines.push_back(make_line(170 + i, 11));
+      store_lines.push_back(make_line(24'h5A5A58 + i, 22));
+      store_lines.push_back(make_line(24'hA5A5A7 - i, 41));
     end
-    snoop_pool.delete();
-    for (int i = 0; i < 32; i++)
-      snoop_pool.push_back(make_line(300 + i, i));
-    pool = lines;
-    for (int i = 0; i < 12; i++)
-      lines.push_back(make_line(180 + i, 12));
-    begin
-      bit [29:0] mixed[$];
-      for (int i = 0; i < 96; i++)
-        mixed.push_back(i % 8 == 7 ? lines[6 + (i / 8) % 12] : lines[i % 6]);
-      start_stream(mixed);
+    foreach (store_lines[i])
+      warm(store_lines[i], 3);
+    for (int i = 0; i < 8; i++) begin
+      absent_lines.push_back(make_line(24'h5A5A60 + i, 21));
+      absent_lines.push_back(make_line(24'hA5A59F - i, 42));
     end
-    snoop_generator = 1;
-    snoop_pct = 100;
+
+    start_stream(load_lines);
     fill_latency_min = 2;
     fill_latency_max = 6;
+    queue_full = 0;
     store_count = 0;
-    for (int c = 0; c < 2400; c++) begin
-      if (c == 300)
+    miss_count = 0;
+    snoop_count = 0;
+    for (int c = 0; c < STEADY_CYCLES + 400; c++) begin
+      bit store_waiting;
+      if (c == 300) begin
+        if (!queue_full)
+          fail("power virus: the store queue never filled before the steady window");
         $display("FIGURE virus_start_ns %0d", longint'($realtime) + 1);
-      if (c == 2300)
+      end
+      if (c == STEADY_CYCLES + 300)
         $display("FIGURE virus_end_ns %0d", longint'($realtime));
-      if (c % 6 == 0 && reference.ops.size() < 90) begin
-        int row;
-        row = pick(4);
-        void'(add_store({store_lines[store_count % 4], 2'(row), 1'b0, 3'b000}, 8'h0F << (4 * (store_count % 2)),
+
+      // Stores back to back until the queue is full, then one every VIRUS_STORE_GAP cycles
+      if (st_valid && !st_ready)
+        queue_full = 1;
+      store_waiting = 0;
+      foreach (reference.ops[i])
+        if (reference.ops[i].kind != KIND_LOAD && !reference.ops[i].taken)
+          store_waiting = 1;
+      if (!store_waiting && unretired_span() < 48 && (!queue_full || c % VIRUS_STORE_GAP == 0)) begin
+        bit [29:0] line;
+        line = store_lines[store_count % store_lines.size()];
+        void'(add_store({line, 3'((store_count / store_lines.size()) % 8), 3'b000}, store_count % 2 ? 8'hF0 : 8'h0F,
                         {$urandom(), $urandom()}));
         store_count++;
       end
+
+      // A load to a new line in the next pair of sets
+      if (c % VIRUS_MISS_GAP == VIRUS_MISS_GAP - 1 && unretired_span() < 48) begin
+        void'(add_load({make_line(24'h3C3C00 + miss_count, miss_count % 2 ? 23 : 40), 3'(miss_count % 8), 3'b000},
+                       8'hFF));
+        miss_count++;
+      end
+
+      // A snoop offered every cycle: shares of held lines, which hit and change nothing, and invalidations that miss
+      if (snoop_queue.size() < 2) begin
+        bit [29:0] line;
+        if (snoop_count % 2 == 0)
+          line = load_lines[(snoop_count / 2) % load_lines.size()];
+        else
+          line = absent_lines[(snoop_count / 2) % absent_lines.size()];
+        if (snoop_allowed(line))
+          queue_snoop(line, snoop_count % 2);
+        snoop_count++;
+      end
       cycles(1);
     end
-    snoop_generator = 0;
     stop_stream();
   endtask
 
