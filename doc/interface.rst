@@ -453,6 +453,11 @@ Snoops
 The snoop unit reads the duplicate tag for every snoop. A snoop that misses there, or that
 hits and changes nothing, uses no array slot. Responses go out in snoop order.
 
+Note that the snoop unit takes at most one snoop every three cycles when snoops are offered
+back to back: the lookup of a waiting snoop is read again while the one ahead of it is in its
+compare stage. The plan asks for one snoop a cycle. This was measured on the power-virus run of
+the testbench after the RTL freeze and is still open.
+
 ===========  ==========  ===============  ===============  ==============================
 Snoop type   Line state  New state        Data on l2_wb    Response hit, dirty
 ===========  ==========  ===============  ===============  ==============================
