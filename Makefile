@@ -63,6 +63,11 @@ check-floorplan-bad:
 	! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v > $(BUILD)/vt_mix_bad.log
 	grep -q 'FAIL SLVT holds' $(BUILD)/vt_mix_bad.log
 
+# Vt mix of the layout after the ECO round
+.PHONY: check-vt-final
+check-vt-final: $(BUILD)/eco/done
+	python3 scripts/vt_mix.py $(BUILD)/eco/$(DESIGN).def
+
 # Macro clock lead and macro input hold after the tree
 check-clock: $(BUILD)/eco/done
 	python3 scripts/clock_report.py $(BUILD)/eco/macro_clock.tsv $(BUILD)/eco/macro_hold.tsv
@@ -141,7 +146,7 @@ early: $(BUILD)/place/$(DESIGN).def
 # the IR maps of both workloads, which are drawn whatever the command's verdict. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final eco views check-floorplan check-clock scan-shift reset-x-check
+signoff: final eco views check-floorplan check-clock check-vt-final scan-shift reset-x-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=$$?; \
 	$(MAKE) --no-print-directory signoff-sustained ir-maps || status=1; \
@@ -206,16 +211,16 @@ $(BUILD)/final/$(DESIGN).gds $(BUILD)/eco/$(DESIGN).gds: $(BUILD)/%/$(DESIGN).gd
 
 # Pictures of each stage
 LAYOUT_IMAGES := $(foreach stage,cts route final eco,$(BUILD)/$(stage)/$(DESIGN).png)
-.PHONY: cts-image route-image final-image eco-image final-image-small
+.PHONY: cts-image route-image final-image eco-image eco-image-small
 cts-image route-image final-image eco-image: %-image: $(BUILD)/%/$(DESIGN).png
 
 $(LAYOUT_IMAGES): $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).def flow/latina_lsu/image.tcl
 	LAYOUT_DIR=$(BUILD) LAYOUT_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit flow/latina_lsu/image.tcl \
 	  > $(BUILD)/$*/image.log 2>&1
 
-# Small picture of the final layout for the README, a palette copy of the full one
-final-image-small: $(BUILD)/final/$(DESIGN)_small.png
-$(BUILD)/final/$(DESIGN)_small.png: $(BUILD)/final/$(DESIGN).png
+# Small picture of the layout after the ECO round for the README and the run records, a palette copy of the full one
+eco-image-small: $(BUILD)/eco/$(DESIGN)_small.png
+$(BUILD)/eco/$(DESIGN)_small.png: $(BUILD)/eco/$(DESIGN).png
 	convert $< -resize 800x -colors 64 PNG8:$@
 
 # Continuous integration

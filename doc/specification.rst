@@ -364,8 +364,28 @@ A_cells             A_core           W x H             Cells and macros
 8,500 um2           42,311 um2       251.9 x 168.0 um  22,848 um2
 ==================  ===============  ================  ==================
 
-so about 243 x 162 to 252 x 168 um. The first synthesis fills in A_cells and sets the
-floorplan script's die size. The figure is final at RTL freeze.
+so about 243 x 162 to 252 x 168 um. The first synthesis filled in A_cells and set the
+floorplan script's die size.
+
+Fixed outline
+-------------
+
+The RTL is frozen, and with it the outline:
+
+=====================  =====================
+Item                   Size
+=====================  =====================
+Die                    261.63 x 174.42 um
+Core                   255.15 x 170.10 um
+Core margin            3.24 um east and west, 2.16 um north and south
+Rows                   630 rows of 0.27 um (315 pairs)
+Placed utilization     53.8% (run 07)
+=====================  =====================
+
+The floorplan script sets these sizes as numbers and still prints the estimate from the
+netlist, so a netlist that outgrows the outline shows at once. An RTL change after the
+freeze needs a reason from a report, a review or a failing test, and is recorded with it in
+``runs/``.
 
 Arrangement
 -----------
@@ -393,6 +413,12 @@ be reached, and run its supply stripes along the M5 straps. Every macro has a 2 
 
 Vertically this uses 51 + 88 = 139 um of a 162 um core, leaving about 23 um for the south
 strip. Clock buffers are kept out of the pin channels.
+
+The ends of each pin channel (its mouths, 2 um deep between the halos of its two macros) take
+no cells, because every wire into the channel passes there. Only the top row of a north mouth
+stays, for the clock buffer that drives the two macros' clock pins at the top of their pin
+edges. Under the tags it is the only row near those pins. When the mouths held repair
+buffers, global routing overflowed at the top of the second channel (run 05).
 
 Pins
 ----
