@@ -58,5 +58,33 @@ the tags keeps the clock leaf of ways 2 and 3 and, in this run, a repair buffer.
 row there and is fed from short rail pieces, so it reads about three times the drop around it.
 It is within the limit and is left as it is.
 
-Not covered by this run: the DRC deck ran on 98 of the die's 486 windows, its default sample.
-A second sample (``--seed 2``) is recorded below if it finished before this record landed.
+The DRC deck runs on 98 of the die's 486 windows by default. A second sample of the same
+layout (``signoff run --only drc --seed 2``) also passed, 3 of 3 items, so 196 windows at most
+were judged; the rest of the die was not.
+
+IR-drop maps
+------------
+
+``make signoff`` drew the maps from this run's voltage tables (``make ir-maps``). The sustained
+workload (a load hit every cycle, 40.50 mW) was run with ``--only power,ir`` on a configuration
+that copies the limits with only the power window changed.
+
+==================  ==========  ==================  ==================
+Workload            Power       VDD worst / mean    VSS worst / mean
+==================  ==========  ==================  ==================
+power virus         46.54 mW    9.33 / 1.20 mV      3.82 / 1.50 mV
+sustained           40.50 mW    9.45 / 0.97 mV      3.64 / 1.23 mV
+==================  ==========  ==================  ==================
+
+Note that the sustained workload's worst VDD point (the same buffer in the mouth row) drops
+0.12 mV more than the virus's, although its total power is 13% lower: that row carries the
+load pipeline's clock, whose gates open more often with a hit every cycle. Both are 1.35% or
+less against the 2.4% limit.
+
+.. image:: img/r07_ir_power_virus_VDD.png
+   :width: 600
+
+.. image:: img/r07_ir_sustained_workload_VDD.png
+   :width: 600
+
+The VSS maps are ``img/r07_ir_power_virus_VSS.png`` and ``img/r07_ir_sustained_workload_VSS.png``.

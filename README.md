@@ -46,7 +46,7 @@ command's own, on the layout after the ECO round.
 | Static IR drop | 2.4% at power-virus power | VDD 1.33% (9.33 mV), VSS 0.55% at 46.5 mW (estimate) | 07 |
 | Macro clock lead | at least 45 ps at FF | 48.1 ps or more, no hold buffer on the 1,632 macro inputs | 07 |
 | Clocks | slew, skew at port registers | clock-pin slew 45.1 ps, port skew 39.6 ps (limit 62.5) | 07 |
-| DRC, LVS | no class of error beyond a stock block's | passed (98 of 486 windows), traced LVS passed | 07 |
+| DRC, LVS | no class of error beyond a stock block's | passed on two samples of 98 of 486 windows, traced LVS passed | 07 |
 | Scan | 16 chains, every chain shifts | 16 of 16 chains of 619 or 620 flops shift | 07 |
 | Reset | no control output unknown after reset | 31 of 31 known, RTL and netlist | 07 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | 07 |
@@ -54,7 +54,8 @@ command's own, on the layout after the ECO round.
 The power and IR figures are estimates, because the fakerams have typical-only views and no
 power model of their own beyond Liberty and the stated macro power. The block is flat, so
 there is no lower level and the whole IR-drop limit is its own. IR-drop maps of the power
-virus and of the sustained workload are drawn by `make ir-maps` (pictures in `runs/img/`).
+virus and of the sustained workload are drawn by `make ir-maps` (run 07's pictures are in
+`runs/img/`; the sustained workload's worst VDD point reads 1.35%, 0.12 mV above the virus's).
 
 Known weaknesses, none of which a sign-off check covers:
 
