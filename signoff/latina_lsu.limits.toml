@@ -114,3 +114,10 @@ min = 1.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 5
+
+# Outline fixed at RTL freeze: 1.5:1 at 54% utilization on the placed design, a die of
+# 261.63 x 174.42 um (45,633.5 um2), held to within 0.15%
+[[goal]]
+figure = "die_area_um2"
+min = 45565
+max = 45702
