@@ -189,4 +189,4 @@ read_built_constraints
 lassign [corner_slack slow max] setup_worst
 set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow typical fast} {lindex [corner_slack $corner min] 0}]]
 puts [format "eco: %s after the repair, setup %.1f ps at SS, hold %.1f ps at the worst corner" $mode $setup_worst $hold_worst]
-write_stage_reports $reports [hold_buffer_kinds $placed hold*]
+puts "eco: [dict get [hold_buffer_kinds $placed hold*] total] hold buffers added in $mode"
