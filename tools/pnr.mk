@@ -86,7 +86,7 @@ $(addprefix $(BUILD)/final/,$(LAYOUT_RESULTS)): $(BUILD)/final/done ;
 
 # Timing repair on the routed database, one session a mode; each session starts from the last database
 # written, and a mode with nothing to fix writes none
-ECO_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl eco.tcl)
+ECO_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl eco.tcl eco_reports.tcl)
 ECO_MODES := func shift capture
 .PHONY: eco views
 
@@ -108,8 +108,13 @@ $(BUILD)/eco/done: $(BUILD)/final/done \
 	if [ $$input = $(BUILD)/final/$(DESIGN).odb ]; then \
 	  echo "eco: no mode had a violation, the final database stands"; \
 	fi; \
+	mkdir -p $(BUILD)/eco/run/reports; \
+	LAYOUT_DIR=$(BUILD) LAYOUT_OUT=$(BUILD)/eco/run/reports ECO_INPUT=$$input \
+	  laypnr -threads $(PNR_THREADS) -exit flow/latina_lsu/eco_reports.tcl > $(BUILD)/eco/run/reports/reports.log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(BUILD)/eco/run/reports/reports.log | tail -20; exit 1; }; \
 	folder=$$(dirname $$input); \
-	for file in $(LAYOUT_RESULTS) $(STAGE_REPORTS); do cp $$folder/$$file $(BUILD)/eco/$$file; done
+	for file in $(LAYOUT_RESULTS); do cp $$folder/$$file $(BUILD)/eco/$$file; done; \
+	for file in $(STAGE_REPORTS); do cp $(BUILD)/eco/run/reports/$$file $(BUILD)/eco/$$file; done
 	touch $@
 
 $(addprefix $(BUILD)/eco/,$(LAYOUT_RESULTS)): $(BUILD)/eco/done ;
