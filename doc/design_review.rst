@@ -271,3 +271,70 @@ Writing the models also forced these rules, which the interface document carries
 * The drain write goes ahead of snoop and victim reads.
 * HOLDOFF_LIMIT must be longer than the time that the atomic at the retirement pointer
   needs to return its result when nothing outside the block holds it back.
+
+
+Review of the snoop change
+==========================
+
+After RTL freeze the snoop unit took back-to-back snoops at one every three cycles: a snoop
+that had waited in the compare stage read its set again while the snoop behind it was due
+its own read, so every snoop after it reached the compare stage without a current row. The
+power virus, which offers a snoop every cycle, then exercised a third of the snoop traffic
+that the plan asks for. The change (the specification, section Snoops and ordering) moves
+a snoop into the compare stage only behind its own read, keeps its lookup result there and
+reads again only after a tag write to its set. It was reviewed before its RTL, against the
+requirements and the specification alone, with these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An invalidating snoop kept "miss" for a line whose install was delayed behind
+       another set's read-modify-write. If the set hold-off ended before the install's
+       write grant, the snoop decided from the kept result in the grant cycle, answered
+       hit 0, and the line became valid in E at the next edge.
+     - high
+     - The set hold-off runs from the engine's read grant through the cycle of its write
+       grant, and a write grant in the cycle the kept result is refreshed leaves it stale.
+       The specification now gives both windows in cycles.
+     - the pipeline protocol model (a kept result never older than the last write of its
+       set), ``+test=snoops`` case ``snoop_stream_state_changes``, the random runs
+   * - S2
+     - A snoop that changes the state marked its own result stale with its own tag write
+       and read again during the engine's operation, taking a cycle from the snoop behind
+       it.
+     - low
+     - Only a snoop still in its lookup phase reads again.
+     - ``+test=snoops`` case ``snoop_stream_state_changes`` (the snoop behind each state
+       change is answered within 3 cycles)
+   * - S3
+     - A stale snoop read its set in every cycle until the new row came, three reads in
+       place of one, and could compare a row read for the snoop behind it.
+     - low
+     - One read per stale event, and each row is marked with the snoop it was read for.
+     - the pipeline protocol model, ``+test=snoops``
+   * - S4
+     - The specification placed the load-queue compare of an invalidating miss in the
+       cycle after the lookup, the change in the cycle after the decision. With a kept
+       result these differ, and a load performed in between would be flagged against the
+       documents.
+     - low
+     - The specification and the interface document say "in the cycle after the snoop's
+       decision".
+     - ``+test=directed`` (R1 cases), ``+test=snoops``
+
+The cases that came out sound are tests of ``+test=snoops``: back-to-back misses to every
+set (``snoop_stream_misses``), share snoops to lines in S (``snoop_stream_shared_hits``),
+snoops to one set (``snoop_stream_one_set``), and invalidates and shares of S, E and M lines
+each followed by a second snoop to the same line (``snoop_stream_state_changes``). The run
+prints ``FIGURE snoop_rate`` and fails below one snoop a cycle. Tag writes in each cycle
+around a read, a snoop held by a lock or a fill hold with snoops behind it and a full
+response buffer are covered by the pipeline protocol model and the random runs (which drop
+``snp_resp_ready`` at random), and a core reset in mid-stream by ``+test=resets``, not by
+directed cases.

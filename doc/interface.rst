@@ -177,7 +177,7 @@ Ready              Low when
 =================  ===============================================================================
 ld_ready           core reset or tag walk, all 40 load-queue entries in use, one cycle to make room for an atomic result, the cycle after a flush
 st_ready           core reset or tag walk, all ``SQ_DEPTH`` store-queue entries in use
-snp_req_ready      core reset or tag walk, the snoop unit holds all the snoops it can (at least two)
+snp_req_ready      core reset or tag walk, four snoops wait in the snoop unit (two in its buffer, one in each stage)
 l2_fill_ready      core reset or tag walk, a tag read-modify-write of the fill's set is open, or the beat cannot be written yet
 cfg_awready        control reset, or a write already in progress
 cfg_wready         control reset, or a write already in progress
@@ -366,7 +366,7 @@ Event                                            Flags
 a store or atomic is taken on ``st_``            every younger, performed, unretired load that shares a byte with it in the same doubleword
 an atomic computes its result                    the same loads, compared with its bytes
 a store or atomic is taken on ``st_``            a younger atomic that has executed on the same doubleword and not returned its result
-an invalidating snoop (hit or miss)              every performed, unretired load of the line, compared at the snoop's tag write, or in the cycle after the lookup when it misses
+an invalidating snoop (hit or miss)              every performed, unretired load of the line, compared at the snoop's tag write, or in the cycle after the snoop's decision when it misses
 a victim line is evicted                         every performed, unretired load of the victim line
 a snoop held off longer than HOLDOFF_LIMIT       the oldest atomic locking the line that has not returned its result
 a full queue without retired entries             its youngest entry (after FULL_TIMEOUT cycles with its ready low)
@@ -453,10 +453,17 @@ Snoops
 The snoop unit reads the duplicate tag for every snoop. A snoop that misses there, or that
 hits and changes nothing, uses no array slot. Responses go out in snoop order.
 
-Note that the snoop unit takes at most one snoop every three cycles when snoops are offered
-back to back: the lookup of a waiting snoop is read again while the one ahead of it is in its
-compare stage. The plan asks for one snoop a cycle. This was measured on the power-virus run of
-the testbench after the RTL freeze and is still open.
+With ``snp_resp_ready`` high, snoops that miss, or hit and change nothing, are taken and
+answered at one a cycle, back to back, to any sets and to one set or line. The response of a
+snoop taken at edge s is valid after edge s+3. Only these hold the stream:
+
+* A tag write (a fill install, a drain's state change, a snoop's state change or a parity
+  scrub) takes the duplicate tag for one cycle, so the stream loses that cycle.
+* A snoop whose line is held off, as listed below, waits with its lookup result kept. The
+  snoops behind it wait too, and ``snp_req_ready`` falls once four snoops are held.
+* A hit that changes the state waits for the tag engine (its read, then the write of both
+  tag macros), and an M line sends its four data beats before the response.
+* A waiting snoop whose set gets a tag write looks its set up again, which takes two cycles.
 
 ===========  ==========  ===============  ===============  ==============================
 Snoop type   Line state  New state        Data on l2_wb    Response hit, dirty
@@ -591,8 +598,10 @@ shift       1            1          ``scan_clk``           ``scan_in`` and ``sca
 capture     1            0          ``clk``                functional ports at speed
 ==========  ===========  =========  =====================  ======================================
 
-In ``func`` the clock selection is held by ``test_mode`` alone, so ``scan_en`` may toggle
-there without any effect on the function. In ``shift`` every register is on one of the 16
+In ``func`` the clock selection is held by ``test_mode`` alone, so ``scan_en`` does not
+touch the clock root, but it still selects the scan input of every register and opens every
+clock gate. The chip must therefore hold ``scan_en`` low in normal operation. Its tree is
+timed at the core clock in ``func`` so that a scan test can switch it at speed. In ``shift`` every register is on one of the 16
 scan chains between ``scan_in[i]`` and ``scan_out[i]``, the clock gates pass every pulse,
 and the other outputs toggle with the chains and must be ignored. The chains are stitched
 after placement, have near-equal length, and invert, since the scan flop has only an

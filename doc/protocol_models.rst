@@ -7,12 +7,14 @@ one cache line between the LSU and the L2 as messages, and treats any message th
 state that does not expect it as an error. The pipeline model (``model/protocol/pipeline.m``)
 runs the load, store and snoop pipelines cycle by cycle on one cache set, with the load queue,
 store queue, lock table, both tag macros and their pending-write registers, the miss table and
-the store drain. Both are kept at the smallest size at which requests collide.
+the store drain. Both are kept at the smallest size at which requests collide. The pipeline
+model runs twice, once with one snoop and a program of three accesses, and once with two snoops
+and a program of two accesses (``pipeline-pair``).
 
-``make model`` builds each model with rumur into ``build/model/``, compiles the generated C with
+``make model`` builds each run with rumur into ``build/model/``, compiles the generated C with
 ``gcc -std=c11 -O2 -mcx16``, runs it with 4 threads, a 4 GB memory limit and a five-minute time
 limit, and prints the states explored and the run time. It fails on any error, on a time-out and
-on a crash. It then builds one mutant of each model, with one rule removed, and fails unless the
+on a crash. It then builds one mutant of each run, with one rule removed, and fails unless the
 checker catches it, so a model that has stopped checking anything cannot pass. Rumur comes from
 the Debian package ``rumur``. The models run outside CI.
 
@@ -90,8 +92,8 @@ Contents
 ~~~~~~~~
 
 One set with two ways holds three lines, so every third line evicts one of the others. Each line
-is one doubleword. The core runs a program of three accesses, each a load, a full store, a
-partial store or an atomic, on lines chosen at reset (lines are named in order of first use,
+is one doubleword. The core runs a program of three accesses (two in the second run), each a
+load, a full store, a partial store or an atomic, on lines chosen at reset (lines are named in order of first use,
 since they are interchangeable). It presents at most one load and one store per cycle, in any
 order, reissues replayed loads, retires in order, and flushes from the oldest flagged access.
 A second mode adds a load to another set in every cycle in which the program issues none, which
@@ -119,7 +121,9 @@ The LSU side holds:
    * - Miss table
      - 1 entry: victim choice (skipping locked, pinned and held ways), dirty victim, request, one fill beat, tag write
    * - Snoop unit
-     - duplicate-tag lookup, then the main-tag read-modify-write, then the response when the main write lands
+     - one-entry input register, read stage P, compare stage C with its kept lookup, then the main-tag read-modify-write, and the response when C leaves
+   * - Duplicate-tag read
+     - access register, row two cycles after the request
    * - Store drain
      - read, pin, write
    * - Fill hold
@@ -129,12 +133,31 @@ The array slot goes to one user per cycle in this order: fill beat write, tag wr
 snoop or victim read, an atomic at the retirement pointer or one that a fill is held for, a raised
 drain read, the load in A, any other atomic, the drain read. A load that loses the slot replays.
 Loads replay (cause 3) on a line that is being filled, pinned by the drain or under an
-invalidating snoop, and on any open tag read-modify-write of the set.
+invalidating snoop that has passed its lookup, and on any open tag read-modify-write of the set.
 
-The other core writes a line right after the LSU answers an invalidating snoop to it. One snoop
-arrives per run, in any cycle, to any of the three lines. Fills arrive any time after the
-request. The hold-off limit, the fill hold limit and the full-queue timeout are events that may
-come at any cycle once they are due.
+A read-modify-write opens in one cycle of the model, which stands for the tag engine's read and
+its tag write grant, and lands in both macros in the next. The drain's change from E to M is a
+tag write grant of the set in the cycle of its data write.
+
+The snoop unit follows the design cycle by cycle. A duplicate-tag read requested in cycle r gives its row in cycle r+2, and it is not taken in a cycle with a tag write
+grant. The model takes the row after the tag writes of cycle r+1, which stands for the
+pending-write row that a read of the parked set gets. P reads in every cycle and moves into C
+only if its own read was taken in the cycle before, so C always compares a row read for its own
+snoop in its first cycle. C keeps the state it found. A tag write grant in any cycle while C
+holds the snoop makes that result stale, and only a stale C reads again, once and ahead of P.
+A read that is not taken is asked for again in the next cycle. C decides
+when its result is current, no hazard holds the line and no tag write is granted in that cycle.
+A miss and a share hit to S are answered at once, and any other hit goes to the tag engine,
+which acts on the main tag. For example, a snoop that waits on a locked line keeps a hit in E
+while P reads every cycle. When a fill of another line is granted its tag write, C turns stale
+and takes the port for one read, P reads again in the next cycle, and C has its new row one
+cycle after that.
+
+The other core writes a line right after the LSU answers an invalidating snoop to it. The first
+run sends one snoop and the second two, each in any cycle and to any of the three lines. In the
+second run the set may start with the third line present in S, E or M, so that the two accesses
+can evict it. Fills arrive any time after the request. The hold-off limit, the fill hold limit
+and the full-queue timeout are events that may come at any cycle once they are due.
 
 Checks
 ~~~~~~
@@ -157,23 +180,37 @@ value current and every other copy of its line stale.
      - another core never writes a line that the LSU still holds in either tag macro or pending-write register, and a lock or a drain pin sits only on an owned line
    * - Tag writes
      - a second read-modify-write never opens while one is pending
+   * - Snoop lookup
+     - the row on its way to C and a kept result that is not stale both match the newest row of the set, written or pending, and a decision takes the line's state in both macros, so no decision uses a row older than the last tag write of the set
+   * - Snoop order
+     - responses leave in the order the snoops arrived
    * - Deadlock and livelock
      - a watchdog counts cycles with no retirement, drain, fill, snoop completion or flush, and fails on the twelfth. Cycles in which the core holds back an access, a fill is outstanding or a timer is due are not counted
 
 Leaves out
 ~~~~~~~~~~
 
-The model has one set, so every tag read-modify-write blocks every load, and one snoop per run.
-With two snoops the run explored 42.5 million states in five minutes without an error but did
-not finish, so two snoops meeting on one set are covered only by the one-open-read-modify-write
-rule and by the bench. There is one miss
-entry, one fill beat, one doubleword per line and no byte masks beyond full and partial. The core
+The model has one set, so every tag read-modify-write blocks every load, and every tag write
+makes a waiting lookup stale. Two snoops are checked only with programs of two accesses. With
+three accesses and two snoops the run had explored 40 million states after four minutes, with
+3.6 million still queued, so it was cut. The programs of counterexamples 3 to 5 therefore meet
+only one snoop, and with two snoops an eviction needs the line present at reset.
+
+The tag engine reads two cycles before its tag write grant and holds the set open from the cycle
+after its read grant. The model opens and grants in one cycle, so a lookup may decide in the
+cycle before the grant, where the design holds it off. That only adds decisions, each from a row
+that is still current. The drain's tag change is made at its data write rather than at the
+start of the drain, and the input buffer has one entry, which is enough for two snoops.
+
+There is one miss entry, one fill beat, one doubleword per line and no byte masks beyond full and partial. The core
 does not reorder retirement, the flush takes a cycle with nothing else in it, and loads to other
 sets appear only in the stream mode. The watchdog cannot see a loop of flushes, because a flush
-counts as progress, and the fill hold matters only for progress under repeated snoops, which one
-snoop cannot show (the message model covers it). The hold-off limit never flags the atomic at the
+counts as progress, and the fill hold matters only for progress under repeated snoops, which two
+snoops cannot show (the message model covers it). The hold-off limit never flags the atomic at the
 retirement pointer here, since the model's L2 never holds back the stores older than it.
-Configuration, parity, resets and the ordering report latency are not modelled.
+Configuration, parity, resets, the invalidation walk, the response buffer and
+``snp_req_ready``, the four data beats of an M line and the ordering report latency are not
+modelled.
 
 
 Decisions
@@ -204,6 +241,12 @@ Writing the models forced these decisions. The specification must carry them.
 11. ``l2_fill_ready`` is low while a tag read-modify-write of the set is open.
 12. An invalidating snoop compares the load queue when its main-tag write lands, not at the
     duplicate-tag lookup.
+13. A stale compare stage asks for one read and waits for its row, and asks again only if the
+    read was not taken. A tag write granted in the cycle that row arrives leaves the result
+    stale, because the row was read before the write.
+14. A load replays on an invalidating snoop to its line only once the snoop has passed its
+    lookup. A load that performed earlier is flagged at the snoop's main-tag write or by its miss
+    check.
 
 
 Results
@@ -226,10 +269,20 @@ Results
      - no error
    * - Pipeline
      - 1 set, 2 ways, 3 lines, 3 accesses, 1 snoop
-     - 15,886,112
-     - 43,274,826
-     - 125 s
+     - 27,073,821
+     - 70,764,092
+     - 188 s
      - no error
+   * - Pipeline, two snoops
+     - 1 set, 2 ways, 3 lines, 2 accesses, 2 snoops, 1 line present at reset or none
+     - 18,668,650
+     - 46,953,250
+     - 94 s
+     - no error
+
+Before the snoop unit took one snoop a cycle, the pipeline model had a single snoop stage and
+explored 15,886,112 states in 125 to 140 s. The read and compare stages hold each snoop two
+cycles longer, which accounts for most of the growth.
 
 The checker self-test removes one rule at a time. The mutant that ``make model`` runs is marked.
 
@@ -256,51 +309,80 @@ The checker self-test removes one rule at a time. The mutant that ``make model``
      - 4
      - a waiting snoop blocks a new lock
      - atomic progress bound
-   * - Pipeline
-     - 1
-     - snoop compares the load queue at the main-tag write (compares at the lookup instead)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Rule removed
+     - One snoop
+     - Two snoops
+   * - 1
+     - snoop compares the load queue at the main-tag write (compares at its decision instead)
      - load retires stale
-   * - Pipeline
-     - 2
+     - load retires stale
+   * - 2
      - drain raised after a partial-overlap replay
      - watchdog
-   * - Pipeline
-     - 3
+     - watchdog
+   * - 3
      - late store flags a younger executed atomic
      - atomic returns stale
-   * - Pipeline
-     - 4
-     - snoop lookup reads the duplicate's pending-write register
-     - another core writes a line the LSU holds
-   * - Pipeline
-     - 5
+     - atomic returns stale
+   * - 4
+     - a duplicate-tag read of the parked set takes the pending-write row
+     - snoop lookup invariant
+     - snoop lookup invariant
+   * - 5
      - atomic result only with no older store in the queue
      - atomic returns stale
-   * - Pipeline
-     - 6
+     - atomic returns stale
+   * - 6
      - invalidating snoop miss compares the load queue
      - not caught
-   * - Pipeline
-     - 7 (make model)
+     - not caught
+   * - 7
      - late store check of younger performed loads
      - load retires stale
-   * - Pipeline
-     - 8
+     - load retires stale
+   * - 8
      - fill hold
      - not caught
-   * - Pipeline
-     - 9
+     - not caught
+   * - 9
      - victim eviction flags loads of the victim line
      - not caught
+     - not caught
+   * - 10
+     - a tag write grant makes the kept lookup stale
+     - snoop lookup invariant (make model)
+     - snoop lookup invariant
+   * - 11
+     - a stale compare stage reads ahead of the read stage
+     - not caught
+     - watchdog (make model)
+   * - 12
+     - the read stage moves on only after its own read
+     - compare stage without a lookup
+     - compare stage without a lookup
+   * - 13
+     - a tag write in the cycle a row arrives leaves the result stale
+     - snoop lookup invariant
+     - snoop lookup invariant
 
-Mutant 8 is not caught because one snoop cannot starve an atomic, and the message model catches
-the same removal. Mutants 6 and 9 are each covered by the other rule, because another core writes
-a line only after the L2 has snooped it, so a load that read an evicted line is flagged either
-when the victim leaves or when the snoop misses. With both removed the checker finds a load that
-retires stale. We keep both rules, since the second one costs nothing and the bench can observe
-either. Mutant 4 on the main tag's pending-write register instead of the duplicate's is not
-caught either, because loads replay on any open read-modify-write of the set and the next one
+Mutant 8 is not caught because a bounded number of snoops cannot starve an atomic, and the
+message model catches the same removal. Mutant 11 needs a snoop waiting in P, so only the run
+with two snoops can catch it. Mutants 6 and 9 are each covered by the other rule, because another
+core writes a line only after the L2 has snooped it, so a load that read an evicted line is
+flagged either when the victim leaves or when the snoop misses. With both removed the checker
+finds a load that retires stale. We keep both rules, since the second one costs nothing and the
+bench can observe either. Mutant 4 on the main tag's pending-write register instead of the
+duplicate's is not caught, because loads replay on any open read-modify-write and the next one
 waits for both writes, so nothing reads the main register while it is pending.
+
+The checker found no error in the snoop unit that takes one snoop a cycle. Mutants 4, 10 and 13
+show that the lookup check sees a row read before a tag write, whichever of the three rules
+lets it through.
 
 
 Counterexamples

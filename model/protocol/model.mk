@@ -2,7 +2,7 @@
 
 MODEL_SOURCE := model/protocol
 MODEL_BUILD := build/model
-MODEL_NAMES := messages pipeline
+MODEL_NAMES := messages pipeline pipeline-pair
 MODEL_THREADS := 4
 MODEL_TIMEOUT_S := 300
 MODEL_MEMORY_KB := 4194304
@@ -13,28 +13,37 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 MODEL_RUMUR_messages := --deadlock-detection stuttering
 MODEL_RUMUR_pipeline := --deadlock-detection off
 
-# One removed rule per model that the checker must catch, so a run that checks nothing fails
+# A second run of the pipeline model with two snoops, on a shorter program to stay within the time limit
+MODEL_CONSTANTS_pipeline-pair := SNOOPS=2 PROG=2 PRELOAD=true
+
+# One removed rule per run that the checker must catch, so a run that checks nothing fails
 MODEL_MUTANT_messages := 1
-MODEL_MUTANT_pipeline := 7
+MODEL_MUTANT_pipeline := 10
+MODEL_MUTANT_pipeline-pair := 11
 
 model_base = $(firstword $(subst -, ,$(1)))
+model_name = $(word 1,$(subst =, ,$(1)))
+model_value = $(word 2,$(subst =, ,$(1)))
+model_set = $(foreach c,$(1),-e 's/^  $(call model_name,$(c)) : [^;]*;/  $(call model_name,$(c)) : $(call model_value,$(c));/')
+model_check = $(if $(1),$(foreach c,$(1),grep -q '^  $(call model_name,$(c)) : $(call model_value,$(c));' $(2) &&) true)
 
 .PHONY: model
-.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier $(MODEL_BUILD)/%-mutant.m
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%-mutant.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
 model: $(MODEL_NAMES:%=model-check-%) $(MODEL_NAMES:%=model-selftest-%)
 
+# model sources with their constants set
+$(MODEL_BUILD)/%-mutant.m: $(wildcard $(MODEL_SOURCE)/*.m)
+	@mkdir -p $(@D)
+	sed -e '' $(call model_set,$(MODEL_CONSTANTS_$*) MUTANT=$(MODEL_MUTANT_$*)) $(MODEL_SOURCE)/$(call model_base,$*).m > $@
+	$(call model_check,$(MODEL_CONSTANTS_$*) MUTANT=$(MODEL_MUTANT_$*),$@)
+
+$(MODEL_BUILD)/%.m: $(wildcard $(MODEL_SOURCE)/*.m)
+	@mkdir -p $(@D)
+	sed -e '' $(call model_set,$(MODEL_CONSTANTS_$*)) $(MODEL_SOURCE)/$(call model_base,$*).m > $@
+	$(call model_check,$(MODEL_CONSTANTS_$*),$@)
+
 # verifiers
-$(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m
-	@mkdir -p $(@D)
-	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
-	rumur --quiet --threads $(MODEL_THREADS) $(MODEL_RUMUR_$*) --output $@ $<
-
-$(MODEL_BUILD)/%-mutant.m: $(MODEL_SOURCE)/%.m
-	@mkdir -p $(@D)
-	sed 's/^  MUTANT : 0;/  MUTANT : $(MODEL_MUTANT_$*);/' $< > $@
-	grep -q '^  MUTANT : $(MODEL_MUTANT_$*);' $@
-
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
 	rumur --quiet --threads $(MODEL_THREADS) $(MODEL_RUMUR_$(call model_base,$*)) --output $@ $<

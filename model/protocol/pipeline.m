@@ -8,6 +8,10 @@ const
   SQ_DEPTH : 2;
   LOCKS : 2;
   SNOOPS : 1;
+
+  -- With two snoops the program has two accesses, and the set may start with the last line in
+  -- the last way, so that the program can evict it.
+  PRELOAD : false;
   WATCHDOG : 12;
 
   -- 0 is the design. A nonzero value removes one rule, for the self-test of the checker.
@@ -23,13 +27,14 @@ type
   status_t : enum { WAITING, ISSUED, DONE, RETIRED };
   value_t : enum { V_CURRENT, V_STALE, V_STORE0, V_STORE1, V_STORE2 };
   mesi_t : enum { I, S, E, M };
-  snoop_phase_t : enum { SNOOP_IDLE, SNOOP_ACT, SNOOP_LANDING };
+  compare_phase_t : enum { LOOKUP, OPERATION, LANDING };
   miss_phase_t : enum { MISS_IDLE, MISS_ALLOCATE, MISS_REQUESTED, MISS_FILLING };
   drain_phase_t : enum { DRAIN_IDLE, DRAIN_PINNED };
   user_t : enum { USE_NONE, USE_FILL, USE_TAG_WRITE, USE_DRAIN_WRITE, USE_SNOOP, USE_VICTIM,
                   USE_ATOMIC, USE_LOAD, USE_DRAIN_READ };
   queue_t : enum { LOAD_QUEUE, STORE_QUEUE, LOCK_TABLE };
   budget_t : 0..SNOOPS;
+  snoop_id_t : 0..SNOOPS-1;
   watchdog_t : 0..WATCHDOG;
 
   tag_t : record
@@ -53,6 +58,13 @@ type
     valid : boolean;
     slot : slot_t;
     replay : boolean;
+  end;
+
+  snoop_t : record
+    valid : boolean;
+    id : snoop_id_t;
+    line : line_t;
+    invalidate : boolean;
   end;
 
 var
@@ -83,16 +95,23 @@ var
   hold_line : line_t;
   hold_slot : slot_or_none_t;
 
-  -- snoop unit
-  snoop_phase : snoop_phase_t;
-  snoop_line : line_t;
-  snoop_invalidate : boolean;
-  snoop_way : way_or_none_t;
+  -- snoop unit: input register, read stage P, compare stage C
+  snoop_in : snoop_t;
+  read_stage : snoop_t;
+  compare : snoop_t;
+  compare_phase : compare_phase_t;
+  compare_kept : boolean;
+  compare_state : mesi_t;
+  compare_stale : boolean;
   snoops_left : budget_t;
-  snoop_in_valid : boolean;
-  snoop_in_line : line_t;
-  snoop_in_invalidate : boolean;
+  answered : budget_t;
   fill_in : mesi_t;
+
+  -- duplicate-tag read: access register, then the row after the macro edge
+  dup_access : boolean;
+  dup_access_for_compare : boolean;
+  dup_row_valid : boolean;
+  dup_row_state : mesi_t;
 
   -- store drain
   drain_phase : drain_phase_t;
@@ -112,12 +131,27 @@ begin
   undefine hold_slot;
 end;
 
+procedure clear_snoop(var stage : snoop_t);
+begin
+  undefine stage;
+  stage.valid := false;
+end;
+
+procedure clear_result();
+begin
+  compare_kept := false;
+  undefine compare_state;
+  compare_stale := false;
+end;
+
+-- The response leaves with the compare stage.
 procedure finish_snoop();
 begin
-  snoop_phase := SNOOP_IDLE;
-  undefine snoop_line;
-  undefine snoop_invalidate;
-  undefine snoop_way;
+  assert compare.id = answered "snoop responses out of order";
+  answered := answered + 1;
+  clear_snoop(compare);
+  undefine compare_phase;
+  clear_result();
   progress := true;
 end;
 
@@ -272,6 +306,23 @@ begin
   return dup_tag;
 end;
 
+function state_of(row : row_t; l : line_t) : mesi_t;
+var w : way_or_none_t;
+begin
+  w := way_of(row, l);
+  if w = WAYS then
+    return I;
+  end;
+  return row[w].state;
+end;
+
+function newest_state(l : line_t) : mesi_t;
+var row : row_t;
+begin
+  row := main_view();
+  return state_of(row, l);
+end;
+
 function owned(l : line_t) : boolean;
 var w : way_or_none_t;
 begin
@@ -318,11 +369,10 @@ begin
       return v;
     end;
   end;
-  if !way_blocked(lru) then
-    return lru;
-  end;
-  if !way_blocked(1 - lru) then
-    return 1 - lru;
+  for step : way_t do
+    if !way_blocked((lru + step) % WAYS) then
+      return (lru + step) % WAYS;
+    end;
   end;
   return WAYS;
 end;
@@ -400,28 +450,33 @@ end;
 
 -- what each unit wants this cycle
 
-function snoop_blocked() : boolean;
+function snoop_hazard() : boolean;
 begin
-  return locked(snoop_line) | held(snoop_line) | pinned(snoop_line)
+  return locked(compare.line) | held(compare.line) | pinned(compare.line)
          | main_pending | dup_pending;
+end;
+
+function snoop_waits() : boolean;
+begin
+  return compare.valid & compare_phase != LANDING;
 end;
 
 function snoop_wants_slot() : boolean;
 var w : way_or_none_t;
 var row : row_t;
 begin
-  if snoop_phase != SNOOP_ACT | snoop_way = WAYS then
+  if !compare.valid | compare_phase != OPERATION then
     return false;
   end;
   row := main_view();
-  w := way_of(row, snoop_line);
+  w := way_of(row, compare.line);
   if w = WAYS then
     return false;
   end;
-  if !snoop_invalidate & row[w].state = S then
+  if !compare.invalidate & row[w].state = S then
     return false;
   end;
-  return !snoop_blocked();
+  return !snoop_hazard();
 end;
 
 function victim_wants_slot() : boolean;
@@ -448,7 +503,7 @@ begin
   if held(prog[k].line) & hold_slot != k then
     return false;
   end;
-  if snoop_phase != SNOOP_IDLE & snoop_line = prog[k].line & !(held(prog[k].line) & hold_slot = k) then
+  if compare.valid & compare.line = prog[k].line & !(held(prog[k].line) & hold_slot = k) then
     return false;
   end;
   if count(LOCK_TABLE) = LOCKS then
@@ -508,7 +563,7 @@ begin
   if drain_raised & MUTANT != 2 then
     return true;
   end;
-  if snoop_phase = SNOOP_ACT & locked(snoop_line) then
+  if snoop_waits() & locked(compare.line) then
     return true;
   end;
   if count(STORE_QUEUE) = SQ_DEPTH then
@@ -616,7 +671,7 @@ begin
     end;
   elsif main_pending | dup_pending | pinned(l)
         | (miss_phase = MISS_FILLING & miss_line = l)
-        | (snoop_phase != SNOOP_IDLE & snoop_invalidate & snoop_line = l) then
+        | (compare.valid & compare_phase != LOOKUP & compare.invalidate & compare.line = l) then
     replay := true;
   else
     w := way_of(main_tag, l);
@@ -625,7 +680,7 @@ begin
       request_line(l, exists j : slot_t do prog[j].in_sq & prog[j].line = l end);
     else
       prog[k].value := data[w];
-      lru := 1 - w;
+      lru := (w + 1) % WAYS;
       if hold_valid & hold_line = l & hold_slot = PROG then
         release_hold();
       end;
@@ -644,12 +699,15 @@ begin
   main_tag := main_pending_row;
   main_pending := false;
   undefine main_pending_row;
-  if snoop_phase = SNOOP_LANDING then
-    if snoop_invalidate then
+  dup_tag := dup_pending_row;
+  dup_pending := false;
+  undefine dup_pending_row;
+  if compare.valid & compare_phase = LANDING then
+    if compare.invalidate then
       if MUTANT != 1 then
-        flag_loads_of_line(snoop_line);
+        flag_loads_of_line(compare.line);
       end;
-      other_core_writes(snoop_line);
+      other_core_writes(compare.line);
     end;
     finish_snoop();
   end;
@@ -672,13 +730,32 @@ end;
 
 procedure snoop_misses();
 begin
-  if snoop_invalidate then
+  if compare.invalidate then
     if MUTANT != 6 then
-      flag_loads_of_line(snoop_line);
+      flag_loads_of_line(compare.line);
     end;
-    other_core_writes(snoop_line);
+    other_core_writes(compare.line);
   end;
   finish_snoop();
+end;
+
+-- The compare stage decides on a current lookup, with no hazard on the line and no tag write in the
+-- same cycle.
+procedure decide_snoop();
+begin
+  assert compare_state = state_of(main_tag, compare.line) & compare_state = state_of(dup_tag, compare.line)
+    "snoop decides from an outdated row";
+  if MUTANT = 1 & compare.invalidate then
+    flag_loads_of_line(compare.line);
+  end;
+  if compare_state = I then
+    snoop_misses();
+  elsif !compare.invalidate & compare_state = S then
+    finish_snoop();
+  else
+    compare_phase := OPERATION;
+    clear_result();
+  end;
 end;
 
 procedure snoop_changes_state();
@@ -686,8 +763,8 @@ var row : row_t;
 var w : way_or_none_t;
 begin
   row := main_view();
-  w := way_of(row, snoop_line);
-  if snoop_invalidate then
+  w := way_of(row, compare.line);
+  if compare.invalidate then
     row[w].state := I;
     undefine row[w].line;
     undefine data[w];
@@ -695,7 +772,7 @@ begin
     row[w].state := S;
   end;
   open_tag_write(row);
-  snoop_phase := SNOOP_LANDING;
+  compare_phase := LANDING;
 end;
 
 procedure evict_victim();
@@ -804,9 +881,9 @@ end;
 
 function holdoff_victim() : slot_or_none_t;
 begin
-  if snoop_phase = SNOOP_ACT then
+  if snoop_waits() then
     for k : slot_t do
-      if prog[k].in_sq & prog[k].executed & prog[k].line = snoop_line
+      if prog[k].in_sq & prog[k].executed & prog[k].line = compare.line
          & prog[k].status = ISSUED & head() != k then
         return k;
       end;
@@ -905,15 +982,16 @@ end;
 
 function quiet() : boolean;
 begin
-  return head() = PROG & count(STORE_QUEUE) = 0 & miss_phase = MISS_IDLE & snoop_phase = SNOOP_IDLE
-         & !snoop_in_valid & fill_in = I
+  return head() = PROG & count(STORE_QUEUE) = 0 & miss_phase = MISS_IDLE
+         & !snoop_in.valid & !read_stage.valid & !compare.valid & fill_in = I
          & !main_pending & !dup_pending & drain_phase = DRAIN_IDLE;
 end;
 
 
 -- The program is chosen at reset. Lines are named in order of first use, since they are
--- interchangeable.
-ruleset k0 : kind_t; k1 : kind_t; k2 : kind_t; l1 : 0..1; l2 : 0..2; stream : boolean do
+-- interchangeable, except for a line present at reset, which is the last one.
+ruleset k0 : kind_t; k1 : kind_t; k2 : kind_t; l1 : 0..1; l2 : 0..2; stream : boolean;
+        resident : mesi_t do
   startstate "program"
   begin
     undefine prog;
@@ -943,11 +1021,17 @@ ruleset k0 : kind_t; k1 : kind_t; k2 : kind_t; l1 : 0..1; l2 : 0..2; stream : bo
     lru := 0;
     free_miss();
     release_hold();
-    finish_snoop();
+    clear_snoop(snoop_in);
+    clear_snoop(read_stage);
+    clear_snoop(compare);
+    undefine compare_phase;
+    clear_result();
     snoops_left := SNOOPS;
-    snoop_in_valid := false;
-    undefine snoop_in_line;
-    undefine snoop_in_invalidate;
+    answered := 0;
+    dup_access := false;
+    undefine dup_access_for_compare;
+    dup_row_valid := false;
+    undefine dup_row_state;
     fill_in := I;
     drain_phase := DRAIN_IDLE;
     undefine drain_slot;
@@ -957,13 +1041,30 @@ ruleset k0 : kind_t; k1 : kind_t; k2 : kind_t; l1 : 0..1; l2 : 0..2; stream : bo
     progress := false;
     prog[0].kind := k0;
     prog[1].kind := k1;
-    prog[2].kind := k2;
-    prog[0].line := 0;
-    prog[1].line := l1;
-    if l2 > l1 + 1 then
-      prog[2].line := l1 + 1;
+    if PRELOAD & resident != I then
+      assert PROG = 2 "a line present at reset needs a program of two accesses";
+      main_tag[WAYS - 1].state := resident;
+      main_tag[WAYS - 1].line := LINES - 1;
+      dup_tag[WAYS - 1] := main_tag[WAYS - 1];
+      data[WAYS - 1] := V_CURRENT;
+      if l1 = 0 then
+        prog[0].line := 0;
+        prog[1].line := l2;
+      else
+        prog[0].line := LINES - 1;
+        prog[1].line := l2 = LINES - 1 ? LINES - 1 : 0;
+      end;
     else
-      prog[2].line := l2;
+      prog[0].line := 0;
+      prog[1].line := l1;
+      if PROG > 2 then
+        prog[2].kind := k2;
+        if l2 > l1 + 1 then
+          prog[2].line := l1 + 1;
+        else
+          prog[2].line := l2;
+        end;
+      end;
     end;
   end;
 end;
@@ -990,13 +1091,20 @@ end;
 
 ruleset l : line_t; invalidate : boolean do
   rule "snoop arrives"
-    snoop_in_valid = false & snoops_left > 0 & snoop_phase = SNOOP_IDLE & head() != PROG
+    !snoop_in.valid & snoops_left > 0 & head() != PROG
     & !(miss_phase = MISS_FILLING & miss_line = l)
   ==>
+  var taken : snoop_t;
   begin
-    snoop_in_valid := true;
-    snoop_in_line := l;
-    snoop_in_invalidate := invalidate;
+    taken.valid := true;
+    taken.id := SNOOPS - snoops_left;
+    taken.line := l;
+    taken.invalidate := invalidate;
+    if read_stage.valid then
+      snoop_in := taken;
+    else
+      read_stage := taken;
+    end;
     snoops_left := snoops_left - 1;
   end;
 end;
@@ -1046,13 +1154,14 @@ end;
 
 ruleset load_in : 0..PROG+1; store_in : 0..PROG do
   rule "cycle"
-    !any_flag() & (head() != PROG | !quiet())
-    & (load_in = PROG | load_in = PROG + 1
-       | (prog[load_in].kind = LOAD & prog[load_in].status = WAITING & count(LOAD_QUEUE) < LQ_DEPTH))
-    & (load_in = PROG + 1 -> greedy & head() != PROG)
+    (load_in >= PROG | (prog[load_in].kind = LOAD & prog[load_in].status = WAITING))
+    & (store_in = PROG | (is_store(store_in) & prog[store_in].status = WAITING))
+    & (load_in = PROG + 1 -> greedy)
+    & !any_flag() & (head() != PROG | !quiet())
+    & (load_in = PROG + 1 -> head() != PROG)
     & (greedy & head() != PROG -> load_in != PROG)
-    & (store_in = PROG
-       | (is_store(store_in) & prog[store_in].status = WAITING & count(STORE_QUEUE) < SQ_DEPTH))
+    & (load_in < PROG -> count(LOAD_QUEUE) < LQ_DEPTH)
+    & (store_in != PROG -> count(STORE_QUEUE) < SQ_DEPTH)
   ==>
   var user : user_t;
   var atomic_k : slot_or_none_t;
@@ -1061,6 +1170,9 @@ ruleset load_in : 0..PROG+1; store_in : 0..PROG do
   var w : way_or_none_t;
   var row : row_t;
   var held_back : boolean;
+  var tag_write : boolean;
+  var compare_reads : boolean;
+  var moved : boolean;
   begin
     held_back := retirable() | miss_phase = MISS_REQUESTED | timer_due()
                  | (load_in >= PROG & load_issuable()) | (store_in = PROG & store_issuable())
@@ -1105,12 +1217,11 @@ ruleset load_in : 0..PROG+1; store_in : 0..PROG do
       user := USE_NONE;
     end;
 
+    -- A tag write grant opens a read-modify-write or writes the drained line's state. It blocks a
+    -- duplicate-tag read in the same cycle.
+    tag_write := user = USE_FILL | user = USE_VICTIM | user = USE_SNOOP | user = USE_DRAIN_WRITE;
+
     -- tag writes land
-    if dup_pending & !snoop_in_valid then
-      dup_tag := dup_pending_row;
-      dup_pending := false;
-      undefine dup_pending_row;
-    end;
     if user = USE_TAG_WRITE then
       land_main_write();
     end;
@@ -1120,20 +1231,35 @@ ruleset load_in : 0..PROG+1; store_in : 0..PROG do
       stage_a(load_in, user = USE_LOAD);
     end;
 
-    -- snoop after its duplicate-tag lookup
-    if snoop_phase = SNOOP_ACT then
-      if snoop_way = WAYS then
+    -- A stale compare stage reads its set once, and again only if that read was not taken.
+    compare_reads := compare.valid & compare_phase = LOOKUP & compare_stale & !dup_row_valid
+                     & !(dup_access & dup_access_for_compare);
+
+    -- compare stage: lookup from the arriving row or the kept result
+    if compare.valid & compare_phase = LOOKUP then
+      if dup_row_valid then
+        compare_kept := true;
+        compare_state := dup_row_state;
+        compare_stale := false;
+      end;
+      assert compare_kept "compare stage without a lookup";
+      if !compare_stale & !tag_write & !snoop_hazard() then
+        decide_snoop();
+      elsif tag_write & MUTANT != 10 & !(MUTANT = 13 & dup_row_valid) then
+        compare_stale := true;
+        undefine compare_state;
+      end;
+
+    -- compare stage: the tag engine decides from the main tag
+    elsif compare.valid & compare_phase = OPERATION then
+      row := main_view();
+      w := way_of(row, compare.line);
+      if w = WAYS then
         snoop_misses();
-      else
-        row := main_view();
-        w := way_of(row, snoop_line);
-        if w = WAYS then
-          snoop_misses();
-        elsif !snoop_invalidate & row[w].state = S then
-          finish_snoop();
-        elsif user = USE_SNOOP then
-          snoop_changes_state();
-        end;
+      elsif !compare.invalidate & row[w].state = S then
+        finish_snoop();
+      elsif user = USE_SNOOP then
+        snoop_changes_state();
       end;
     end;
 
@@ -1166,18 +1292,42 @@ ruleset load_in : 0..PROG+1; store_in : 0..PROG do
       fill_in := I;
     end;
 
-    -- new snoop reads the duplicate tag
-    if snoop_in_valid then
-      snoop_phase := SNOOP_ACT;
-      snoop_line := snoop_in_line;
-      snoop_invalidate := snoop_in_invalidate;
-      snoop_way := way_of(dup_view(), snoop_line);
-      if MUTANT = 1 & snoop_invalidate then
-        flag_loads_of_line(snoop_line);
+    -- read stage moves on only after its own read was taken
+    moved := false;
+    if read_stage.valid & !compare.valid & (MUTANT = 12 | (dup_access & !dup_access_for_compare)) then
+      compare := read_stage;
+      compare_phase := LOOKUP;
+      clear_result();
+      clear_snoop(read_stage);
+      moved := true;
+    end;
+    if snoop_in.valid & !read_stage.valid then
+      read_stage := snoop_in;
+      clear_snoop(snoop_in);
+    end;
+
+    -- Macro edge of last cycle's read. The row is taken after this cycle's tag writes, since a read
+    -- that lands on the parked set takes the pending-write row.
+    dup_row_valid := false;
+    undefine dup_row_state;
+    if dup_access then
+      if dup_access_for_compare then
+        dup_row_valid := compare.valid & compare_phase = LOOKUP & !moved;
+      else
+        dup_row_valid := moved;
       end;
-      snoop_in_valid := false;
-      undefine snoop_in_line;
-      undefine snoop_in_invalidate;
+    end;
+    if dup_row_valid then
+      row := dup_view();
+      dup_row_state := state_of(row, compare.line);
+    end;
+
+    -- next read, a stale compare stage ahead of the read stage
+    dup_access := (compare_reads | read_stage.valid) & !tag_write;
+    if dup_access then
+      dup_access_for_compare := compare_reads & !(MUTANT = 11 & read_stage.valid);
+    else
+      undefine dup_access_for_compare;
     end;
 
     -- ownership for the store queue
@@ -1207,3 +1357,10 @@ invariant "a locked line is owned"
 
 invariant "drain pin only on an owned line"
   drain_phase = DRAIN_PINNED -> owned(prog[drain_slot].line);
+
+-- The row on its way to the compare stage and a kept result that is not stale both match the
+-- newest row of the set, written or pending.
+invariant "compare stage holds the current lookup"
+  (compare.valid & compare_phase = LOOKUP)
+  -> ((dup_row_valid -> dup_row_state = newest_state(compare.line))
+      & (compare_kept & !compare_stale -> compare_state = newest_state(compare.line)));
