@@ -932,6 +932,7 @@ module latina_lsu
     .dup_tag(dup_tag),
     .dup_hit(dup_hit),
     .dup_state(dup_state),
+    .tag_write(tag_write_grant),
     .lock_query_valid(lock_query_valid),
     .lock_query_line(lock_query_line),
     .lock_hold(lock_hold),

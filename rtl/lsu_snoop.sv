@@ -1,11 +1,12 @@
 // Snoop unit: duplicate-tag lookup, hold-off, state change, snoop data and responses
 //
 // Snoops queue in a two-entry buffer and flow through a read stage and a compare stage, so a snoop
-// that misses or changes nothing is answered one per cycle without touching the array. A snoop whose
-// line is locked, pinned, being evicted, being filled or held after a fill, or whose set has an open
-// read-modify-write waits in the compare stage and looks the line up again. A hit that changes the state
-// goes to the tag engine, which decides from the main tag, and a line in M is read out on the writeback
-// channel before the response.
+// that misses or changes nothing is answered one per cycle without touching the array. A snoop moves into
+// the compare stage only behind its own duplicate-tag read, and the compare stage keeps its lookup result.
+// A snoop whose line is locked, pinned, being evicted, being filled or held after a fill, or whose set has
+// an open read-modify-write waits in the compare stage on that result, and reads its set again only after
+// a tag write to the set. A hit that changes the state goes to the tag engine, which decides from the main
+// tag, and a line in M is read out on the writeback channel before the response.
 module lsu_snoop
   import lsu_pkg::*;
 (
@@ -30,6 +31,7 @@ module lsu_snoop
   output logic [TAG_W-1:0] dup_tag,
   input  logic dup_hit,
   input  logic [1:0] dup_state,
+  input  logic tag_write,
 
   // Hold-off sources
   output logic lock_query_valid,
@@ -125,9 +127,28 @@ module lsu_snoop
   logic own1_compare_q;
   logic own2_valid_q;
   logic own2_compare_q;
-  logic c_fresh;
+  logic c_row;
+  logic p_read_ok;
 
-  assign c_fresh = own2_valid_q && (own2_compare_q ? !c_new_q : c_new_q);
+  assign c_row = own2_valid_q && (own2_compare_q ? !c_new_q : c_new_q);
+  assign p_read_ok = own1_valid_q && !own1_compare_q;
+
+  // Kept lookup result
+  // A tag write of the set while the compare stage holds its result makes it stale. A write granted in
+  // the cycle after the read cannot, because that read lands on the parked set and takes the pending row.
+  logic c_known_q;
+  logic c_stale_q;
+  logic c_look_hit_q;
+  logic [1:0] c_look_state_q;
+  logic c_set_written;
+  logic c_current;
+  logic look_hit;
+  logic [1:0] look_state;
+
+  assign c_set_written = c_valid_q && tag_write && (open_set == line_set(c_line_q));
+  assign c_current = c_row || (c_known_q && !c_stale_q);
+  assign look_hit = c_row ? dup_hit : c_look_hit_q;
+  assign look_state = c_row ? dup_state : c_look_state_q;
 
   // Hold-off
   logic hazard;
@@ -154,9 +175,9 @@ module lsu_snoop
   logic quick_hit;
 
   assign dup_tag = line_tag(c_line_q);
-  assign decide = c_valid_q && (c_phase_q == PHASE_LOOK) && c_fresh && !hazard;
-  assign needs_op = dup_hit && (c_inval_q || dup_state[1]);
-  assign quick_hit = dup_hit;
+  assign decide = c_valid_q && (c_phase_q == PHASE_LOOK) && c_current && !hazard;
+  assign needs_op = look_hit && (c_inval_q || look_state[1]);
+  assign quick_hit = look_hit;
   // The load-queue check of a missing invalidation follows one cycle after the decision
   logic miss_check_q;
   logic [LINE_W-1:0] miss_check_line_q;
@@ -166,7 +187,7 @@ module lsu_snoop
       miss_check_q <= 1'b0;
       miss_check_line_q <= '0;
     end else begin
-      miss_check_q <= decide && c_inval_q && !dup_hit;
+      miss_check_q <= decide && c_inval_q && !look_hit;
       miss_check_line_q <= c_line_q;
     end
   end
@@ -184,16 +205,18 @@ module lsu_snoop
   assign finish_data = (c_phase_q == PHASE_DATA) && read_done;
   assign c_leave = resp_room && ((decide && !needs_op) || finish_op || finish_data || (c_phase_q == PHASE_RESPOND));
   assign c_free = !c_valid_q || c_leave;
-  assign p_move = p_valid_q && c_free;
+  assign p_move = p_valid_q && c_free && p_read_ok;
   assign p_load = queue_valid_q[0] && (!p_valid_q || p_move);
   assign queue_pop = p_load;
 
-  // Lookup requests, the waiting compare stage first
+  // Lookup requests, a stale compare stage first
   logic c_wants_read;
+  logic c_reading;
   logic p_next_valid;
   logic [SET_W-1:0] p_next_set;
 
-  assign c_wants_read = c_valid_q && (c_phase_q == PHASE_LOOK) && !decide;
+  assign c_reading = own1_valid_q && own1_compare_q;
+  assign c_wants_read = c_valid_q && (c_phase_q == PHASE_LOOK) && !c_current && !c_reading;
   assign p_next_valid = p_load || (p_valid_q && !p_move);
   assign p_next_set = p_load ? line_set(queue_line) : line_set(p_line_q);
   assign dup_read_request = c_wants_read || p_next_valid;
@@ -248,6 +271,26 @@ module lsu_snoop
       p_inval_q <= queue_inval;
     end else if (p_move) begin
       p_valid_q <= 1'b0;
+    end
+  end
+
+  // Kept lookup result
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_known_q <= 1'b0;
+      c_stale_q <= 1'b0;
+      c_look_hit_q <= 1'b0;
+      c_look_state_q <= MESI_I;
+    end else if (p_move) begin
+      c_known_q <= 1'b0;
+      c_stale_q <= 1'b0;
+    end else begin
+      if (c_row) begin
+        c_known_q <= 1'b1;
+        c_look_hit_q <= dup_hit;
+        c_look_state_q <= dup_state;
+      end
+      c_stale_q <= c_set_written || (c_stale_q && !c_row);
     end
   end
 
