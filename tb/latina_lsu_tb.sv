@@ -11,8 +11,10 @@ module latina_lsu_tb;
   localparam int OTHER_WRITE_DELAY = 8;
   localparam int RETIRED_REPORT_CYCLES = 2;
   localparam int STEADY_CYCLES = 2000;
-  localparam int VIRUS_STORE_GAP = 64;
-  localparam int VIRUS_MISS_GAP = 128;
+  localparam int SNOOP_RESUME_CYCLES = 3;
+  // No cycle count is specified for a snoop's state change, so these bounds only catch a stall that grows
+  localparam int SNOOP_CLEAN_STALL = 12;
+  localparam int SNOOP_DIRTY_STALL = 20;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   // Clocks, resets and test
@@ -133,6 +135,10 @@ module latina_lsu_tb;
     bit         resp_dirty = 0;
     bit         responded = 0;
     bit         forced = 0;
+    bit         expect_set = 0;
+    bit         expect_hit = 0;
+    bit         expect_dirty = 0;
+    bit         changes = 0;
   endclass
 
   class axi_txn;
@@ -277,6 +283,7 @@ module latina_lsu_tb;
   longint    last_fill_beat_edge;
   longint    last_wb_edge;
   longint    last_snoop_edge;
+  longint    snoops_taken;
   int        wb_beat_next;
   bit [29:0] wb_line;
   bit        wb_snoop_flag;
@@ -538,6 +545,7 @@ module latina_lsu_tb;
     last_fill_beat_edge = -100;
     last_wb_edge = -100;
     last_snoop_edge = -100;
+    snoops_taken = 0;
     wb_beat_next = 0;
     wb_line = '0;
     wb_snoop_flag = 0;
@@ -1767,6 +1775,7 @@ module latina_lsu_tb;
       last_snoop_edge = now + 1;
       set_activity_edge[set_of(snoop_present.line)] = now + 1;
       count_event(4);
+      snoops_taken++;
       snoop_present = null;
     end
   endfunction
@@ -1811,6 +1820,9 @@ module latina_lsu_tb;
       fail($sformatf("snoop of line %h answered clean although drained stores to it were never written back", line));
     if (record.present_at_take && line_certainly_present(line, now) && !hit)
       fail($sformatf("snoop of line %h missed, but the line is held", line));
+    if (record.expect_set && (hit != record.expect_hit || dirty != record.expect_dirty))
+      fail($sformatf("snoop of line %h type %0d taken at %0d answered hit %0d dirty %0d, the case expects %0d %0d", line,
+                     record.kind, record.taken_edge, hit, dirty, record.expect_hit, record.expect_dirty));
 
     if (record.kind == 0) begin
       if (hit || state != LINE_I)
@@ -2439,11 +2451,14 @@ module latina_lsu_tb;
     grant_override.delete(line);
   endtask
 
+  // Snoops go on while the program drains. A snoop held off by an atomic's lock can stand ahead of a snoop to the
+  // line that an older retired store waits for, and the L2 holds that fill behind its snoop, so the tail may wait
+  // through a few hold-off limits.
   task automatic run_traffic(int count);
     generate_ops = 1;
     cycles(count);
     generate_ops = 0;
-    wait_quiet(4000);
+    wait_quiet(6000);
   endtask
 
   // Polls the stores-drained counter until it has counted every retired store, so that the snoops of the
@@ -3691,6 +3706,215 @@ module latina_lsu_tb;
     case_done("snoop_to_a_line_with_a_pending_miss");
   endtask
 
+  // Snoop streams
+
+  function automatic snoop_record queue_expected(bit [29:0] line, int kind, bit hit, bit dirty, bit changes);
+    snoop_record record;
+    queue_snoop(line, kind);
+    record = snoop_queue[snoop_queue.size() - 1];
+    record.expect_set = 1;
+    record.expect_hit = hit;
+    record.expect_dirty = dirty;
+    record.changes = changes;
+    return record;
+  endfunction
+
+  task automatic wait_answered(snoop_record records[$], int limit);
+    for (int guard = 0; guard < limit; guard++) begin
+      if (records[records.size() - 1].responded)
+        return;
+      cycles(1);
+    end
+    fail($sformatf("a snoop stream of %0d was not answered within %0d cycles", records.size(), limit));
+    show_outstanding();
+  endtask
+
+  // Runs a stream of snoops that miss or change nothing behind a state change, which the first record asks for.
+  // The take rate counts from the first take after the state change is answered, since the stall behind it is a
+  // stated one. A unit that falls out of step once it has waited shows here and not in a stream from idle.
+  task automatic run_plain_stream(snoop_record records[$], string name, inout real lowest_take, inout real lowest_answer,
+                                  inout string rates);
+    real take_rate;
+    real answer_rate;
+    longint first_take;
+    longint last_take;
+    int taken;
+    wait_answered(records, 600);
+    if (!records[records.size() - 1].responded)
+      return;
+    first_take = -1;
+    last_take = -1;
+    taken = 0;
+    for (int i = 1; i < records.size(); i++)
+      if (records[i].taken_edge > records[0].resp_edge) begin
+        if (first_take < 0)
+          first_take = records[i].taken_edge;
+        last_take = records[i].taken_edge;
+        taken++;
+      end
+    take_rate = taken > 0 ? real'(taken) / real'(last_take - first_take + 1) : 0.0;
+    answer_rate = real'(records.size() - 1) / real'(records[records.size() - 1].resp_edge - records[1].resp_edge + 1);
+    rates = {rates, $sformatf(" %s %0.3f/%0.3f", name, take_rate, answer_rate)};
+    if (take_rate < lowest_take)
+      lowest_take = take_rate;
+    if (answer_rate < lowest_answer)
+      lowest_answer = answer_rate;
+    wait_quiet(400);
+  endtask
+
+  task automatic case_snoop_streams();
+    snoop_record records[$];
+    bit [29:0] shared_lines[$];
+    bit [29:0] set_lines[$];
+    bit [29:0] leaders[3];
+    real lowest_take = 1.0;
+    real lowest_answer = 1.0;
+    string rates = "";
+    string pattern;
+    int misses;
+
+    for (int t = 0; t < 2; t++)
+      for (int s = 24; s < 32; s++)
+        shared_lines.push_back(make_line(24'h310 + t, s));
+    for (int t = 0; t < 4; t++)
+      set_lines.push_back(make_line(24'h320 + t, 33));
+    leaders[0] = make_line(24'h318, 34);
+    leaders[1] = make_line(24'h319, 35);
+    leaders[2] = make_line(24'h324, 33);
+    foreach (shared_lines[i])
+      warm(shared_lines[i], 1);
+    foreach (set_lines[i])
+      warm(set_lines[i], 1);
+    foreach (leaders[i])
+      warm(leaders[i], 1);
+    cycles(40);
+
+    // Misses, one to each set
+    records.delete();
+    records.push_back(queue_expected(leaders[0], 1, 1, 0, 1));
+    for (int i = 0; i < 64; i++)
+      records.push_back(queue_expected(make_line(24'h300, i), i % 4, 0, 0, 0));
+    run_plain_stream(records, "misses", lowest_take, lowest_answer, rates);
+    case_done("snoop_stream_misses");
+
+    // Shares of lines held in S, which change nothing
+    records.delete();
+    records.push_back(queue_expected(leaders[1], 1, 1, 0, 1));
+    for (int i = 0; i < 32; i++)
+      records.push_back(queue_expected(shared_lines[i % 16], 0, 1, 0, 0));
+    run_plain_stream(records, "shared_hits", lowest_take, lowest_answer, rates);
+    case_done("snoop_stream_shared_hits");
+
+    // One set, misses and shares of S lines mixed, behind an invalidation in that set
+    records.delete();
+    records.push_back(queue_expected(leaders[2], 1, 1, 0, 1));
+    pattern = "HMHHMMHMHHHMMMHMHMMHHMHMHHMMMHMH";
+    misses = 0;
+    for (int i = 0; i < pattern.len(); i++)
+      if (pattern[i] == "H") begin
+        records.push_back(queue_expected(set_lines[(i - misses) % 4], 0, 1, 0, 0));
+      end else begin
+        records.push_back(queue_expected(make_line(24'h328 + misses % 8, 33), misses % 4, 0, 0, 0));
+        misses++;
+      end
+    run_plain_stream(records, "one_set", lowest_take, lowest_answer, rates);
+    case_done("snoop_stream_one_set");
+
+    // The figure is the lowest take rate of the three streams
+    $display("FIGURE snoop_rate %0.3f", lowest_take);
+    if (lowest_take < 1.0 || lowest_answer < 1.0)
+      fail($sformatf("snoops that miss or change nothing are not taken and answered one a cycle (taken/answered:%s)",
+                     rates));
+    case_done("snoop_stream_rate");
+
+    case_snoop_state_changes();
+  endtask
+
+  // A snoop stream with hits that change the line's state. Each such hit waits for the tag engine, and an M line
+  // sends its four beats first. Once it is answered, the snoops behind it must flow at one a cycle again.
+  task automatic case_snoop_state_changes();
+    snoop_record records[$];
+    snoop_record last_change;
+    bit [29:0] changed[$];
+    bit [29:0] fillers[$];
+    int grants[6];
+    int kinds[6];
+    int filler_count;
+    string faults[$];
+
+    // Each changed line gets a second snoop right behind the first, which sees the new state
+    grants = '{1, 2, 2, 3, 3, 1};
+    kinds = '{1, 0, 1, 1, 0, 3};
+    for (int j = 0; j < 6; j++) begin
+      changed.push_back(make_line(24'h330 + j, 36 + j % 2));
+      warm(changed[j], grants[j]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      fillers.push_back(make_line(24'h338 + i, 36 + i % 3));
+      warm(fillers[i], 1);
+    end
+    cycles(40);
+
+    filler_count = 0;
+    add_fillers(records, fillers, filler_count, 4);
+    for (int j = 0; j < 6; j++) begin
+      records.push_back(queue_expected(changed[j], kinds[j], 1, grants[j] == 3, 1));
+      records.push_back(queue_expected(changed[j], j == 5 ? 2 : 0, kinds[j] == 0, 0, 0));
+      add_fillers(records, fillers, filler_count, j == 5 ? 15 : 5);
+    end
+    wait_answered(records, 800);
+
+    // Stall of each state change, and the answers behind it
+    last_change = null;
+    for (int i = 1; i < records.size(); i++) begin
+      longint gap;
+      if (!records[i].responded)
+        break;
+      gap = records[i].resp_edge - records[i - 1].resp_edge;
+      if (records[i].changes) begin
+        note($sformatf("state change of line %h answered %0d cycles after the snoop ahead", records[i].line, gap));
+        if (gap > (records[i].expect_dirty ? SNOOP_DIRTY_STALL : SNOOP_CLEAN_STALL))
+          faults.push_back($sformatf("state change of line %h answered %0d cycles after the snoop ahead",
+                                     records[i].line, gap));
+        last_change = records[i];
+      end else if (records[i - 1].changes && gap > SNOOP_RESUME_CYCLES) begin
+        faults.push_back($sformatf("the snoop behind the state change of line %h answered %0d cycles after it",
+                                   records[i - 1].line, gap));
+      end else if (!records[i - 1].changes && gap != 1) begin
+        faults.push_back($sformatf("snoop %0d of the stream answered %0d cycles after the one ahead", i, gap));
+      end
+    end
+
+    // Snoops taken after the last state change is answered come one a cycle
+    if (last_change != null) begin
+      longint previous;
+      previous = last_change.resp_edge + SNOOP_RESUME_CYCLES - 1;
+      foreach (records[i])
+        if (records[i].taken_edge > last_change.resp_edge) begin
+          if (records[i].taken_edge > previous + 1)
+            faults.push_back($sformatf("after the last state change, snoop %0d was taken %0d cycles late", i,
+                                       records[i].taken_edge - previous - 1));
+          previous = records[i].taken_edge;
+        end
+    end
+    if (faults.size() > 0)
+      fail($sformatf("state-change stream: %0d stalls beyond the stated ones, first: %s", faults.size(), faults[0]));
+    wait_quiet(600);
+    case_done("snoop_stream_state_changes");
+  endtask
+
+  // Fillers alternate between a share of an S line and a miss, both in the sets of the state changes
+  function automatic void add_fillers(ref snoop_record records[$], input bit [29:0] fillers[$], inout int count,
+                                      input int number);
+    for (int i = 0; i < number; i++) begin
+      if (count % 2 == 0)
+        records.push_back(queue_expected(fillers[(count / 2) % fillers.size()], 0, 1, 0, 0));
+      else
+        records.push_back(queue_expected(make_line(24'h340 + count, 36 + count % 3), (count / 2) % 4, 0, 0, 0));
+      count++;
+    end
+  endfunction
+
   task automatic test_snoops();
     quiet_profile();
     errors_before = error_count;
@@ -3698,6 +3922,7 @@ module latina_lsu_tb;
     case_snoop_pending_miss();
     case_set_conflicts();
     case_fill_hold();
+    case_snoop_streams();
     mixed_traffic(55, 35, 5, 25, 60);
     fill_ready_gap_pct = 20;
     setup_pool(2, 10, 52);
@@ -3895,76 +4120,89 @@ module latina_lsu_tb;
   endtask
 
   // Every way of both load sets holds a shared line, so each load reads eight rows of live data. A load never
-  // overlaps a queued store, because an overlap would make the drain take slots from loads until no retired store
-  // is left. Stores and fills come only every few dozen cycles, since each drain and each fill takes array slots
-  // from loads, which replay, and the load path draws more than either.
+  // overlaps a queued store and never misses, so no load replays in the window and the loads keep every array slot.
+  // Each fill beat or drain would take a slot, and with it the eight-way read and the capture of every way's
+  // doubleword, which draw more than the write. The load sets lie in the two pseudo-LRU groups that the
+  // sustained workload uses.
   task automatic test_power_virus();
     bit [29:0] load_lines[$];
     bit [29:0] store_lines[$];
     bit [29:0] absent_lines[$];
     bit queue_full;
     int store_count;
-    int miss_count;
     int snoop_count;
+    longint start_cycle;
+    longint start_snoops;
+    longint start_loads;
+    int start_replays;
+    int replays;
     quiet_profile();
 
-    // Two load sets with complementary index and tag bits
+    // Two load sets with complementary index and tag bits below the top index bit
     for (int i = 0; i < 8; i++) begin
-      load_lines.push_back(make_line(24'h5A5A50 + i, 21));
-      load_lines.push_back(make_line(24'hA5A5AF - i, 42));
+      load_lines.push_back(make_line(24'hA5A5AF - i, 21));
+      load_lines.push_back(make_line(24'h5A5A50 + i, 10));
     end
     foreach (load_lines[i])
       warm(load_lines[i], 1);
 
     // Store lines held in M in the neighbouring sets, and snoop lines that stay absent
     for (int i = 0; i < 2; i++) begin
-      store_lines.push_back(make_line(24'h5A5A58 + i, 22));
-      store_lines.push_back(make_line(24'hA5A5A7 - i, 41));
+      store_lines.push_back(make_line(24'h5A5A58 + i, 11));
+      store_lines.push_back(make_line(24'hA5A5A7 - i, 20));
     end
     foreach (store_lines[i])
       warm(store_lines[i], 3);
     for (int i = 0; i < 8; i++) begin
-      absent_lines.push_back(make_line(24'h5A5A60 + i, 21));
-      absent_lines.push_back(make_line(24'hA5A59F - i, 42));
+      absent_lines.push_back(make_line(24'h5A5A60 + i, 10));
+      absent_lines.push_back(make_line(24'hA5A59F - i, 21));
     end
 
     start_stream(load_lines);
-    fill_latency_min = 2;
-    fill_latency_max = 6;
     queue_full = 0;
     store_count = 0;
-    miss_count = 0;
     snoop_count = 0;
+    start_cycle = 0;
+    start_snoops = 0;
+    start_loads = 0;
+    start_replays = 0;
     for (int c = 0; c < STEADY_CYCLES + 400; c++) begin
       bit store_waiting;
       if (c == 300) begin
         if (!queue_full)
           fail("power virus: the store queue never filled before the steady window");
         $display("FIGURE virus_start_ns %0d", longint'($realtime) + 1);
+        start_cycle = now;
+        start_snoops = snoops_taken;
+        start_loads = loads_taken;
+        start_replays = 0;
+        foreach (replay_count[i])
+          start_replays += replay_count[i];
       end
-      if (c == STEADY_CYCLES + 300)
+      if (c == STEADY_CYCLES + 300) begin
         $display("FIGURE virus_end_ns %0d", longint'($realtime));
+        $display("FIGURE virus_snoop_rate %0.3f", real'(snoops_taken - start_snoops) / real'(now - start_cycle));
+        replays = -start_replays;
+        foreach (replay_count[i])
+          replays += replay_count[i];
+        $display("power virus window: %0d cycles, %0d loads taken, %0d replays, %0d snoops taken", now - start_cycle,
+                 loads_taken - start_loads, replays, snoops_taken - start_snoops);
+      end
 
-      // Stores back to back until the queue is full, then one every VIRUS_STORE_GAP cycles
+      // Stores back to back until the queue refuses one. The drain then frees an entry for the refused store, and
+      // once more since the queue is full of retired stores, and the rest wait under the loads.
       if (st_valid && !st_ready)
         queue_full = 1;
       store_waiting = 0;
       foreach (reference.ops[i])
         if (reference.ops[i].kind != KIND_LOAD && !reference.ops[i].taken)
           store_waiting = 1;
-      if (!store_waiting && unretired_span() < 48 && (!queue_full || c % VIRUS_STORE_GAP == 0)) begin
+      if (!queue_full && !store_waiting && unretired_span() < 48) begin
         bit [29:0] line;
         line = store_lines[store_count % store_lines.size()];
         void'(add_store({line, 3'((store_count / store_lines.size()) % 8), 3'b000}, store_count % 2 ? 8'hF0 : 8'h0F,
                         {$urandom(), $urandom()}));
         store_count++;
-      end
-
-      // A load to a new line in the next pair of sets
-      if (c % VIRUS_MISS_GAP == VIRUS_MISS_GAP - 1 && unretired_span() < 48) begin
-        void'(add_load({make_line(24'h3C3C00 + miss_count, miss_count % 2 ? 23 : 40), 3'(miss_count % 8), 3'b000},
-                       8'hFF));
-        miss_count++;
       end
 
       // A snoop offered every cycle: shares of held lines, which hit and change nothing, and invalidations that miss
