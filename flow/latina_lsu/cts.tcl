@@ -54,8 +54,12 @@ detailed_placement
 # register tree costs the ports nothing.
 # The aim stands 10 ps over the 45 ps that the macros need at FF, because the routed branch is slower
 # than its placement estimate: the final layout lost up to 8 ps of lead at FF against this stage.
+# The bound at SS catches a leaf that the legalizer put far from its macros. At 140 ps the address into a
+# macro still has 1,250 - 38 - 140 - 55 - 79 = 938 ps, and the registers that feed the macros sit at
+# depths of the register tree that differ by about 25 ps at SS, so a tighter bound is not reachable
+# together with the aim at FF.
 set lead_aim 55.0
-set lead_most 130.0
+set lead_most 140.0
 set halo 2.0
 set branch_cells {}
 set tree_roots [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -70,6 +74,7 @@ proc branch_buffer {name master net x y} {
   [$inst findITerm Y] connect $output
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
+  settle_in_leaf_row $inst
   lappend branch_cells $inst
   return $output
 }
@@ -90,6 +95,83 @@ set channels {}
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
     lappend channels [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+  }
+}
+
+# Leaf rows
+# A north mouth under the tags keeps one row, under a hard blockage that holds every other cell out. A
+# branch cell whose place falls in a macro halo there is set into that row as a firm cell, which the
+# legalizer leaves where it is. The row is fed from the channel's straps, and with only the leaf in it
+# draws no more than its grid can carry.
+set leaf_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lassign [centre $box] row_x
+  set row_y [ord::dbu_to_microns [$box yMin]]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$row_x > $x0 && $row_x < $x1 && $row_y >= $y1 && $row_y < $y1 + $halo} {
+      dict set leaf_rows $row [list [list [$box xMin] [$box xMax]]]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set cell [$inst getBBox]
+  dict for {row span} $leaf_rows {
+    set box [$row getBBox]
+    if {[$cell yMin] == [$box yMin] && [$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]} {
+      if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+        error "cts: [$inst getName] stands in the leaf row [$row getName]"
+      }
+      dict lappend leaf_rows $row [list [$cell xMin] [$cell xMax]]
+    }
+  }
+}
+
+proc in_macro_halo {x y} {
+  global macros halo
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {$x > [ord::dbu_to_microns [$box xMin]] - $halo && $x < [ord::dbu_to_microns [$box xMax]] + $halo &&
+        $y > [ord::dbu_to_microns [$box yMin]] - $halo && $y < [ord::dbu_to_microns [$box yMax]] + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The free span nearest the middle of the row, on its sites
+proc settle_in_leaf_row {inst} {
+  global leaf_rows halo
+  lassign [centre [$inst getBBox]] x y
+  dict for {row spans} $leaf_rows {
+    lassign [lindex $spans 0] row_x0 row_x1
+    lassign [centre [$row getBBox]] row_x row_y
+    if {$x <= [ord::dbu_to_microns $row_x0] || $x >= [ord::dbu_to_microns $row_x1]} continue
+    if {abs($y - $row_y) > $halo + 1.0} continue
+    if {![in_macro_halo $x $y] && abs($y - $row_y) > 0.135} continue
+    set site [[$row getSite] getWidth]
+    set width [[$inst getMaster] getWidth]
+    set sites [expr {($row_x1 - $row_x0 - $width) / $site}]
+    set middle [expr {$sites / 2}]
+    for {set step 0} {$step <= $sites} {incr step} {
+      set index [expr {$middle + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+      if {$index < 0 || $index > $sites} continue
+      set left [expr {$row_x0 + $index * $site}]
+      set right [expr {$left + $width}]
+      set free 1
+      foreach span [lrange $spans 1 end] {
+        lassign $span used_left used_right
+        if {$left < $used_right && $right > $used_left} { set free 0 }
+      }
+      if {!$free} continue
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      dict lappend leaf_rows $row [list $left $right]
+      return
+    }
+    error "cts: no room for [$inst getName] in the leaf row [$row getName]"
   }
 }
 set leaves [dict create]
@@ -247,6 +329,40 @@ if {$least < $lead_aim || $most > $lead_most} {
   error "cts: the macro lead is $least ps at FF and up to $most ps at SS, against $lead_aim and $lead_most ps"
 }
 set_dont_touch [lmap inst $branch_cells {$inst getName}]
+
+# A firm cell may not stand under a placement blockage, so each leaf row's blockage is cut back to the
+# stretches that stay empty
+dict for {row spans} $leaf_rows {
+  set box [$row getBBox]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area yMin] == [$box yMin] && [$area yMax] == [$box yMax] && [$area xMin] >= [$box xMin] &&
+        [$area xMax] <= [$box xMax]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+dict for {row spans} $leaf_rows {
+  set box [$row getBBox]
+  set used {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell yMin] == [$box yMin] && [$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]} {
+      lappend used [list [$cell xMin] [$cell xMax]]
+    }
+  }
+  set edge [$box xMin]
+  foreach span [lsort -integer -index 0 $used] {
+    lassign $span left right
+    if {$left > $edge} {
+      create_blockage -region [lmap value [list $edge [$box yMin] $left [$box yMax]] { ord::dbu_to_microns $value }]
+    }
+    set edge [tcl::mathfunc::max $edge $right]
+  }
+  if {$edge < [$box xMax]} {
+    create_blockage -region [lmap value [list $edge [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+  }
+}
 
 # Setup repair of the paths into the macros, which the first repair could not time. Its last steps
 # would change the clock tree, and with it the lead, so they are left out.

@@ -281,7 +281,8 @@ tapcell -distance 25 \
 # The ends of each channel, between the halos of its two macros, are kept free of cells, repair buffers
 # too, for the wires that gather there. Their rows and the taps on them go, and a hard blockage marks each
 # mouth. The top row of a north mouth stays for the clock leaf of the channel's two macros, whose clock
-# pins are at the top of the pin edge; under the tags there is no other row near them. When the mouths
+# pins are at the top of the pin edge; under the tags there is no other row near them. A blockage between
+# its end taps keeps other cells out, and the clock tree stage sets the leaf into it. When the mouths
 # held cells, repair buffers filled the north mouth of the second channel and global routing overflowed
 # at the corner of way 3.
 proc rows_across {x0 y0 x1 y1} {
@@ -295,12 +296,14 @@ proc rows_across {x0 y0 x1 y1} {
   return $rows
 }
 
+set mouth_leaf_rows {}
 foreach channel $channels {
   lassign [lmap value $channel { expr {[string is double $value] ? [um $value] : $value} }] x0 y0 x1 y1
   set south_rows [rows_across $x0 [expr {$y0 - [um $halo]}] $x1 $y0]
   set north_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
     [rows_across $x0 $y1 $x1 [expr {$y1 + [um $halo]}]]]
   set leaf_row [lindex $north_rows end]
+  lappend mouth_leaf_rows $leaf_row
   set leaf_row_y [[$leaf_row getBBox] yMin]
   set leaf_row_top [[$leaf_row getBBox] yMax]
   set south_edge [tcl::mathfunc::min $y0 {*}[lmap row $south_rows {[$row getBBox] yMin}]]
@@ -317,7 +320,15 @@ foreach channel $channels {
   }
   create_blockage -region [lmap value [list $x0 $south_edge $x1 $y0] { ord::dbu_to_microns $value }]
   create_blockage -region [lmap value [list $x0 $y1 $x1 $leaf_row_y] { ord::dbu_to_microns $value }]
-  create_blockage -soft -region [lmap value [list $x0 $leaf_row_y $x1 $leaf_row_top] { ord::dbu_to_microns $value }]
+  set inner_x0 [[$leaf_row getBBox] xMin]
+  set inner_x1 [[$leaf_row getBBox] xMax]
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP" || [$cell yMin] != $leaf_row_y} continue
+    if {[$cell xMin] == $inner_x0} { set inner_x0 [$cell xMax] }
+    if {[$cell xMax] == $inner_x1} { set inner_x1 [$cell xMin] }
+  }
+  create_blockage -region [lmap value [list $inner_x0 $leaf_row_y $inner_x1 $leaf_row_top] { ord::dbu_to_microns $value }]
 }
 
 # Power grid

@@ -93,3 +93,68 @@ foreach sliver $slivers {
   odb::dbSBox_destroy $box
 }
 puts "floorplan: [llength $slivers] narrow M5 strap pieces widened"
+
+# Clock leaf rows
+# The leaf row of a north mouth lies in the gap between the halos of the band and the tags, so the grid
+# reached it through one strap piece and single vias. Run 07 read 9.3 mV on that row under the tags, about
+# three times the drop around it. Each strap of the channel below is carried up to the row's rail of its
+# net, which gets the same via stack as the strap's top end.
+proc rail_centre {net_name row} {
+  set box [$row getBBox]
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M2"} continue
+      set centre [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      if {($centre == [$box yMin] || $centre == [$box yMax]) && [$wire xMin] <= [$box xMin] &&
+          [$wire xMax] >= [$box xMax]} {
+        return $centre
+      }
+    }
+  }
+  return ""
+}
+
+set reach [ord::microns_to_dbu [expr {$halo + 1.0}]]
+set carried {}
+foreach row $mouth_leaf_rows {
+  set row_box [$row getBBox]
+  foreach net_name {VDD VSS} {
+    set rail [rail_centre $net_name $row]
+    if {$rail eq ""} {
+      error "floorplan: leaf row [$row getName] has no $net_name rail"
+    }
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      set wires [$swire getWires]
+      foreach wire $wires {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+        if {[$wire xMin] < [$row_box xMin] || [$wire xMax] > [$row_box xMax]} continue
+        set top [$wire yMax]
+        if {$top >= [$row_box yMin] || $top < [$row_box yMin] - $reach} continue
+        set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        set stack {}
+        foreach via $wires {
+          if {[$via isVia] && [$via yMax] == $top && ([$via xMin] + [$via xMax]) / 2 == $centre} {
+            lappend stack $via
+          }
+        }
+        if {[llength $stack] > 0} {
+          lappend carried [list $swire $wire $stack $rail]
+        }
+      }
+    }
+  }
+}
+
+foreach strap $carried {
+  lassign $strap swire wire stack rail
+  set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+  set via_centre [expr {([[lindex $stack 0] yMin] + [[lindex $stack 0] yMax]) / 2}]
+  set vias [lmap via $stack { expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]} }]
+  odb::dbSBox_create $swire [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] \
+    [expr {$rail + [$wire yMax] - $via_centre}] STRIPE
+  odb::dbSBox_destroy $wire
+  foreach via $vias {
+    odb::dbSBox_create $swire $via $centre $rail STRIPE
+  }
+}
+puts "floorplan: [llength $carried] channel straps carried up to the clock leaf rows"
