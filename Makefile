@@ -246,10 +246,11 @@ ci-lock:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
 
-# Scan shift on the placed netlist, which already holds the stitched chains, and its bad cases
+# Scan shift on the placed netlist, which already holds the chains as stitched by place, and its bad cases
 .PHONY: ci-scan-shift
 ci-scan-shift:
-	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(BUILD)/place/$(DESIGN).v
+	$(MAKE) --no-print-directory scan-shift scan-shift-bad SCAN_NETLIST=$(BUILD)/place/$(DESIGN).v \
+	  SCAN_CHAINS=$(BUILD)/place/scan_chains.json
 
 clean:
 	rm -rf $(BUILD) build/ci build/signoff

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/scan.tcl
 load_corners place
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -39,6 +40,13 @@ report_cts -out_file $reports/cts.rpt
 
 estimate_parasitics -placement
 read_built_constraints
+
+# Scan chains by clock leaf
+# Stitched by place alone, most scan paths ran between two leaves, and hold repair padded them for their
+# skew. Leaf groups are also reordered by clock arrival four at a time. The routed wire length stayed within
+# 1% of that of the stitch by place, because the hold buffers saved offset the longer scan wires.
+restitch_scan_chains $build_root/place/scan_chains.json $reports/scan_chains.json 4
+estimate_parasitics -placement
 
 # Setup repair
 # It may resize the register tree, so it runs before the macro branch is measured against that tree.

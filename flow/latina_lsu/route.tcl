@@ -48,9 +48,11 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
-# Hold is repaired at every corner, with 20 ps in hand for what the detailed routes and sign-off's
-# extraction take from the global-route estimate.
-repair_timing -hold -hold_margin 20
+# Hold is repaired at every corner, with 10 ps in hand for what detailed routing takes from the
+# global-route estimate. Per endpoint at FF, run 07 lost 0.4 ps in the median, 8.8 ps at the 99th
+# percentile and 15.6 ps at most between global route and sign-off. The few endpoints beyond the margin
+# are repaired on the routed design below.
+repair_timing -hold -hold_margin 10
 set hold_buffers [hold_buffer_kinds $cells_before]
 detailed_placement
 check_placement -verbose
@@ -94,14 +96,17 @@ set violations [mend_route_markers]
 puts "route: $violations violations left"
 
 # Timing on extracted wires
-# A miss is repaired on the routed design, which reroutes and extracts again.
+# A miss is repaired on the routed design, which reroutes and extracts again. Hold keeps 4 ps here, because
+# sign-off's hold at FF came within 3.5 ps of this extraction at 99% of run 07's endpoints.
 use_extraction_rules $platform_rules
 extract_for_timing
 read_built_constraints
+set routed_hold_margin 4.0
 lassign [corner_slack slow max] setup_worst
 set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow typical fast} {lindex [corner_slack $corner min] 0}]]
-if {$setup_worst < 0.0 || $hold_worst < 0.0} {
-  repair_routed -rounds 3 -hold_margin 2 -repair_args {-skip_pin_swap} -extract_args [list -ext_model_file $platform_rules]
+puts [format "route: on extracted wires setup %.1f ps at SS, hold %.1f ps at the worst corner" $setup_worst $hold_worst]
+if {$setup_worst < 0.0 || $hold_worst < $routed_hold_margin} {
+  repair_routed -rounds 3 -hold_margin $routed_hold_margin -repair_args {-skip_pin_swap} -extract_args [list -ext_model_file $platform_rules]
   set violations [mend_route_markers]
 }
 

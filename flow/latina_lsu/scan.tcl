@@ -324,3 +324,165 @@ proc build_scan_enable_tree {} {
   [lindex $root 2] connect $source
   puts "scan: scan_en drives $loads pins through $created buffers"
 }
+
+# Latest clock arrival at a flop at the fast corner
+proc leaf_arrival {name} {
+  clock_arrival [get_pins [string map {\\ ""} $name]/CLK] fast late
+}
+
+# Buffers and inverters that drove only a net without loads, back to the first cell with other loads
+proc remove_unloaded_drivers {net} {
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    $input disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$feed eq "NULL"} break
+    set net $feed
+  }
+}
+
+# Chain order by clock leaf
+# Once the tree stands, the flops of each branch segment of a chain are grouped by the clock buffer that drives
+# them, so that most scan paths run between flops of one leaf and share its clock path. Groups keep the order of
+# their mean place in the chain, each half of the chain on its own, and the first and last flops of a segment stay
+# where they are, so ports, lockup latches and the chain record's lengths do not change. A synchronizer's first
+# stage keeps its own second stage behind it.
+proc restitch_scan_chains {record_in record_out window} {
+  set block [ord::get_db_block]
+  set file [open $record_in]
+  set text [read $file]
+  close $file
+
+  set first_stages [synchronizer_inputs]
+  set followers [dict create]
+  foreach first [dict keys $first_stages] {
+    set second [synchronizer_second_stage $first]
+    if {$second ne ""} {
+      dict set followers [$first getName] [$second getName]
+    }
+  }
+
+  # The record holds a chain's header on one line and each element on a line of its own
+  set chains {}
+  foreach line [split $text "\n"] {
+    if {[regexp {"chain": (\d+), .*"length": (\d+)} $line -> chain length]} {
+      lappend chains [list $chain $length {}]
+    } elseif {[regexp {\{"name": "((?:[^"\\]|\\.)*)", "kind": "(\w+)", "branch": "(\w+)"\}} $line -> name kind branch]} {
+      set last [lindex $chains end]
+      lset chains end 2 [concat [lindex $last 2] [list [list [string map {\\\\ \\ \\\" \"} $name] $kind $branch]]]
+    }
+  }
+
+  set record {}
+  set moved 0
+  foreach entry $chains {
+    lassign $entry chain length elements
+
+    # Segments are the runs of flops between lockup latches
+    set segments {}
+    set segment {}
+    foreach element $elements {
+      if {[lindex $element 1] eq "lockup"} {
+        lappend segments $segment [list $element]
+        set segment {}
+      } else {
+        lappend segment $element
+      }
+    }
+    lappend segments $segment
+
+    set order {}
+    foreach segment $segments {
+      if {[llength $segment] < 4 || [lindex $segment 0 1] eq "lockup"} {
+        lappend order {*}$segment
+        continue
+      }
+      set count [llength $segment]
+      set names [lmap element $segment {lindex $element 0}]
+
+      # Units: a flop, or a synchronizer's two stages
+      set units {}
+      set taken [dict create]
+      foreach element $segment {
+        set name [lindex $element 0]
+        if {[dict exists $taken $name]} continue
+        set unit [list $element]
+        dict set taken $name 1
+        if {[dict exists $followers $name]} {
+          set second [dict get $followers $name]
+          set index [lsearch -exact $names $second]
+          if {$index >= 0 && ![dict exists $taken $second]} {
+            lappend unit [lindex $segment $index]
+            dict set taken $second 1
+          }
+        }
+        lappend units $unit
+      }
+
+      # Groups by leaf and half, in the order of their mean place
+      set groups [dict create]
+      set positions [dict create]
+      foreach unit $units {
+        set name [lindex $unit 0 0]
+        set index [lsearch -exact $names $name]
+        set inst [$block findInst $name]
+        set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+        set key [list [$leaf getName] [expr {2 * $index < $count}]]
+        if {$index == 0} { set key first }
+        if {[lsearch -exact -index 0 $unit [lindex $names end]] >= 0} { set key last }
+        dict lappend groups $key $unit
+        dict lappend positions $key $index
+      }
+      set keys [lsort -real -index 1 [lmap {key places} $positions {
+        list $key [expr {$key eq "first" ? -1 : ($key eq "last" ? $count : [tcl::mathop::+ {*}$places] / double([llength $places]))}]
+      }]]
+
+      # Within each window of neighbouring groups the later leaves go first, so that a scan path between
+      # leaves mostly runs from a later clock to an earlier one
+      set middle [lrange $keys 1 end-1]
+      set ordered [list [lindex $keys 0 0]]
+      for {set start 0} {$start < [llength $middle]} {incr start $window} {
+        set part [lmap item [lrange $middle $start [expr {$start + $window - 1}]] {
+          set key [lindex $item 0]
+          list $key [leaf_arrival [lindex [dict get $groups $key] 0 0 0]]
+        }]
+        lappend ordered {*}[lmap item [lsort -real -decreasing -index 1 $part] {lindex $item 0}]
+      }
+      if {[llength $keys] > 1} {
+        lappend ordered [lindex $keys end 0]
+      }
+      foreach key $ordered {
+        foreach unit [dict get $groups $key] {
+          lappend order {*}$unit
+        }
+      }
+    }
+
+    # Scan inputs follow the new order; buffers and inverters left without loads go
+    set previous ""
+    foreach element $order {
+      if {$previous ne "" && [lindex $previous 1] eq "flop" && [lindex $element 1] eq "flop"} {
+        set inst [$block findInst [lindex $element 0]]
+        set source [[[$block findInst [lindex $previous 0]] findITerm QN] getNet]
+        set input [$inst findITerm SI]
+        set old_net [$input getNet]
+        if {$old_net ne $source} {
+          $input disconnect
+          $input connect $source
+          incr moved
+          remove_unloaded_drivers $old_net
+        }
+      }
+      set previous $element
+    }
+    lappend record [dict create chain $chain scan_in "scan_in\[$chain\]" scan_out "scan_out\[$chain\]" length $length \
+      elements [lmap element $order {dict create name [lindex $element 0] kind [lindex $element 1] branch [lindex $element 2]}]]
+  }
+  puts "scan: [llength $record] chains ordered by clock leaf, $moved scan inputs moved"
+  write_chain_record $record_out $record
+}
