@@ -41,7 +41,7 @@ $(addprefix $(BUILD)/floorplan/,$(LAYOUT_RESULTS)): $(BUILD)/floorplan/done ;
 $(addprefix $(BUILD)/place/,$(LAYOUT_RESULTS) scan_chains.json): $(BUILD)/place/done ;
 
 # Clock tree, routing and the final layout
-CTS_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl cts.tcl)
+CTS_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl scan.tcl cts.tcl)
 ROUTE_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl route.tcl)
 FINAL_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl final.tcl)
 STAGE_REPORTS := summary.rpt macro_clock.tsv macro_hold.tsv skew_slow.rpt skew_fast.rpt latency_slow.rpt \
@@ -57,7 +57,7 @@ $(BUILD)/cts/done: $(BUILD)/place/$(DESIGN).odb \
 	mkdir -p $(BUILD)/cts/run
 	$(call pnr_run,cts)
 	cat $(BUILD)/cts/run/summary.rpt
-	$(call publish,$(BUILD)/cts/run,$(LAYOUT_RESULTS) cts.log cts.rpt $(STAGE_REPORTS),$(BUILD)/cts)
+	$(call publish,$(BUILD)/cts/run,$(LAYOUT_RESULTS) cts.log cts.rpt scan_chains.json $(STAGE_REPORTS),$(BUILD)/cts)
 	touch $@
 
 $(BUILD)/route/done: $(BUILD)/cts/$(DESIGN).odb \
@@ -80,7 +80,7 @@ $(BUILD)/final/done: $(BUILD)/route/$(DESIGN).odb \
 	$(call publish,$(BUILD)/final/run,$(LAYOUT_RESULTS) final.log $(STAGE_REPORTS),$(BUILD)/final)
 	touch $@
 
-$(addprefix $(BUILD)/cts/,$(LAYOUT_RESULTS)): $(BUILD)/cts/done ;
+$(addprefix $(BUILD)/cts/,$(LAYOUT_RESULTS) scan_chains.json): $(BUILD)/cts/done ;
 $(addprefix $(BUILD)/route/,$(LAYOUT_RESULTS)): $(BUILD)/route/done ;
 $(addprefix $(BUILD)/final/,$(LAYOUT_RESULTS)): $(BUILD)/final/done ;
 
@@ -143,3 +143,25 @@ $(VIEWS_DIR)/done: $(BUILD)/eco/done \
 	done
 	grep -h '^views:' $(VIEWS_DIR)/logs/*.log
 	touch $@
+
+# Hold buffers of the clock tree and route stages by mode, corner, endpoint kind and cause: each stage is timed
+# in every mode without its own hold buffers, with the parasitics that its repair saw, and against the margin
+# that its repair kept
+HOLD_DIR := $(BUILD)/hold_breakdown
+CTS_HOLD_MARGIN := 5
+ROUTE_HOLD_MARGIN := 10
+hold_run = LAYOUT_DIR=$(BUILD) LAYOUT_SDC=constraints/$(3).sdc HOLD_DB=$(2) HOLD_OUT=$(HOLD_DIR)/$(1)/$(3) $(4) \
+	laypnr -threads $(PNR_THREADS) -exit flow/latina_lsu/hold_breakdown.tcl > $(HOLD_DIR)/$(1)/$(3).log 2>&1 \
+	|| { grep -E '^(Error|\[ERROR)' $(HOLD_DIR)/$(1)/$(3).log | tail -20; exit 1; }
+.PHONY: hold-breakdown
+
+hold-breakdown: $(BUILD)/route/done
+	rm -rf $(HOLD_DIR)
+	mkdir -p $(HOLD_DIR)/cts $(HOLD_DIR)/route
+	grep -oE '^ *- hold[^ ]*' $(BUILD)/cts/$(DESIGN).def | sed 's/^ *- //' > $(HOLD_DIR)/cts_buffers.txt
+	for mode in $(ECO_MODES); do \
+	  $(call hold_run,cts,$(BUILD)/cts/$(DESIGN).odb,$$mode,HOLD_PARASITICS=placement); \
+	  $(call hold_run,route,$(BUILD)/route/$(DESIGN)_global.odb,$$mode,HOLD_PARASITICS=global_routing HOLD_KEEP=$(HOLD_DIR)/cts_buffers.txt); \
+	done
+	python3 scripts/hold_breakdown.py buffers $(HOLD_DIR)/cts --margin $(CTS_HOLD_MARGIN) | tee $(HOLD_DIR)/cts.rpt
+	python3 scripts/hold_breakdown.py buffers $(HOLD_DIR)/route --margin $(ROUTE_HOLD_MARGIN) | tee $(HOLD_DIR)/route.rpt

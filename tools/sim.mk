@@ -20,7 +20,7 @@ $(SIM_CELL_COPIES)/%_SL.v: $(SIM_CELL_DIR)/%.v
 
 # Scan shift
 SCAN_NETLIST ?= $(BUILD)/eco/$(DESIGN).v
-SCAN_CHAINS ?= $(BUILD)/place/scan_chains.json
+SCAN_CHAINS ?= $(BUILD)/cts/scan_chains.json
 SCAN_DIR := $(BUILD)/scan_shift
 
 # Instances without pins (taps, fillers) carry no logic but take most of the build time of a routed netlist, so the
