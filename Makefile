@@ -33,6 +33,7 @@ include tools/pnr.mk
 include tools/sim.mk
 include tools/reset_check.mk
 include model/protocol/model.mk
+include delivery.mk
 
 .PHONY: synth floorplan place place-image check-floorplan check-floorplan-bad check-clock check-clock-bad
 .PHONY: equivalence equivalence-synth equivalence-place

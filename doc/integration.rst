@@ -1,0 +1,418 @@
+========================
+Latina-LSU integration
+========================
+
+Latina-LSU (``latina_lsu``) is the load-store unit of one core, handed to the chip as one flat,
+hardened ASAP7 block. The chip places 64 copies, one beside each core. Each copy takes loads
+and stores from the address-generation partition on its west edge, returns load results to the
+register file on its east edge, talks to the L2 partition on its north edge, and takes its
+configuration, clocks, resets and test controls on its south edge. These notes are for the
+engineer who places, connects and times the block at chip level. What the ports do is given in
+the interface document, and how the design works in the specification.
+
+Measured figures name the run that gave them. Every such figure appears once, in the table or
+sentence that names its run. Figures that rest on the macros' typical-only views are estimates.
+
+
+Outline and pins
+================
+
+The outline was fixed at RTL freeze.
+
+===============  ==============================================
+Item             Size
+===============  ==============================================
+Die              261.63 x 174.42 um, origin at (0, 0)
+Core             255.15 x 170.10 um
+Core margin      3.24 um east and west, 2.16 um north and south
+Rows             630 rows of 0.27 um
+===============  ==============================================
+
+Every signal pin is a rectangle 0.024 um wide and 0.084 um deep at the die edge, one per port.
+Pins of each interface stand together in the order below. The pin-order view
+(``latina_lsu_pins.txt`` in the hand-off folder) lists every port with its edge, layer and pin
+centre, the west and east edges from south to north and the north and south edges from west to
+east.
+
+=====  =====  ====  =====================================================  ======================  =======================
+Edge   Layer  Pins  Interfaces in pin order                                Span (run 07)           Neighbour
+=====  =====  ====  =====================================================  ======================  =======================
+west   M4     193   ``rob_``, ``st_``, ``ld_``                             y = 41.1 to 133.3 um    address generation and TLB
+east   M4     86    ``ldr_``, ``ord_``                                     y = 3.3 to 31.9 um      register file, with the bypass network beyond it
+north  M5     372   ``l2_req_``, ``l2_fill_``, ``l2_wb_``, ``snp_``        x = 154.1 to 243.1 um   L2 partition and its snoops
+south  M5     145   ``cfg_``, scan chains 0 to 7, ``rst_n``,               x = 4.4 to 253.1 um     chip control, clocks and test
+                    ``ctrl_rst_n``, ``ctrl_clk_phase``, ``clk``,
+                    ``scan_clk``, ``test_mode``, ``scan_en``, scan
+                    chains 8 to 15
+=====  =====  ====  =====================================================  ======================  =======================
+
+The pin pitch is 0.48 um on the west edge, 0.336 um on the east edge, 0.24 um on the north edge
+and 0.288 um along ``cfg_``. Each scan chain has its ``scan_in`` and ``scan_out`` pins side by
+side, about 5.5 um apart on the west half and 7.5 um apart on the east half of the south edge.
+
+The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block
+and reaches every signal pin from outside the outline on the pin's own layer. M8 and M9 carry
+the block's power only (see `Power`_).
+
+
+Timing at the boundary
+======================
+
+The block was signed off with the budgets below in the functional (``func``) and scan capture
+(``capture``) modes. Each budget is an external delay counted from the mean clock arrival at
+the block's own registers, so it assumes that the chip clocks the neighbour's registers at the
+same time as the block's. Every port also has an external delay of 0 for hold. Clock
+uncertainty is 38 ps for setup and 8 ps for hold.
+
+===================================================================  ====  ==========  ===========  ==========================
+Ports                                                                Dir   Clock       Budget       Driver or load assumed
+===================================================================  ====  ==========  ===========  ==========================
+``ld_``, ``st_``, ``rob_`` (west)                                    in    clk         500 ps       ``BUFx4_ASAP7_75t_R``
+``ld_ready``, ``st_ready`` (west)                                    out   clk         500 ps       5 fF
+``ldr_``, ``ord_`` (east)                                            out   clk         625 ps       10 fF
+``l2_``, ``snp_`` (north)                                            in    clk         560 ps       ``BUFx4_ASAP7_75t_R``
+``l2_``, ``snp_`` (north)                                            out   clk         560 ps       5 fF
+``cfg_`` (south)                                                     in    ctrl_clk    1,125 ps     ``BUFx4_ASAP7_75t_R``
+``cfg_`` (south)                                                     out   ctrl_clk    1,125 ps     5 fF
+``ctrl_clk_phase``, ``test_mode``, ``scan_en``, ``scan_in`` (south)  in    clk         625 ps       ``BUFx4_ASAP7_75t_R``
+``scan_out`` (south)                                                 out   clk         625 ps       5 fF
+other ports in ``shift``                                             both  scan_clk    5,000 ps     as above
+``clk``, ``scan_clk``                                                in    (clocks)    none         ``BUFx8_ASAP7_75t_R``
+``rst_n``, ``ctrl_rst_n``                                            in    none        1,250 ps     ``BUFx4_ASAP7_75t_R``
+===================================================================  ====  ==========  ===========  ==========================
+
+The two resets have no budget. They are asynchronous at the pin and are bounded by a maximum
+delay of 1,250 ps from the pin to the first synchronizer stage, with no hold check.
+
+The table below reads the SS Liberty model. For each port group it gives the worst setup at the
+pin (inputs) or the worst clock-to-output (outputs), both counted from the ``clk`` pin, and the
+external delay that is left for the neighbour. That is the period less 38 ps of uncertainty and
+less the model's figure, corrected by the mean latency L of the clock at the block's registers,
+which the chip balances against the neighbour's registers::
+
+    left for an input  = period - 38 ps - setup            - L
+    left for an output = period - 38 ps - clock-to-output  + L
+
+The ``cfg_`` ports count the 2,500 ps period of ``ctrl_clk``, because the chip times them over
+two ``clk`` periods (see `Views`_). For example, ``rob_flush_age[1]`` needs 221.9 ps of setup
+at the pin, so a west neighbour has 1,250 - 38 - 221.9 - 417.6 = 572.5 ps, which is 72.5 ps
+more than its 500 ps budget.
+
+Run 07, SS, L = 417.6 ps for ``clk`` and 421.6 ps for ``ctrl_clk``:
+
+============================================  ====  ========  ======  ====================  ===============  ===========  ========
+Ports                                         Dir   Period    Budget  Worst port            Setup or output  Left         Margin
+============================================  ====  ========  ======  ====================  ===============  ===========  ========
+``ld_``, ``st_``, ``rob_``                    in    1,250 ps  500     ``rob_flush_age[1]``  222 ps           573 ps       73 ps
+``ld_ready``, ``st_ready``                    out   1,250 ps  500     ``ld_ready``          667 ps           963 ps       463 ps
+``ldr_``, ``ord_``                            out   1,250 ps  625     ``ldr_cause[1]``      809 ps           821 ps       196 ps
+``l2_``, ``snp_``                             in    1,250 ps  560     ``snp_req_valid``     139 ps           656 ps       96 ps
+``l2_``, ``snp_``                             out   1,250 ps  560     ``l2_wb_addr[1]``     857 ps           772 ps       212 ps
+``cfg_``                                      in    2,500 ps  1,125   ``cfg_araddr[9]``     365 ps           1,676 ps     551 ps
+``cfg_``                                      out   2,500 ps  1,125   ``cfg_rdata[11]``     731 ps           2,153 ps     1,028 ps
+``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,250 ps  625     ``scan_en``           55 ps            740 ps       115 ps
+``scan_out``                                  out   1,250 ps  625     ``scan_out[4]``       713 ps           916 ps       291 ps
+============================================  ====  ========  ======  ====================  ===============  ===========  ========
+
+The figures were computed with ``python3 scripts/check_delivery.py boundary FOLDER --signoff
+RUN``, which reads the netlist's ports, wraps the SS model in a netlist that passes every port
+through, applies the drivers and loads of the functional constraints, sets every external delay
+to 0 and reads each port's slack in the timer (``sta``). The latencies come from the sign-off
+run. The model gives a little more room than sign-off found on the layout. At the worst ports
+sign-off left 548 ps for ``rob_flush_age[1]`` and 813 ps for ``ord_age[4]``, where the model
+gives 573 and 823 ps. So the chip should hold each neighbour to the budget and treat the margin
+as reserve.
+
+
+Clocks
+======
+
+``clk`` is the core clock, 800 MHz (1.25 ns). It enters on the south edge and drives one tree
+for the whole block. The chip drives it like a ``BUFx8_ASAP7_75t_R`` would, into a pin of
+2.47 fF at SS (run 07). Note that the block's registers see ``clk`` well after the pin, because
+the tree inside is deep. The chip's tree must reach the block's ``clk`` pin earlier than the
+neighbours' registers by that latency, which is what the budgets assume.
+
+=================  =========================  ==========================  ===================  ================
+Clock              Mean register latency      Model clock-tree arcs,      Register latency     Port-register
+                   SS / TT / FF               earliest to latest, SS      spread at SS         skew at SS
+=================  =========================  ==========================  ===================  ================
+clk                417.6 / 307.0 / 244.3 ps   215 to 455 ps               370.6 to 485.2 ps    39.6 ps (limit 62.5)
+ctrl_clk           421.6 / 309.3 / 246.3 ps   (inside the clk arcs)       386.1 to 453.9 ps    2.3 ps (limit 125)
+scan_clk (shift)   439.1 / 318.9 / 250.5 ps   none                        not reported         27.4 ps (limit 500)
+=================  =========================  ==========================  ===================  ================
+
+All figures are of run 07. The mean latencies and skews are sign-off's, the spreads come from
+the layout report after the ECO round, and the clock-tree arcs are those of the SS Liberty model
+at the smallest clock slew (167 to 332 ps at TT, 139 to 266 ps at FF). The earliest sinks are
+the macros' clock pins, which the tree clocks about 80 ps ahead of the registers that drive
+them. The SS model states a minimum period of 1,179 ps.
+
+``ctrl_clk`` runs at 400 MHz and is made inside the block. A clock gate on the core tree passes
+every other ``clk`` pulse, and its enable is a flop that loads ``ctrl_clk_phase`` at every
+``clk`` edge and has no reset. When ``ctrl_clk_phase`` is high in the cycle that ends at edge
+n, ``ctrl_clk`` rises at edge n+1 and falls half a core period later. For example, a phase that
+is high between edges 2 and 3 gives a ``ctrl_clk`` rise at edge 4. The chip's clock controller
+must drive ``ctrl_clk_phase`` high in every other cycle without a break, through both resets,
+and the configuration bus master must launch and sample ``cfg_`` on the same ``ctrl_clk``
+edges. ``ctrl_clk_phase`` itself has a 625 ps budget on ``clk``.
+
+``scan_clk`` is the 100 MHz shift clock, asynchronous to ``clk``, also driven like a
+``BUFx8_ASAP7_75t_R``. A multiplexer at the root of the tree selects it when ``test_mode`` and
+``scan_en`` are both high, and ``clk`` otherwise.
+
+==========  ===========  =========  ========================================================
+Mode        test_mode    scan_en    Root clock and use
+==========  ===========  =========  ========================================================
+func        0            0          ``clk``, normal operation
+shift       1            1          ``scan_clk``, every register on its scan chain
+capture     1            0          ``clk`` at speed, registers take their functional inputs
+==========  ===========  =========  ========================================================
+
+In function the chip must hold ``test_mode`` and ``scan_en`` low. The functional constraints
+leave ``scan_en`` free only so that its tree is timed at the core clock. In the netlist it
+drives the scan enable of every register and the test enable of every clock gate, which would
+also run ``ctrl_clk`` at the core rate. The root multiplexer is built from plain kit gates and
+is not glitch-free, so ``test_mode`` and ``scan_en`` must change only while ``clk`` and
+``scan_clk`` are both low.
+
+
+Resets
+======
+
+Both resets are active low and asynchronous at the pin. Each passes a two-flop synchronizer in
+its own domain, and every register inside resets synchronously, so the clocks must run while a
+reset is low. What each reset does alone is given in the interface document, section Clocks,
+resets and modes, and summarized here.
+
+==============  ==================================  ==========================================================
+Reset           Minimum low time                    Alone, it
+==============  ==================================  ==========================================================
+``rst_n``       4 ``clk`` cycles                    clears the queues, pipeline, miss table, locks and snoop
+                                                    unit, abandons every transfer on ``ld_``, ``st_``, ``l2_``
+                                                    and ``snp_``, clears the counters and keeps the
+                                                    configuration, and is followed by the tag walk
+``ctrl_rst_n``  4 ``ctrl_clk`` cycles (8 ``clk``)   returns the AXI slave and the configuration registers to
+                                                    their reset values and abandons an AXI transfer, while
+                                                    core traffic goes on
+==============  ==================================  ==========================================================
+
+``rst_n`` must reach the block, the core and the L2 partition's side of this block's channels
+together, because the interface treats it as one reset of both ends. A transfer in flight is
+then lost on both sides at once. The miss table is cleared, so the L2 must send no fill for a
+request that it took before the reset. ``ctrl_rst_n`` likewise goes to the block and to the
+configuration bus master together. The two resets may be low together, in any order.
+
+Readies behind a reset are low after the third clock edge of their domain after the pin falls.
+After ``rst_n`` rises, the block invalidates its 64 tag sets, and ``ld_ready``, ``st_ready``,
+``snp_req_ready`` and ``l2_fill_ready`` rise between 64 and 72 cycles later. The first access
+can be offered at any time and is taken in the first cycle in which its ready is high. After
+``ctrl_rst_n`` the ``cfg_`` readies rise once the synchronizer has released the control
+domain, and the first AXI access is taken at the first ``ctrl_clk`` edge with its ready high.
+
+
+Test
+====
+
+The block has full scan with 16 chains, stitched by location after placement. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. The scan flop has only an inverted output, so every flop
+inverts, and a chain with an odd number of flops returns its input inverted.
+
+==========================  =====  =================  ===============
+Chains (run 07)             Flops  scan_out shows     Lockup latches
+==========================  =====  =================  ===============
+0, 1                        620    scan_in            1 each
+2                           620    scan_in            none
+3, 4, 11 to 15              619    scan_in inverted   none
+5 to 10                     619    scan_in inverted   1 each
+==========================  =====  =================  ===============
+
+That is 9,907 flops and 8 lockup latches. Flops on the ``ctrl_clk`` branch stand first in their
+chain, and where a chain passes to the core branch it goes through a lockup latch clocked by
+the control branch. The chain order is in the chain record written at stitching
+(``place/scan_chains.json`` in the build), which the hand-off folder does not hold.
+
+A test runs as follows.
+
+1. With ``clk`` and ``scan_clk`` low, set ``test_mode`` high and then ``scan_en`` high. The root
+   now passes ``scan_clk``, and every clock gate passes it through its test enable.
+2. Shift with ``scan_clk`` at up to 100 MHz. 620 pulses load the longest chain, which takes
+   6.2 us at 10 ns. The scan shift simulation holds ``clk`` low and both resets high.
+3. Stop ``scan_clk`` low and set ``scan_en`` low while ``clk`` is low. The root passes ``clk``.
+4. Capture with ``clk`` pulses at speed. ``ctrl_clk`` pulses only where the phase flop, which
+   the chains load, allows it, and that flop keeps loading ``ctrl_clk_phase`` at every pulse.
+5. Stop ``clk`` low, set ``scan_en`` high and shift the result out while the next pattern goes
+   in.
+
+Shift is timed at ``scan_clk`` with 5 ns on every port, and capture with the functional budgets.
+
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS at 0.7 V nominal. Both are pins of the abstract on
+M9, as straps 1.8 um wide that run north to south over the core at 6.25 um pitch per net. The
+straps come in VDD and VSS pairs centred on the bump lines. The grid inside has these layers.
+
+=======  =====================================================  =======================
+Layer    Use                                                    Width and pitch
+=======  =====================================================  =======================
+M1, M2   rails along the rows                                   0.018 um
+M5       straps, over the macros as well                        0.12 um at 2.16 um
+M6       straps, over the macros as well                        0.288 um at 4.32 um
+M7       straps under every second M9 pair                      0.544 um at 12.5 um
+M8       straps east to west, power only                        1.8 um at 6.25 um
+M9       straps north to south, power only, the supply pins     1.8 um at 6.25 um
+=======  =====================================================  =======================
+
+The macros bring their supplies as M4 stripes, which the M5 straps cross.
+
+The block expects VDD and VSS bumps on a 50 um array above it, alternating as a checkerboard,
+with a VDD bump at (25, 25) um from the block's own origin. On this die that is 15 bumps:
+
+=====  ===================================================================================
+Net    Bump centres from the block's origin (um)
+=====  ===================================================================================
+VDD    (25, 25), (125, 25), (225, 25), (75, 75), (175, 75), (25, 125), (125, 125), (225, 125)
+VSS    (75, 25), (175, 25), (25, 75), (125, 75), (225, 75), (75, 125), (175, 125)
+=====  ===================================================================================
+
+The IR analysis fed each bump as nine ideal sources on the M9 straps under a 16 um pad, 72 for
+VDD and 63 for VSS. The row at y = 175 um lies 0.58 um beyond the top edge and was left out,
+which is pessimistic. In every copy the bumps must fall at these places relative to the block's
+origin, whatever the copy's orientation, or the drop must be analysed again.
+
+Power is sign-off's, at TT and 800 MHz, with the activity of the testbench over 2,499 ns of
+each workload (run 07, an estimate because of the macros):
+
+==================  ========  ========  =======  ==========  =============  ==========
+Workload            Total     Macros    Clock    Registers   Combinational  64 copies
+==================  ========  ========  =======  ==========  =============  ==========
+power virus         46.54 mW  31.10 mW  3.11 mW  6.44 mW     5.89 mW        2.98 W
+sustained           40.50 mW  29.80 mW  3.16 mW  5.29 mW     2.24 mW        2.59 W
+==================  ========  ========  =======  ==========  =============  ==========
+
+The power virus loads every cycle to alternating sets with a full store queue of partially
+matching stores, a snoop every cycle and fills in every freed slot. The sustained workload is a
+load hit every cycle.
+
+The limit is 3% of 0.7 V (21 mV) per rail at 1.25 times the power-virus power. A static drop
+grows in proportion to the current, so sign-off held the drop at the virus power itself to 2.4%.
+Scaled to 1.25 times, the drops of run 07 stand well within the limit.
+
+==================  ==================  =====================  ==================  =====================
+Workload            VDD drop            VDD at 1.25 times      VSS drop            VSS at 1.25 times
+==================  ==================  =====================  ==================  =====================
+power virus         9.33 mV (1.33%)     11.67 mV (1.67%)       3.82 mV (0.55%)     4.77 mV (0.68%)
+sustained           9.45 mV (1.35%)     11.82 mV (1.69%)       3.64 mV (0.52%)     4.55 mV (0.65%)
+==================  ==================  =====================  ==================  =====================
+
+The worst VDD point is the clock leaf row at the top of the north mouth of the
+second macro channel, at (150.9, 123.4) um. The IR maps of both workloads are in the hand-off
+folder.
+
+The whole drop budget belongs to this block. In a hierarchy the drops of the levels add, and the
+limit is shared out between them. Latina-LSU is signed off flat, at one level, and the bumps
+land on its own M9 straps, so there is no chip grid between a bump and the block that could take
+a share. The chip must therefore bring the bumps straight down onto the block's M9. Any grid or
+redistribution layer that it puts between them adds its drop to the block's and would need a
+share of the same 3%. Bump and package resistance are outside the analysis, which starts from
+ideal sources at the feed points.
+
+
+Macros
+======
+
+=====================  =====  ================  ==============================================  ================
+Macro                  Count  Size              Instances                                       Power assumed
+=====================  =====  ================  ==============================================  ================
+``fakeram_256x128``    8      16.72 x 84.0 um   ``u_data_array.way[0..7].u_ram.u_macro``        3.0 mW each
+``fakeram7_64x256``    2      33.25 x 46.8 um   ``u_tag_ctrl.u_main_tag.u_macro``,              2.0 mW each
+                                                ``u_tag_ctrl.u_dup_tag.u_macro``
+=====================  =====  ================  ==============================================  ================
+
+Both are the ASAP7 kit's fakerams, with every pin on the left edge on M4. Their Liberty views
+are typical only, so every corner times them with a derate of 0.90 early and 1.10 late on their
+cell delays, on top of the 5% derate of the rest. Every timing figure of a path through a macro
+is therefore an estimate. The power assumed is the requirement's 3.0 mW for a data macro and
+2.0 mW for a tag macro when accessed every cycle. The Liberty clock-pin energy gives a data
+macro 2.15 mW at 800 MHz, so sign-off adds 0.85 mW to each. A tag macro's Liberty figure is
+already above 2.0 mW, so nothing is added.
+
+The kit has no layout of the fakerams. In the GDS their two cells are empty, and DRC and LVS took
+them as black boxes with the pins of their LEF. At chip assembly the real SRAM layouts replace
+these two cells by name. A real macro must keep the LEF's size, pins and M4 supply stripes, or
+the block's layout checks must be run again. Its timing, power and input hold must also be
+checked against the block, since the macro inputs meet their 50 ps hold through a clock lead of
+at least 45 ps at FF.
+
+
+Views
+=====
+
+``make delivery RUN=NN`` builds the hand-off folder ``build/latina_lsu/delivery`` from the
+committed design. It takes the views and the GDS of the layout after the ECO round, draws the
+IR maps from the sign-off runs of the power virus and of the sustained workload, which
+``make signoff`` makes, and writes ``manifest.json`` with each file's size and SHA-256, the
+commit (marked ``-dirty`` for a changed tree), the run and the verdict of each sign-off run. It
+stops if either sign-off run read another layout than the one handed off.
+
+=================================================  ===========================================================================
+File                                               Contents
+=================================================  ===========================================================================
+``latina_lsu.gds``                                 layout after the ECO round, merged from the DEF with the kit's cell layouts
+``latina_lsu.lef``                                 abstract with outline, signal pins, M9 supply pins and obstructions
+``latina_lsu_SS.lib``, ``_TT``, ``_FF``            timing models at 0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C
+``latina_lsu.v``                                   flat netlist with the scan chains, without fillers and well taps
+``latina_lsu_SS.spef``, ``_TT``, ``_FF``           parasitics extracted from the routed layout
+``latina_lsu_func.sdc``, ``_shift``, ``_capture``  constraints of each mode as signed off, with the port budgets resolved
+``latina_lsu_pins.txt``                            pin order
+``ir_maps/``                                       static IR-drop maps of VDD and VSS for both workloads
+``manifest.json``                                  files, sizes, SHA-256, commit, run and sign-off verdicts
+=================================================  ===========================================================================
+
+``make check-delivery`` reads every view back in the tool that consumes it. The LEF is read by
+OpenROAD and the Liberty models by the timer. Each mode's constraints and each SPEF file are read
+against the linked netlist, and any object not found fails. The GDS must have the top cell
+``latina_lsu``, the ten macros and as many standard cells of each master as the netlist. The pin
+order must list every netlist port once, on the edge, layer and place of its pin in the
+abstract. ``make check-delivery-bad`` shows the check failing on a pin order with a port listed
+twice and one missing, and on constraints that name a port the netlist lacks.
+
+A few things about the views are easy to miss.
+
+* One set of extraction rules serves every corner, so the three SPEF files carry the same
+  parasitics (132.3 pF of wire capacitance each, run 07). The corners differ in their cells only.
+* The Liberty models were written by the router's timing-model writer from the database after
+  the ECO round, one session per corner with that corner's own extracted parasitics, from the
+  functional constraints without their drivers. They describe the functional mode only, with
+  ``test_mode`` at 0, and have no ``scan_clk`` arcs. Shift and capture are timed flat, with the
+  netlist, the SPEF and the constraints of those modes.
+* ``ctrl_clk`` is made inside the block, so the models write every ``cfg_`` arc against ``clk``.
+  The chip times ``cfg_`` with a multicycle of two ``clk`` periods for setup and one for hold,
+  which matches a bus master on the same ``ctrl_clk`` edges.
+* Unread inputs (``ld_addr[2:0]``, ``st_addr[2:0]``, ``cfg_awaddr[1:0]``, ``cfg_araddr[1:0]``,
+  ``cfg_wdata[30:16]``), ``test_mode`` and the constant outputs ``cfg_bresp`` and ``cfg_rresp``
+  have no arcs. The resets have setup arcs against ``clk`` in the models, but at chip level they
+  are asynchronous inputs bounded by their maximum delay.
+* The mode constraints fix each port budget against the clock pin of one register at the mean
+  latency, so they fit flat timing of the block's netlist and not the Liberty model.
+* The layout checks ran as sign-off runs them on ASAP7. The DRC deck judged two samples of 98 of
+  the die's 486 windows each, and LVS traced the metal to the cells' pins without extracting
+  devices, because the kit has no LVS deck.
+
+
+Known weaknesses and open items
+===============================
+
+None of these is covered by a sign-off check.
+
+* The snoop unit takes one snoop every three cycles when snoops are offered back to back, where
+  the plan asks for one a cycle (see the interface document, section Snoops).
+* The power virus's clock-tree power is 1.4% below the sustained workload's, although its total
+  is 15% higher (46.6 against 40.6 mW on the layout of run 06).
+* A favoured atomic whose fill is held does not overtake an older atomic that has not executed.
+* Four mutants survive: tag parity paths that no port reaches, ``l2_fill_ready`` timing during an
+  open tag update, and one load-queue compare on a snoop miss.
+* The bump row at y = 175 um lies beyond the die's top edge and is left out of the IR sources,
+  which is pessimistic.

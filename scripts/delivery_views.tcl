@@ -1,0 +1,153 @@
+# Hand-off views of latina_lsu read back by the timer (sta) or the database (openroad), one job a session
+
+set flow_dir [file join [file dirname [info script]] .. flow latina_lsu]
+source $flow_dir/setup.tcl
+set job $::env(DELIVERY_JOB)
+
+# Kit cells and macro views at SS, then the netlist
+# Warnings of the kit's own files come before the marker and are not judged.
+proc link_netlist {} {
+  global design liberty_files
+  foreach lib $liberty_files {
+    read_liberty $lib
+  }
+  puts "delivery: kit read"
+  read_verilog $::env(DELIVERY_NETLIST)
+  link_design $design
+}
+
+proc write_lines {lines} {
+  set out [open $::env(DELIVERY_OUT) w]
+  puts $out [join $lines \n]
+  close $out
+}
+
+# Driver pins left without parasitics, counting only nets that have a load
+proc loaded_unannotated {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set loaded 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq ""} continue
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads] > 0} {
+      incr loaded
+    }
+  }
+  return $loaded
+}
+
+proc run_job {job} {
+  global design platform
+
+  switch $job {
+    netlist {
+      link_netlist
+      set lines {}
+      foreach port [get_ports *] {
+        lappend lines "port [get_full_name $port] [get_property $port direction]"
+      }
+      set counts [dict create]
+      foreach cell [get_cells *] {
+        dict incr counts [get_property $cell ref_name]
+      }
+      dict for {master count} $counts {
+        lappend lines "cell $master $count"
+      }
+      write_lines $lines
+    }
+
+    sdc {
+      link_netlist
+      read_sdc $::env(DELIVERY_SDC)
+      puts "delivery: [llength [all_clocks]] clocks"
+    }
+
+    spef {
+      link_netlist
+      foreach file $::env(DELIVERY_SPEF) {
+        read_spef $file
+        puts "delivery: [file tail $file] leaves [loaded_unannotated] loaded nets without parasitics"
+      }
+    }
+
+    liberty {
+      set lines {}
+      foreach file $::env(DELIVERY_LIBERTY) {
+        read_liberty $file
+        set corner [lindex [split [file rootname [file tail $file]] _] end]
+        set library ${design}_$corner
+        if {[llength [get_libs -quiet $library]] == 0} {
+          error "[file tail $file] holds no library $library"
+        }
+        foreach pin [get_lib_pins $library/$design/*] {
+          lappend lines "pin $corner [get_name $pin] [get_property $pin direction]"
+        }
+      }
+      write_lines $lines
+    }
+
+    lef {
+      read_lef $platform/lef/asap7_tech_1x_201209.lef
+      puts "delivery: kit read"
+      read_lef $::env(DELIVERY_LEF)
+      set master [[ord::get_db] findMaster $design]
+      if {$master eq "NULL"} {
+        error "the abstract holds no macro $design"
+      }
+      set lines [list "macro [$master getType] [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]"]
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            lappend lines "pin [$mterm getName] [string tolower [$mterm getIoType]] [$mterm getSigType] \
+              [[$box getTechLayer] getName] $x $y"
+          }
+        }
+      }
+      write_lines $lines
+    }
+
+    boundary {
+      # The model in a wrapper that passes every port through, with the block's drivers and loads and
+      # no external delay, so each port's slack is what a neighbour could use at the clock pin
+      read_liberty [lsearch -inline $::liberty_files *INVBUF_RVT_SS*]
+      read_liberty $::env(DELIVERY_LIBERTY)
+      puts "delivery: kit read"
+      read_verilog $::env(DELIVERY_WRAPPER)
+      link_design ${design}_wrapper
+      create_clock -name clk -period $::env(DELIVERY_PERIOD) [get_ports clk]
+      set_propagated_clock [all_clocks]
+      source $::env(DELIVERY_ENVIRONMENT)
+      set data_inputs [get_ports * -filter "direction == input && name != clk && name != scan_clk"]
+      set_input_delay 0 -clock clk $data_inputs
+      set_output_delay 0 -clock clk [all_outputs]
+      set lines {}
+      foreach port $data_inputs {
+        foreach path [find_timing_paths -from $port -path_delay max] {
+          lappend lines "input [get_full_name $port] [get_property $path slack]"
+        }
+      }
+      foreach port [all_outputs] {
+        foreach path [find_timing_paths -to $port -path_delay max] {
+          lappend lines "output [get_full_name $port] [get_property $path slack]"
+        }
+      }
+      write_lines $lines
+    }
+
+    default {
+      error "no job $job"
+    }
+  }
+}
+
+if {[catch {run_job $job} message]} {
+  puts "delivery: error $message"
+  exit 1
+}
+puts "delivery: $job done"
