@@ -189,11 +189,78 @@ proc write_stage_reports {reports hold_buffers} {
   report_design_area >> $reports/summary.rpt
 }
 
+# Clock leaf rows
+# The top row of each north channel mouth holds only the clock branch cells that the clock tree stage sets
+# there. Blockages over its free stretches keep every other cell out until the rows are filled.
+proc clock_leaf_rows {} {
+  set block [ord::get_db_block]
+  set halo 2.0
+  set rows {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x0 y0 x1 y1
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set row_x [ord::dbu_to_microns [expr {([$row_box xMin] + [$row_box xMax]) / 2}]]
+        set row_y [ord::dbu_to_microns [$row_box yMin]]
+        if {$row_x > $x0 && $row_x < $x1 && $row_y >= $y1 && $row_y < $y1 + $halo} {
+          lappend rows $row
+        }
+      }
+    }
+  }
+  return $rows
+}
+
+proc unblock_clock_leaf_rows {} {
+  set block [ord::get_db_block]
+  foreach row [clock_leaf_rows] {
+    set box [$row getBBox]
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {[$area yMin] == [$box yMin] && [$area yMax] == [$box yMax] && [$area xMin] >= [$box xMin] &&
+          [$area xMax] <= [$box xMax]} {
+        odb::dbBlockage_destroy $blockage
+      }
+    }
+  }
+}
+
+# A firm cell may not stand under a placement blockage, so only the stretches between the cells are blocked
+proc block_clock_leaf_rows {} {
+  set block [ord::get_db_block]
+  unblock_clock_leaf_rows
+  foreach row [clock_leaf_rows] {
+    set box [$row getBBox]
+    set used {}
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell yMin] == [$box yMin] && [$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]} {
+        lappend used [list [$cell xMin] [$cell xMax]]
+      }
+    }
+    set edge [$box xMin]
+    foreach span [lsort -integer -index 0 $used] {
+      lassign $span left right
+      if {$left > $edge} {
+        create_blockage -region [lmap value [list $edge [$box yMin] $left [$box yMax]] { ord::dbu_to_microns $value }]
+      }
+      set edge [tcl::mathfunc::max $edge $right]
+    }
+    if {$edge < [$box xMax]} {
+      create_blockage -region [lmap value [list $edge [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+    }
+  }
+}
+
 # Fill and the checks of a filled design
 # Every gap in the rows gets a filler of its neighbours' threshold flavour, with no metal beyond the
 # rails. Decap cells are left out, because added after routing they can break spacing to the wires.
+# The clock leaf rows are filled too: fillers never go under a blockage, and a leaf cell alone in its
+# row would leave an n-well island with no tap.
 proc fill_and_check {stage reports} {
   global vt_flavours
+  unblock_clock_leaf_rows
   filler_placement [concat {*}[lmap vt $vt_flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
   global_connect
   check_placement -verbose

@@ -112,16 +112,9 @@ foreach region [$block getRegions] {
 # legalizer leaves where it is. The row is fed from the channel's straps, and with only the leaf in it
 # draws no more than its grid can carry.
 set leaf_rows [dict create]
-foreach row [$block getRows] {
+foreach row [clock_leaf_rows] {
   set box [$row getBBox]
-  lassign [centre $box] row_x
-  set row_y [ord::dbu_to_microns [$box yMin]]
-  foreach channel $channels {
-    lassign $channel x0 y0 x1 y1
-    if {$row_x > $x0 && $row_x < $x1 && $row_y >= $y1 && $row_y < $y1 + $halo} {
-      dict set leaf_rows $row [list [list [$box xMin] [$box xMax]]]
-    }
-  }
+  dict set leaf_rows $row [list [list [$box xMin] [$box xMax]]]
 }
 foreach inst [$block getInsts] {
   set cell [$inst getBBox]
@@ -338,39 +331,7 @@ if {$least < $lead_aim || $most > $lead_most} {
 }
 set_dont_touch [lmap inst $branch_cells {$inst getName}]
 
-# A firm cell may not stand under a placement blockage, so each leaf row's blockage is cut back to the
-# stretches that stay empty
-dict for {row spans} $leaf_rows {
-  set box [$row getBBox]
-  foreach blockage [$block getBlockages] {
-    set area [$blockage getBBox]
-    if {[$area yMin] == [$box yMin] && [$area yMax] == [$box yMax] && [$area xMin] >= [$box xMin] &&
-        [$area xMax] <= [$box xMax]} {
-      odb::dbBlockage_destroy $blockage
-    }
-  }
-}
-dict for {row spans} $leaf_rows {
-  set box [$row getBBox]
-  set used {}
-  foreach inst [$block getInsts] {
-    set cell [$inst getBBox]
-    if {[$cell yMin] == [$box yMin] && [$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax]} {
-      lappend used [list [$cell xMin] [$cell xMax]]
-    }
-  }
-  set edge [$box xMin]
-  foreach span [lsort -integer -index 0 $used] {
-    lassign $span left right
-    if {$left > $edge} {
-      create_blockage -region [lmap value [list $edge [$box yMin] $left [$box yMax]] { ord::dbu_to_microns $value }]
-    }
-    set edge [tcl::mathfunc::max $edge $right]
-  }
-  if {$edge < [$box xMax]} {
-    create_blockage -region [lmap value [list $edge [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
-  }
-}
+block_clock_leaf_rows
 
 # Setup repair of the paths into the macros, which the first repair could not time. Its last steps
 # would change the clock tree, and with it the lead, so they are left out.

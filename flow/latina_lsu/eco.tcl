@@ -82,8 +82,10 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# Fillers go first to free the rows. Hold aims 5 ps past zero, for the reroute of the touched nets.
+# Fillers go first to free the rows, and the clock leaf rows are blocked again until the refill. Hold aims
+# 5 ps past zero, for the reroute of the touched nets.
 remove_fillers
+block_clock_leaf_rows
 global_route -start_incremental
 
 # A buffer at each bare port takes over its logic loads, placed at the port's pin
