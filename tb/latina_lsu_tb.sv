@@ -2944,14 +2944,18 @@ module latina_lsu_tb;
 
   // The load queue fills from its lowest free entry, so after the queue empties the n-th load taken sits in
   // entry n. A load in the given entry is flagged by an older store taken late, or by an invalidating snoop to a
-  // line with a high tag.
-  task automatic case_flag_in_entry(int entry, bit snoop);
+  // line with a high tag. Before that, invalidating snoops to every line one address bit away from its line must
+  // flag nothing. With a pair, a second load to the same doubleword sits in the next entry, the store flags both
+  // in one cycle, and only the older is reported.
+  task automatic case_flag_in_entry(int entry, bit snoop, bit pair);
     bit [29:0] line;
     bit [29:0] target_line;
     lsu_op first;
     lsu_op store;
     lsu_op target;
+    lsu_op second;
     longint start;
+    string name;
     line = make_line(56, 25);
     target_line = snoop ? make_line(24'hA0_0039, 26) : make_line(58, 27);
     warm(line, 2);
@@ -2966,8 +2970,21 @@ module latina_lsu_tb;
     for (int i = 0; i < entry; i++)
       void'(add_load(dword_address(line, i % 8), 8'hFF));
     target = add_load(dword_address(target_line, 3), 8'hFF);
-    wait_for(target, "done", 400);
+    second = pair ? add_load(dword_address(target_line, 3), 8'hFF) : target;
+    wait_for(second, "done", 400);
     cycles(4);
+
+    // Snoops to the neighbouring lines
+    start = now;
+    for (int bit_index = 0; bit_index < 30; bit_index++)
+      if (snoop_allowed(target_line ^ (30'd1 << bit_index)))
+        queue_snoop(target_line ^ (30'd1 << bit_index), 1);
+    while ((snoop_waiting() || snoop_out.size() > 0) && now < start + 400)
+      cycles(1);
+    cycles(6);
+    if (target.last_flagged_at >= 0 || second.last_flagged_at >= 0)
+      fail($sformatf("the load in load-queue entry %0d was flagged by a snoop to another line", entry));
+
     start = now;
     if (snoop)
       queue_snoop(target_line, 1);
@@ -2979,7 +2996,15 @@ module latina_lsu_tb;
       fail($sformatf("the load in load-queue entry %0d was not flagged by the %s", entry, snoop ? "snoop" : "store"));
     first.hold_issue = 0;
     wait_quiet(2000);
-    case_done($sformatf("flag_in_load_queue_entry_%0d", entry));
+    if (pair && second.last_flagged_at >= 0)
+      fail($sformatf("the load in load-queue entry %0d was reported although an older load flagged with it was",
+                     entry + 1));
+    name = $sformatf("flag_in_load_queue_entry_%0d", entry);
+    if (pair)
+      name = $sformatf("flag_in_load_queue_entries_%0d_and_%0d", entry, entry + 1);
+    else if (!snoop)
+      name = {name, "_by_store"};
+    case_done(name);
   endtask
 
   // A load older than a reported age, taken as the report is made, is not held back by it: a late older store
@@ -3270,8 +3295,10 @@ module latina_lsu_tb;
     case_capture_mode();
     case_full_load_queue();
     case_full_load_queue_short();
-    case_flag_in_entry(21, 0);
-    case_flag_in_entry(37, 1);
+    case_flag_in_entry(21, 0, 0);
+    case_flag_in_entry(37, 1, 0);
+    case_flag_in_entry(37, 0, 0);
+    case_flag_in_entry(26, 0, 1);
     for (int delay = 0; delay <= 4; delay++)
       case_load_at_report(delay);
     case_lock_table();
@@ -3322,13 +3349,24 @@ module latina_lsu_tb;
     case_done("two_atomics_one_doubleword");
   endtask
 
-  // An atomic that cannot return its result, behind a held older load, locks a line and a snoop to it waits
-  task automatic held_off_snoop(int tag, int set, output lsu_op blocker, output lsu_op atomic,
+  // An atomic that cannot return its result, behind a held older load, locks a line and a snoop to it waits.
+  // With an age given, the ages step on to it first, less than half the window at a time so that the pointer
+  // only moves forward.
+  task automatic held_off_snoop(int tag, int set, int atomic_age, output lsu_op blocker, output lsu_op atomic,
                                 output snoop_record record);
     bit [29:0] line;
     line = make_line(tag, set);
     warm(line, 2);
     cfg_write(12'h004, 32'd24);
+    if (atomic_age >= 0) begin
+      wait_quiet(400);
+      while (next_age != 8'(atomic_age - 1)) begin
+        int step;
+        step = int'(8'(atomic_age - 1 - next_age));
+        next_age = next_age + 8'(step > 64 ? 64 : step);
+        cycles(2);
+      end
+    end
     blocker = add_load(dword_address(make_line(tag + 1, set + 1), 0), 8'hFF);
     blocker.hold_retire = 1;
     atomic = add_atomic(dword_address(line, 0), 4'd1, 8'hFF, {$urandom(), $urandom()});
@@ -3338,11 +3376,21 @@ module latina_lsu_tb;
     record = snoop_queue[snoop_queue.size() - 1];
   endtask
 
-  task automatic case_holdoff();
+  // Ages wrap at 256, so with a reused age the atomic takes the age of the last store drained, 256 ages before
+  task automatic case_holdoff(bit reused_age);
     lsu_op blocker;
     lsu_op atomic;
+    lsu_op store;
     snoop_record record;
-    held_off_snoop(112, 46, blocker, atomic, record);
+    int tag;
+    tag = reused_age ? 118 : 112;
+    if (reused_age) begin
+      warm(make_line(tag, 46), 2);
+      store = add_store(dword_address(make_line(tag, 46), 1), 8'hFF, {$urandom(), $urandom()});
+      wait_for(store, "retired", 100);
+      wait_drained();
+    end
+    held_off_snoop(tag, 46, reused_age ? int'(store.age) : -1, blocker, atomic, record);
     while (atomic.last_flagged_at < 0 && now < atomic.taken_edge + 300)
       cycles(1);
     if (atomic.last_flagged_at < 0)
@@ -3353,7 +3401,7 @@ module latina_lsu_tb;
     blocker.hold_retire = 0;
     wait_quiet(1000);
     cfg_write(12'h004, 32'd256);
-    case_done("snoop_hold_off_limit");
+    case_done(reused_age ? "snoop_hold_off_reused_age" : "snoop_hold_off_limit");
   endtask
 
   // Waits for an atomic's result and returns the cycles from the later of its reaching the retirement pointer
@@ -3422,7 +3470,7 @@ module latina_lsu_tb;
     lsu_op atomic;
     snoop_record record;
     longint flushed;
-    held_off_snoop(230, 58, blocker, atomic, record);
+    held_off_snoop(230, 58, -1, blocker, atomic, record);
     while (atomic.flushes == 0 && now < atomic.first_taken_edge + 400)
       cycles(1);
     flushed = now;
@@ -3620,7 +3668,8 @@ module latina_lsu_tb;
     errors_before = error_count;
     case_every_atomic();
     case_two_atomics();
-    case_holdoff();
+    case_holdoff(0);
+    case_holdoff(1);
     case_holdoff_each_entry();
     case_atomic_holdoff_relock();
     case_atomic_contended();
@@ -3937,6 +3986,11 @@ module latina_lsu_tb;
     quiet_profile();
     errors_before = error_count;
     setup_pool(2, 10, 0);
+
+    // No tag was ever written with bad parity
+    cfg_expect(12'h010, 32'd0);
+    case_done("no_parity_error_after_power_up");
+
     snoop_generator = 1;
     snoop_pct = 10;
     flush_per_mille = 2;
@@ -4272,8 +4326,9 @@ module latina_lsu_tb;
     void'($urandom(seed));
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
-    // Both resets from power-up
-    core_reset_left = 6;
+    // Both resets from power-up. The reset test keeps the core reset low until the control domain is up, so that
+    // PARITY_LOG would catch a parity error raised anywhere in the first tag walk over the macros' power-up contents.
+    core_reset_left = test_name == "resets" ? 30 : 6;
     ctrl_reset_left = 10;
     cycles(2);
     wait_up();
@@ -4316,6 +4371,7 @@ module latina_lsu_tb;
 
   task automatic check_final_counters();
     bit [31:0] value;
+    cfg_expect(12'h010, 32'd0);
     for (int k = 0; k < 8; k++) begin
       cfg_read(12'h100 + 12'(4 * k), value);
       if (k == 3 && longint'(value) != stores_retired_total - counter_base_lo[3] && counter_base_lo[3] == counter_base_hi[3])
