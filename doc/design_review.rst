@@ -91,7 +91,7 @@ Review of the plan
      - In ``func`` the clock multiplexer is held by ``test_mode`` alone, so ``scan_en`` is
        free and timed at the core clock.
      - sign-off timing in ``func``, with ``scan_en`` paths to scan-enable and clock-gate
-       test pins timed (run 07: slack passed in every mode and corner)
+       test pins timed (run 08: slack passed in every mode and corner)
    * - R9
      - A macro clock lead of 40 ps set at SS shrank to about 22 ps at FF, leaving about
        -13 ps of hold on macro inputs and about 8,000 hold buffers.
@@ -99,8 +99,8 @@ Review of the plan
      - The lead is specified at FF, at least 45 ps there (about 80 ps at SS), and setup
        into the macros keeps about 1 ns.
      - FF hold report on macro inputs after the clock tree, with the hold-buffer count
-       (``make check-clock``; run 07: lead 48.1 ps or more at FF, worst macro-input hold
-       +70.5 ps, no hold buffer on any of the 1,632 macro inputs, 5,063 hold buffers
+       (``make check-clock``; run 08: lead 57.8 ps or more at FF, worst macro-input hold
+       +82.4 ps, no hold buffer on any of the 1,632 macro inputs, 2,846 hold buffers
        elsewhere)
    * - R10
      - The outline assumed 10,000 um2 of cells where about 7,000 is likely, utilization was
@@ -111,7 +111,7 @@ Review of the plan
        tree. Both tags move to the north strip, and the die follows from the first
        synthesis.
      - first synthesis area against the estimate, placed-design floorplan check in CI
-       (run 07: 53.8% on the placed design, outline fixed at RTL freeze)
+       (run 08: 53.8% on the placed design, outline fixed at RTL freeze)
    * - R11
      - The duplicate tag was turned to fit a 42 um north strip, which put its pins at
        0.048 um pitch on a horizontal edge, out of reach of the router.
@@ -119,15 +119,15 @@ Review of the plan
      - Every macro is upright (R0 or MY), and the north strip is at least 51 um high.
      - placed-design floorplan check in CI (rejects turned macros, seen to fail on
        ``tests/cases/floorplan_turned_macro.def``), detailed route with no violation (runs 06
-       and 07)
+       to 08)
    * - R12
      - Macro power was counted twice, since the Liberty views already give 2.15 mW of
        clock-pin power, which gave 49.5 mW of macros against 28 mW stated.
      - medium
      - Sign-off adds 0.85 mW to each data macro and nothing to the tag macros.
-     - power report in the power-virus sign-off run (run 07: each data macro 2.44 to 2.48
-       mW in Liberty plus the 0.85 mW that sign-off adds, so 3.29 to 3.33 mW; each tag macro
-       2.33 to 2.35 mW; 31.1 mW of macros in 46.5 mW)
+     - power report in the power-virus sign-off run (run 08: each data macro 2.45 to 2.49
+       mW in Liberty plus the 0.85 mW that sign-off adds, so 3.30 to 3.34 mW; each tag macro
+       2.34 to 2.36 mW; 31.3 mW of macros in 47.9 mW)
 
 Two points were raised without a failing case and settled in the specification. A core
 reset while the L2 still owes fills or is owed snoop responses cannot happen, because the

@@ -219,18 +219,18 @@ The block has full scan with 16 chains, stitched by location after placement. Ch
 inverts, and a chain with an odd number of flops returns its input inverted.
 
 ==========================  =====  =================  ===============
-Chains (run 07)             Flops  scan_out shows     Lockup latches
+Chains (run 08)             Flops  scan_out shows     Lockup latches
 ==========================  =====  =================  ===============
-0, 1                        620    scan_in            1 each
-2                           620    scan_in            none
-3, 4, 11 to 15              619    scan_in inverted   none
-5 to 10                     619    scan_in inverted   1 each
+0 to 6                      620    scan_in            1 each
+7 to 9, 11 to 15            619    scan_in inverted   none
+10                          619    scan_in inverted   1
 ==========================  =====  =================  ===============
 
-That is 9,907 flops and 8 lockup latches. Flops on the ``ctrl_clk`` branch stand first in their
+That is 9,911 flops and 8 lockup latches. Flops on the ``ctrl_clk`` branch stand first in their
 chain, and where a chain passes to the core branch it goes through a lockup latch clocked by
-the control branch. The chain order is in the chain record written at stitching
-(``place/scan_chains.json`` in the build), which the hand-off folder does not hold.
+the control branch. The chains are stitched by location after placement and
+ordered by clock leaf after the clock tree. The chain order is in the chain record of the clock
+tree stage (``cts/scan_chains.json`` in the build), which the hand-off folder does not hold.
 
 A test runs as follows.
 
@@ -283,13 +283,13 @@ which is pessimistic. In every copy the bumps must fall at these places relative
 origin, whatever the copy's orientation, or the drop must be analysed again.
 
 Power is sign-off's, at TT and 800 MHz, with the activity of the testbench over 2,499 ns of
-each workload (run 07, an estimate because of the macros):
+each workload (run 08, an estimate because of the macros):
 
 ==================  ========  ========  =======  ==========  =============  ==========
 Workload            Total     Macros    Clock    Registers   Combinational  64 copies
 ==================  ========  ========  =======  ==========  =============  ==========
-power virus         46.54 mW  31.10 mW  3.11 mW  6.44 mW     5.89 mW        2.98 W
-sustained           40.50 mW  29.80 mW  3.16 mW  5.29 mW     2.24 mW        2.59 W
+power virus         47.92 mW  31.26 mW  3.59 mW  6.75 mW     6.32 mW        3.07 W
+sustained           40.89 mW  29.80 mW  3.59 mW  5.31 mW     2.19 mW        2.62 W
 ==================  ========  ========  =======  ==========  =============  ==========
 
 The power virus loads every cycle to alternating sets with a full store queue of partially
@@ -298,18 +298,18 @@ load hit every cycle.
 
 The limit is 3% of 0.7 V (21 mV) per rail at 1.25 times the power-virus power. A static drop
 grows in proportion to the current, so sign-off held the drop at the virus power itself to 2.4%.
-Scaled to 1.25 times, the drops of run 07 stand well within the limit.
+Scaled to 1.25 times, the drops of run 08 stand well within the limit.
 
 ==================  ==================  =====================  ==================  =====================
 Workload            VDD drop            VDD at 1.25 times      VSS drop            VSS at 1.25 times
 ==================  ==================  =====================  ==================  =====================
-power virus         9.33 mV (1.33%)     11.67 mV (1.67%)       3.82 mV (0.55%)     4.77 mV (0.68%)
-sustained           9.45 mV (1.35%)     11.82 mV (1.69%)       3.64 mV (0.52%)     4.55 mV (0.65%)
+power virus         5.62 mV (0.80%)     7.02 mV (1.00%)        4.50 mV (0.64%)     5.63 mV (0.80%)
+sustained           5.34 mV (0.76%)     6.68 mV (0.95%)        3.51 mV (0.50%)     4.39 mV (0.63%)
 ==================  ==================  =====================  ==================  =====================
 
-The worst VDD point is the clock leaf row at the top of the north mouth of the
-second macro channel, at (150.9, 123.4) um. The IR maps of both workloads are in the hand-off
-folder.
+The worst VDD point is the clock leaf in the top row of the north mouth of the second macro
+channel, at (148.5, 123.4) um, and the worst VSS point the tag macros' clock trunk in the top
+row, at (153.6, 172.3) um. The IR maps of both workloads are in the hand-off folder.
 
 The whole drop budget belongs to this block. In a hierarchy the drops of the levels add, and the
 limit is shared out between them. Latina-LSU is signed off flat, at one level, and the bumps
@@ -382,7 +382,7 @@ twice and one missing, and on constraints that name a port the netlist lacks.
 A few things about the views are easy to miss.
 
 * One set of extraction rules serves every corner, so the three SPEF files carry the same
-  parasitics (132.3 pF of wire capacitance each, run 07). The corners differ in their cells only.
+  parasitics (132.0 pF of wire capacitance each, run 08). The corners differ in their cells only.
 * The Liberty models were written by the router's timing-model writer from the database after
   the ECO round, one session per corner with that corner's own extracted parasitics, from the
   functional constraints without their drivers. They describe the functional mode only, with
@@ -397,8 +397,8 @@ A few things about the views are easy to miss.
   are asynchronous inputs bounded by their maximum delay.
 * The mode constraints fix each port budget against the clock pin of one register at the mean
   latency, so they fit flat timing of the block's netlist and not the Liberty model.
-* The layout checks ran as sign-off runs them on ASAP7. The DRC deck judged two samples of 98 of
-  the die's 486 windows each, and LVS traced the metal to the cells' pins without extracting
+* The layout checks ran as sign-off runs them on ASAP7. The DRC deck judged five draws of 98 of
+  the die's 486 windows each (run 08), and LVS traced the metal to the cells' pins without extracting
   devices, because the kit has no LVS deck.
 
 
@@ -407,12 +407,16 @@ Known weaknesses and open items
 
 None of these is covered by a sign-off check.
 
-* The snoop unit takes one snoop every three cycles when snoops are offered back to back, where
-  the plan asks for one a cycle (see the interface document, section Snoops).
-* The power virus's clock-tree power is 1.4% below the sustained workload's, although its total
-  is 15% higher (46.6 against 40.6 mW on the layout of run 06).
 * A favoured atomic whose fill is held does not overtake an older atomic that has not executed.
-* Four mutants survive: tag parity paths that no port reaches, ``l2_fill_ready`` timing during an
-  open tag update, and one load-queue compare on a snoop miss.
+* Two mutants of the main draw survive: a tag parity error while a scrub is pending, which no
+  port can cause, and ``l2_fill_ready`` for the first beat of a sent miss during an open tag
+  update, which the interface document does not time. Four survive in the control draw.
+* The bench checks the causes of ordering replays loosely, and checks that the oldest of
+  several flags is reported only in one directed case.
+* Of the 2,846 hold buffers, 981 pad input ports against registers clocked after the mean
+  arrival, and three sit on the worst setup path (run 08).
+* The Liberty models are for the functional mode and write the ``cfg_`` arcs against ``clk``,
+  the root clock multiplexer is not glitch-free, and the chain order is not in the hand-off
+  folder.
 * The bump row at y = 175 um lies beyond the die's top edge and is left out of the IR sources,
   which is pessimistic.

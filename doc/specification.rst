@@ -395,7 +395,7 @@ Die                    261.63 x 174.42 um
 Core                   255.15 x 170.10 um
 Core margin            3.24 um east and west, 2.16 um north and south
 Rows                   630 rows of 0.27 um (315 pairs)
-Placed utilization     53.8% (run 07)
+Placed utilization     53.8% (run 08)
 =====================  =====================
 
 The floorplan script sets these sizes as numbers and still prints the estimate from the
@@ -434,7 +434,10 @@ The ends of each pin channel (its mouths, 2 um deep between the halos of its two
 no cells, because every wire into the channel passes there. Only the top row of a north mouth
 stays, for the clock buffer that drives the two macros' clock pins at the top of their pin
 edges. Under the tags it is the only row near those pins. When the mouths held repair
-buffers, global routing overflowed at the top of the second channel (run 05).
+buffers, global routing overflowed at the top of the second channel (run 05). That row holds
+the clock leaf alone, behind a placement blockage up to the fill, and the channel's M5 straps
+are carried up to its rails. In run 07 it also held a repair buffer, was fed from one strap
+piece and gave the die's worst VDD drop, about three times the drop around it.
 
 Pins
 ----
@@ -492,8 +495,28 @@ it is about 1.9 W/mm2, or 109 mA from each rail. The macros' Liberty views alrea
 each data macro and nothing to the tag macros, whose Liberty figure is already above
 2.0 mW.
 
+The power-virus run of the testbench, on the routed layout of run 08, gave 47.9 mW at TT
+(31.3 mW in the macros, 3.6 mW in the clock tree, 6.7 mW in registers, 6.3 mW in
+combinational logic), against the first estimate of 76 mW. The estimate counted about 2.6 uW
+for each flop with its clock tree and 0.5 uW for each gate, where the run measured about 1.0 uW
+and 0.15 uW. The macro power is
+still the stated figure, so the measured power is an estimate too.
+
+=====================================  ==================  ==================
+Figure                                 Plan estimate       Run 08
+=====================================  ==================  ==================
+power-virus power                      76 mW               47.9 mW
+die                                    243 x 162 um        261.6 x 174.4 um
+bumps over the die                     15                  15 (72 VDD and 63 VSS feed points)
+worst VDD drop at the virus            16.8 mV budget      5.62 mV (0.80%)
+worst VSS drop at the virus            16.8 mV budget      4.50 mV (0.64%)
+=====================================  ==================  ==================
+
+Scaled to 1.25 times the virus power, the drops are 1.00% on VDD and 0.80% on VSS against the
+3% limit.
+
 Bumps sit on a 50 um array over the block, VDD and VSS alternating in a checkerboard, the
-first at (25, 25) um from the die's origin. On a 243 x 162 um die that gives 5 x 3 bumps,
+first at (25, 25) um from the die's origin. On the plan's 243 x 162 um die that gives 5 x 3 bumps,
 about 8 of one rail and 7 of the other, so about 15 mA a bump. Each bump is modelled as
 feed points on the M9 straps under a 16 um pad. The grid runs M1 and M2 rails, M5 and M6
 straps, and M8 and M9 for power only, with via stacks under every bump. The drop gathers
@@ -507,14 +530,15 @@ and vias must cost no timing.
 Test
 ====
 
-The block has full scan with 16 chains of near-equal length (about 560 flops each),
-stitched by location after global placement. ``scan_en`` is buffered as a tree and is
+The block has full scan with 16 chains of near-equal length (619 or 620 flops each in run
+08), stitched by location after global placement and ordered by clock leaf after the clock
+tree. ``scan_en`` is buffered as a tree and is
 timed in ``func`` at the core clock. ASAP7's scan flop has only an inverted output, so the
 chains invert. Clock gates are instantiated through ``lsu_clock_gate``, one per register
 group (each queue entry, each pipeline stage, each buffer), with ``scan_en`` as test
 enable. The ``ctrl_clk`` branch passes one more gate than the core branch, so a chain that
 goes from one branch to the other gets a lockup latch at the crossing. A full shift takes
-about 560 x 10 ns = 5.6 us.
+620 x 10 ns = 6.2 us.
 
 
 Timing

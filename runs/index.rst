@@ -15,10 +15,11 @@ Run  Design                 Stage reached           WNS    TNS     Hold  Overflo
 05   ``dbb5225``            global route (fails)    -47.9  -240.3  +7.9  2          n/a  23,369
 06   ``6f3da73``            sign-off (4 misses)     +57.2  0       +9.3  0          1    23,969
 07   ``f7338ad``            sign-off (PASS)         +47.9  0       +11.4 0          0    23,908
+08   ``ee1d32c``            sign-off (PASS)         +42.1  0       +11.9 0          0    23,839
 ===  =====================  ======================  =====  ======  ====  =========  ===  ==========
 
 Run 02's placements time ideal clocks before timing repair; runs 03 and 04 are routed and
-extracted, and the figures of runs 04, 06 and 07 are the sign-off command's own. Area is the synthesized cell
+extracted, and the figures of runs 04 and 06 to 08 are the sign-off command's own. Area is the synthesized cell
 area for run 01 and the design area reported by the flow otherwise.
 
 - Run 01: store-queue depth from the first synthesis (``r01_store_queue_depth.rst``)
@@ -28,6 +29,7 @@ area for run 01 and the design area reported by the flow otherwise.
 - Run 05: the committed design through the flow (``r05_committed_flow.rst``)
 - Run 06: clear channel mouths, a routed design and the first whole sign-off run (``r06_first_signoff.rst``)
 - Run 07: sign-off passes after the ECO round (``r07_signoff_pass.rst``)
+- Run 08: one snoop a cycle, hold repair at its cause, the leaf row under the tags, and sign-off again (``r08_closure.rst``)
 
-``signoff.csv`` holds the sign-off figures of run 07, written by the command's ``--record``.
+``signoff.csv`` holds the sign-off figures of run 08, written by the command's ``--record``.
 
