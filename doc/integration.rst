@@ -35,7 +35,7 @@ centre, the west and east edges from south to north and the north and south edge
 east.
 
 =====  =====  ====  =====================================================  ======================  =======================
-Edge   Layer  Pins  Interfaces in pin order                                Span (run 07)           Neighbour
+Edge   Layer  Pins  Interfaces in pin order                                Span (run 08)           Neighbour
 =====  =====  ====  =====================================================  ======================  =======================
 west   M4     193   ``rob_``, ``st_``, ``ld_``                             y = 41.1 to 133.3 um    address generation and TLB
 east   M4     86    ``ldr_``, ``ord_``                                     y = 3.3 to 31.9 um      register file, with the bypass network beyond it
@@ -94,33 +94,32 @@ which the chip balances against the neighbour's registers::
     left for an output = period - 38 ps - clock-to-output  + L
 
 The ``cfg_`` ports count the 2,500 ps period of ``ctrl_clk``, because the chip times them over
-two ``clk`` periods (see `Views`_). For example, ``rob_flush_age[1]`` needs 221.9 ps of setup
-at the pin, so a west neighbour has 1,250 - 38 - 221.9 - 417.6 = 572.5 ps, which is 72.5 ps
-more than its 500 ps budget.
+two ``clk`` periods (see `Views`_). For example, ``st_valid`` needs 246.0 ps of setup at the
+pin, so a west neighbour has 1,250 - 38 - 246.0 - 400.0 = 566.0 ps, which is 66.0 ps more than
+its 500 ps budget.
 
-Run 07, SS, L = 417.6 ps for ``clk`` and 421.6 ps for ``ctrl_clk``:
+Run 08, SS, L = 400.0 ps for ``clk`` and 391.0 ps for ``ctrl_clk``:
 
 ============================================  ====  ========  ======  ====================  ===============  ===========  ========
 Ports                                         Dir   Period    Budget  Worst port            Setup or output  Left         Margin
 ============================================  ====  ========  ======  ====================  ===============  ===========  ========
-``ld_``, ``st_``, ``rob_``                    in    1,250 ps  500     ``rob_flush_age[1]``  222 ps           573 ps       73 ps
-``ld_ready``, ``st_ready``                    out   1,250 ps  500     ``ld_ready``          667 ps           963 ps       463 ps
-``ldr_``, ``ord_``                            out   1,250 ps  625     ``ldr_cause[1]``      809 ps           821 ps       196 ps
-``l2_``, ``snp_``                             in    1,250 ps  560     ``snp_req_valid``     139 ps           656 ps       96 ps
-``l2_``, ``snp_``                             out   1,250 ps  560     ``l2_wb_addr[1]``     857 ps           772 ps       212 ps
-``cfg_``                                      in    2,500 ps  1,125   ``cfg_araddr[9]``     365 ps           1,676 ps     551 ps
-``cfg_``                                      out   2,500 ps  1,125   ``cfg_rdata[11]``     731 ps           2,153 ps     1,028 ps
-``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,250 ps  625     ``scan_en``           55 ps            740 ps       115 ps
-``scan_out``                                  out   1,250 ps  625     ``scan_out[4]``       713 ps           916 ps       291 ps
+``ld_``, ``st_``, ``rob_``                    in    1,250 ps  500     ``st_valid``          246 ps           566 ps       66 ps
+``ld_ready``, ``st_ready``                    out   1,250 ps  500     ``st_ready``          724 ps           888 ps       388 ps
+``ldr_``, ``ord_``                            out   1,250 ps  625     ``ldr_cause[1]``      795 ps           817 ps       192 ps
+``l2_``, ``snp_``                             in    1,250 ps  560     ``l2_fill_valid``     111 ps           701 ps       141 ps
+``l2_``, ``snp_``                             out   1,250 ps  560     ``l2_wb_addr[11]``    837 ps           775 ps       215 ps
+``cfg_``                                      in    2,500 ps  1,125   ``cfg_araddr[9]``     301 ps           1,771 ps     646 ps
+``cfg_``                                      out   2,500 ps  1,125   ``cfg_wready``        592 ps           2,261 ps     1,136 ps
+``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,250 ps  625     ``scan_en``           78 ps            734 ps       109 ps
+``scan_out``                                  out   1,250 ps  625     ``scan_out[14]``      710 ps           902 ps       277 ps
 ============================================  ====  ========  ======  ====================  ===============  ===========  ========
 
 The figures were computed with ``python3 scripts/check_delivery.py boundary FOLDER --signoff
 RUN``, which reads the netlist's ports, wraps the SS model in a netlist that passes every port
 through, applies the drivers and loads of the functional constraints, sets every external delay
 to 0 and reads each port's slack in the timer (``sta``). The latencies come from the sign-off
-run. The model gives a little more room than sign-off found on the layout. At the worst ports
-sign-off left 548 ps for ``rob_flush_age[1]`` and 813 ps for ``ord_age[4]``, where the model
-gives 573 and 823 ps. So the chip should hold each neighbour to the budget and treat the margin
+run. The model gives a little more room than sign-off found on the layout. At ``st_valid``
+sign-off left 542 ps (the 500 ps budget and 42.4 ps of slack), where the model gives 566 ps. So the chip should hold each neighbour to the budget and treat the margin
 as reserve.
 
 
@@ -129,7 +128,7 @@ Clocks
 
 ``clk`` is the core clock, 800 MHz (1.25 ns). It enters on the south edge and drives one tree
 for the whole block. The chip drives it like a ``BUFx8_ASAP7_75t_R`` would, into a pin of
-2.47 fF at SS (run 07). Note that the block's registers see ``clk`` well after the pin, because
+7.46 fF at SS (run 08). Note that the block's registers see ``clk`` well after the pin, because
 the tree inside is deep. The chip's tree must reach the block's ``clk`` pin earlier than the
 neighbours' registers by that latency, which is what the budgets assume.
 
@@ -137,16 +136,16 @@ neighbours' registers by that latency, which is what the budgets assume.
 Clock              Mean register latency      Model clock-tree arcs,      Register latency     Port-register
                    SS / TT / FF               earliest to latest, SS      spread at SS         skew at SS
 =================  =========================  ==========================  ===================  ================
-clk                417.6 / 307.0 / 244.3 ps   215 to 455 ps               370.6 to 485.2 ps    39.6 ps (limit 62.5)
-ctrl_clk           421.6 / 309.3 / 246.3 ps   (inside the clk arcs)       386.1 to 453.9 ps    2.3 ps (limit 125)
-scan_clk (shift)   439.1 / 318.9 / 250.5 ps   none                        not reported         27.4 ps (limit 500)
+clk                400.0 / 295.3 / 236.9 ps   206 to 453 ps               347.6 to 467.4 ps    45.0 ps (limit 62.5)
+ctrl_clk           391.0 / 287.6 / 230.1 ps   (inside the clk arcs)       347.6 to 426.5 ps    6.9 ps (limit 125)
+scan_clk (shift)   538.2 / 381.7 / 293.6 ps   none                        not reported         22.3 ps (limit 500)
 =================  =========================  ==========================  ===================  ================
 
-All figures are of run 07. The mean latencies and skews are sign-off's, the spreads come from
+All figures are of run 08. The mean latencies and skews are sign-off's, the spreads come from
 the layout report after the ECO round, and the clock-tree arcs are those of the SS Liberty model
-at the smallest clock slew (167 to 332 ps at TT, 139 to 266 ps at FF). The earliest sinks are
-the macros' clock pins, which the tree clocks about 80 ps ahead of the registers that drive
-them. The SS model states a minimum period of 1,179 ps.
+at the smallest clock slew (161 to 338 ps at TT, 136 to 277 ps at FF). The earliest sinks are
+the macros' clock pins, which the tree clocks 117 to 125 ps ahead of the registers that drive
+them at SS (58 to 66 ps at FF). The SS model states a minimum period of 1,188 ps.
 
 ``ctrl_clk`` runs at 400 MHz and is made inside the block. A clock gate on the core tree passes
 every other ``clk`` pulse, and its enable is a flop that loads ``ctrl_clk_phase`` at every
