@@ -30,6 +30,7 @@ area for run 01 and the design area reported by the flow otherwise.
 - Run 06: clear channel mouths, a routed design and the first whole sign-off run (``r06_first_signoff.rst``)
 - Run 07: sign-off passes after the ECO round (``r07_signoff_pass.rst``)
 - Run 08: one snoop a cycle, hold repair at its cause, the leaf row under the tags, and sign-off again (``r08_closure.rst``)
+- Release 1.0: ``make signoff`` and the release run from clean checkouts of commit ``3916117`` (``r09_release.rst``)
 
 ``signoff.csv`` holds the sign-off figures of run 08, written by the command's ``--record``.
 
