@@ -126,11 +126,11 @@ from `$FLOW_HOME/platforms/asap7` at run time.
 | `doc/` | specification, interface (ports, registers, outcomes of colliding requests), design review table, protocol models, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file; top `latina_lsu` |
 | `model/` | reference model used by the bench, own fakeram models, Murphi protocol models |
-| `tb/` | self-checking top-level testbench (twelve runs), scan shift and four-state reset testbenches |
+| `tb/` | self-checking top-level testbench (twelve runs), scan shift and four-state reset testbenches, and the list of open items |
 | `constraints/` | SDC of the modes `func`, `shift` and `capture` |
 | `flow/latina_lsu/` | floorplan, power grid, scan, placement, clock tree, routing, final, ECO and view scripts |
 | `scripts/` | own checks: floorplan and scan targets, Vt mix, clock lead and macro hold, scan chain expectations, IR maps, bump sources, the hand-off check, the hold breakdown |
 | `tools/` | everything that names the tools: make includes, synthesis script, layout hooks, equivalence jobs |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations and the locked limits of both grades |
 | `runs/` | run table, a record of each run that decided something, the sign-off figures (`signoff.csv`) |
 | `tests/cases/` | bad inputs on which the own checks are seen to fail |
