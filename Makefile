@@ -1,8 +1,25 @@
 # Latina-LSU build
 
+# Speed grade: GRADE=1ghz builds the 1 GHz grade in its own folder, and no GRADE the 800 MHz grade
+GRADE ?=
 DESIGN := latina_lsu
-BUILD := build/$(DESIGN)
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+LEVEL := $(DESIGN)$(if $(GRADE),_$(GRADE))
+BUILD := build/$(LEVEL)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+LIMITS := signoff/$(LEVEL).limits.toml
+SDC_DIR := constraints$(if $(GRADE),/$(GRADE))
+
+# Targets that differ by grade: the 1 GHz grade's cells are held to 10% over release 1.0's placed
+# standard-cell area (8,827.9 um2) in the same outline, and each grade's scan_en tree to its insertion target
+ifeq ($(GRADE),1ghz)
+FLOORPLAN_BUDGET := --utilization-most 0.56 --reference-cells 8827.9 --cell-growth 0.10
+SCAN_ENABLE_TARGET := 420
+else ifeq ($(GRADE),)
+FLOORPLAN_BUDGET :=
+SCAN_ENABLE_TARGET := 545
+else
+$(error GRADE is 1ghz or left out, not $(GRADE))
+endif
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -10,7 +27,7 @@ SHELL := bash
 .DEFAULT_GOAL := synth
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl $(SDC_DIR)/*.sdc))
 
 # Content stamps
 # $(call content_stamp,NAME,FILES,WORDS) names build/latina_lsu/stamps/NAME.sha256, which holds the SHA-256 of
@@ -52,17 +69,26 @@ equivalence: equivalence-synth equivalence-place
 # Floorplan, pin, macro, Vt and scan targets held on the placed design
 check-floorplan: $(BUILD)/place/done
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN).def --chains $(BUILD)/place/scan_chains.json \
-	  --report $(BUILD)/place/check_floorplan.json
+	  --report $(BUILD)/place/check_floorplan.json $(FLOORPLAN_BUDGET)
 	python3 scripts/vt_mix.py $(BUILD)/place/$(DESIGN).def
+	python3 scripts/check_scan_enable.py $(BUILD)/place/scan_enable.tsv --target $(SCAN_ENABLE_TARGET)
 
-# The same checks, each seen to fail on its bad case
-check-floorplan-bad:
+# The same checks, each seen to fail on its bad case: a turned macro and a pin on the wrong edge, an SLVT-heavy
+# netlist, the placed design against a budget it cannot meet, and a scan enable pin made late
+check-floorplan-bad: $(BUILD)/place/done
 	mkdir -p $(BUILD)
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_turned_macro.def --floorplan > $(BUILD)/check_floorplan_bad.log
 	grep -q 'dup_tag stands E, not R0 or MY' $(BUILD)/check_floorplan_bad.log
 	grep -q 'ld_valid lies on the east edge, not the west' $(BUILD)/check_floorplan_bad.log
 	! python3 scripts/vt_mix.py tests/cases/vt_mix_slvt_heavy.v > $(BUILD)/vt_mix_bad.log
 	grep -q 'FAIL SLVT holds' $(BUILD)/vt_mix_bad.log
+	! python3 scripts/check_floorplan.py $(BUILD)/place/$(DESIGN).def --utilization-most 0.50 --reference-cells 7000 \
+	  --cell-growth 0.10 > $(BUILD)/check_floorplan_budget_bad.log
+	grep -q 'budget at most 50.0%' $(BUILD)/check_floorplan_budget_bad.log
+	grep -qE 'cell area: .* over the reference 7000.0 um2, budget 10%' $(BUILD)/check_floorplan_budget_bad.log
+	sed -f tests/cases/scan_enable_late_pin.sed $(BUILD)/place/scan_enable.tsv > $(BUILD)/scan_enable_bad.tsv
+	! python3 scripts/check_scan_enable.py $(BUILD)/scan_enable_bad.tsv --target 420 > $(BUILD)/scan_enable_bad.log
+	grep -q '1 of them past the 420 ps target' $(BUILD)/scan_enable_bad.log
 
 # Vt mix of the layout after the ECO round
 .PHONY: check-vt-final
@@ -164,17 +190,17 @@ IR_DEF ?= $(BUILD)/eco/$(DESIGN).def
 IR_VIRUS_RUN ?= $(BUILD)/signoff/full
 IR_SUSTAINED_RUN ?= $(BUILD)/signoff/sustained
 SUSTAINED_DIR := $(BUILD)/sustained
-SUSTAINED_CONFIG := $(SUSTAINED_DIR)/$(DESIGN)_sustained.toml
+SUSTAINED_CONFIG := $(SUSTAINED_DIR)/$(LEVEL)_sustained.toml
 SUSTAINED_FROM ?= "sustained_start_ns"
 SUSTAINED_TO ?= "sustained_end_ns"
 
 # The locked limits fix the power window on the power virus, and an included file can't be overridden. So the
 # sustained run reads a copy of the limits in which only the workload and its window differ.
-$(SUSTAINED_CONFIG): signoff/$(DESIGN).limits.toml $(SIGNOFF_CONFIG)
+$(SUSTAINED_CONFIG): $(LIMITS) $(SIGNOFF_CONFIG)
 	mkdir -p $(SUSTAINED_DIR)
 	sed -e 's/^workload = .*/workload = "+test=workload"/' -e 's/^from_ns = .*/from_ns = $(SUSTAINED_FROM)/' \
-	  -e 's/^to_ns = .*/to_ns = $(SUSTAINED_TO)/' $< > $(SUSTAINED_DIR)/$(DESIGN).limits.toml
-	test "$$(diff $< $(SUSTAINED_DIR)/$(DESIGN).limits.toml | grep -c '^>')" -eq 3
+	  -e 's/^to_ns = .*/to_ns = $(SUSTAINED_TO)/' $< > $(SUSTAINED_DIR)/$(LEVEL).limits.toml
+	test "$$(diff $< $(SUSTAINED_DIR)/$(LEVEL).limits.toml | grep -c '^>')" -eq 3
 	sed 's|^include = "$<"|include = "$(SUSTAINED_DIR)/$(DESIGN).limits.toml"|' $(SIGNOFF_CONFIG) > $@
 	grep -q '^include = "$(SUSTAINED_DIR)/' $@
 	signoff validate $@
@@ -225,27 +251,45 @@ $(BUILD)/eco/$(DESIGN)_small.png: $(BUILD)/eco/$(DESIGN).png
 	convert $< -resize 800x -colors 64 PNG8:$@
 
 # Continuous integration
-# Every step runs, and the target fails at the end if any of them failed.
+# The 800 MHz grade's steps and the 1 GHz grade's run side by side, each in its own build folder. Every step
+# runs, and the target fails at the end if any of them failed.
 CI_STEPS := ci-lock ci-function reset-x-check reset-x-check-bad place check-floorplan check-floorplan-bad \
   ci-scan-shift equivalence-place early
+CI_GRADE_STEPS := ci-bench place check-floorplan equivalence-place early
+CI_LANE_STEPS ?= $(CI_STEPS)
 
 ci:
+	mkdir -p build/ci
+	$(MAKE) --no-print-directory ci-lane GRADE=1ghz CI_LANE_STEPS="$(CI_GRADE_STEPS)" > build/ci/latina_lsu_1ghz.log 2>&1 & \
+	grade=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-lane || status=1; \
+	wait $$grade || status=1; \
+	echo "=== 1 GHz grade"; \
+	cat build/ci/latina_lsu_1ghz.log; \
+	exit $$status
+
+.PHONY: ci-lane
+ci-lane:
 	failed=""; passed=0; failures=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
+	for step in $(CI_LANE_STEPS); do \
+	  echo "=== $(LEVEL): $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed="$$failed $$step"; failures=$$((failures + 1)); fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; fi; \
-	echo "ci: $$passed passed, $$failures failed"; \
+	if [ -n "$$failed" ]; then echo "CI of $(LEVEL) failed:$$failed"; fi; \
+	echo "ci $(LEVEL): $$passed passed, $$failures failed"; \
 	[ $$failures -eq 0 ]
 
-.PHONY: ci-lock ci-function
+.PHONY: ci-lock ci-function ci-bench
 ci-lock:
 	signoff lock
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out build/ci/$(LEVEL)/function
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/ci/$(LEVEL)/bench
 
 # Scan shift on the placed netlist, which already holds the chains as stitched by place, and its bad cases
 .PHONY: ci-scan-shift

@@ -37,7 +37,10 @@ foreach macro {fakeram_256x128 fakeram7_64x256} {
 # Reset inputs
 # Both resets are asynchronous at the pins and pass two-flop synchronizers inside, so they get a bound of one
 # core period to the first stage in place of a port budget, and no hold check.
-set_max_delay 1250 -ignore_clock_latency -from $reset_ports
+if {![info exists core_period]} {
+  set core_period 1250
+}
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Macro clock lead before the tree

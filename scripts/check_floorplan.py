@@ -280,7 +280,7 @@ def check_macros(design, sizes, failures, report):
     return {"boxes": boxes + [west_box, east_box], "band": band_box, "channels": channels}
 
 
-def check_cells(design, sizes, classes, core, macros, failures, report):
+def check_cells(design, sizes, classes, core, macros, failures, report, budget=None):
     dbu = design["dbu"]
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     north_strip = (core[3] - macros["band"][3]) / dbu if macros else 0
@@ -319,8 +319,18 @@ def check_cells(design, sizes, classes, core, macros, failures, report):
     report.update({"core_area_um2": round(core_area, 1), "cell_area_um2": round(area["cells"], 1),
                    "tap_area_um2": round(area["taps"], 1), "macro_area_um2": round(area["macros"], 1),
                    "utilization_pct": round(100 * utilization, 2), "north_strip_um": round(north_strip, 2)})
-    failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"utilization: {100 * utilization:.2f}%, target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} points")
+    if budget is None:
+        failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                       f"utilization: {100 * utilization:.2f}%, target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} points")
+        return
+    # A speed grade in the fixed outline is held to an area budget over the reference layout instead
+    most_utilization, reference_cells, growth = budget
+    report.update({"cell_growth_pct": round(100 * (area["cells"] / reference_cells - 1), 2)})
+    failures.check(utilization <= most_utilization,
+                   f"utilization: {100 * utilization:.2f}%, budget at most {100 * most_utilization:.1f}%")
+    failures.check(area["cells"] <= reference_cells * (1 + growth),
+                   f"cell area: {area['cells']:.1f} um2 is {100 * (area['cells'] / reference_cells - 1):.1f}% over the "
+                   f"reference {reference_cells:.1f} um2, budget {100 * growth:.0f}%")
 
 
 def check_channels(design, sizes, macros, failures):
@@ -530,7 +540,13 @@ def main():
     parser.add_argument("--floorplan", action="store_true", help="a floorplan: cells, utilization and chains are not judged yet")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     parser.add_argument("--report", help="JSON file for the figures")
+    parser.add_argument("--utilization-most", type=float,
+                        help="a speed grade's utilization ceiling, judged with the cell area budget in place of the target")
+    parser.add_argument("--reference-cells", type=float, help="standard-cell area of the reference layout, um2")
+    parser.add_argument("--cell-growth", type=float, help="most growth of the standard-cell area over the reference")
     args = parser.parse_args()
+    if args.utilization_most is not None and (args.reference_cells is None or args.cell_growth is None):
+        parser.error("--utilization-most needs --reference-cells and --cell-growth")
 
     failures = Failures()
     report = {}
@@ -544,7 +560,10 @@ def main():
     core = check_outline(design, sizes, failures)
     macros = check_macros(design, sizes, failures, report)
     if core:
-        check_cells(design, sizes, classes, core, macros, failures if not args.floorplan else Failures(), report)
+        budget = None
+        if args.utilization_most is not None:
+            budget = (args.utilization_most, args.reference_cells, args.cell_growth)
+        check_cells(design, sizes, classes, core, macros, failures if not args.floorplan else Failures(), report, budget)
     check_channels(design, sizes, macros, failures)
     check_pins(design, failures)
     check_layers(design, failures)

@@ -1,0 +1,3 @@
+# Scan capture mode of the 1 GHz grade
+set core_period 1000
+source [file join [file dirname [info script]] .. capture.sdc]
