@@ -7,7 +7,7 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 FLOORPLAN_FLOW := $(addprefix flow/latina_lsu/,setup.tcl query.tcl scan.tcl floorplan.tcl pdn.tcl)
 PLACE_FLOW := $(addprefix flow/latina_lsu/,setup.tcl scan.tcl place.tcl)
 LAYOUT_RESULTS := $(DESIGN).odb $(DESIGN).def $(DESIGN).v
-pnr_run = LAYOUT_DIR=$(BUILD) LAYOUT_OUT=$(BUILD)/$(1)/run LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
+pnr_run = LAYOUT_DIR=$(BUILD) LAYOUT_OUT=$(BUILD)/$(1)/run LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(SDC_DIR)/func.sdc \
 	laypnr $(2) -threads $(PNR_THREADS) -exit flow/latina_lsu/$(1).tcl > $(BUILD)/$(1)/run/$(1).log 2>&1 \
 	|| { grep -E '^(Error|\[ERROR)' $(BUILD)/$(1)/run/$(1).log | tail -20; exit 1; }
 
@@ -34,7 +34,7 @@ $(BUILD)/place/done: $(BUILD)/floorplan/$(DESIGN).odb \
 	sed -n '/GRT-0053/,/GRT-0014/p' $(BUILD)/place/run/place.log > $(BUILD)/place/run/congestion.rpt
 	cat $(BUILD)/place/run/summary.rpt
 	$(call publish,$(BUILD)/place/run,$(LAYOUT_RESULTS) place.log scan_chains.json summary.rpt \
-	  setup_paths.rpt setup_ends.rpt hold_paths.rpt electrical.rpt congestion.rpt,$(BUILD)/place)
+	  setup_paths.rpt setup_ends.rpt hold_paths.rpt electrical.rpt congestion.rpt scan_enable.tsv,$(BUILD)/place)
 	touch $@
 
 $(addprefix $(BUILD)/floorplan/,$(LAYOUT_RESULTS)): $(BUILD)/floorplan/done ;
@@ -99,7 +99,7 @@ $(BUILD)/eco/done: $(BUILD)/final/done \
 	input=$(BUILD)/final/$(DESIGN).odb; \
 	for mode in $(ECO_MODES); do \
 	  mkdir -p $(BUILD)/eco/run/$$mode; \
-	  LAYOUT_DIR=$(BUILD) LAYOUT_OUT=$(BUILD)/eco/run/$$mode LAYOUT_SDC=constraints/$$mode.sdc ECO_INPUT=$$input \
+	  LAYOUT_DIR=$(BUILD) LAYOUT_OUT=$(BUILD)/eco/run/$$mode LAYOUT_SDC=$(SDC_DIR)/$$mode.sdc ECO_INPUT=$$input \
 	    laypnr -threads $(PNR_THREADS) -exit flow/latina_lsu/eco.tcl > $(BUILD)/eco/run/$$mode/eco.log 2>&1 \
 	    || { grep -E '^(Error|\[ERROR)' $(BUILD)/eco/run/$$mode/eco.log | tail -20; exit 1; }; \
 	  grep '^eco:' $(BUILD)/eco/run/$$mode/eco.log; \
@@ -131,14 +131,14 @@ views: $(VIEWS_DIR)/done
 $(VIEWS_DIR)/done: $(BUILD)/eco/done \
     $(call content_stamp,views,$(VIEWS_FLOW) $(CONSTRAINTS),$(PNR_VERSION) $(PNR_THREADS))
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/constraints
-	for file in $(CONSTRAINTS); do grep -v '^ *set_driving_cell' $$file > $(VIEWS_DIR)/constraints/$$(basename $$file); done
+	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/$(SDC_DIR)
+	for file in $(CONSTRAINTS); do grep -v '^ *set_driving_cell' $$file > $(VIEWS_DIR)/$$file; done
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner LAYOUT_SDC=$(VIEWS_DIR)/constraints/func.sdc $(view_run) > $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
+	  VIEW_CORNER=$$corner LAYOUT_SDC=$(VIEWS_DIR)/$(SDC_DIR)/func.sdc $(view_run) > $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
 	    || { grep -E '^(Error|\[ERROR)' $(VIEWS_DIR)/logs/$$corner.log | tail -20; exit 1; }; \
 	done
 	for mode in $(ECO_MODES); do \
-	  LAYOUT_SDC=constraints/$$mode.sdc $(view_run) > $(VIEWS_DIR)/logs/$$mode.log 2>&1 \
+	  LAYOUT_SDC=$(SDC_DIR)/$$mode.sdc $(view_run) > $(VIEWS_DIR)/logs/$$mode.log 2>&1 \
 	    || { grep -E '^(Error|\[ERROR)' $(VIEWS_DIR)/logs/$$mode.log | tail -20; exit 1; }; \
 	done
 	grep -h '^views:' $(VIEWS_DIR)/logs/*.log
@@ -150,7 +150,7 @@ $(VIEWS_DIR)/done: $(BUILD)/eco/done \
 HOLD_DIR := $(BUILD)/hold_breakdown
 CTS_HOLD_MARGIN := 5
 ROUTE_HOLD_MARGIN := 10
-hold_run = LAYOUT_DIR=$(BUILD) LAYOUT_SDC=constraints/$(3).sdc HOLD_DB=$(2) HOLD_OUT=$(HOLD_DIR)/$(1)/$(3) $(4) \
+hold_run = LAYOUT_DIR=$(BUILD) LAYOUT_SDC=$(SDC_DIR)/$(3).sdc HOLD_DB=$(2) HOLD_OUT=$(HOLD_DIR)/$(1)/$(3) $(4) \
 	laypnr -threads $(PNR_THREADS) -exit flow/latina_lsu/hold_breakdown.tcl > $(HOLD_DIR)/$(1)/$(3).log 2>&1 \
 	|| { grep -E '^(Error|\[ERROR)' $(HOLD_DIR)/$(1)/$(3).log | tail -20; exit 1; }
 .PHONY: hold-breakdown

@@ -25,7 +25,11 @@ set_keep_registers
 
 # Constraints of the functional mode, with the ideal clocks of placement
 set clock_tree_built 0
-read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+set read_dirs {}
+foreach folder $::env(SYNTH_SDC_DIRS) {
+  lappend read_dirs -read_dir $folder
+}
+read_sdc {*}$read_dirs $::env(SYNTH_SDC)
 
 # Margin for placement
 # Cells get a late derate of 10% here, 5% over sign-off's, as room for what placement and its repair lose. Of the

@@ -41,11 +41,12 @@ $(SYNTH_DIR)/done: $(call content_stamp,synth,$(SYNTH_INPUTS),$(GATESYN_VERSION)
 	SYNTH_LEF="$(SYNTH_LEF)" \
 	SYNTH_RC=$(SYNTH_RC) \
 	SYNTH_SOURCES="$(RTL)" \
-	SYNTH_SDC=constraints/func.sdc \
-	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_SDC=$(SDC_DIR)/func.sdc \
+	SYNTH_SDC_DIRS="$(SIGNOFF_SDC_DIR) $(CURDIR)/constraints" \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/run/synth.log 2>&1 \
 	  || { grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/run/synth.log | tail -40; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/run/synth.log || true
+	@! grep -E 'FLOW-040.*no path is timed|SDC-002.*couldn.t read' $(SYNTH_DIR)/run/synth.log
 	@cat $(SYNTH_DIR)/run/vt_mix.rpt
 	@$(call publish,$(SYNTH_DIR)/run,$(DESIGN).v synth.log $(SYNTH_REPORTS),$(SYNTH_DIR))
 	rm -rf $(SYNTH_DIR)/stages
