@@ -228,8 +228,10 @@ Chains (run 08)             Flops  scan_out shows     Lockup latches
 That is 9,911 flops and 8 lockup latches. Flops on the ``ctrl_clk`` branch stand first in their
 chain, and where a chain passes to the core branch it goes through a lockup latch clocked by
 the control branch. The chains are stitched by location after placement and
-ordered by clock leaf after the clock tree. The chain order is in the chain record of the clock
-tree stage (``cts/scan_chains.json`` in the build), which the hand-off folder does not hold.
+ordered by clock leaf after the clock tree. The hand-off folder gives the chain order in
+``latina_lsu_scan.def``, a DEF file with only a SCANCHAINS section, which a DFT tool reads
+with the netlist. Each chain starts at its ``scan_in`` pin, lists its flops (SI in, QN out) and
+lockup latches (D in, Q out, no scan bit) in shift order, and stops at its ``scan_out`` pin.
 
 A test runs as follows.
 
@@ -366,6 +368,7 @@ File                                               Contents
 ``latina_lsu_SS.spef``, ``_TT``, ``_FF``           parasitics extracted from the routed layout
 ``latina_lsu_func.sdc``, ``_shift``, ``_capture``  constraints of each mode as signed off, with the port budgets resolved
 ``latina_lsu_pins.txt``                            pin order
+``latina_lsu_scan.def``                            scan chain order (DEF SCANCHAINS), traced along the netlist's scan inputs
 ``ir_maps/``                                       static IR-drop maps of VDD and VSS for both workloads
 ``manifest.json``                                  files, sizes, SHA-256, commit, run and sign-off verdicts
 =================================================  ===========================================================================
@@ -375,8 +378,12 @@ OpenROAD and the Liberty models by the timer. Each mode's constraints and each S
 against the linked netlist, and any object not found fails. The GDS must have the top cell
 ``latina_lsu``, the ten macros and as many standard cells of each master as the netlist. The pin
 order must list every netlist port once, on the edge, layer and place of its pin in the
-abstract. ``make check-delivery-bad`` shows the check failing on a pin order with a port listed
-twice and one missing, and on constraints that name a port the netlist lacks.
+abstract. The chain order is read by OpenROAD's DEF reader with the netlist, and each chain
+must follow the netlist's SI connections from its ``scan_in`` pin to its ``scan_out`` pin, hold
+every scan flop once and have the length of the chain record of the clock tree stage
+(``cts/scan_chains.json`` in the build). ``make check-delivery-bad`` shows the check failing on a
+pin order with a port listed twice and one missing, on constraints that name a port the netlist
+lacks, and on a chain order with two flops swapped and one dropped.
 
 A few things about the views are easy to miss.
 

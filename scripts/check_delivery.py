@@ -14,6 +14,8 @@ import sys
 import tomllib
 import zlib
 
+import scan_def
+
 DESIGN = "latina_lsu"
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift", "capture")
@@ -21,7 +23,7 @@ WORKLOADS = ("power_virus", "sustained_workload")
 SUPPLY_NETS = ("VDD", "VSS")
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 VIEW_SCRIPT = os.path.join(SCRIPTS, "delivery_views.tcl")
-SECTIONS = ("manifest", "lef", "liberty", "netlist", "sdc", "spef", "gds", "pins", "maps")
+SECTIONS = ("manifest", "lef", "liberty", "netlist", "sdc", "spef", "gds", "pins", "scan", "maps")
 
 # Nominal voltage and temperature of each corner's Liberty model
 OPERATING_POINTS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
@@ -35,7 +37,7 @@ PIN_EDGES = ("west", "north", "east", "south")
 
 
 def view_names(design):
-    names = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}_pins.txt"]
+    names = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}_pins.txt", f"{design}_scan.def"]
     names += [f"{design}_{corner}.lib" for corner in CORNERS]
     names += [f"{design}_{corner}.spef" for corner in CORNERS]
     names += [f"{design}_{mode}.sdc" for mode in MODES]
@@ -189,7 +191,10 @@ class Session:
 
     def job(self, name, tool="sta", label=None, **files):
         label = label or name
-        environment = dict(os.environ, DELIVERY_JOB=name, DELIVERY_OUT=os.path.join(self.work, f"{label}.txt"))
+        out = os.path.join(self.work, f"{label}.txt")
+        if os.path.exists(out):
+            os.remove(out)
+        environment = dict(os.environ, DELIVERY_JOB=name, DELIVERY_OUT=out)
         environment.update({f"DELIVERY_{key.upper()}": value for key, value in files.items()})
         command = [tool, "-no_splash", "-exit", VIEW_SCRIPT]
         log_file = os.path.join(self.work, f"{label}.log")
@@ -352,6 +357,60 @@ def check_pins(path, netlist_ports, lef_size, lef_pins):
     return problems
 
 
+def check_scan(path, netlist, record_file, tool_records, design):
+    """The chain order: DEF SCANCHAINS read alike by the database, in the netlist's SI order, of the record's lengths."""
+    name, chains, problems = scan_def.read_def(path)
+    if not chains:
+        return problems, ""
+    if name != design:
+        problems.append(f"the scan DEF is of design {name}, not {design}")
+    try:
+        ports, instances, assigned = scan_def.read_netlist(netlist)
+    except (OSError, ValueError) as error:
+        return problems + [f"the netlist can't be read: {error}"], ""
+    traced, found = scan_def.trace_chains(ports, instances, assigned)
+    problems += [f"the netlist: {problem}" for problem in found]
+    problems += scan_def.compare_def(chains, traced, instances)
+
+    # The chains as the DEF lists them, numbered by their scan_in port
+    listed = []
+    for chain in chains:
+        start = re.fullmatch(r"scan_in\[(\d+)\]", (chain["start"] or ("", ""))[-1])
+        if start:
+            listed.append((int(start.group(1)), [element[0] for element in chain["elements"]],
+                           sum(element[3] or 0 for element in chain["elements"])))
+    if not record_file:
+        problems.append("no chain record is given (--chains)")
+    else:
+        try:
+            problems += scan_def.compare_record(listed, scan_def.read_record(record_file))
+        except (OSError, ValueError, KeyError) as error:
+            problems.append(f"the chain record {record_file} can't be read: {error!r}")
+
+    if tool_records is None:
+        problems.append("the database wrote no chain list")
+    else:
+        read = {}
+        for record in tool_records:
+            if len(record) != 4 or not record[3].isdigit():
+                problems.append(f"unexpected record {' '.join(record)}")
+                continue
+            read.setdefault(record[0], []).append((record[2], int(record[3])))
+        for chain in chains:
+            ours = [(element[0], element[3]) for element in chain["elements"]]
+            if read.pop(chain["name"], None) != ours:
+                problems.append(f"the database read {chain['name']} otherwise than the DEF lists it")
+        for other in sorted(read):
+            problems.append(f"the database read a chain {other} that the DEF does not list")
+
+    lengths = [flops for _, _, flops in listed]
+    latches = sum(len(names) - flops for _, names, flops in listed)
+    detail = (f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops and "
+              f"{latches} lockup latches, read by the database, in the netlist's SI order and of the chain record's "
+              f"lengths")
+    return problems, detail
+
+
 def check_png(path):
     """A whole PNG: signature, chunks with their CRC, a header with a size, and the end chunk."""
     with open(path, "rb") as image:
@@ -470,6 +529,8 @@ def check(args):
     spefs = [f"{design}_{corner}.spef" for corner in CORNERS]
     if "spef" in sections and present(f"{design}.v", *spefs):
         jobs.append(dict(name="spef", netlist=paths[f"{design}.v"], spef=" ".join(paths[name] for name in spefs)))
+    if "scan" in sections and present(f"{design}.v", f"{design}_scan.def"):
+        jobs.append(dict(name="scan", tool="openroad", netlist=paths[f"{design}.v"], scan=paths[f"{design}_scan.def"]))
 
     outcomes = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -562,6 +623,11 @@ def check(args):
         else:
             record("pins", check_pins(paths[f"{design}_pins.txt"], netlist_ports, lef_size, lef_pins),
                    f"{len(netlist_ports)} ports, each once, on the edge, layer and place of its pin")
+
+    if "scan" in outcomes:
+        problems, detail = check_scan(paths[f"{design}_scan.def"], paths[f"{design}.v"], args.chains,
+                                      read_records(os.path.join(args.work, "scan.txt")), design)
+        record("scan", outcomes["scan"] + problems, detail)
 
     if "maps" in sections:
         problems = []
@@ -698,6 +764,7 @@ def main():
     reading.add_argument("--only", help=f"sections, comma-separated, of {', '.join(SECTIONS)}")
     reading.add_argument("--replace", action="append", default=[], metavar="VIEW=FILE",
                          help="check FILE in place of the folder's view VIEW")
+    reading.add_argument("--chains", help="scan_chains.json of the clock tree stage, for the scan section")
 
     timing = commands.add_parser("boundary", help="port figures of the SS model and the time left outside")
     timing.add_argument("folder")

@@ -112,6 +112,27 @@ proc run_job {job} {
       write_lines $lines
     }
 
+    scan {
+      # The netlist goes into the database first, so that the DEF reader resolves every instance, pin and port
+      read_libraries
+      puts "delivery: kit read"
+      read_verilog $::env(DELIVERY_NETLIST)
+      link_design $design
+      read_def -incremental $::env(DELIVERY_SCAN)
+      set lines {}
+      foreach chain [[[ord::get_db_block] getDft] getScanChains] {
+        foreach partition [$chain getScanPartitions] {
+          foreach list [$partition getScanLists] {
+            foreach element [$list getScanInsts] {
+              set inst [[$element getInst] getName]
+              lappend lines "[$chain getName] [$partition getName] $inst [$element getBits]"
+            }
+          }
+        }
+      }
+      write_lines $lines
+    }
+
     boundary {
       # The model in a wrapper that passes every port through, with the block's drivers and loads and
       # no external delay, so each port's slack is what a neighbour could use at the clock pin

@@ -89,8 +89,8 @@ Known weaknesses, none of which a sign-off check covers:
 
 `make delivery RUN=NN` builds the hand-off folder `build/latina_lsu/delivery` after `make
 signoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner, SDC of each mode,
-the pin order, the IR maps of the power virus and the sustained workload, and a manifest with
-sizes, SHA-256, commit, run and sign-off verdicts. `make check-delivery` reads each view back in
+the pin order, the scan chain order as DEF, the IR maps of the power virus and the sustained
+workload, and a manifest with sizes, SHA-256, commit, run and sign-off verdicts. `make check-delivery` reads each view back in
 the tool that consumes it, and `make check-delivery-bad` shows that check failing on bad inputs.
 The integration notes (`doc/integration.rst`) cover the outline and pins, boundary timing,
 clocks, resets, test, power, the macros and the views.
