@@ -92,6 +92,15 @@ proc write_timing_summary {file_name} {
   close $out
 }
 
+# Setup slack that hold repair leaves on every load that it delays
+# A hold buffer goes in front of a load only where that load keeps a tenth of the period of setup slack, and
+# otherwise further down the path, on the branch that needs it. Release 1.0's worst setup path carried 100 ps of
+# hold buffers on a port net ahead of a 53-load fanout, put there while the path still had that slack at the
+# clock tree stage.
+proc hold_repair_setup_margin {} {
+  expr {0.1 * [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]}
+}
+
 # Hold buffers by what they feed (macro inputs, scan inputs or other pins): the cells that are not
 # among those before a hold repair and whose names fit the pattern
 proc hold_buffer_kinds {cells_before {pattern *}} {

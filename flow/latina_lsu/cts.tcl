@@ -343,7 +343,7 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin [hold_repair_setup_margin]
 set hold_buffers [hold_buffer_kinds $cells_before]
 detailed_placement
 check_placement -verbose

@@ -33,9 +33,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # Registers whose clock arrives far from the mean
-# Sign-off holds every register on a port path within 62.5 ps of the mean arrival of its clock at every corner.
-# Registers past 55 ps get the clock buffer that drives them one size larger.
-set skew_aim 55.0
+# Sign-off holds every register on a port path near the mean arrival of its clock at every corner, within 5% of
+# the core period (62.5 ps at 800 MHz, 50 ps at 1 GHz). Registers past 4% of the period of the mode's fastest
+# clock get the clock buffer that drives them one size larger.
+set fastest_period [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]
+set skew_aim [expr {0.04 * $fastest_period}]
 set clock_buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
 set late_drivers [dict create]
 foreach clock [lmap item [all_clocks] {get_name $item}] {
@@ -124,7 +126,7 @@ if {$setup_worst < 0.0 || [llength $bare_ports] > 0} {
 }
 # A faster clock branch can take hold from the paths it launches, so hold is repaired after it too
 if {$hold_worst < 0.0 || [dict size $late_drivers] > 0} {
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 5 -setup_margin [hold_repair_setup_margin]
 }
 
 # Only new and resized cells move in legalization

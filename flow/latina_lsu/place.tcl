@@ -41,6 +41,43 @@ report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $rep
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
+# Worst slack at SS of each port class, to the registers from its inputs and from the registers to its outputs
+set port_classes {
+  west_inputs {ld_* st_* rob_*} input
+  west_outputs {ld_* st_*} output
+  east_outputs {ldr_* ord_*} output
+  north_inputs {l2_* snp_*} input
+  north_outputs {l2_* snp_*} output
+  config_inputs cfg_* input
+  config_outputs cfg_* output
+  phase_and_test_inputs {ctrl_clk_phase test_mode scan_in[*]} input
+  scan_enable scan_en input
+  test_outputs scan_out[*] output
+}
+set class_report [open $reports/port_classes.rpt w]
+puts $class_report [format "%-22s %6s %10s  %s" class ports slack_ps "worst path"]
+foreach {class patterns direction} $port_classes {
+  set ports [get_ports $patterns -filter "direction == $direction"]
+  set side [expr {$direction eq "input" ? "-from" : "-to"}]
+  set path [lindex [find_timing_paths $side $ports -path_delay max -group_path_count 1] 0]
+  set points [get_property $path points]
+  puts $class_report [format "%-22s %6d %10.1f  %s to %s" $class [llength $ports] [get_property $path slack] \
+    [get_full_name [get_property [lindex $points 0] pin]] [get_full_name [get_property [lindex $points end] pin]]]
+}
+close $class_report
+
+# Insertion of the scan_en tree at SS, from its pin to every scan enable and clock-gate test pin
+set enable_paths [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint]
+set enable_report [open $reports/scan_enable.tsv w]
+puts $enable_report "pin\tinsertion_ps"
+foreach path $enable_paths {
+  set points [get_property $path points]
+  set insertion [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  puts $enable_report [format "%s\t%.1f" [get_full_name [get_property $path endpoint]] $insertion]
+}
+close $enable_report
+
 # Unconstrained endpoints stop the flow, but for the first synchronizer stages, which the SDC bounds by
 # set_max_delay alone with no hold check
 check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt

@@ -21,7 +21,7 @@ set_wire_rc -clock -layer M5
 # A route that finds no congestion writes no report and leaves the last route's markers in place, so
 # both go first.
 set_global_routing_layer_adjustment M4-M7 0.0
-foreach {m2_share m3_share} {0.25 0.1 0.15 0.05 0.1 0.0} {
+foreach {m2_share m3_share} {0.25 0.1 0.15 0.05 0.1 0.0 0.05 0.0 0.0 0.0} {
   set markers [$block findMarkerCategory "Global route"]
   if {$markers ne "NULL"} {
     odb::dbMarkerCategory_destroy $markers
@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 # global-route estimate. Per endpoint at FF, run 07 lost 0.4 ps in the median, 8.8 ps at the 99th
 # percentile and 15.6 ps at most between global route and sign-off. The few endpoints beyond the margin
 # are repaired on the routed design below.
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin [hold_repair_setup_margin]
 set hold_buffers [hold_buffer_kinds $cells_before]
 detailed_placement
 check_placement -verbose
