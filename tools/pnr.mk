@@ -34,7 +34,7 @@ $(BUILD)/place/done: $(BUILD)/floorplan/$(DESIGN).odb \
 	sed -n '/GRT-0053/,/GRT-0014/p' $(BUILD)/place/run/place.log > $(BUILD)/place/run/congestion.rpt
 	cat $(BUILD)/place/run/summary.rpt
 	$(call publish,$(BUILD)/place/run,$(LAYOUT_RESULTS) place.log scan_chains.json summary.rpt \
-	  setup_paths.rpt setup_ends.rpt hold_paths.rpt electrical.rpt congestion.rpt scan_enable.tsv,$(BUILD)/place)
+	  setup_paths.rpt setup_ends.rpt hold_paths.rpt electrical.rpt congestion.rpt scan_enable.tsv port_classes.rpt,$(BUILD)/place)
 	touch $@
 
 $(addprefix $(BUILD)/floorplan/,$(LAYOUT_RESULTS)): $(BUILD)/floorplan/done ;
