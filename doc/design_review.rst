@@ -338,3 +338,75 @@ around a read, a snoop held by a lock or a fill hold with snoops behind it and a
 response buffer are covered by the pipeline protocol model and the random runs (which drop
 ``snp_resp_ready`` at random), and a core reset in mid-stream by ``+test=resets``, not by
 directed cases.
+
+
+Review of the 1 GHz speed grade
+===============================
+
+The 1 GHz grade was reviewed like the plan, before its implementation, by working failing
+cases through its targets, its budgets and release 1.0's measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The testbench and reference model stay locked while the grade is built, so that no
+       test is eased to reach a speed. An RTL change for the grade, such as a faster adder
+       or new flag logic, draws part of the mutant set anew. The snoop change of run 08 first
+       dropped the catch from 28 to 24 of 30, and only new bench cases brought it back.
+       Under the lock no case can be added, so the mutant check could fail in both grades
+       with no fix allowed.
+     - high
+     - The grade is reached first without RTL change, through synthesis at its clock (with
+       the adder architecture that synthesis picks), Vt, sizing, placement and the clock
+       tree. An RTL change is the last resort. A mutant that survives in changed RTL is a
+       listed miss with the case that would catch it written beside it, and the bench gains
+       that case only when the lock is next changed.
+     - mutant check of the 1 GHz and the 800 MHz configurations on the release commit, with
+       every survivor in changed RTL listed in ``tb/pending`` and its catching case beside
+       the row
+   * - G2
+     - Every register on a port path must be clocked within 5% of the period of its clock's
+       mean arrival, which is 50 ps at 1 GHz. Release 1.0 ends at 45.0 ps after a first tree
+       at 66.4 ps, and its ECO round aims at 55 ps, a figure chosen for the 62.5 ps bound of
+       800 MHz. Useful skew that delays a capture clock further than the bound allows fails
+       the same check.
+     - medium
+     - The clock tree and the ECO round aim at about 40 ps at 1 GHz, derived from the
+       period, and useful skew is used only within the bound.
+     - clocks check of the grade's sign-off run, and the project's own skew report after
+       the clock tree and after the ECO round
+   * - G3
+     - ``scan_en`` is timed in ``func`` at the core clock. With its 500 ps budget at 1 GHz
+       and about 400 ps of mean clock latency, release 1.0's tree would miss by about 16 ps
+       in the block's timing model and by about 40 ps at sign-off. Of the 10,800 input
+       endpoints with less than 250 ps of slack at 1.25 ns, 9,988 are its pins.
+       ``l2_fill_valid`` would miss by about 21 ps at sign-off.
+     - medium
+     - The ``scan_en`` tree gets an insertion target of about 420 ps at SS, checked after
+       placement, and every port class is worked again at 1 GHz from the port budgets, each
+       with its fix named.
+     - placed timing of the grade at SS by port class, the ``scan_en`` insertion check on
+       the placed design, and the slack check of the grade's sign-off run
+   * - G4
+     - The outline is fixed. Release 1.0 places at 53.8% of a 43,401 um2 core and the
+       floorplan check holds 54% within one point, so the grade could add only about
+       520 um2 (5.8%) of cells before that check fails. Synthesis at 1.0 ns, larger drivers
+       and hold buffers can add more than that.
+     - medium
+     - The grade's area budget is at most 10% more standard-cell area than release 1.0
+       (placed utilization at most about 56%), first measured at the first synthesis at
+       1.0 ns. The outline governs, and the grade's floorplan check reports against this
+       budget in place of 54%.
+     - the grade's floorplan check on its placed design against the area budget, and the
+       area of the first synthesis at 1.0 ns against release 1.0
+
+The port budgets as fractions of the period, the control clock and its AXI4-Lite budget, the
+scaling of the macro power, an IR drop at about 60 mW of virus power, the reset maximum
+delay, shift and capture at the new clock and the macro clock lead at FF came out sound.

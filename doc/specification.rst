@@ -6,13 +6,14 @@ Latina-LSU is the load-store unit of one core of a 64-core server processor, and
 carries 64 copies of it. It takes one load and one store or atomic per cycle from the
 address-generation partition, answers loads from a 32 KB, 8-way data cache or from older
 stores, keeps loads and stores in program order against snoops, and hands misses and dirty
-lines to the L2 partition. It is built in ASAP7 at 800 MHz as one flat, hardened block,
-``latina_lsu``, with about 50,000 instances and 10 SRAM macros, and is signed off at that
-one level for timing and for static IR drop under a power virus.
+lines to the L2 partition. It is built in ASAP7 as one flat, hardened block,
+``latina_lsu``, with about 50,000 instances and 10 SRAM macros, in two speed grades of
+800 MHz and 1 GHz. Each grade is signed off at its one level for timing and for static IR
+drop under a power virus.
 
 A flat block of this size places and times in minutes, and it keeps the paths that matter
 most (the store-queue match and the way select) free of budgets between partitions. Since
-there is only one level, the whole IR-drop limit belongs to it.
+each grade has only one level, the whole IR-drop limit belongs to it.
 
 What the ports and registers show, with every rule that a testbench checks, is given in
 the Latina-LSU interface document. This document describes how the design meets it. The
@@ -29,7 +30,7 @@ of five registers. In its second stage it reads the tags and all eight ways of i
 once and, in the same cycle, is compared against every store in the store queue. Two cycles
 later its data, its forwarded store bytes or its replay cause leave from the east edge.
 A hit therefore takes 4 cycles from the input register to the output register, within the
-5-cycle load-to-use target.
+load-to-use target.
 
 Stores and atomics arrive on the same edge, each with its data, and wait in the store
 queue. A store retires with the core's retirement pointer and is then written into the
@@ -262,16 +263,65 @@ domain and feed the core domain directly, since both clocks come from one tree. 
 count in the core domain and are read and cleared over the same synchronous crossing.
 
 
+Speed grades
+============
+
+One RTL is built in two speed grades. The 1 GHz grade is the same block as the 800 MHz grade
+at a 1.0 ns core clock, so that it drops into the same place in the chip. It keeps the RTL,
+the cycle behaviour at the ports, the outline and macro placement given under Floorplan, the
+pins in release 1.0's order and the power grid. What differs is its implementation, that is
+synthesis at its own clock, the Vt mix, cell sizing, placement and the clock tree.
+
+The grade is reached without an RTL change wherever possible. An RTL change needs a path
+report of the grade behind it and must keep the cycle behaviour at the ports. It is then
+signed off at 800 MHz again, because both grades are signed off from one commit.
+
+``make GRADE=1ghz`` selects the grade. It builds in a folder of its own and is signed off as
+its own level, ``latina_lsu_1ghz``, with its own sign-off configuration and a design
+description whose ``clk`` is 1.0 ns. Both grades read the same constraints, which take every
+budget from the core period, and the grade's mode files only set that period.
+
+=======================================  ==================================  ==================================
+Target                                   800 MHz grade                       1 GHz grade
+=======================================  ==================================  ==================================
+``clk`` period at SS, 0.63 V, 100 C      1.25 ns                             1.0 ns
+setup and hold uncertainty               38 ps and 8 ps on every clock       the same
+hold met at                              SS and FF                           the same
+``ctrl_clk`` period, from ``clk``        2.5 ns                              2.0 ns
+``scan_clk`` period, asynchronous        10 ns                               the same
+west inputs and outputs                  500 ps                              400 ps
+east outputs                             625 ps                              500 ps
+north inputs and outputs                 560 ps                              448 ps
+AXI4-Lite inputs and outputs             1,125 ps                            900 ps
+other south ports                        625 ps                              500 ps
+scan ports in ``shift``                  5 ns                                the same
+reset inputs, maximum delay              1.25 ns                             1.0 ns
+load-to-use latency of a hit             at most 5 cycles                    the same
+sustained loads                          one a cycle                         the same
+back-to-back snoops                      one a cycle                         the same
+SLVT cells                               at most 35%                         the same
+layers                                   signals M1 to M7, M8 and M9 power   the same
+static IR drop on each rail              3% at 1.25 times virus power        the same, at the grade's virus power
+data macro power, accessed every cycle   3.0 mW                              3.75 mW
+tag macro power, accessed every cycle    2.0 mW                              2.5 mW
+added by sign-off to a data macro        0.85 mW                             1.06 mW
+added by sign-off to a tag macro         none                                none
+=======================================  ==================================  ==================================
+
+The port and clock budgets of both grades are derived under Timing, and the 1 GHz grade's
+area budget under Floorplan. Measured figures of each grade are in the run records.
+
+
 Clocks, resets and modes
 ========================
 
-==========  ===========================================  ========  ====================================
-Clock       Source                                       Period    Domain
-==========  ===========================================  ========  ====================================
-clk         port, south                                  1.25 ns   queues, pipeline, cache, L2 and snoop channels
-ctrl_clk    ``lsu_clock_gate`` on the core tree          2.5 ns    AXI4-Lite port, configuration registers
-scan_clk    port, south, asynchronous                    10 ns     every register, in shift only
-==========  ===========================================  ========  ====================================
+==========  ===========================================  ====================================
+Clock       Source                                       Domain
+==========  ===========================================  ====================================
+clk         port, south                                  queues, pipeline, cache, L2 and snoop channels
+ctrl_clk    ``lsu_clock_gate`` on the core tree          AXI4-Lite port, configuration registers
+scan_clk    port, south, asynchronous                    every register, in shift only
+==========  ===========================================  ====================================
 
 ``ctrl_clk`` is a generated clock with edges 1, 2 and 5 of ``clk``. The gate's enable is the
 flop ``ctrl_phase_q``, loaded from ``ctrl_clk_phase`` every cycle and never reset. A reset
@@ -291,8 +341,6 @@ func     0          free     clk, ctrl_clk       every functional path, and the 
 shift    1          1        scan_clk            scan chains and their ports
 capture  1          0        clk, ctrl_clk       functional paths at speed, with test-mode logic
 =======  =========  =======  ==================  ===============================================
-
-Uncertainty is 38 ps for setup and 8 ps for hold on every clock.
 
 Each reset is active low and asynchronous at its pin, and ``lsu_reset_sync`` synchronizes
 it with two flops in its own domain. Every register resets synchronously, because ASAP7's
@@ -403,6 +451,16 @@ netlist, so a netlist that outgrows the outline shows at once. An RTL change aft
 freeze needs a reason from a report, a review or a failing test, and is recorded with it in
 ``runs/``.
 
+The 1 GHz grade keeps this outline, so its extra cells must fit in the same core of
+255.15 x 170.10 = 43,401 um2. Release 1.0 fills 53.8% of it, about 23,350 um2, of which
+about 9,000 um2 are standard cells next to the 14,348 um2 of macros. Synthesis at 1.0 ns,
+larger drivers and hold buffers all add area, while the 54% target, held within one point,
+would leave room for only about 520 um2 (5.8%) more. The grade's budget is therefore at most
+10% more standard-cell area than release 1.0, about 900 um2, which gives a placed utilization
+of at most (23,350 + 900) / 43,401 = 55.9%, or about 56%. It is first measured at the first
+synthesis at 1.0 ns, and the grade's floorplan check reports its placed utilization against
+this budget instead of against 54%.
+
 Arrangement
 -----------
 
@@ -454,7 +512,7 @@ south  ``cfg_``, clocks, resets, phase, ``test_mode``, ``scan_``     145
 =====  ============================================================  ====
 
 The north edge is the densest, at 372 pins over about 243 um, or one pin every 0.65 um.
-Signals route on M2 to M7. M8 and M9 carry power only.
+Signals route on M2 to M7.
 
 
 Power grid and IR drop
@@ -490,10 +548,11 @@ total                                              76 mW
 
 The macro figures rest on the typical-only views and the rest on activity guesses, so this
 is an estimate until the power-virus run gives the real one. Over a die of about 39,500 um2
-it is about 1.9 W/mm2, or 109 mA from each rail. The macros' Liberty views already give
-2.15 mW of clock-pin power at 800 MHz (1.345 pJ a transition), so sign-off adds 0.85 mW to
-each data macro and nothing to the tag macros, whose Liberty figure is already above
-2.0 mW.
+it is about 1.9 W/mm2, or 109 mA from each rail. The data macros' Liberty views already give
+1.345 pJ of clock-pin energy a transition, which is 2.15 mW at 800 MHz and 2.69 mW at 1 GHz,
+so sign-off adds only the rest of the stated power to each data macro. The tag macros'
+Liberty figure is already above their stated power in both grades, so nothing is added to
+them.
 
 The power-virus run of the testbench, on the routed layout of run 08, gave 47.9 mW at TT
 (31.3 mW in the macros, 3.6 mW in the clock tree, 6.7 mW in registers, 6.3 mW in
@@ -513,7 +572,9 @@ worst VSS drop at the virus            16.8 mV budget      4.50 mV (0.64%)
 =====================================  ==================  ==================
 
 Scaled to 1.25 times the virus power, the drops are 1.00% on VDD and 0.80% on VSS against the
-3% limit.
+3% limit. At 1 GHz the dynamic power grows with the clock. Scaled from run 08 alone, that
+estimate puts the virus at about 60 mW on the same grid, with drops about a quarter larger.
+The measured figures of each grade are in its run record.
 
 Bumps sit on a 50 um array over the block, VDD and VSS alternating in a checkerboard, the
 first at (25, 25) um from the die's origin. On the plan's 243 x 162 um die that gives 5 x 3 bumps,
@@ -549,29 +610,42 @@ uncertainty and a 5% derate on cells and nets. With the scan flop's clock-to-out
 75 ps and its setup of about 25 ps at SS (from the kit's LVT library at moderate slew and
 load), the logic and wire of one stage get::
 
-    (1,250 - 38 - 25) / 1.05 - 75 = 1,055 ps.
+    800 MHz   (1,250 - 38 - 25) / 1.05 - 75 = 1,055 ps
+    1 GHz     (1,000 - 38 - 25) / 1.05 - 75 =   817 ps
 
 The store-queue match (fanout of the load address to every entry, a 33-bit compare, the age
-matrix and the pick) must fit that. Hold is met at the fast corner as well as at SS, with
-8 ps of uncertainty.
+matrix and the pick) must fit that. The 1 GHz grade has 238 ps less in every stage and keeps
+the same pipeline, so the difference must come from synthesis at its clock, faster cells on
+the critical cones, sizing and the clock tree.
 
 Port budgets are external delays from the mean clock arrival in ``func`` and ``capture``,
 which leaves the block the rest of the cycle less uncertainty, setup or clock-to-output:
 
-===============================  ===========  ========  ==========================
-Interface                        Clock        External  Left inside
-===============================  ===========  ========  ==========================
-west inputs and the two readies  clk          500 ps    1,250 - 38 - 500 - 25 = 687 ps to a flop
-east outputs                     clk          625 ps    1,250 - 38 - 625 - 75 = 512 ps from the O register
-north inputs and outputs         clk          560 ps    627 ps to a flop, 577 ps from a flop
-AXI4-Lite                        ctrl_clk     1,125 ps  2,500 - 38 - 1,125 = 1,337 ps less setup or clock-to-output
-other south ports                clk          625 ps    562 ps to a flop
-scan ports in ``shift``          scan_clk     5 ns      about 5 ns
-===============================  ===========  ========  ==========================
+===============================  ========  ================================  ================================
+Interface                        Clock     Left inside at 800 MHz            Left inside at 1 GHz
+===============================  ========  ================================  ================================
+west inputs and the two readies  clk       1,250 - 38 - 500 - 25 = 687 ps    1,000 - 38 - 400 - 25 = 537 ps
+                                           to a flop                         to a flop
+east outputs                     clk       1,250 - 38 - 625 - 75 = 512 ps    1,000 - 38 - 500 - 75 = 387 ps
+                                           from the O register               from the O register
+north inputs and outputs         clk       627 ps to a flop, 577 ps from     489 ps to a flop, 439 ps from
+                                           a flop                            a flop
+AXI4-Lite                        ctrl_clk  2,500 - 38 - 1,125 = 1,337 ps     2,000 - 38 - 900 = 1,062 ps
+                                           less setup or clock-to-output     less setup or clock-to-output
+other south ports                clk       562 ps to a flop                  437 ps to a flop
+scan ports in ``shift``          scan_clk  about 5 ns                        about 5 ns
+===============================  ========  ================================  ================================
 
-A store is written into its queue entry straight from the west pins, so its 687 ps must
-hold the entry's write enable decode. The O register stands at the east pins, so the way
-select and merge in M gets the full stage.
+Every budget is the same fraction of its period in both grades: 40% of the core period on
+the west edge, 50% on the east edge, 44.8% on the north edge, half a core period for the other
+south ports and 45% of the control period on the configuration port. The neighbours run on
+the same clock and speed up with the core, so their share of the cycle stays the same. The
+reset inputs get one core period as their maximum delay. Uncertainty stays at 38 ps in both
+grades, because clock jitter does not shrink with the period.
+
+A store is written into its queue entry straight from the west pins, so its 687 ps (537 ps at
+1 GHz) must hold the entry's write enable decode. The O register stands at the east pins, so
+the way select and merge in M gets the full stage.
 
 The macros are clocked ahead of the registers that drive them, because every macro input
 needs 50 ps of hold. The lead is specified at the fast corner, where clock tree delay
@@ -584,5 +658,36 @@ address into the macro. On the read side the data is valid 1.1 x 218 - 80 = 160 
 the register clock, so the T registers still get about 1,250 - 38 - 160 - 25 = 1,027 ps for
 the tag compare and the doubleword pick.
 
+None of the hold arithmetic depends on the period, so the 1 GHz grade keeps a lead of at
+least 45 ps at FF as well. At 1 GHz the address into the macro gets
+1,000 - 38 - 80 - 55 - 79 = 748 ps and the T registers 1,000 - 38 - 160 - 25 = 777 ps.
+
 Figures in this section that involve the macros are estimates, because their views are
 typical only.
+
+Port-register skew
+------------------
+
+The port budgets count from the mean clock arrival, so sign-off holds the clock of every
+register on a port path to within 5% of the period from that mean, at every corner. For
+``clk`` this is 62.5 ps at 800 MHz and 50 ps at 1 GHz. The clock tree is built with a skew
+bound of 30 ps, and the ECO round after routing enlarges the clock buffer of any register
+past 4% of the period from the mean, which is 50 ps at 800 MHz and 40 ps at 1 GHz. So 10 ps
+of the 1 GHz bound stay in hand. Useful skew,
+which delays the clock of a capturing register to give its path more time, is used only
+within the same bound. A capture clock delayed past it fails sign-off's clock check even
+when every path meets timing.
+
+Scan enable tree
+----------------
+
+``scan_en`` enters on the south edge with the budget of the other south ports, and in
+``func`` its tree to every scan flop and clock-gate test pin is timed at the core clock. At
+1 GHz an edge that arrives 500 ps after the mean clock must reach the scan enable pin of a
+register clocked at the mean within 1,000 - 500 - 38 = 462 ps, less that pin's setup time.
+The tree gets an insertion target of about 420 ps at SS from its pin to its farthest pin,
+which leaves about 40 ps for that setup. This holds for a sharp edge at the pin, while a leaf
+with a slow edge needs more, and its slack shows in the placed design's report of worst slack
+by port class. The same arithmetic gives about 545 ps at 800 MHz. The tree is built during
+placement, so ``make check-floorplan`` holds each grade's tree to its target on the placed
+design, where a tree that is too slow can still be rebuilt before the clock tree and routing.
