@@ -201,7 +201,7 @@ $(SUSTAINED_CONFIG): $(LIMITS) $(SIGNOFF_CONFIG)
 	sed -e 's/^workload = .*/workload = "+test=workload"/' -e 's/^from_ns = .*/from_ns = $(SUSTAINED_FROM)/' \
 	  -e 's/^to_ns = .*/to_ns = $(SUSTAINED_TO)/' $< > $(SUSTAINED_DIR)/$(LEVEL).limits.toml
 	test "$$(diff $< $(SUSTAINED_DIR)/$(LEVEL).limits.toml | grep -c '^>')" -eq 3
-	sed 's|^include = "$<"|include = "$(SUSTAINED_DIR)/$(DESIGN).limits.toml"|' $(SIGNOFF_CONFIG) > $@
+	sed 's|^include = "$<"|include = "$(SUSTAINED_DIR)/$(LEVEL).limits.toml"|' $(SIGNOFF_CONFIG) > $@
 	grep -q '^include = "$(SUSTAINED_DIR)/' $@
 	signoff validate $@
 
