@@ -18,6 +18,12 @@ lassign [corner_slack slow max] setup_worst
 set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow typical fast} {lindex [corner_slack $corner min] 0}]]
 puts [format "eco: %s on the routed design, setup %.1f ps at SS, hold %.1f ps at the worst corner" $mode $setup_worst $hold_worst]
 
+# Hold margin of the round
+# A mode whose hold is under 5 ps at any corner is repaired up to it. Run 11's 800 MHz layout reached sign-off
+# with +1.2 ps in shift at FF, from input ports to registers clocked after the mean arrival, which the routed
+# design's +2.0 ps had already shown.
+set hold_aim 5.0
+
 # Input ports that reach logic other than a buffer
 # Timing repair can take a port buffer out where it splits the port's loads, so the port then meets logic.
 set bare_ports {}
@@ -63,7 +69,7 @@ foreach clock [lmap item [all_clocks] {get_name $item}] {
 }
 
 puts "eco: [llength $bare_ports] input ports without a buffer, [dict size $late_drivers] clock buffers to enlarge"
-if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && [llength $bare_ports] == 0 && [dict size $late_drivers] == 0} {
+if {$setup_worst >= 0.0 && $hold_worst >= $hold_aim && [llength $bare_ports] == 0 && [dict size $late_drivers] == 0} {
   puts "eco: nothing to fix in $mode, the database is left as it is"
   exit
 }
@@ -125,8 +131,8 @@ if {$setup_worst < 0.0 || [llength $bare_ports] > 0} {
   repair_timing -setup -skip_pin_swap -skip_last_gasp
 }
 # A faster clock branch can take hold from the paths it launches, so hold is repaired after it too
-if {$hold_worst < 0.0 || [dict size $late_drivers] > 0} {
-  repair_timing -hold -hold_margin 5 -setup_margin [hold_repair_setup_margin]
+if {$hold_worst < $hold_aim || [dict size $late_drivers] > 0} {
+  repair_timing -hold -hold_margin $hold_aim -setup_margin [hold_repair_setup_margin]
 }
 
 # Only new and resized cells move in legalization
