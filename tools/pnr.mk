@@ -109,7 +109,7 @@ $(BUILD)/eco/done: $(BUILD)/final/done \
 	  echo "eco: no mode had a violation, the final database stands"; \
 	fi; \
 	mkdir -p $(BUILD)/eco/run/reports; \
-	LAYOUT_DIR=$(BUILD) LAYOUT_OUT=$(BUILD)/eco/run/reports ECO_INPUT=$$input \
+	LAYOUT_DIR=$(BUILD) LAYOUT_OUT=$(BUILD)/eco/run/reports LAYOUT_SDC=$(SDC_DIR)/func.sdc ECO_INPUT=$$input \
 	  laypnr -threads $(PNR_THREADS) -exit flow/latina_lsu/eco_reports.tcl > $(BUILD)/eco/run/reports/reports.log 2>&1 \
 	  || { grep -E '^(Error|\[ERROR)' $(BUILD)/eco/run/reports/reports.log | tail -20; exit 1; }; \
 	folder=$$(dirname $$input); \
