@@ -16,10 +16,15 @@ Run  Design                 Stage reached           WNS    TNS     Hold  Overflo
 06   ``6f3da73``            sign-off (4 misses)     +57.2  0       +9.3  0          1    23,969
 07   ``f7338ad``            sign-off (PASS)         +47.9  0       +11.4 0          0    23,908
 08   ``ee1d32c``            sign-off (PASS)         +42.1  0       +11.9 0          0    23,839
+10   1 GHz, working       sign-off timing groups  +27.3  0       +11.1 0          0    23,797
+11   800 MHz, ``4eea256``   sign-off (PASS)         +54.1  0       +1.2  0          0    23,806
+11   1 GHz, ``4eea256``     sign-off (PASS)         +21.0  0       +4.0  0          0    23,798
 ===  =====================  ======================  =====  ======  ====  =========  ===  ==========
 
 Run 02's placements time ideal clocks before timing repair; runs 03 and 04 are routed and
-extracted, and the figures of runs 04 and 06 to 08 are the sign-off command's own. Area is the synthesized cell
+extracted, and the figures of runs 04, 06 to 08, 10 and 11 are the sign-off command's own. Run 10
+ran only the slack, clocks and electrical groups, and hold there and in run 11 is the worst over
+every mode and corner. Area is the synthesized cell
 area for run 01 and the design area reported by the flow otherwise.
 
 - Run 01: store-queue depth from the first synthesis (``r01_store_queue_depth.rst``)
@@ -31,6 +36,11 @@ area for run 01 and the design area reported by the flow otherwise.
 - Run 07: sign-off passes after the ECO round (``r07_signoff_pass.rst``)
 - Run 08: one snoop a cycle, hold repair at its cause, the leaf row under the tags, and sign-off again (``r08_closure.rst``)
 - Release 1.0: ``make signoff`` and the release run from clean checkouts of commit ``3916117`` (``r09_release.rst``)
+- Run 10: the 1 GHz grade with release 1.0's flow, synthesis at its clock the only change (``r10_grade_first.rst``)
+- Run 11: hold buffers kept off setup-critical loads, and both grades signed off (``r11_both_grades.rst``)
 
-``signoff.csv`` holds the sign-off figures of run 08, written by the command's ``--record``.
+``signoff.csv`` holds the sign-off figures of run 11 for both grades (``latina_lsu`` and
+``latina_lsu_1ghz``), written by the command's ``--record``. The 800 MHz grade's slack figures
+were renewed with ``--only slack --record`` on the layout after the ECO round's 5 ps hold aim,
+which is the one released.
 
