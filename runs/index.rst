@@ -4,22 +4,22 @@ Runs
 One row for each run that decided something. Slack figures are at SS for setup and at FF
 for hold, in ps. Each run has its record beside this table.
 
-===  =====================  ======================  =====  ======  ====  =========  ===  ==========
-Run  Design                 Stage reached           WNS    TNS     Hold  Overflow   DRC  Area (um2)
-===  =====================  ======================  =====  ======  ====  =========  ===  ==========
-01   ``df48ba6``, depth 16  synthesis               n/a    n/a     n/a   n/a        n/a  21,416.7
-02   working RTL, depth 24  placement               -75.0  -329.9  +8.6  0 (trial)  n/a  n/a
-02   working RTL, depth 24  placement               -38.9  -142.2  +8.2  0 (trial)  n/a  n/a
-03   working RTL, depth 16  detailed route          +50.7  0       +6.2  0          0    n/a
-04   working RTL, depth 16  final, sign-off groups  +57.5  0       +7.0  0          0    23,913
-05   ``dbb5225``            global route (fails)    -47.9  -240.3  +7.9  2          n/a  23,369
-06   ``6f3da73``            sign-off (4 misses)     +57.2  0       +9.3  0          1    23,969
-07   ``f7338ad``            sign-off (PASS)         +47.9  0       +11.4 0          0    23,908
-08   ``ee1d32c``            sign-off (PASS)         +42.1  0       +11.9 0          0    23,839
-10   1 GHz, working       sign-off timing groups  +27.3  0       +11.1 0          0    23,797
-11   800 MHz, ``4eea256``   sign-off (PASS)         +54.1  0       +1.2  0          0    23,806
-11   1 GHz, ``4eea256``     sign-off (PASS)         +21.0  0       +4.0  0          0    23,798
-===  =====================  ======================  =====  ======  ====  =========  ===  ==========
+===  =====================  ======================  =====  ======  =====  =========  ===  ==========
+Run  Design                 Stage reached           WNS    TNS     Hold   Overflow   DRC  Area (um2)
+===  =====================  ======================  =====  ======  =====  =========  ===  ==========
+01   ``df48ba6``, depth 16  synthesis               n/a    n/a     n/a    n/a        n/a  21,416.7
+02   working RTL, depth 24  placement               -75.0  -329.9  +8.6   0 (trial)  n/a  n/a
+02   working RTL, depth 24  placement               -38.9  -142.2  +8.2   0 (trial)  n/a  n/a
+03   working RTL, depth 16  detailed route          +50.7  0       +6.2   0          0    n/a
+04   working RTL, depth 16  final, sign-off groups  +57.5  0       +7.0   0          0    23,913
+05   ``dbb5225``            global route (fails)    -47.9  -240.3  +7.9   2          n/a  23,369
+06   ``6f3da73``            sign-off (4 misses)     +57.2  0       +9.3   0          1    23,969
+07   ``f7338ad``            sign-off (PASS)         +47.9  0       +11.4  0          0    23,908
+08   ``ee1d32c``            sign-off (PASS)         +42.1  0       +11.9  0          0    23,839
+10   1 GHz, working flow    sign-off timing groups  +27.3  0       +11.1  0          0    23,797
+11   800 MHz, ``4eea256``   sign-off (PASS)         +54.1  0       +1.2   0          0    23,806
+11   1 GHz, ``4eea256``     sign-off (PASS)         +21.0  0       +4.0   0          0    23,798
+===  =====================  ======================  =====  ======  =====  =========  ===  ==========
 
 Run 02's placements time ideal clocks before timing repair; runs 03 and 04 are routed and
 extracted, and the figures of runs 04, 06 to 08, 10 and 11 are the sign-off command's own. Run 10

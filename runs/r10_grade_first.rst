@@ -14,15 +14,15 @@ atomic ALU). Those paths were built for 1.25 ns. Synthesis at 1.0 ns rebuilt the
 Synthesis
 ---------
 
-==============================  ===================  ===================
-Figure                          800 MHz (run 08)     1 GHz (run 10)
-==============================  ===================  ===================
-cells with the 10 macros        51,627               52,610
-registers                       9,911                9,911
-area with the macros            21,557.2 um2         21,645.3 um2
-LVT / RVT / SLVT cells          10.3 / 87.6 / 2.1%   19.9 / 74.9 / 5.2%
-synthesis estimate of the clock met, 0 ps to spare   met, 5 ps to spare
-==============================  ===================  ===================
+===============================  ==================  ==================
+Figure                           800 MHz (run 08)    1 GHz (run 10)
+===============================  ==================  ==================
+cells with the 10 macros         51,627              52,610
+registers                        9,911               9,911
+area with the macros             21,557.2 um2        21,645.3 um2
+LVT / RVT / SLVT cells           10.3 / 87.6 / 2.1%  19.9 / 74.9 / 5.2%
+synthesis estimate of the clock  met, 0 ps to spare  met, 5 ps to spare
+===============================  ==================  ==================
 
 Standard-cell area grew 1.2% (7,297 against 7,209 um2 without the 14,348 um2 of macros),
 well inside the grade's 10% budget. Synthesis took the faster cells where they paid, mostly

@@ -60,25 +60,25 @@ four-state reset check (31 of 31 control outputs known). The 1 GHz grade's susta
 run stopped at first on a copy of the limits named after the 800 MHz level, and ran after that
 was fixed.
 
-================================  ===================  ===================  ===================
-Figure                            Release 1.0          800 MHz, run 11      1 GHz, run 11
-================================  ===================  ===================  ===================
-setup SS, func / capture          +42.1 / +42.1 ps     +54.1 / +54.1 ps     +21.0 / +21.0 ps
-setup SS, shift                   +1,010 ps            +1,003.2 ps          +817.7 ps
-hold SS / TT / FF, func           +32.3 / +19.3 / +11.9  +28.5 / +18.2 / +7.6  +6.4 / +8.1 / +7.4
-hold SS / TT / FF, shift          +32.3 / +19.3 / +11.9  +10.9 / +8.4 / +1.2   +4.0 / +7.1 / +6.8
-hold SS / TT / FF, capture        +32.3 / +19.3 / +11.9  +28.5 / +18.2 / +7.6  +6.4 / +8.1 / +7.4
-port skew, clk (limit)            45.0 ps (62.5)       43.8 ps (62.5)       27.7 ps (50)
-clock skew                        n/a                  59.4 ps              39.9 ps
-hold buffers                      2,846                2,696                2,303
-cells after the ECO round         63,535               63,348               62,993
-SLVT share                        3.08%                4.77%                7.21%
-utilization placed                53.79%               53.79%               53.99%
-standard cells placed             8,827.9 um2          8,827.9 um2          8,914.5 um2 (+1.0%)
-power, virus / sustained          47.9 / 40.9 mW       48.0 / 40.9 mW       60.5 / 50.4 mW
-IR VDD / VSS at the virus         0.80 / 0.64%         0.80 / 0.65%         1.02 / 0.87%
-IR VDD / VSS at 1.25 x virus      1.00 / 0.80%         1.00 / 0.81%         1.27 / 1.08%
-================================  ===================  ===================  ===================
+============================  ========================  =======================  =====================
+Figure                        Release 1.0               800 MHz, run 11          1 GHz, run 11
+============================  ========================  =======================  =====================
+setup SS, func / capture      +42.1 / +42.1 ps          +54.1 / +54.1 ps         +21.0 / +21.0 ps
+setup SS, shift               +1,010 ps                 +1,003.2 ps              +817.7 ps
+hold SS / TT / FF, func       +32.3 / +19.3 / +11.9 ps  +28.5 / +18.2 / +7.6 ps  +6.4 / +8.1 / +7.4 ps
+hold SS / TT / FF, shift      +32.3 / +19.3 / +11.9 ps  +10.9 / +8.4 / +1.2 ps   +4.0 / +7.1 / +6.8 ps
+hold SS / TT / FF, capture    +32.3 / +19.3 / +11.9 ps  +28.5 / +18.2 / +7.6 ps  +6.4 / +8.1 / +7.4 ps
+port skew, clk (limit)        45.0 ps (62.5)            43.8 ps (62.5)           27.7 ps (50)
+clock skew                    n/a                       59.4 ps                  39.9 ps
+hold buffers                  2,846                     2,696                    2,303
+cells after the ECO round     63,535                    63,348                   62,993
+SLVT share                    3.08%                     4.77%                    7.21%
+utilization placed            53.79%                    53.79%                   53.99%
+standard cells placed         8,827.9 um2               8,827.9 um2              8,914.5 um2 (+1.0%)
+power, virus / sustained      47.9 / 40.9 mW            48.0 / 40.9 mW           60.5 / 50.4 mW
+IR VDD / VSS at the virus     0.80 / 0.64%              0.80 / 0.65%             1.02 / 0.87%
+IR VDD / VSS at 1.25 x virus  1.00 / 0.80%              1.00 / 0.81%             1.27 / 1.08%
+============================  ========================  =======================  =====================
 
 Release 1.0's hold figures were recorded for its worst mode only. Placement and the cells
 before the clock tree did not change at 800 MHz, since the flow changes act from the tree on.
