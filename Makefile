@@ -87,8 +87,9 @@ check-floorplan-bad: $(BUILD)/place/done
 	grep -q 'budget at most 50.0%' $(BUILD)/check_floorplan_budget_bad.log
 	grep -qE 'cell area: .* over the reference 7000.0 um2, budget 10%' $(BUILD)/check_floorplan_budget_bad.log
 	sed -f tests/cases/scan_enable_late_pin.sed $(BUILD)/place/scan_enable.tsv > $(BUILD)/scan_enable_bad.tsv
-	! python3 scripts/check_scan_enable.py $(BUILD)/scan_enable_bad.tsv --target 420 > $(BUILD)/scan_enable_bad.log
-	grep -q '1 of them past the 420 ps target' $(BUILD)/scan_enable_bad.log
+	! python3 scripts/check_scan_enable.py $(BUILD)/scan_enable_bad.tsv --target $(SCAN_ENABLE_TARGET) \
+	  > $(BUILD)/scan_enable_bad.log
+	grep -q '1 of them past the $(SCAN_ENABLE_TARGET) ps target, the latest .* at 600.0 ps' $(BUILD)/scan_enable_bad.log
 
 # Vt mix of the layout after the ECO round
 .PHONY: check-vt-final

@@ -8,7 +8,9 @@ and stores from the address-generation partition on its west edge, returns load 
 register file on its east edge, talks to the L2 partition on its north edge, and takes its
 configuration, clocks, resets and test controls on its south edge. These notes are for the
 engineer who places, connects and times the block at chip level. What the ports do is given in
-the interface document, and how the design works in the specification.
+the interface document, and how the design works in the specification. The block comes in two
+speed grades with the same outline and pins. The notes describe the 800 MHz grade, and
+`The 1 GHz grade`_ gives what differs in the faster one.
 
 Measured figures name the run that gave them. Every such figure appears once, in the table or
 sentence that names its run. Figures that rest on the macros' typical-only views are estimates.
@@ -352,11 +354,13 @@ Views
 =====
 
 ``make delivery RUN=NN`` builds the hand-off folder ``build/latina_lsu/delivery`` from the
-committed design. It takes the views and the GDS of the layout after the ECO round, draws the
-IR maps from the sign-off runs of the power virus and of the sustained workload, which
-``make signoff`` makes, and writes ``manifest.json`` with each file's size and SHA-256, the
-commit (marked ``-dirty`` for a changed tree), the run and the verdict of each sign-off run. It
-stops if either sign-off run read another layout than the one handed off.
+committed design, and ``make delivery GRADE=1ghz RUN=NN`` builds the 1 GHz grade's folder
+``build/latina_lsu_1ghz/delivery``. Each takes the views and the GDS of its grade's layout after
+the ECO round, draws the IR maps from the sign-off runs of the power virus and of the sustained
+workload, which ``make signoff`` makes, and writes ``manifest.json`` with each file's size and
+SHA-256, the commit (marked ``-dirty`` for a changed tree), the run and the verdict of each
+sign-off run. It stops if either sign-off run read another layout than the one handed off. Both
+folders hold the files below, under the same names.
 
 =================================================  ===========================================================================
 File                                               Contents
@@ -373,17 +377,18 @@ File                                               Contents
 ``manifest.json``                                  files, sizes, SHA-256, commit, run and sign-off verdicts
 =================================================  ===========================================================================
 
-``make check-delivery`` reads every view back in the tool that consumes it. The LEF is read by
-OpenROAD and the Liberty models by the timer. Each mode's constraints and each SPEF file are read
-against the linked netlist, and any object not found fails. The GDS must have the top cell
-``latina_lsu``, the ten macros and as many standard cells of each master as the netlist. The pin
-order must list every netlist port once, on the edge, layer and place of its pin in the
-abstract. The chain order is read by OpenROAD's DEF reader with the netlist, and each chain
-must follow the netlist's SI connections from its ``scan_in`` pin to its ``scan_out`` pin, hold
-every scan flop once and have the length of the chain record of the clock tree stage
-(``cts/scan_chains.json`` in the build). ``make check-delivery-bad`` shows the check failing on a
-pin order with a port listed twice and one missing, on constraints that name a port the netlist
-lacks, and on a chain order with two flops swapped and one dropped.
+``make check-delivery`` (with ``GRADE=1ghz`` for the faster grade) reads every view back in the
+tool that consumes it. The LEF is read by OpenROAD and the Liberty models by the timer. Each
+mode's constraints and each SPEF file are read against the linked netlist, and any object not
+found fails. The GDS must have the top cell ``latina_lsu``, the ten macros and as many standard
+cells of each master as the netlist. The pin order must list every netlist port once, on the
+edge, layer and place of its pin in the abstract. The chain order is read by OpenROAD's DEF
+reader with the netlist, and each chain must follow the netlist's SI connections from its
+``scan_in`` pin to its ``scan_out`` pin, hold every scan flop once and have the length of the
+chain record of the clock tree stage (``cts/scan_chains.json`` in the build). ``make
+check-delivery-bad`` shows the check failing on a pin order with a port listed twice and one
+missing, on constraints that name a port the netlist lacks, and on a chain order with two flops
+swapped and one dropped.
 
 A few things about the views are easy to miss.
 
@@ -408,6 +413,203 @@ A few things about the views are easy to miss.
   devices, because the kit has no LVS deck.
 
 
+The 1 GHz grade
+===============
+
+The 1 GHz grade (level ``latina_lsu_1ghz``) is the same block built for a 1.0 ns core clock,
+for the chip's faster bin. It drops into the place of the 800 MHz block, with no change to the
+chip's floorplan, grid or bumps. Its RTL and its behaviour at the ports in clock cycles are those
+of the 800 MHz grade. Only the implementation differs, from synthesis at 1.0 ns through
+placement and the clock tree to the routed layout. ``make GRADE=1ghz`` builds it in
+``build/latina_lsu_1ghz``, and the released layout is that of run 11, which signed off with
+``SIGNOFF PASS``.
+
+What stays the same
+-------------------
+
+The two grades were compared view by view and on their routed layouts. Everything that the chip
+sees of the block's frame is the same.
+
+=====================  ======================================================================================
+Item                   Found in both grades
+=====================  ======================================================================================
+outline                the same die area, rows and routing tracks in the layouts, so the sizes under
+                       `Outline and pins`_ hold
+abstract               byte-identical ``latina_lsu.lef``, so every pin shape, the M9 supply pins and the
+                       obstructions are unchanged
+pin order              byte-identical ``latina_lsu_pins.txt``, so the edges, layers, spans and pitches under
+                       `Outline and pins`_ hold
+macros                 the ten macros at the same places and in the same orientations
+power grid             the same supply wiring in the layouts, strap for strap and via for via, and the same
+                       15 bumps with 72 VDD and 63 VSS feed points in the IR analysis
+layers                 signals on M1 to M7, with M8 and M9 for power only
+RTL                    the same source files, read by both grades' sign-off runs
+cycle behaviour        a load hit in 4 cycles, one load and one snoop per cycle (run 11)
+scan                   16 chains with the same lengths and ``scan_out`` polarity, see `Test at 1 GHz`_
+=====================  ======================================================================================
+
+Resets, modes, the ``ctrl_clk`` scheme and the test sequence work as described for the 800 MHz
+grade, counted in cycles of the faster clock. ``rst_n`` must thus stay low for 4 ns and
+``ctrl_rst_n`` for 8 ns.
+
+Clocks at 1 GHz
+---------------
+
+``clk`` runs at 1.0 ns. ``ctrl_clk`` still passes every other ``clk`` pulse, so it runs at
+2.0 ns, and ``scan_clk`` stays at 10 ns. Uncertainty is 38 ps for setup and 8 ps for hold, as in
+the 800 MHz grade, because jitter does not shrink with the period. The chip drives ``clk`` and
+``scan_clk`` like a ``BUFx8_ASAP7_75t_R``. The grade's ``clk`` pin is 2.62 fF at SS (run 11).
+
+=================  ========  =========================  ==========================  ===================  ================
+Clock              Period    Mean register latency      Model clock-tree arcs,      Register latency     Port-register
+                             SS / TT / FF               earliest to latest, SS      spread at SS         skew at SS
+=================  ========  =========================  ==========================  ===================  ================
+clk                1.0 ns    379.1 / 281.8 / 226.9 ps   204 to 431 ps               332.1 to 433.6 ps    27.7 ps (limit 50)
+ctrl_clk           2.0 ns    372.8 / 275.1 / 220.0 ps   (inside the clk arcs)       332.1 to 405.1 ps    5.2 ps (limit 100)
+scan_clk (shift)   10 ns     406.1 / 296.7 / 234.9 ps   none                        not reported         27.6 ps (limit 500)
+=================  ========  =========================  ==========================  ===================  ================
+
+All figures are of run 11 and are taken as for the 800 MHz table. The clock-tree arcs of the
+other models are 159 to 322 ps at TT and 134 to 260 ps at FF. Sign-off measured a clock skew of
+39.9 ps and a clock slew of at most 40.4 ps at TT. The macros' clock pins lead the registers that
+drive them by 116 to 124 ps at SS and by 56 to 70 ps at FF, above the 45 ps that their input hold
+needs at FF.
+
+Note that the mean latency of ``clk`` differs from the 800 MHz grade's. The chip balances its
+tree against the block's registers, so the arrival it asks for at the ``clk`` pin must be set
+again for the grade, or the neighbours' budgets shift by the difference.
+
+Budgets at 1 GHz
+----------------
+
+The grade was signed off with the budgets below in ``func`` and ``capture``. Each budget is the
+same share of its period as in the 800 MHz grade, because the neighbours run on the same clock
+and speed up with it. The budgets count from the mean clock arrival at the block's registers in
+the same way, every port has an external delay of 0 for hold, and the drivers and loads are
+those of the 800 MHz table.
+
+===================================================================  ====  ==========  ===========  ==========================
+Ports                                                                Dir   Clock       Budget       Share of the period
+===================================================================  ====  ==========  ===========  ==========================
+``ld_``, ``st_``, ``rob_`` (west)                                    in    clk         400 ps       40%
+``ld_ready``, ``st_ready`` (west)                                    out   clk         400 ps       40%
+``ldr_``, ``ord_`` (east)                                            out   clk         500 ps       50%
+``l2_``, ``snp_`` (north)                                            in    clk         448 ps       44.8%
+``l2_``, ``snp_`` (north)                                            out   clk         448 ps       44.8%
+``cfg_`` (south)                                                     in    ctrl_clk    900 ps       45% of ``ctrl_clk``
+``cfg_`` (south)                                                     out   ctrl_clk    900 ps       45% of ``ctrl_clk``
+``ctrl_clk_phase``, ``test_mode``, ``scan_en``, ``scan_in`` (south)  in    clk         500 ps       50%
+``scan_out`` (south)                                                 out   clk         500 ps       50%
+other ports in ``shift``                                             both  scan_clk    5,000 ps     50% of ``scan_clk``
+``clk``, ``scan_clk``                                                in    (clocks)    none
+``rst_n``, ``ctrl_rst_n``                                            in    none        1,000 ps     one core period, as a
+                                                                                                    maximum delay
+===================================================================  ====  ==========  ===========  ==========================
+
+The table below reads the grade's SS Liberty model in the same way as the 800 MHz table, with the
+same formulas. It was computed with ``python3 scripts/check_delivery.py boundary FOLDER --signoff
+RUN --limits signoff/latina_lsu_1ghz.limits.toml`` on the grade's netlist, functional constraints
+and SS model. A setup below zero means that the port's edge may reach the pin after the ``clk``
+edge.
+
+Run 11, SS, L = 379.1 ps for ``clk`` and 372.8 ps for ``ctrl_clk``:
+
+============================================  ====  ========  ======  ======================  ===============  ===========  ========
+Ports                                         Dir   Period    Budget  Worst port              Setup or output  Left         Margin
+============================================  ====  ========  ======  ======================  ===============  ===========  ========
+``ld_``, ``st_``, ``rob_``                    in    1,000 ps  400     ``rob_flush_age[1]``    133 ps           450 ps       50 ps
+``ld_ready``, ``st_ready``                    out   1,000 ps  400     ``ld_ready``            666 ps           675 ps       275 ps
+``ldr_``, ``ord_``                            out   1,000 ps  500     ``ldr_age[6]``          729 ps           613 ps       113 ps
+``l2_``, ``snp_``                             in    1,000 ps  448     ``l2_fill_valid``       41 ps            542 ps       94 ps
+``l2_``, ``snp_``                             out   1,000 ps  448     ``l2_wb_addr[11]``      757 ps           584 ps       136 ps
+``cfg_``                                      in    2,000 ps  900     ``cfg_araddr[9]``       291 ps           1,298 ps     398 ps
+``cfg_``                                      out   2,000 ps  900     ``cfg_rdata[11]``       615 ps           1,720 ps     820 ps
+``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,000 ps  500     ``scan_en``             -9 ps            592 ps       92 ps
+``scan_out``                                  out   1,000 ps  500     ``scan_out[8]``         669 ps           672 ps       172 ps
+============================================  ====  ========  ======  ======================  ===============  ===========  ========
+
+For example, ``rob_flush_age[1]`` needs 132.6 ps of setup at the pin, so a west neighbour has
+1,000 - 38 - 132.6 - 379.1 = 450.3 ps, which is 50.3 ps more than its 400 ps budget. Sign-off
+left 421.0 ps there (the budget and 21.0 ps of slack on the grade's worst setup path). The west
+inputs keep the least reserve of any group in this grade, and as at 800 MHz the chip should hold
+each neighbour to its budget and treat the margin as reserve.
+
+Power and IR drop at 1 GHz
+--------------------------
+
+Power is sign-off's, at TT and 1 GHz, with the activity of the testbench over 1,999 ns of each
+workload, about 2,000 cycles as at 800 MHz (run 11, an estimate because of the macros):
+
+==================  ========  ========  =======  ==========  =============  ==========
+Workload            Total     Macros    Clock    Registers   Combinational  64 copies
+==================  ========  ========  =======  ==========  =============  ==========
+power virus         60.48 mW  39.54 mW  4.12 mW  8.39 mW     8.43 mW        3.87 W
+sustained           50.43 mW  36.94 mW  4.12 mW  6.64 mW     2.73 mW        3.23 W
+==================  ========  ========  =======  ==========  =============  ==========
+
+The macros are counted at 3.75 mW for a data macro and 2.5 mW for a tag macro when accessed
+every cycle, the 800 MHz figures scaled with the clock. The Liberty clock-pin energy gives a data
+macro 2.69 mW at 1 GHz, so sign-off adds 1.06 mW to each, and nothing to a tag macro.
+
+The IR limit is the same 3% of 0.7 V per rail, taken at 1.25 times the grade's virus power.
+The drops of run 11, scaled in the same way, use less than half of it:
+
+==================  ==================  =====================  ==================  =====================
+Workload            VDD drop            VDD at 1.25 times      VSS drop            VSS at 1.25 times
+==================  ==================  =====================  ==================  =====================
+power virus         7.11 mV (1.02%)     8.89 mV (1.27%)        6.06 mV (0.87%)     7.58 mV (1.08%)
+sustained           6.58 mV (0.94%)     8.23 mV (1.18%)        4.30 mV (0.61%)     5.37 mV (0.77%)
+==================  ==================  =====================  ==================  =====================
+
+Under the power virus the worst points lie where the 800 MHz grade has them, at the clock leaf in
+the second macro channel for VDD and at the tag macros' clock trunk for VSS. Under the sustained
+workload the worst VSS point moves to the duplicate tag macro, at (134.3, 148.5) um. The bumps and
+the grid are those of the 800 MHz grade, so all that `Power`_ says about them and about the chip's
+grid holds for this grade. The IR maps of both workloads are in the grade's hand-off folder.
+
+Test at 1 GHz
+-------------
+
+==========================  =====  =================  ===============
+Chains (run 11)             Flops  scan_out shows     Lockup latches
+==========================  =====  =================  ===============
+0 to 5                      620    scan_in            1 each
+6                           620    scan_in            none
+7 to 9, 11 to 15            619    scan_in inverted   none
+10                          619    scan_in inverted   1
+==========================  =====  =================  ===============
+
+That is again 9,911 flops, but 7 lockup latches. The chains have the same count, lengths, ports
+and polarity as at 800 MHz. They are stitched on the grade's placement, however, so each chain
+holds other flops in another order, and chain 6 has no flop on the ``ctrl_clk`` branch and needs
+no lockup latch. Patterns must therefore be generated from the grade's netlist and its
+``latina_lsu_scan.def``. Shift still takes 620 pulses of ``scan_clk`` at up to 100 MHz, and
+capture runs ``clk`` at 1.0 ns.
+
+Views of the grade
+------------------
+
+The grade's views are written in the same way as the 800 MHz views, from the grade's layout after
+the ECO round and from its functional constraints at 1.0 ns. The models describe the functional
+mode only, write the ``cfg_`` arcs against ``clk`` and have no arcs for the same unread inputs
+and constant outputs. At chip level ``cfg_`` is timed with a multicycle of two ``clk`` periods
+(2.0 ns) for setup and one for hold. The SS model states a minimum period of 959 ps (run 11),
+41 ps inside the clock. The three SPEF files carry 138.1 pF of wire capacitance each (run 11),
+and the mode constraints hold the budgets above and a maximum delay of 1,000 ps on both resets.
+The layout checks ran as for the 800 MHz grade, with DRC judged on one draw of 98 of the 486
+windows (run 11).
+
+The netlist is the grade's own. Synthesis at 1.0 ns took faster cells where they paid, and
+placement, the clock tree and the repairs followed from it. After the ECO round the grade has
+62,993 cells, 7.21% of them SLVT (run 11). Instances, nets and the scan order therefore differ
+between the grades. The netlist, SPEF, Liberty models, constraints, chain order and GDS of one
+grade are not interchangeable with the other's, and only the abstract and the pin order can be
+shared. Both grades' files carry the same names (the cell and module ``latina_lsu``, the
+libraries ``latina_lsu_SS``, ``_TT`` and ``_FF``), so the file names do not tell the grades
+apart. All views must come from one grade's hand-off folder, whose ``manifest.json`` names that
+grade's sign-off runs and whose constraints create ``clk`` with its period.
+
+
 Known weaknesses and open items
 ===============================
 
@@ -422,7 +624,10 @@ None of these is covered by a sign-off check.
 * Of the 2,846 hold buffers, 981 pad input ports against registers clocked after the mean
   arrival, and three sit on the worst setup path (run 08).
 * The Liberty models are for the functional mode and write the ``cfg_`` arcs against ``clk``,
-  the root clock multiplexer is not glitch-free, and the chain order is not in the hand-off
-  folder.
+  and the root clock multiplexer is not glitch-free.
+* The views of both grades carry the same file, cell and library names, so a view taken from
+  the wrong grade's folder is caught only where it fails to match the netlist. A Liberty model
+  or the mode constraints of the other grade would be read without complaint.
+* The 1 GHz grade's 2,303 hold buffers (run 11) have not been broken down by cause.
 * The bump row at y = 175 um lies beyond the die's top edge and is left out of the IR sources,
   which is pessimistic.

@@ -1,2 +1,2 @@
-# Sets the insertion of the first enable pin in a placed scan enable report to 455 ps
-2s/\t[0-9.]*$/\t455.0/
+# Sets the insertion of the first enable pin in a placed scan enable report to 600 ps, past either grade's target
+2s/\t[0-9.]*$/\t600.0/
