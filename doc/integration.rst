@@ -37,7 +37,7 @@ centre, the west and east edges from south to north and the north and south edge
 east.
 
 =====  =====  ====  =====================================================  ======================  =======================
-Edge   Layer  Pins  Interfaces in pin order                                Span (run 08)           Neighbour
+Edge   Layer  Pins  Interfaces in pin order                                Span (run 12)           Neighbour
 =====  =====  ====  =====================================================  ======================  =======================
 west   M4     193   ``rob_``, ``st_``, ``ld_``                             y = 41.1 to 133.3 um    address generation and TLB
 east   M4     86    ``ldr_``, ``ord_``                                     y = 3.3 to 31.9 um      register file, with the bypass network beyond it
@@ -96,33 +96,34 @@ which the chip balances against the neighbour's registers::
     left for an output = period - 38 ps - clock-to-output  + L
 
 The ``cfg_`` ports count the 2,500 ps period of ``ctrl_clk``, because the chip times them over
-two ``clk`` periods (see `Views`_). For example, ``st_valid`` needs 246.0 ps of setup at the
-pin, so a west neighbour has 1,250 - 38 - 246.0 - 400.0 = 566.0 ps, which is 66.0 ps more than
-its 500 ps budget.
+two ``clk`` periods (see `Views`_). For example, ``rob_flush_age[2]`` needs 243.8 ps of setup at
+the pin, so a west neighbour has 1,250 - 38 - 243.8 - 398.3 = 569.9 ps, which is 69.9 ps more
+than its 500 ps budget.
 
-Run 08, SS, L = 400.0 ps for ``clk`` and 391.0 ps for ``ctrl_clk``:
+Run 12, SS, L = 398.3 ps for ``clk`` and 389.3 ps for ``ctrl_clk``:
 
-============================================  ====  ========  ======  ====================  ===============  ===========  ========
-Ports                                         Dir   Period    Budget  Worst port            Setup or output  Left         Margin
-============================================  ====  ========  ======  ====================  ===============  ===========  ========
-``ld_``, ``st_``, ``rob_``                    in    1,250 ps  500     ``st_valid``          246 ps           566 ps       66 ps
-``ld_ready``, ``st_ready``                    out   1,250 ps  500     ``st_ready``          724 ps           888 ps       388 ps
-``ldr_``, ``ord_``                            out   1,250 ps  625     ``ldr_cause[1]``      795 ps           817 ps       192 ps
-``l2_``, ``snp_``                             in    1,250 ps  560     ``l2_fill_valid``     111 ps           701 ps       141 ps
-``l2_``, ``snp_``                             out   1,250 ps  560     ``l2_wb_addr[11]``    837 ps           775 ps       215 ps
-``cfg_``                                      in    2,500 ps  1,125   ``cfg_araddr[9]``     301 ps           1,771 ps     646 ps
-``cfg_``                                      out   2,500 ps  1,125   ``cfg_wready``        592 ps           2,261 ps     1,136 ps
-``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,250 ps  625     ``scan_en``           78 ps            734 ps       109 ps
-``scan_out``                                  out   1,250 ps  625     ``scan_out[14]``      710 ps           902 ps       277 ps
-============================================  ====  ========  ======  ====================  ===============  ===========  ========
+============================================  ====  ========  ======  ======================  ===============  ===========  ========
+Ports                                         Dir   Period    Budget  Worst port              Setup or output  Left         Margin
+============================================  ====  ========  ======  ======================  ===============  ===========  ========
+``ld_``, ``st_``, ``rob_``                    in    1,250 ps  500     ``rob_flush_age[2]``    244 ps           570 ps       70 ps
+``ld_ready``, ``st_ready``                    out   1,250 ps  500     ``st_ready``            716 ps           895 ps       395 ps
+``ldr_``, ``ord_``                            out   1,250 ps  625     ``ldr_cause[1]``        801 ps           810 ps       185 ps
+``l2_``, ``snp_``                             in    1,250 ps  560     ``l2_fill_valid``       90 ps            724 ps       164 ps
+``l2_``, ``snp_``                             out   1,250 ps  560     ``l2_wb_addr[11]``      854 ps           756 ps       196 ps
+``cfg_``                                      in    2,500 ps  1,125   ``cfg_araddr[9]``       320 ps           1,753 ps     628 ps
+``cfg_``                                      out   2,500 ps  1,125   ``cfg_wready``          597 ps           2,254 ps     1,129 ps
+``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,250 ps  625     ``scan_en``             68 ps            746 ps       121 ps
+``scan_out``                                  out   1,250 ps  625     ``scan_out[14]``        712 ps           898 ps       273 ps
+============================================  ====  ========  ======  ======================  ===============  ===========  ========
 
 The figures were computed with ``python3 scripts/check_delivery.py boundary FOLDER --signoff
 RUN``, which reads the netlist's ports, wraps the SS model in a netlist that passes every port
 through, applies the drivers and loads of the functional constraints, sets every external delay
 to 0 and reads each port's slack in the timer (``sta``). The latencies come from the sign-off
-run. The model gives a little more room than sign-off found on the layout. At ``st_valid``
-sign-off left 542 ps (the 500 ps budget and 42.4 ps of slack), where the model gives 566 ps. So the chip should hold each neighbour to the budget and treat the margin
-as reserve.
+run. The model gives a little more room than sign-off found on the layout. At
+``rob_flush_age[2]``, which starts the worst setup path of run 12, sign-off left 554 ps (the
+500 ps budget and 54.1 ps of slack), where the model gives 570 ps. So the chip should hold each
+neighbour to the budget and treat the margin as reserve.
 
 
 Clocks
@@ -130,7 +131,7 @@ Clocks
 
 ``clk`` is the core clock, 800 MHz (1.25 ns). It enters on the south edge and drives one tree
 for the whole block. The chip drives it like a ``BUFx8_ASAP7_75t_R`` would, into a pin of
-7.46 fF at SS (run 08). Note that the block's registers see ``clk`` well after the pin, because
+7.44 fF at SS (run 12). Note that the block's registers see ``clk`` well after the pin, because
 the tree inside is deep. The chip's tree must reach the block's ``clk`` pin earlier than the
 neighbours' registers by that latency, which is what the budgets assume.
 
@@ -138,16 +139,16 @@ neighbours' registers by that latency, which is what the budgets assume.
 Clock              Mean register latency      Model clock-tree arcs,      Register latency     Port-register
                    SS / TT / FF               earliest to latest, SS      spread at SS         skew at SS
 =================  =========================  ==========================  ===================  ================
-clk                400.0 / 295.3 / 236.9 ps   206 to 453 ps               347.6 to 467.4 ps    45.0 ps (limit 62.5)
-ctrl_clk           391.0 / 287.6 / 230.1 ps   (inside the clk arcs)       347.6 to 426.5 ps    6.9 ps (limit 125)
-scan_clk (shift)   538.2 / 381.7 / 293.6 ps   none                        not reported         22.3 ps (limit 500)
+clk                398.3 / 294.2 / 236.0 ps   203 to 452 ps               345.8 to 465.9 ps    43.8 ps (limit 62.5)
+ctrl_clk           389.3 / 286.4 / 229.2 ps   (inside the clk arcs)       345.8 to 424.8 ps    6.7 ps (limit 125)
+scan_clk (shift)   534.7 / 378.5 / 291.0 ps   none                        not reported         17.2 ps (limit 500)
 =================  =========================  ==========================  ===================  ================
 
-All figures are of run 08. The mean latencies and skews are sign-off's, the spreads come from
+All figures are of run 12. The mean latencies and skews are sign-off's, the spreads come from
 the layout report after the ECO round, and the clock-tree arcs are those of the SS Liberty model
-at the smallest clock slew (161 to 338 ps at TT, 136 to 277 ps at FF). The earliest sinks are
-the macros' clock pins, which the tree clocks 117 to 125 ps ahead of the registers that drive
-them at SS (58 to 66 ps at FF). The SS model states a minimum period of 1,188 ps.
+at the smallest clock slew (158 to 337 ps at TT, 133 to 272 ps at FF). The earliest sinks are
+the macros' clock pins, which the tree clocks 118 to 127 ps ahead of the registers that drive
+them at SS (59 to 66 ps at FF). The SS model states a minimum period of 1,175 ps.
 
 ``ctrl_clk`` runs at 400 MHz and is made inside the block. A clock gate on the core tree passes
 every other ``clk`` pulse, and its enable is a flop that loads ``ctrl_clk_phase`` at every
@@ -220,7 +221,7 @@ The block has full scan with 16 chains, stitched by location after placement. Ch
 inverts, and a chain with an odd number of flops returns its input inverted.
 
 ==========================  =====  =================  ===============
-Chains (run 08)             Flops  scan_out shows     Lockup latches
+Chains (run 12)             Flops  scan_out shows     Lockup latches
 ==========================  =====  =================  ===============
 0 to 6                      620    scan_in            1 each
 7 to 9, 11 to 15            619    scan_in inverted   none
@@ -286,13 +287,13 @@ which is pessimistic. In every copy the bumps must fall at these places relative
 origin, whatever the copy's orientation, or the drop must be analysed again.
 
 Power is sign-off's, at TT and 800 MHz, with the activity of the testbench over 2,499 ns of
-each workload (run 08, an estimate because of the macros):
+each workload (run 12, an estimate because of the macros):
 
 ==================  ========  ========  =======  ==========  =============  ==========
 Workload            Total     Macros    Clock    Registers   Combinational  64 copies
 ==================  ========  ========  =======  ==========  =============  ==========
-power virus         47.92 mW  31.26 mW  3.59 mW  6.75 mW     6.32 mW        3.07 W
-sustained           40.89 mW  29.80 mW  3.59 mW  5.31 mW     2.19 mW        2.62 W
+power virus         48.04 mW  31.27 mW  3.59 mW  6.75 mW     6.42 mW        3.07 W
+sustained           40.94 mW  29.80 mW  3.59 mW  5.32 mW     2.23 mW        2.62 W
 ==================  ========  ========  =======  ==========  =============  ==========
 
 The power virus loads every cycle to alternating sets with a full store queue of partially
@@ -301,13 +302,13 @@ load hit every cycle.
 
 The limit is 3% of 0.7 V (21 mV) per rail at 1.25 times the power-virus power. A static drop
 grows in proportion to the current, so sign-off held the drop at the virus power itself to 2.4%.
-Scaled to 1.25 times, the drops of run 08 stand well within the limit.
+Scaled to 1.25 times, the drops of run 12 stand well within the limit.
 
 ==================  ==================  =====================  ==================  =====================
 Workload            VDD drop            VDD at 1.25 times      VSS drop            VSS at 1.25 times
 ==================  ==================  =====================  ==================  =====================
-power virus         5.62 mV (0.80%)     7.02 mV (1.00%)        4.50 mV (0.64%)     5.63 mV (0.80%)
-sustained           5.34 mV (0.76%)     6.68 mV (0.95%)        3.51 mV (0.50%)     4.39 mV (0.63%)
+power virus         5.62 mV (0.80%)     7.03 mV (1.00%)        4.54 mV (0.65%)     5.68 mV (0.81%)
+sustained           5.34 mV (0.76%)     6.68 mV (0.95%)        3.52 mV (0.50%)     4.40 mV (0.63%)
 ==================  ==================  =====================  ==================  =====================
 
 The worst VDD point is the clock leaf in the top row of the north mouth of the second macro
@@ -393,7 +394,7 @@ swapped and one dropped.
 A few things about the views are easy to miss.
 
 * One set of extraction rules serves every corner, so the three SPEF files carry the same
-  parasitics (132.0 pF of wire capacitance each, run 08). The corners differ in their cells only.
+  parasitics (133.4 pF of wire capacitance each, run 12). The corners differ in their cells only.
 * The Liberty models were written by the router's timing-model writer from the database after
   the ECO round, one session per corner with that corner's own extracted parasitics, from the
   functional constraints without their drivers. They describe the functional mode only, with
@@ -408,8 +409,8 @@ A few things about the views are easy to miss.
   are asynchronous inputs bounded by their maximum delay.
 * The mode constraints fix each port budget against the clock pin of one register at the mean
   latency, so they fit flat timing of the block's netlist and not the Liberty model.
-* The layout checks ran as sign-off runs them on ASAP7. The DRC deck judged five draws of 98 of
-  the die's 486 windows each (run 08), and LVS traced the metal to the cells' pins without extracting
+* The layout checks ran as sign-off runs them on ASAP7. The DRC deck judged one draw of 98 of
+  the die's 486 windows (run 12), and LVS traced the metal to the cells' pins without extracting
   devices, because the kit has no LVS deck.
 
 
@@ -621,8 +622,9 @@ None of these is covered by a sign-off check.
   update, which the interface document does not time. Four survive in the control draw.
 * The bench checks the causes of ordering replays loosely, and checks that the oldest of
   several flags is reported only in one directed case.
-* Of the 2,846 hold buffers, 981 pad input ports against registers clocked after the mean
-  arrival, and three sit on the worst setup path (run 08).
+* Run 12 has 2,963 hold buffers, 267 of them added by the ECO round in ``shift``, and they have
+  not been broken down by cause. Of run 08's 2,846, 981 padded input ports against registers
+  clocked after the mean arrival.
 * The Liberty models are for the functional mode and write the ``cfg_`` arcs against ``clk``,
   and the root clock multiplexer is not glitch-free.
 * The views of both grades carry the same file, cell and library names, so a view taken from

@@ -28,14 +28,14 @@ in both of its runs.
 The snoops run of the bench measures the rate over streams of snoops that miss or change
 nothing. On the RTL at freeze, with the same bench:
 
-===================================  ============  ============
+===================================  =============  ============
 Figure                               RTL at freeze  Run 08
-===================================  ============  ============
-``snoop_rate``, misses               0.337         1.000
-``snoop_rate``, shared hits          0.341         1.000
-``snoop_rate``, one set              0.341         1.000
-``virus_snoop_rate``                 0.334         1.000
-===================================  ============  ============
+===================================  =============  ============
+``snoop_rate``, misses               0.337          1.000
+``snoop_rate``, shared hits          0.341          1.000
+``snoop_rate``, one set              0.341          1.000
+``virus_snoop_rate``                 0.334          1.000
+===================================  =============  ============
 
 In the power virus a snoop is taken in every cycle of the window. Nothing holds the stream there,
 because the virus's snoops miss or hit lines in S and its window has no fill, drain or other tag
