@@ -19,6 +19,8 @@ Run  Design                 Stage reached           WNS    TNS     Hold   Overfl
 10   1 GHz, working flow    sign-off timing groups  +27.3  0       +11.1  0          0    23,797
 11   800 MHz, ``4eea256``   sign-off (PASS)         +54.1  0       +1.2   0          0    23,806
 11   1 GHz, ``4eea256``     sign-off (PASS)         +21.0  0       +4.0   0          0    23,798
+12   800 MHz, ``f31f7bb``   release 1.1 (PASS)      +54.1  0       +12.2  0          0    23,827
+12   1 GHz, ``f31f7bb``     release 1.1 (PASS)      +21.0  0       +4.0   0          0    23,798
 ===  =====================  ======================  =====  ======  =====  =========  ===  ==========
 
 Run 02's placements time ideal clocks before timing repair; runs 03 and 04 are routed and
@@ -38,6 +40,7 @@ area for run 01 and the design area reported by the flow otherwise.
 - Release 1.0: ``make signoff`` and the release run from clean checkouts of commit ``3916117`` (``r09_release.rst``)
 - Run 10: the 1 GHz grade with release 1.0's flow, synthesis at its clock the only change (``r10_grade_first.rst``)
 - Run 11: hold buffers kept off setup-critical loads, and both grades signed off (``r11_both_grades.rst``)
+- Run 12, release 1.1: ``make signoff`` and the release run of each grade from clean checkouts of commit ``f31f7bb`` (``r12_release.rst``)
 
 ``signoff.csv`` holds the sign-off figures of run 11 for both grades (``latina_lsu`` and
 ``latina_lsu_1ghz``), written by the command's ``--record``. The 800 MHz grade's slack figures

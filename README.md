@@ -4,24 +4,26 @@ Latina-LSU is the load-store unit of one core of a 64-core server processor. It 
 and one store or atomic per cycle from the address-generation partition, answers loads from a
 32 KB, 8-way data cache or from older stores in its queues, keeps the core's loads and stores
 in order against snoops, and hands misses and dirty lines to the L2 partition. It is one flat
-ASAP7 block at 800 MHz with about 51,000 instances and ten SRAM macros: eight 256x128 data
-macros, one per way, and two 64x256 tag macros, the main tag and a duplicate for snoops.
+ASAP7 block with about 51,000 instances and ten SRAM macros: eight 256x128 data macros, one per
+way, and two 64x256 tag macros, the main tag and a duplicate for snoops. It comes in two speed
+grades from one RTL, 800 MHz (`latina_lsu`) and 1 GHz (`latina_lsu_1ghz`), with the same
+outline, pins, macros and power grid.
 
-![Routed layout](runs/img/r08_routed.png)
+![Routed layout](runs/img/r11_1ghz_routed.png)
 
-The routed layout of run 08: the data macros stand as four facing pairs in one band, the tags
-at the west end of the north strip, the queues in the west column.
+The routed layout of the 1 GHz grade (run 11): the data macros stand as four facing pairs in one
+band, the tags at the west end of the north strip, the queues in the west column.
 
-**Release 1.0, signed off.** Release 1.0 is commit `3916117`, which holds the design of run 08
-(commit `ee1d32c`) with that run's records. The figures below come from run 08. From clean
-checkouts of the release commit, `make signoff` gave `SIGNOFF PASS` with every mode (`func`,
-`shift`, `capture`) and corner (SS, TT, FF), its figures equal to the recorded ones and the
-project's own checks passing, and `signoff run signoff/latina_lsu.toml --release` gave
-`SIGNOFF PASS` with nothing open (`runs/r09_release.rst`). Closed since run 07: snoops are taken
-at one a cycle, the hold buffers were cut from 5,063 to 2,846 at their causes, and the IR hot
-spot under the tags was fed from the grid. The DRC deck judges a sample of 98 of the die's 486
-windows in a run, and five draws on this layout, which cover at most 44.4% of the die, passed
-(`runs/r08_closure.rst`). What is still open is listed under known weaknesses below.
+**Release 1.1, both grades signed off.** Release 1.1 is commit `f31f7bb`. From clean checkouts
+of it, `make signoff` and `make signoff GRADE=1ghz` each gave `SIGNOFF PASS` in every mode
+(`func`, `shift`, `capture`) and corner (SS, TT, FF), with the record check equal to
+`runs/signoff.csv` and the project's own checks passing, and `signoff run --release` gave
+`SIGNOFF PASS` with nothing open for each grade's configuration (`runs/r12_release.rst`). The
+1 GHz grade needed no RTL change: synthesis at its clock met it (run 10), and the hold buffers
+that release 1.0 put ahead of setup-critical fanouts are now kept off them in both grades
+(run 11). The hand-off folders of both grades now carry the scan chain order. The DRC deck
+judges a sample of 98 of the die's 486 windows in a run. Release 1.0 was commit `3916117`
+(`runs/r09_release.rst`). What is still open is listed under known weaknesses below.
 
 ## RTL freeze
 
@@ -29,86 +31,98 @@ The RTL was frozen with the outline at run 07. The outline is a die of 261.63 x 
 a core of 255.15 x 170.10 um (315 row pairs), 53.8% utilization on the placed design. One change
 came after the freeze, with its reason recorded in run 08: the snoop unit now takes back-to-back
 snoops at one a cycle, where it took one every three cycles. It was reviewed before its RTL and
-fits the frozen outline. The floorplan script sets the outline as numbers and still prints the
-estimate from the netlist.
+fits the frozen outline. The 1 GHz grade uses the same RTL. The floorplan script sets the
+outline as numbers and still prints the estimate from the netlist.
 
 ## Targets and results
 
-Each target is stated as the requirements state it. Figures are the sign-off command's own, on
-the layout after the ECO round of run 08, unless the row names another source.
+Each target is stated as the requirements state it, with the 1 GHz grade's own target beside it
+where it differs. Figures are the sign-off command's own, on the layout after the ECO round,
+unless the row names another source. The 800 MHz figures come from the release run of its
+layout (run 12), the 1 GHz figures from run 11, whose layout is the one released (same DEF).
 
-| Target | Result (run 08) |
-| --- | --- |
-| Core clock 800 MHz at SS, 0.63 V, 100 C; setup uncertainty 38 ps, hold 8 ps; hold also met at FF | setup +42.1 ps, worst over every mode and corner; hold +32.3 ps at SS, +11.9 ps at FF |
-| Control clock 400 MHz, divided from the core clock, synchronous; scan shift clock 100 MHz, asynchronous | `ctrl_clk` gated from `clk` on the same tree, timed with it (port skew 6.9 ps, limit 125); `scan_clk` at 10 ns in `shift`, setup +1,010 ps |
-| Modes: functional, scan shift, scan capture; full scan and clock gating | slack met in all three, 54 of 54 items; 16 chains of 619 or 620 flops, every chain shifts (own scan shift simulation); 9,929 clock pins behind the gated tree |
-| West inputs: 500 ps | constraints at 500 ps passed the sdc check; setup met |
-| East outputs: 625 ps | constraints at 625 ps passed the sdc check; setup met |
-| North L2 and snoop channels: 560 ps each way; AXI4-Lite: 1,125 ps | constraints at 560 and 1,125 ps passed the sdc check; setup met |
-| Load-to-use latency for a hit at most 5 cycles | 4 cycles (bench) |
-| Sustained rate one load per cycle | 1.000 (bench, `+test=workload`) |
-| A snoop every cycle (power virus) | 1.000 snoops taken per cycle on the virus and on miss and no-change streams (bench) |
-| Outline: rectangle 1.5:1, long side east-west, 54% utilization, fixed at RTL freeze | 261.63 x 174.42 um, 53.8% placed (own floorplan check); die area 45,634 um2 within its goal of 45,565 to 45,702 |
-| Layers: signals M1 to M7; M8 and M9 carry power only | no signal net above M7, no supply above M9 |
-| Vt mix: SLVT at most 35% of cells; LVT unrestricted | SLVT 3.08% of 63,535 cells (own check) |
-| Static IR drop at most 3% per rail at 1.25 times power-virus power, bumps on a 50 um array | VDD 0.80% and VSS 0.64% at the virus (47.9 mW), so 1.00% and 0.80% at 1.25 times; an estimate, see below |
-| About 50,000 instances and 10 SRAM macros | 51,617 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 63,535 placed cells |
-| Coverage (sign-off bar: 90% of lines and branches) | 98.0% of lines, 97.3% of branches |
-| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 80.0% |
-| DRC and LVS with no class of error beyond a stock block's | DRC passed on five draws of 98 of 486 windows; LVS traced the metal to every pin |
-| Reset: no control output unknown after reset | 31 of 31 known on the RTL and the netlist (own four-state check) |
+| Target | 800 MHz (run 12) | 1 GHz (run 11) |
+| --- | --- | --- |
+| Core clock at SS, 0.63 V, 100 C: 800 MHz, and 1 GHz for the faster grade; setup uncertainty 38 ps, hold 8 ps; hold also met at FF | setup +54.1 ps, worst over every mode and corner; hold +30.6 ps at SS, +12.2 ps at FF | setup +21.0 ps; hold +4.0 ps at SS (`shift`), +6.8 ps at FF |
+| Control clock 400 MHz (500 MHz), divided from the core clock, synchronous; scan shift clock 100 MHz, asynchronous | `ctrl_clk` gated from `clk` on the same tree, timed with it (port skew 6.7 ps, limit 125); `scan_clk` at 10 ns in `shift`, setup +1,003 ps | port skew 5.2 ps, limit 100; `scan_clk` setup +817.7 ps |
+| Modes: functional, scan shift, scan capture; full scan and clock gating | slack met in all three, 54 of 54 items; 16 chains of 619 or 620 flops, every chain shifts (own scan shift simulation); 9,929 clock pins behind the gated tree | the same: 54 of 54, 16 chains shift, 9,928 clock pins |
+| West inputs: 500 ps (400 ps) | constraints at 500 ps passed the sdc check; setup met | at 400 ps; setup met, worst west path +21.0 ps |
+| East outputs: 625 ps (500 ps) | constraints at 625 ps passed the sdc check; setup met | at 500 ps; setup met |
+| North L2 and snoop channels: 560 ps (448 ps) each way; AXI4-Lite: 1,125 ps (900 ps) | constraints passed the sdc check; setup met | at 448 and 900 ps; setup met |
+| Port-register skew within 5% of the period | 43.8 ps, limit 62.5 | 27.7 ps, limit 50 |
+| Load-to-use latency for a hit at most 5 cycles | 4 cycles (bench) | 4 cycles (bench at 1.0 ns) |
+| Sustained rate one load per cycle | 1.000 (bench, `+test=workload`) | 1.000 |
+| A snoop every cycle (power virus) | 1.000 snoops taken per cycle on the virus and on miss and no-change streams (bench) | 1.000 (goal of the grade's limits) |
+| Outline: rectangle 1.5:1, long side east-west, 54% utilization, fixed at RTL freeze; the 1 GHz grade in the same outline with at most 10% more standard-cell area | 261.63 x 174.42 um, 53.8% placed (own floorplan check); die area 45,634 um2 within its goal of 45,565 to 45,702 | the same die; 54.0% placed, standard cells 1.0% over release 1.0 (own floorplan check against its budget) |
+| Layers: signals M1 to M7; M8 and M9 carry power only | no signal net above M7, no supply above M9 | the same |
+| Vt mix: SLVT at most 35% of cells; LVT unrestricted | SLVT 4.75% of 63,615 cells (own check) | SLVT 7.21% of 62,993 cells |
+| Static IR drop at most 3% per rail at 1.25 times power-virus power, bumps on a 50 um array | VDD 0.80% and VSS 0.65% at the virus (48.0 mW), so 1.00% and 0.81% at 1.25 times; an estimate, see below | VDD 1.02% and VSS 0.87% at the virus (60.5 mW), so 1.27% and 1.08% at 1.25 times; an estimate |
+| `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 143 to 433 ps on the placed design (own check) | 140 to 385 ps (own check) |
+| About 50,000 instances and 10 SRAM macros | 51,617 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 63,615 placed cells | 52,600 after synthesis at 1.0 ns; 62,993 placed |
+| Coverage (sign-off bar: 90% of lines and branches) | 98.0% of lines, 97.3% of branches | the same |
+| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 80.0% | 93.3% and 80.0% (same RTL, same draw) |
+| DRC and LVS with no class of error beyond a stock block's | DRC passed on a draw of 98 of 486 windows; LVS traced the metal to every pin | the same |
+| Reset: no control output unknown after reset | 31 of 31 known on the RTL and the netlist (own four-state check) | the same |
 
 The IR figure is the drop that sign-off measured at the power of the power virus, scaled by
 1.25, since a static drop grows with the current. Power and IR are estimates, because the
 fakerams have typical-only views and no power model of their own beyond Liberty and the stated
 macro power. The block is flat, so the whole IR-drop limit is its own. The power virus is the
-heaviest workload: 47.9 mW against 40.9 mW for the sustained workload, with the same clock-tree
-power and a larger drop at the worst point of each rail. `make ir-maps` draws the maps of both
-(run 08's are in `runs/img/`).
+heaviest workload in both grades: 48.0 against 40.9 mW at 800 MHz and 60.5 against 50.4 mW at
+1 GHz for the sustained workload. `make ir-maps` draws the maps of both workloads (the 1 GHz
+grade's of run 11 are in `runs/img/`).
 
 Known weaknesses, none of which a sign-off check covers:
 
 - Two mutants of the main draw survive: a tag parity error while a scrub is pending, which no
   port can cause, and `l2_fill_ready` for the first beat of a sent miss during an open tag
-  update, which the interface document does not time. Four survive in the control draw.
+  update, which the interface document does not time. Four survive in the control draw. The
+  testbench is locked for the speed grade, so no case was added.
 - The bench's general check of ordering-replay causes accepts a report after any snoop, miss,
   store or writeback in the same set within 8 cycles, and it checks that the oldest of several
   flags is the one reported only in one directed case. Only the reset run starts the macros from
   random contents.
 - A favoured atomic whose fill is held does not overtake an older atomic that has not executed.
-- Of the 2,846 hold buffers, 981 pad input ports against registers clocked after the mean
-  arrival, and the route stage's repair still pads endpoints that meet its margin. Three hold
-  buffers sit on the worst setup path (see run 08).
+- About 900 hold buffers in each grade (counted on run 11's netlists) still pad input ports
+  against registers clocked after the mean arrival (hold external delay 0 counted from the
+  mean), now only on branches that can spare the setup, and the 800 MHz ECO round added 267 more
+  in `shift` for the same cause. The hold breakdown by cause was not redrawn for release 1.1.
+- The 1 GHz grade's worst setup paths start at west ports (`rob_flush_age`, `st_age`) with
+  21 to 39 ps to spare, and its hold margin is 4.0 ps (`shift`, at SS).
 - The Liberty models are for the functional mode and write the `cfg_` arcs against `clk`. The
-  root clock multiplexer is built from plain gates and is not glitch-free. The scan chain order
-  is not in the hand-off folder.
+  root clock multiplexer is built from plain gates and is not glitch-free. Both grades' views
+  carry the same file and cell names, so a view of the wrong grade would be read without
+  complaint.
 - The bump row at y = 175 um lies beyond the die's top edge and is left out of the IR sources,
   which is pessimistic.
 
 ## Delivery
 
 `make delivery RUN=NN` builds the hand-off folder `build/latina_lsu/delivery` after `make
-signoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner, SDC of each mode,
-the pin order, the scan chain order as DEF, the IR maps of the power virus and the sustained
-workload, and a manifest with sizes, SHA-256, commit, run and sign-off verdicts. `make check-delivery` reads each view back in
-the tool that consumes it, and `make check-delivery-bad` shows that check failing on bad inputs.
-The integration notes (`doc/integration.rst`) cover the outline and pins, boundary timing,
-clocks, resets, test, power, the macros and the views.
+signoff`, and `make delivery GRADE=1ghz RUN=NN` the 1 GHz grade's
+`build/latina_lsu_1ghz/delivery`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each
+corner, SDC of each mode, the pin order, the scan chain order as DEF, the IR maps of the power
+virus and the sustained workload, and a manifest with sizes, SHA-256, commit, run and sign-off
+verdicts. `make check-delivery` reads each view back in the tool that consumes it, and `make
+check-delivery-bad` shows that check failing on bad inputs. The integration notes
+(`doc/integration.rst`) cover the outline and pins, boundary timing, clocks, resets, test,
+power, the macros, the views and what differs in the 1 GHz grade.
 
 ## Building
 
 Everything is built by `make` from this checkout and the installed tools. The results go to
-`build/` (a plain folder, or a link to a cache folder).
+`build/` (a plain folder, or a link to a cache folder). Every target builds the 800 MHz grade in
+`build/latina_lsu/`, and with `GRADE=1ghz` the 1 GHz grade in `build/latina_lsu_1ghz/`.
 
 | Target | What it does |
 | --- | --- |
-| `make ci` | the test command: lock comparison, design, bench, mutant and coverage checks, the four-state reset check, synthesis, floorplan and placement, the floorplan and scan target check with its bad cases, the scan shift on the placed netlist, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed DEF |
+| `make ci` | the test command: lock comparison, design, bench, mutant and coverage checks, the four-state reset check, synthesis, floorplan and placement, the floorplan, scan and scan enable target checks with their bad cases, the scan shift on the placed netlist, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed DEF; beside it, for the 1 GHz grade, the bench, placement, floorplan check, equivalence and early sign-off run |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage; each stage redoes only when its inputs' content changes |
 | `make eco` | the ECO round on the routed database: timing repair, buffers at bare ports, faster clock buffers for late registers |
 | `make views` | hand-off views from the database after the ECO round: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, pin order |
 | `make signoff` | the whole flow to GDS with the ECO round and views, the project's own checks, the sign-off command, then the sustained-workload IR run and the IR maps |
 | `make scan-shift`, `reset-x-check`, `check-clock`, `check-floorplan` | the project's own checks, each with a `-bad` target that shows it failing on a bad case |
-| `make delivery RUN=NN`, `check-delivery` | the hand-off folder with its manifest, and the read-back check of its views |
+| `make delivery RUN=NN`, `check-delivery` | the hand-off folder with its manifest and scan chain order, and the read-back check of its views |
 | `make hold-breakdown` | hold buffers of the clock tree and route stages by mode, corner, endpoint kind and cause |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `make equivalence` | both equivalence proofs of the flow |
@@ -127,9 +141,9 @@ from `$FLOW_HOME/platforms/asap7` at run time.
 | `rtl/` | SystemVerilog RTL, one module per file; top `latina_lsu` |
 | `model/` | reference model used by the bench, own fakeram models, Murphi protocol models |
 | `tb/` | self-checking top-level testbench (twelve runs), scan shift and four-state reset testbenches, and the list of open items |
-| `constraints/` | SDC of the modes `func`, `shift` and `capture` |
+| `constraints/` | SDC of the modes `func`, `shift` and `capture`, with every budget a fraction of the core period; `constraints/1ghz/` sets the 1 GHz grade's period |
 | `flow/latina_lsu/` | floorplan, power grid, scan, placement, clock tree, routing, final, ECO and view scripts |
-| `scripts/` | own checks: floorplan and scan targets, Vt mix, clock lead and macro hold, scan chain expectations, IR maps, bump sources, the hand-off check, the hold breakdown |
+| `scripts/` | own checks: floorplan and scan targets, scan enable insertion, Vt mix, clock lead and macro hold, scan chain expectations, IR maps, bump sources, the hand-off check and scan chain DEF, the hold breakdown |
 | `tools/` | everything that names the tools: make includes, synthesis script, layout hooks, equivalence jobs |
 | `signoff/` | sign-off configurations and the locked limits of both grades |
 | `runs/` | run table, a record of each run that decided something, the sign-off figures (`signoff.csv`) |
