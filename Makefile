@@ -54,7 +54,7 @@ include delivery.mk
 
 .PHONY: synth floorplan place place-image check-floorplan check-floorplan-bad check-clock check-clock-bad
 .PHONY: equivalence equivalence-synth equivalence-place
-.PHONY: bench early signoff ci clean
+.PHONY: bench early signoff ci clean hold-buffers
 .PHONY: reset-x-check reset-x-check-bad
 .PHONY: scan-shift scan-shift-bad
 
@@ -169,6 +169,13 @@ bench:
 
 early: $(BUILD)/place/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
+
+# Hold buffers of the layout after the ECO round by cause, and by the stage that added them
+ASAP7_LEF := $(PLATFORM_DIR)/lef
+hold-buffers: $(BUILD)/eco/done
+	python3 scripts/hold_buffers.py $(BUILD)/eco/$(DESIGN).def --stage cts=$(BUILD)/cts/$(DESIGN).def \
+	  --stage route=$(BUILD)/route/$(DESIGN).def --label eco --lef '$(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef' \
+	  --lef $(ASAP7_LEF)/fakeram_256x128.lef --lef $(ASAP7_LEF)/fakeram7_64x256.lef | tee $(BUILD)/eco/hold_buffers.rpt
 
 # The whole sign-off: the layout to GDS with its ECO round and views, the project's own checks, the command, and
 # the IR maps of both workloads, which are drawn whatever the command's verdict. SIGNOFF_FLAGS=--record renews
