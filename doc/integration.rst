@@ -622,14 +622,14 @@ None of these is covered by a sign-off check.
   update, which the interface document does not time. Four survive in the control draw.
 * The bench checks the causes of ordering replays loosely, and checks that the oldest of
   several flags is reported only in one directed case.
-* Run 12 has 2,963 hold buffers, 267 of them added by the ECO round in ``shift``, and they have
-  not been broken down by cause. Of run 08's 2,846, 981 padded input ports against registers
-  clocked after the mean arrival.
+* Run 12 has 2,963 hold buffers. Counted by cause (run 13), 1,121 pad input ports against
+  registers clocked after the mean arrival, 699 serve shift and none a macro input.
 * The Liberty models are for the functional mode and write the ``cfg_`` arcs against ``clk``,
   and the root clock multiplexer is not glitch-free.
 * The views of both grades carry the same file, cell and library names, so a view taken from
   the wrong grade's folder is caught only where it fails to match the netlist. A Liberty model
   or the mode constraints of the other grade would be read without complaint.
-* The 1 GHz grade's 2,303 hold buffers (run 11) have not been broken down by cause.
+* Of the 1 GHz grade's 2,303 hold buffers (run 11), 1,070 pad input ports and 482 serve shift
+  (run 13).
 * The bump row at y = 175 um lies beyond the die's top edge and is left out of the IR sources,
   which is pessimistic.

@@ -85,8 +85,11 @@ Known weaknesses, none of which a sign-off check covers:
 - A favoured atomic whose fill is held does not overtake an older atomic that has not executed.
 - About 900 hold buffers in each grade (counted on run 11's netlists) still pad input ports
   against registers clocked after the mean arrival (hold external delay 0 counted from the
-  mean), now only on branches that can spare the setup, and the 800 MHz ECO round added 267 more
-  in `shift` for the same cause. The hold breakdown by cause was not redrawn for release 1.1.
+  mean), now only on branches that can spare the setup. Counted by cause on the released layouts
+  (run 13), input ports take 1,121 of 2,963 hold buffers at 800 MHz and 1,070 of 2,303 at 1 GHz.
+- The DRC deck judges a sample of the die's windows: over the release draw and four further draws
+  (run 13) it found nothing in 213 (800 MHz) and 216 (1 GHz) of the 486 windows, and the rest were
+  not judged.
 - The 1 GHz grade's worst setup paths start at west ports (`rob_flush_age`, `st_age`) with
   21 to 39 ps to spare, and its hold margin is 4.0 ps (`shift`, at SS).
 - The Liberty models are for the functional mode and write the `cfg_` arcs against `clk`. The
@@ -124,6 +127,7 @@ Everything is built by `make` from this checkout and the installed tools. The re
 | `make scan-shift`, `reset-x-check`, `check-clock`, `check-floorplan` | the project's own checks, each with a `-bad` target that shows it failing on a bad case |
 | `make delivery RUN=NN`, `check-delivery` | the hand-off folder with its manifest and scan chain order, and the read-back check of its views |
 | `make hold-breakdown` | hold buffers of the clock tree and route stages by mode, corner, endpoint kind and cause |
+| `make hold-buffers` | hold buffers of the layout after the ECO round by cause and by the stage that added them |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `make equivalence` | both equivalence proofs of the flow |
 
