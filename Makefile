@@ -9,6 +9,9 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 LIMITS := signoff/$(LEVEL).limits.toml
 SDC_DIR := constraints$(if $(GRADE),/$(GRADE))
 
+# The grade's name in the hand-off files and libraries; the cell stays latina_lsu in both grades
+GRADE_NAME := $(if $(GRADE),$(GRADE),800mhz)
+
 # Targets that differ by grade: the 1 GHz grade's cells are held to 10% over release 1.0's placed
 # standard-cell area (8,827.9 um2) in the same outline, and each grade's scan_en tree to its insertion target
 ifeq ($(GRADE),1ghz)
@@ -51,6 +54,7 @@ include tools/sim.mk
 include tools/reset_check.mk
 include model/protocol/model.mk
 include delivery.mk
+include models.mk
 
 .PHONY: synth floorplan place place-image check-floorplan check-floorplan-bad check-clock check-clock-bad
 .PHONY: equivalence equivalence-synth equivalence-place

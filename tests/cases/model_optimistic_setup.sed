@@ -1,0 +1,4 @@
+# Setup of rob_flush_age[2] at the clk pin turned negative, every table entry
+/pin("rob_flush_age\[2\]")/,/^    }/{
+  /setup_rising/,/^      }/s/\([",]\)\([0-9]\)/\1-\2/g
+}
