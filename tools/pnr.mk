@@ -119,27 +119,40 @@ $(BUILD)/eco/done: $(BUILD)/final/done \
 
 $(addprefix $(BUILD)/eco/,$(LAYOUT_RESULTS)): $(BUILD)/eco/done ;
 
-# Hand-off views from the database after the ECO round: Liberty and SPEF in a session a corner, from constraints without
-# the driving cells; the constraints of each mode; the abstract, netlist and pin order
+# Hand-off views from the database after the ECO round: a Liberty model for each mode and corner in a session of
+# its own, from constraints without the driving cells, and each corner's SPEF from its functional session; the
+# context file of each mode for the models; the constraints of each mode; the abstract, netlist and pin order.
+# Two sessions run at a time, on two threads each.
 VIEWS_FLOW := $(addprefix flow/latina_lsu/,setup.tcl corners.tcl views.tcl)
 VIEW_CORNERS := SS TT FF
 VIEWS_DIR := $(BUILD)/views
-view_run = LAYOUT_DIR=$(BUILD) LAYOUT_OUT=$(VIEWS_DIR) laypnr -threads $(PNR_THREADS) -exit flow/latina_lsu/views.tcl
+VIEW_THREADS := 2
+VIEW_SESSIONS := 2
+CONTEXT_TEMPLATES := $(foreach mode,$(ECO_MODES),constraints/context/$(mode).sdc)
+view_run = LAYOUT_DIR=$(BUILD) LAYOUT_OUT=$(VIEWS_DIR) VIEW_GRADE=$(GRADE_NAME) \
+	laypnr -threads $(VIEW_THREADS) -exit flow/latina_lsu/views.tcl
+view_session = mode=$$1; corner=$$2; log=$(VIEWS_DIR)/logs/$$mode$${corner:+_$$corner}.log; \
+	if [ -n "$$corner" ]; then sdc=$(VIEWS_DIR)/$(SDC_DIR)/$$mode.sdc; else sdc=$(SDC_DIR)/$$mode.sdc; fi; \
+	VIEW_CORNER=$$corner LAYOUT_SDC=$$sdc $(view_run) > $$log 2>&1 \
+	  || { grep -E "^(Error|\[ERROR)" $$log | tail -20; exit 1; }
+view_sessions = xargs -P $(VIEW_SESSIONS) -L 1 bash -c '$(view_session)' views
 
 views: $(VIEWS_DIR)/done
 
 $(VIEWS_DIR)/done: $(BUILD)/eco/done \
-    $(call content_stamp,views,$(VIEWS_FLOW) $(CONSTRAINTS),$(PNR_VERSION) $(PNR_THREADS))
+    $(call content_stamp,views,$(VIEWS_FLOW) $(CONSTRAINTS) $(CONTEXT_TEMPLATES) scripts/check_models.py,$(PNR_VERSION) $(VIEW_THREADS) $(GRADE_NAME))
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/$(SDC_DIR)
 	for file in $(CONSTRAINTS); do grep -v '^ *set_driving_cell' $$file > $(VIEWS_DIR)/$$file; done
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner LAYOUT_SDC=$(VIEWS_DIR)/$(SDC_DIR)/func.sdc $(view_run) > $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
-	    || { grep -E '^(Error|\[ERROR)' $(VIEWS_DIR)/logs/$$corner.log | tail -20; exit 1; }; \
-	done
+	printf 'func %s\n' $(VIEW_CORNERS) | $(view_sessions)
+	printf '%s\n' $(foreach mode,$(filter-out func,$(ECO_MODES)),$(foreach corner,$(VIEW_CORNERS),"$(mode) $(corner)")) \
+	  $(ECO_MODES) | $(view_sessions)
+	period=$$(sed -n 's/^create_clock -name clk -period \([0-9.]*\) .*/\1/p' $(VIEWS_DIR)/$(DESIGN)_func.sdc); \
+	test -n "$$period"; \
 	for mode in $(ECO_MODES); do \
-	  LAYOUT_SDC=$(SDC_DIR)/$$mode.sdc $(view_run) > $(VIEWS_DIR)/logs/$$mode.log 2>&1 \
-	    || { grep -E '^(Error|\[ERROR)' $(VIEWS_DIR)/logs/$$mode.log | tail -20; exit 1; }; \
+	  python3 scripts/check_models.py context constraints/context/$$mode.sdc --grade $(GRADE_NAME) --period "$$period" \
+	    --models $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(GRADE_NAME)_$${mode}_$(corner).lib) \
+	    --netlist $(VIEWS_DIR)/$(DESIGN).v -o $(VIEWS_DIR)/$(DESIGN)_$(GRADE_NAME)_$${mode}_context.sdc; \
 	done
 	grep -h '^views:' $(VIEWS_DIR)/logs/*.log
 	touch $@
