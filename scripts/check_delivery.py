@@ -23,7 +23,12 @@ WORKLOADS = ("power_virus", "sustained_workload")
 SUPPLY_NETS = ("VDD", "VSS")
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 VIEW_SCRIPT = os.path.join(SCRIPTS, "delivery_views.tcl")
-SECTIONS = ("manifest", "lef", "liberty", "netlist", "sdc", "spef", "gds", "pins", "scan", "maps")
+SECTIONS = ("grade", "manifest", "names", "lef", "shared", "liberty", "netlist", "sdc", "spef", "gds", "pins",
+            "scan", "maps")
+
+# Speed grades, and a grade as it stands in a file or library name (800mhz, 1ghz)
+GRADES = ("800mhz", "1ghz")
+GRADE_WORD = re.compile(r"(?<![0-9a-z])(\d+(?:p\d+)?[mg]hz)(?![0-9a-z])", re.IGNORECASE)
 
 # Nominal voltage and temperature of each corner's Liberty model
 OPERATING_POINTS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
@@ -34,15 +39,55 @@ MACRO = re.compile(r"^fakeram")
 
 TOOL_MESSAGE = re.compile(r"^\s*(\[(WARNING|ERROR)\b|(Warning|Error)\b)")
 PIN_EDGES = ("west", "north", "east", "south")
+MOST_SHOWN = 40
 
 
-def view_names(design):
-    names = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}_pins.txt", f"{design}_scan.def"]
-    names += [f"{design}_{corner}.lib" for corner in CORNERS]
-    names += [f"{design}_{corner}.spef" for corner in CORNERS]
-    names += [f"{design}_{mode}.sdc" for mode in MODES]
-    names += [f"ir_maps/{workload}_{net}.png" for workload in WORKLOADS for net in SUPPLY_NETS]
-    return names
+class Views:
+    """File names of one grade's hand-off folder: the abstract and the pin order are shared by the grades, and
+    every other view carries the grade after the design's name."""
+
+    def __init__(self, design, grade):
+        self.design = design
+        self.grade = grade
+        self.prefix = f"{design}_{grade}"
+        self.lef = f"{design}.lef"
+        self.pins = f"{design}_pins.txt"
+        self.shared = (self.lef, self.pins)
+        self.gds = f"{self.prefix}.gds"
+        self.netlist = f"{self.prefix}.v"
+        self.scan = f"{self.prefix}_scan.def"
+
+    def model(self, mode, corner):
+        return f"{self.prefix}_{mode}_{corner}.lib"
+
+    def context(self, mode):
+        return f"{self.prefix}_{mode}_context.sdc"
+
+    def spef(self, corner):
+        return f"{self.prefix}_{corner}.spef"
+
+    def sdc(self, mode):
+        return f"{self.prefix}_{mode}.sdc"
+
+    def map(self, workload, net):
+        return f"ir_maps/{self.prefix}_{workload}_{net}.png"
+
+    def names(self):
+        names = [self.gds, self.lef, self.netlist, self.pins, self.scan]
+        names += [self.model(mode, corner) for mode in MODES for corner in CORNERS]
+        names += [self.context(mode) for mode in MODES]
+        names += [self.spef(corner) for corner in CORNERS]
+        names += [self.sdc(mode) for mode in MODES]
+        names += [self.map(workload, net) for workload in WORKLOADS for net in SUPPLY_NETS]
+        return names
+
+
+def grade_words(name):
+    return [word.lower() for word in GRADE_WORD.findall(name)]
+
+
+def other_grade(grade):
+    return next(name for name in GRADES if name != grade)
 
 
 def sha256(path):
@@ -53,12 +98,42 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# Grade
+
+def check_grade(grade, level, config_file):
+    """The grade as its own sign-off configuration has it: the level that it signs off and the period of clk."""
+    found = re.fullmatch(r"(\d+(?:p\d+)?)(mhz|ghz)", grade)
+    if not found:
+        return [f"'{grade}' is no grade name such as 800mhz or 1ghz"], ""
+    try:
+        with open(config_file, "rb") as text:
+            config = tomllib.load(text)
+        with open(config["include"], "rb") as text:
+            limits = tomllib.load(text)
+        period = next(clock["period_ns"] for clock in limits["timing"]["clock"] if clock["name"][0] == "clk")
+    except (OSError, KeyError, StopIteration, tomllib.TOMLDecodeError) as error:
+        return [f"{config_file} and its limits give no period of clk: {error!r}"], ""
+
+    problems = []
+    megahertz = float(found.group(1).replace("p", ".")) * (1000 if found.group(2) == "ghz" else 1)
+    if abs(1000 / period - megahertz) > 0.5:
+        problems.append(f"the grade {grade} runs at {megahertz:g} MHz, but {config_file} clocks clk at {period:g} ns "
+                        f"({1000 / period:g} MHz)")
+    if os.path.splitext(os.path.basename(config_file))[0] != level:
+        problems.append(f"{config_file} is not the configuration of level {level}")
+    layout = config.get("files", {}).get("def", "")
+    if f"/{level}/" not in f"/{layout}":
+        problems.append(f"{config_file} signs off {layout or 'no layout'}, which is not of level {level}")
+    return problems, f"{grade}, level {level}, clk at {period:g} ns in {config_file}"
+
+
 # Manifest
 
 def write_manifest(args):
-    problems = []
+    views = Views(args.design, args.grade)
+    problems, _ = check_grade(args.grade, args.level, args.config)
     entries = []
-    for name in view_names(args.design):
+    for name in views.names():
         path = os.path.join(args.folder, name)
         if not os.path.isfile(path):
             problems.append(f"{name} is missing")
@@ -68,7 +143,7 @@ def write_manifest(args):
     # The sign-off runs behind the IR maps must have read the layout that is handed off
     runs = []
     def_hash = sha256(args.def_file) if args.def_file else None
-    gds_file = os.path.join(args.folder, f"{args.design}.gds")
+    gds_file = os.path.join(args.folder, views.gds)
     gds_hash = sha256(gds_file) if os.path.isfile(gds_file) else None
     for run in args.signoff:
         report_file = os.path.join(run, "report.json")
@@ -97,31 +172,38 @@ def write_manifest(args):
     if problems:
         return 1
 
-    manifest = {"design": args.design, "run": args.run, "commit": args.commit, "signoff": runs, "files": entries}
+    manifest = {"design": args.design, "grade": args.grade, "level": args.level, "run": args.run,
+                "commit": args.commit, "signoff": runs, "files": entries}
     with open(os.path.join(args.folder, "manifest.json"), "w") as out:
         json.dump(manifest, out, indent=2)
         out.write("\n")
-    print(f"manifest: {len(entries)} files of run {args.run}, commit {args.commit}")
+    print(f"manifest: {len(entries)} files of the {args.grade} grade, run {args.run}, commit {args.commit}")
     return 0
 
 
-def check_manifest(folder, design):
-    path = os.path.join(folder, "manifest.json")
+def check_manifest(path, folder, views, level):
     try:
         with open(path) as text:
             manifest = json.load(text)
     except (OSError, ValueError) as error:
         return [f"manifest.json can't be read: {error}"], ""
     problems = []
-    for key in ("design", "run", "commit", "files"):
+    for key in ("design", "grade", "level", "run", "commit", "signoff", "files"):
         if key not in manifest:
             problems.append(f"manifest.json has no '{key}'")
     if problems:
         return problems, ""
-    if manifest["design"] != design:
-        problems.append(f"manifest.json names design {manifest['design']}, not {design}")
+    if manifest["design"] != views.design:
+        problems.append(f"manifest.json names design {manifest['design']}, not {views.design}")
+    if manifest["grade"] != views.grade:
+        problems.append(f"manifest.json names the grade {manifest['grade']}, not {views.grade}")
+    if manifest["level"] != level:
+        problems.append(f"manifest.json names the level {manifest['level']}, not {level}")
     if not re.fullmatch(r"[0-9a-f]{40}(-dirty)?", str(manifest["commit"])):
         problems.append(f"manifest.json names no commit ('{manifest['commit']}')")
+    for run in manifest["signoff"]:
+        if not {"run", "verdict"} <= set(run):
+            problems.append(f"manifest.json sign-off entry {run} lacks its run or verdict")
 
     listed = {}
     for entry in manifest["files"]:
@@ -134,7 +216,7 @@ def check_manifest(folder, design):
         for name in files:
             present.add(os.path.relpath(os.path.join(root, name), folder))
     present.discard("manifest.json")
-    for name in view_names(design):
+    for name in views.names():
         if name not in listed:
             problems.append(f"{name} is not in the manifest")
     for name in sorted(set(listed) | present):
@@ -143,18 +225,65 @@ def check_manifest(folder, design):
         elif name not in listed:
             problems.append(f"{name} is in the folder but not in the manifest")
         else:
-            path = os.path.join(folder, name)
-            if os.path.getsize(path) != listed[name]["bytes"]:
-                problems.append(f"{name} has {os.path.getsize(path)} bytes, the manifest {listed[name]['bytes']}")
-            elif sha256(path) != listed[name]["sha256"]:
+            file = os.path.join(folder, name)
+            if os.path.getsize(file) != listed[name]["bytes"]:
+                problems.append(f"{name} has {os.path.getsize(file)} bytes, the manifest {listed[name]['bytes']}")
+            elif sha256(file) != listed[name]["sha256"]:
                 problems.append(f"{name} differs from its sha256 in the manifest")
-    detail = f"{len(listed)} files of run {manifest['run']}, commit {manifest['commit']}"
+    verdicts = ", ".join(str(run["verdict"]) for run in manifest["signoff"] if "verdict" in run) or "none"
+    detail = (f"{len(listed)} files of the {manifest['grade']} grade, run {manifest['run']}, commit "
+              f"{manifest['commit']}, sign-off verdicts {verdicts}")
     return problems, detail
+
+
+# Names
+
+def check_names(folder, views):
+    """Every file of the folder named for this grade, apart from the shared abstract and pin order."""
+    problems = []
+    count = 0
+    for root, _, files in os.walk(folder):
+        for file in files:
+            name = os.path.relpath(os.path.join(root, file), folder)
+            if name == "manifest.json":
+                continue
+            count += 1
+            words = grade_words(os.path.basename(name))
+            others = sorted(set(words) - {views.grade})
+            if others:
+                problems.append(f"{name} is named for the grade {others[0]}, not {views.grade}")
+            elif name in views.shared:
+                continue
+            elif not words:
+                problems.append(f"{name} is a view of one grade, but its name carries no grade")
+            elif not re.match(re.escape(views.prefix) + r"[_.]", os.path.basename(name)):
+                problems.append(f"{name} does not begin with {views.prefix}")
+    detail = f"{count} files, all but {' and '.join(views.shared)} named for the {views.grade} grade"
+    return problems, detail
+
+
+def check_shared(folder, paths, views, other):
+    """The abstract and the pin order byte for byte as in the other grade's folder, where that folder is there."""
+    if not other or not os.path.isdir(other):
+        return [], f"no folder of the other grade at {other or '(none given)'}, not compared"
+    problems = []
+    compared = []
+    for name in views.shared:
+        theirs = os.path.join(other, name)
+        if not os.path.isfile(theirs):
+            problems.append(f"{other} holds no {name}")
+        elif not os.path.isfile(paths[name]):
+            continue
+        elif sha256(theirs) != sha256(paths[name]):
+            problems.append(f"{name} differs from the one in {other}")
+        else:
+            compared.append(name)
+    return problems, f"{' and '.join(compared)} byte for byte as in {other}"
 
 
 # Tools
 
-def run_tool(command, environment, log_file, timeout, kit_marker):
+def run_tool(command, environment, log_file, timeout, kit_marker, judged=True):
     """Problems of one tool session: a failure to start or finish, and every warning or error it printed."""
     try:
         result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=timeout)
@@ -167,14 +296,14 @@ def run_tool(command, environment, log_file, timeout, kit_marker):
         log.write(text)
 
     problems = []
-    judged = not kit_marker
+    kit_read = not kit_marker
     job = environment.get("DELIVERY_JOB", "")
     for line in text.splitlines():
         if line.startswith("delivery: kit read"):
-            judged = True
+            kit_read = True
         elif line.startswith("delivery: error"):
             problems.append(line[len("delivery: error "):])
-        elif TOOL_MESSAGE.match(line) and (judged or re.search(r"error", line, re.IGNORECASE)):
+        elif judged and TOOL_MESSAGE.match(line) and (kit_read or re.search(r"error", line, re.IGNORECASE)):
             problems.append(line.strip())
     if result.returncode != 0:
         problems.append(f"{command[0]} stopped with status {result.returncode} (see {log_file})")
@@ -189,7 +318,7 @@ class Session:
         self.work = args.work
         os.makedirs(self.work, exist_ok=True)
 
-    def job(self, name, tool="sta", label=None, **files):
+    def job(self, name, tool="sta", label=None, judged=True, **files):
         label = label or name
         out = os.path.join(self.work, f"{label}.txt")
         if os.path.exists(out):
@@ -198,7 +327,8 @@ class Session:
         environment.update({f"DELIVERY_{key.upper()}": value for key, value in files.items()})
         command = [tool, "-no_splash", "-exit", VIEW_SCRIPT]
         log_file = os.path.join(self.work, f"{label}.log")
-        problems = run_tool(command, environment, log_file, self.args.timeout, kit_marker=name != "liberty")
+        problems = run_tool(command, environment, log_file, self.args.timeout,
+                            kit_marker=name not in ("liberty", "guard"), judged=judged)
         return label, problems
 
 
@@ -263,25 +393,79 @@ def compare_ports(what, ports, netlist_ports):
     return problems
 
 
-def check_liberty(folder, design, records, netlist_ports):
+def check_model(path, views, mode, corner, records, netlist_ports):
+    """One model: its library named for the grade, mode and corner, the one cell, the corner's operating point
+    and the netlist's ports."""
+    name = views.model(mode, corner)
+    library = os.path.splitext(name)[0]
     problems = []
+    with open(path, errors="replace") as text:
+        head = text.read(4096)
+    voltage = re.search(r"nom_voltage\s*:\s*([0-9.]+)", head)
+    temperature = re.search(r"nom_temperature\s*:\s*(-?[0-9.]+)", head)
+    if not voltage or not temperature:
+        problems.append(f"{name} states no nominal voltage or temperature")
+    elif (float(voltage.group(1)), float(temperature.group(1))) != OPERATING_POINTS[corner]:
+        problems.append(f"{name} is at {voltage.group(1)} V and {temperature.group(1)} C, which is not the "
+                        f"{corner} corner")
+    if records is None:
+        return problems + [f"the timer wrote no record of {name}"]
+
+    libraries = [record[1] for record in records if record[0] == "library"]
+    cells = [record[2] for record in records if record[0] == "cell"]
+    for found in libraries:
+        others = sorted(set(grade_words(found)) - {views.grade})
+        if others:
+            problems.append(f"{name} holds library {found}, which names the grade {others[0]}, not {views.grade}")
+        elif found != library:
+            problems.append(f"{name} holds library {found}, not {library}")
+    if not libraries:
+        problems.append(f"{name} holds no library")
+    if cells != [views.design]:
+        problems.append(f"{name} holds the cells {', '.join(cells) or 'none'}, not only {views.design}")
+
+    # Bus pins come with their bits, and the bits are what the netlist names
     buses = {re.sub(r"\[\d+\]$", "", port) for port in netlist_ports if port.endswith("]")}
-    for corner in CORNERS:
-        name = f"{design}_{corner}.lib"
-        with open(os.path.join(folder, name), errors="replace") as text:
-            head = text.read(4096)
-        voltage = re.search(r"nom_voltage\s*:\s*([0-9.]+)", head)
-        temperature = re.search(r"nom_temperature\s*:\s*(-?[0-9.]+)", head)
-        if not voltage or not temperature:
-            problems.append(f"{name} states no nominal voltage or temperature")
-        elif (float(voltage.group(1)), float(temperature.group(1))) != OPERATING_POINTS[corner]:
-            problems.append(f"{name} is at {voltage.group(1)} V and {temperature.group(1)} C, which is not the "
-                            f"{corner} corner")
-        # Bus pins come with their bits, and the bits are what the netlist names
-        pins = {record[2]: record[3] for record in records if record[1] == corner}
-        bits = {pin: direction for pin, direction in pins.items() if pin not in buses}
-        problems += compare_ports(name, bits, netlist_ports)
+    pins = {record[1]: record[2] for record in records if record[0] == "pin" and record[1] not in buses}
+    problems += compare_ports(name, pins, netlist_ports)
     return problems
+
+
+def foreign_model(path, library, out):
+    """A copy of a model with its library renamed, for a context file to refuse."""
+    with open(path, errors="replace") as text:
+        model = text.read()
+    found = re.search(r"^\s*library\s*\(\s*\"?([^)\"\s]+)\"?\s*\)", model, re.MULTILINE)
+    if not found:
+        return False
+    with open(out, "w") as copy:
+        copy.write(model[:found.start(1)] + library + model[found.end(1):])
+    return True
+
+
+def write_wrapper(ports, design, path):
+    """Chip-level stand-in: a module that passes every port of the block through under the same name."""
+    buses = {}
+    for name, direction in ports.items():
+        found = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, bit = (found.group(1), int(found.group(2))) if found else (name, None)
+        buses.setdefault(base, (direction, []))[1].append(bit)
+    declarations = []
+    for base, (direction, bits) in buses.items():
+        width = f"[{max(bits)}:{min(bits)}] " if bits[0] is not None else ""
+        declarations.append(f"  {direction} {width}{base};")
+    connections = ",\n".join(f"    .{base}({base})" for base in buses)
+    with open(path, "w") as out:
+        out.write(f"module {design}_wrapper ({', '.join(buses)});\n" + "\n".join(declarations)
+                  + f"\n  {design} u_block (\n{connections}\n  );\nendmodule\n")
+
+
+def write_clocks(sdc, path):
+    """The clocks that a mode's constraints create at the block's ports, as the chip brings them to its pins."""
+    with open(sdc) as text, open(path, "w") as out:
+        lines = [line for line in text if line.startswith("create_clock") and "[get_ports" in line]
+        out.writelines(lines)
+    return len(lines)
 
 
 def check_gds(census, lef_size, netlist_cells, design):
@@ -357,17 +541,16 @@ def check_pins(path, netlist_ports, lef_size, lef_pins):
     return problems
 
 
-def check_scan(path, netlist, record_file, tool_records, design):
+def check_scan(path, netlist, unparsed, record_file, tool_records, design):
     """The chain order: DEF SCANCHAINS read alike by the database, in the netlist's SI order, of the record's lengths."""
     name, chains, problems = scan_def.read_def(path)
     if not chains:
         return problems, ""
     if name != design:
         problems.append(f"the scan DEF is of design {name}, not {design}")
-    try:
-        ports, instances, assigned = scan_def.read_netlist(netlist)
-    except (OSError, ValueError) as error:
-        return problems + [f"the netlist can't be read: {error}"], ""
+    if netlist is None:
+        return problems + [unparsed], ""
+    ports, instances, assigned = netlist
     traced, found = scan_def.trace_chains(ports, instances, assigned)
     problems += [f"the netlist: {problem}" for problem in found]
     problems += scan_def.compare_def(chains, traced, instances)
@@ -479,19 +662,24 @@ def read_gds(path, work, timeout):
 
 def check(args):
     folder = args.folder
-    design = args.design
+    views = Views(args.design, args.grade)
+    design = views.design
     sections = args.only.split(",") if args.only else list(SECTIONS)
     unknown = [name for name in sections if name not in SECTIONS]
     if unknown:
         print(f"FAIL check: no section {', '.join(unknown)}")
         return 1
-    paths = {name: os.path.join(folder, name) for name in view_names(design)}
+    paths = {name: os.path.join(folder, name) for name in views.names()}
+    manifest = os.path.join(folder, "manifest.json")
     for replacement in args.replace:
         name, _, path = replacement.partition("=")
-        if name not in paths or not path:
+        if name == "manifest.json" and path:
+            manifest = path
+        elif name not in paths or not path:
             print(f"FAIL check: --replace {replacement} names no view")
             return 1
-        paths[name] = path
+        else:
+            paths[name] = path
 
     results = []
 
@@ -501,8 +689,11 @@ def check(args):
     if not os.path.isdir(folder):
         print(f"FAIL check: {folder} is no folder")
         return 1
+    record("grade", *check_grade(args.grade, args.level, args.config))
     if "manifest" in sections:
-        record("manifest", *check_manifest(folder, design))
+        record("manifest", *check_manifest(manifest, folder, views, args.level))
+    if "names" in sections:
+        record("names", *check_names(folder, views))
     missing = [name for name, path in paths.items() if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if missing:
         record("files", [f"{name} is missing or empty" for name in missing])
@@ -510,33 +701,71 @@ def check(args):
     def present(*names):
         return all(name not in missing for name in names)
 
-    # Tool sessions, two at a time
+    # Ports of the netlist as written, for the models and the chip-level stand-in that reads them
+    ports, parsed, unparsed = None, None, f"{views.netlist} is missing"
+    if any(name in sections for name in ("liberty", "scan")) and present(views.netlist):
+        try:
+            parsed = scan_def.read_netlist(paths[views.netlist])
+            ports = parsed[0]
+        except (OSError, ValueError) as error:
+            unparsed = f"the netlist can't be read: {error}"
     session = Session(args)
+    wrapper = os.path.join(args.work, "wrapper.v")
+    if ports:
+        write_wrapper(ports, design, wrapper)
+
+    # Tool sessions, two at a time
     jobs = []
-    need_netlist = any(name in sections for name in ("netlist", "liberty", "gds", "pins"))
+    need_netlist = any(name in sections for name in ("netlist", "gds", "pins"))
     need_lef = any(name in sections for name in ("lef", "gds", "pins"))
-    if need_netlist and present(f"{design}.v"):
-        jobs.append(dict(name="netlist", netlist=paths[f"{design}.v"]))
-    if need_lef and present(f"{design}.lef"):
-        jobs.append(dict(name="lef", tool="openroad", lef=paths[f"{design}.lef"]))
-    libraries = [f"{design}_{corner}.lib" for corner in CORNERS]
-    if "liberty" in sections and present(*libraries):
-        jobs.append(dict(name="liberty", liberty=" ".join(paths[name] for name in libraries)))
+    if need_netlist and present(views.netlist):
+        jobs.append(dict(name="netlist", netlist=paths[views.netlist]))
+    if need_lef and present(views.lef):
+        jobs.append(dict(name="lef", tool="openroad", lef=paths[views.lef]))
+
+    # Each model alone with its mode's context file on the stand-in, and the context file once more with the SS
+    # model renamed to the other grade, which it must refuse
+    context_problems = {}
+    for mode in MODES if "liberty" in sections else ():
+        needed = [views.sdc(mode), views.context(mode)] + [views.model(mode, corner) for corner in CORNERS]
+        absent = [name for name in needed if not present(name)]
+        if absent:
+            context_problems[mode] = [f"the models can't be read with their context without {', '.join(absent)}"]
+            continue
+        if not ports:
+            context_problems[mode] = [unparsed]
+            continue
+        clocks = os.path.join(args.work, f"clocks_{mode}.sdc")
+        if write_clocks(paths[views.sdc(mode)], clocks) == 0:
+            context_problems[mode] = [f"{views.sdc(mode)} creates no clock at a port"]
+            continue
+        context_problems[mode] = []
+        for corner in CORNERS:
+            jobs.append(dict(name="liberty", label=f"liberty_{mode}_{corner}", liberty=paths[views.model(mode, corner)],
+                             wrapper=wrapper, clocks=clocks, context=paths[views.context(mode)]))
+        foreign = os.path.join(args.work, f"foreign_{mode}_SS.lib")
+        library = f"{design}_{other_grade(views.grade)}_{mode}_SS"
+        if foreign_model(paths[views.model(mode, "SS")], library, foreign):
+            jobs.append(dict(name="guard", label=f"guard_{mode}", judged=False, liberty=foreign, wrapper=wrapper,
+                             clocks=clocks, context=paths[views.context(mode)]))
+        else:
+            context_problems[mode].append(f"{views.model(mode, 'SS')} names no library")
+
     for mode in MODES:
-        if "sdc" in sections and present(f"{design}.v", f"{design}_{mode}.sdc"):
-            jobs.append(dict(name="sdc", label=f"sdc_{mode}", netlist=paths[f"{design}.v"],
-                             sdc=paths[f"{design}_{mode}.sdc"]))
-    spefs = [f"{design}_{corner}.spef" for corner in CORNERS]
-    if "spef" in sections and present(f"{design}.v", *spefs):
-        jobs.append(dict(name="spef", netlist=paths[f"{design}.v"], spef=" ".join(paths[name] for name in spefs)))
-    if "scan" in sections and present(f"{design}.v", f"{design}_scan.def"):
-        jobs.append(dict(name="scan", tool="openroad", netlist=paths[f"{design}.v"], scan=paths[f"{design}_scan.def"]))
+        if "sdc" in sections and present(views.netlist, views.sdc(mode)):
+            jobs.append(dict(name="sdc", label=f"sdc_{mode}", netlist=paths[views.netlist],
+                             sdc=paths[views.sdc(mode)]))
+    spefs = [views.spef(corner) for corner in CORNERS]
+    if "spef" in sections and present(views.netlist, *spefs):
+        jobs.append(dict(name="spef", netlist=paths[views.netlist], spef=" ".join(paths[name] for name in spefs)))
+    if "scan" in sections and present(views.netlist, views.scan):
+        jobs.append(dict(name="scan", tool="openroad", netlist=paths[views.netlist], scan=paths[views.scan]))
 
     outcomes = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(session.job, **job) for job in jobs]
-        if "gds" in sections and present(f"{design}.gds"):
-            census_future = pool.submit(read_gds, paths[f"{design}.gds"], args.work, args.timeout)
+        if "gds" in sections and present(views.gds):
+            census_future = pool.submit(read_gds, paths[views.gds], args.work, args.timeout)
         else:
             census_future = None
         for future in futures:
@@ -583,16 +812,23 @@ def check(args):
                 detail = f"{lef_size[1]} x {lef_size[2]} um, {len(lef_pins)} signal pins, {layers}"
             record("lef", problems, detail)
 
-    if "liberty" in sections and "liberty" in outcomes:
-        problems = list(outcomes["liberty"])
-        records = read_records(os.path.join(args.work, "liberty.txt"))
-        if records is None:
-            problems.append("the timer wrote no pin list of the models")
-        elif netlist_ports is None:
-            problems.append("the models can't be held to the netlist, which did not link")
-        else:
-            problems += check_liberty(folder, design, records, netlist_ports)
-        record("liberty", problems, f"{', '.join(CORNERS)} models read, ports as in the netlist")
+    if "shared" in sections:
+        record("shared", *check_shared(folder, paths, views, args.other))
+
+    for mode in context_problems:
+        problems = list(context_problems[mode])
+        if not problems:
+            for corner in CORNERS:
+                name = views.model(mode, corner)
+                problems += check_model(paths[name], views, mode, corner,
+                                        read_records(os.path.join(args.work, f"liberty_{mode}_{corner}.txt")), ports)
+                problems += outcomes[f"liberty_{mode}_{corner}"]
+            if f"guard_{mode}" in outcomes:
+                problems += [f"with library {design}_{other_grade(views.grade)}_{mode}_SS: {problem}"
+                             for problem in outcomes[f"guard_{mode}"]]
+        record(f"liberty/{mode}", problems,
+               f"{', '.join(CORNERS)} models of library {views.prefix}_{mode}_CORNER, ports as in the netlist, each "
+               f"read with {views.context(mode)} without a warning, which stops the timer on the other grade's library")
 
     for mode in MODES:
         if f"sdc_{mode}" in outcomes:
@@ -617,15 +853,15 @@ def check(args):
             problems.append("the GDS can't be held to the netlist, which did not link")
         record("gds", problems, detail)
 
-    if "pins" in sections and present(f"{design}_pins.txt"):
+    if "pins" in sections and present(views.pins):
         if netlist_ports is None or lef_size is None:
             record("pins", ["the pin order can't be held to the netlist and the abstract, which did not load"])
         else:
-            record("pins", check_pins(paths[f"{design}_pins.txt"], netlist_ports, lef_size, lef_pins),
+            record("pins", check_pins(paths[views.pins], netlist_ports, lef_size, lef_pins),
                    f"{len(netlist_ports)} ports, each once, on the edge, layer and place of its pin")
 
     if "scan" in outcomes:
-        problems, detail = check_scan(paths[f"{design}_scan.def"], paths[f"{design}.v"], args.chains,
+        problems, detail = check_scan(paths[views.scan], parsed, unparsed, args.chains,
                                       read_records(os.path.join(args.work, "scan.txt")), design)
         record("scan", outcomes["scan"] + problems, detail)
 
@@ -633,7 +869,7 @@ def check(args):
         problems = []
         for workload in WORKLOADS:
             for net in SUPPLY_NETS:
-                name = f"ir_maps/{workload}_{net}.png"
+                name = views.map(workload, net)
                 if present(name):
                     fault = check_png(paths[name])
                     if fault:
@@ -644,11 +880,13 @@ def check(args):
     for section, problems, detail in results:
         if problems:
             failed += 1
-            for problem in problems:
+            for problem in problems[:MOST_SHOWN]:
                 print(f"FAIL {section}: {problem}")
+            if len(problems) > MOST_SHOWN:
+                print(f"FAIL {section}: and {len(problems) - MOST_SHOWN} more (see {args.work})")
         else:
             print(f"PASS {section}: {detail}")
-    print(f"check-delivery: {len(results) - failed} passed, {failed} failed")
+    print(f"check-delivery of the {views.grade} grade: {len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
@@ -657,42 +895,61 @@ def check(args):
 def boundary(args):
     """Worst setup and clock-to-output of each port group in the SS model, and what is left for the neighbour."""
     folder = args.folder
-    design = args.design
+    views = Views(args.design, args.grade)
+    design = views.design
     session = Session(args)
     with open(args.limits, "rb") as text:
         limits = tomllib.load(text)
-    with open(os.path.join(args.signoff, "report.json")) as text:
-        figures = json.load(text)["figures"]
 
-    _, problems = session.job("netlist", netlist=os.path.join(folder, f"{design}.v"))
+    _, problems = session.job("netlist", netlist=os.path.join(folder, views.netlist))
     if problems:
         print("\n".join(f"FAIL netlist: {problem}" for problem in problems))
         return 1
     ports, _ = netlist_facts(read_records(os.path.join(args.work, "netlist.txt")))
 
-    # Wrapper that passes every port through, and the block's drivers and loads from its functional view
-    buses = {}
-    for name, direction in ports.items():
-        found = re.fullmatch(r"(\w+)\[(\d+)\]", name)
-        base, bit = (found.group(1), int(found.group(2))) if found else (name, None)
-        buses.setdefault(base, (direction, []))[1].append(bit)
-    declarations = []
-    for base, (direction, bits) in buses.items():
-        width = f"[{max(bits)}:{min(bits)}] " if bits[0] is not None else ""
-        declarations.append(f"  {direction} {width}{base};")
-    connections = ",\n".join(f"    .{base}({base})" for base in buses)
+    # Wrapper that passes every port through, the mode's clocks at its pins, and the block's drivers and loads
+    # from its functional view
     wrapper = os.path.join(args.work, "wrapper.v")
-    with open(wrapper, "w") as out:
-        out.write(f"module {design}_wrapper ({', '.join(buses)});\n" + "\n".join(declarations)
-                  + f"\n  {design} u_block (\n{connections}\n  );\nendmodule\n")
+    write_wrapper(ports, design, wrapper)
+    sdc_path = os.path.join(folder, views.sdc("func"))
+    clocks_path = os.path.join(args.work, "clocks.sdc")
+    if not write_clocks(sdc_path, clocks_path):
+        print(f"FAIL boundary: {views.sdc('func')} creates no clock at a port")
+        return 1
     environment = os.path.join(args.work, "environment.sdc")
-    with open(os.path.join(folder, f"{design}_func.sdc")) as sdc, open(environment, "w") as out:
-        out.writelines(line for line in sdc if line.startswith(("set_driving_cell", "set_load")))
+    setup = os.path.join(args.work, "setup.sdc")
+    references = {}
+    with open(sdc_path) as sdc, open(environment, "w") as out, open(setup, "w") as flat:
+        for line in sdc:
+            if line.startswith(("set_driving_cell", "set_load")):
+                out.write(line)
+            if line.startswith(("create_clock", "create_generated_clock", "set_propagated_clock", "set_case_analysis",
+                                "set_timing_derate", "set_driving_cell")):
+                flat.write(line)
+            found = re.match(r"set_input_delay \S+ -clock \[get_clocks \{(\w+)\}\] -max .*-reference_pin "
+                             r"\[get_pins \{(\S+)\}\]", line)
+            if found:
+                references.setdefault(found.group(1), found.group(2))
+    missing = [clock for clock in ("clk", "ctrl_clk") if clock not in references]
+    if missing:
+        print(f"FAIL boundary: {views.sdc('func')} gives no reference register for {', '.join(missing)}")
+        return 1
+
+    # Clock arrival at the reference registers, counted as sign-off counts the budgets
+    _, problems = session.job("reference", netlist=os.path.join(folder, views.netlist),
+                              spef=os.path.join(folder, views.spef("SS")), setup=setup,
+                              references=" ".join(f"{clock} {{{pin}}}" for clock, pin in references.items()))
+    if problems:
+        print("\n".join(f"FAIL reference: {problem}" for problem in problems))
+        return 1
+    arrivals = {record[1]: (record[2], float(record[3]), float(record[4]))
+                for record in read_records(os.path.join(args.work, "reference.txt"))}
 
     clocks = {clock["name"][0]: clock for clock in limits["timing"]["clock"]}
     core_period = clocks["clk"]["period_ns"] * 1000
-    _, problems = session.job("boundary", liberty=os.path.join(folder, f"{design}_SS.lib"), wrapper=wrapper,
-                                 environment=environment, period=str(core_period))
+    _, problems = session.job("boundary", liberty=os.path.join(folder, views.model("func", "SS")), wrapper=wrapper,
+                              clocks=clocks_path, context=os.path.join(folder, views.context("func")),
+                              environment=environment)
     if problems:
         print("\n".join(f"FAIL boundary: {problem}" for problem in problems))
         return 1
@@ -718,8 +975,9 @@ def boundary(args):
         if slack is None:
             row["untimed"] += 1
             continue
-        # The model relates every arc to clk, so a port's own figure is the core period less its slack
-        figure = core_period - slack
+        # The model relates every arc to clk, so a port's own figure is the core period less its slack, over the
+        # context file's two periods for the configuration port
+        figure = core_period * (2 if clock == "ctrl_clk" else 1) - slack
         if row["worst"] is None or figure > row["worst"][0]:
             row["worst"] = (figure, name)
 
@@ -729,22 +987,22 @@ def boundary(args):
         clock = clocks[row["clock"]]
         period = clock["period_ns"] * 1000
         uncertainty = clock["uncertainty_ns"][1] * 1000
-        latency = figures[f"clock_arrival_{row['clock']}_func_SS_ns"] * 1000
+        _, late, early = arrivals[row["clock"]]
         if row["worst"] is None:
             print(f"{label:<22} {direction:<6} {row['clock']:<8} {row['budget']:7.0f} {row['ports']:5d} not timed by the model")
             continue
         figure, name = row["worst"]
         if direction == "input":
-            left = period - uncertainty - figure - latency
+            left = period - uncertainty - figure - late
         else:
-            left = period - uncertainty - figure + latency
+            left = period - uncertainty - figure + early
         print(f"{label:<22} {direction:<6} {row['clock']:<8} {row['budget']:7.0f} {row['ports']:5d} {name:<20} "
               f"{figure:7.1f} {left:7.1f} {left - row['budget']:7.1f}"
               + (f"  ({row['untimed']} ports without arcs)" if row["untimed"] else ""))
-    print("figure: setup at the pin for inputs, clock-to-output for outputs, both from the clk pin, in ps at SS")
-    for clock in ("clk", "ctrl_clk"):
-        print(f"latency of {clock} at its registers, mean at SS: "
-              f"{figures[f'clock_arrival_{clock}_func_SS_ns'] * 1000:.1f} ps")
+    print("figure: setup at the pin for inputs, clock-to-output for outputs, both from the clk pin, in ps at SS,")
+    print("with the context file's derates")
+    for clock, (pin, late, early) in arrivals.items():
+        print(f"{clock} at its reference register {pin}: {late:.1f} ps late, {early:.1f} ps early at SS")
     return 0
 
 
@@ -765,10 +1023,10 @@ def main():
     reading.add_argument("--replace", action="append", default=[], metavar="VIEW=FILE",
                          help="check FILE in place of the folder's view VIEW")
     reading.add_argument("--chains", help="scan_chains.json of the clock tree stage, for the scan section")
+    reading.add_argument("--other", help="the other grade's hand-off folder, compared where it is there")
 
     timing = commands.add_parser("boundary", help="port figures of the SS model and the time left outside")
     timing.add_argument("folder")
-    timing.add_argument("--signoff", required=True, help="the sign-off run of the same layout")
     timing.add_argument("--limits", default=f"signoff/{DESIGN}.limits.toml")
 
     for command in (reading, timing):
@@ -781,6 +1039,10 @@ def main():
 
     for command in (manifest, reading, timing):
         command.add_argument("--design", default=DESIGN)
+        command.add_argument("--grade", required=True, choices=GRADES, help="the speed grade of the folder")
+    for command in (manifest, reading):
+        command.add_argument("--level", required=True, help="the grade's level, e.g. latina_lsu_1ghz")
+        command.add_argument("--config", required=True, help="the grade's sign-off configuration")
     args = parser.parse_args()
 
     if args.command == "gds-census":

@@ -75,19 +75,47 @@ proc run_job {job} {
     }
 
     liberty {
+      read_liberty $::env(DELIVERY_LIBERTY)
       set lines {}
-      foreach file $::env(DELIVERY_LIBERTY) {
-        read_liberty $file
-        set corner [lindex [split [file rootname [file tail $file]] _] end]
-        set library ${design}_$corner
-        if {[llength [get_libs -quiet $library]] == 0} {
-          error "[file tail $file] holds no library $library"
-        }
-        foreach pin [get_lib_pins $library/$design/*] {
-          lappend lines "pin $corner [get_name $pin] [get_property $pin direction]"
+      foreach lib [get_libs *] {
+        lappend lines "library [get_name $lib]"
+        foreach cell [get_lib_cells [get_name $lib]/*] {
+          lappend lines "cell [get_name $lib] [get_name $cell]"
         }
       }
+      foreach pin [get_lib_pins -quiet */$design/*] {
+        lappend lines "pin [get_name $pin] [get_property $pin direction]"
+      }
       write_lines $lines
+
+      # The model in the chip-level stand-in, with the mode's clocks at its pins and then its context file
+      read_verilog $::env(DELIVERY_WRAPPER)
+      link_design ${design}_wrapper
+      source $::env(DELIVERY_CLOCKS)
+      source $::env(DELIVERY_CONTEXT)
+      report_wns
+      report_tns
+    }
+
+    guard {
+      read_liberty $::env(DELIVERY_LIBERTY)
+      read_verilog $::env(DELIVERY_WRAPPER)
+      link_design ${design}_wrapper
+      source $::env(DELIVERY_CLOCKS)
+
+      # A context file that ends the session, rather than raising an error, stops the timer too
+      rename exit context_exit
+      proc exit {args} {
+        error "exit $args"
+      }
+      set stopped [catch {source $::env(DELIVERY_CONTEXT)} message]
+      rename exit {}
+      rename context_exit exit
+      set library [get_name [lindex [get_libs *] 0]]
+      if {!$stopped} {
+        error "[file tail $::env(DELIVERY_CONTEXT)] took library $library without stopping the timer"
+      }
+      puts "delivery: [file tail $::env(DELIVERY_CONTEXT)] stopped the timer on library $library: $message"
     }
 
     lef {
@@ -134,15 +162,17 @@ proc run_job {job} {
     }
 
     boundary {
-      # The model in a wrapper that passes every port through, with the block's drivers and loads and
-      # no external delay, so each port's slack is what a neighbour could use at the clock pin
+      # The model in a wrapper that passes every port through, with the block's drivers and loads, the mode's
+      # clocks and its context file, and no external delay, so each port's slack is what a neighbour could
+      # use at the clock pin
       read_liberty [lsearch -inline $::liberty_files *INVBUF_RVT_SS*]
       read_liberty $::env(DELIVERY_LIBERTY)
       puts "delivery: kit read"
       read_verilog $::env(DELIVERY_WRAPPER)
       link_design ${design}_wrapper
-      create_clock -name clk -period $::env(DELIVERY_PERIOD) [get_ports clk]
+      source $::env(DELIVERY_CLOCKS)
       set_propagated_clock [all_clocks]
+      source $::env(DELIVERY_CONTEXT)
       source $::env(DELIVERY_ENVIRONMENT)
       set data_inputs [get_ports * -filter "direction == input && name != clk && name != scan_clk"]
       set_input_delay 0 -clock clk $data_inputs
@@ -157,6 +187,23 @@ proc run_job {job} {
         foreach path [find_timing_paths -to $port -path_delay max] {
           lappend lines "output [get_full_name $port] [get_property $path slack]"
         }
+      }
+      write_lines $lines
+    }
+
+    reference {
+      # Late and early clock arrival at each clock's reference register, in flat timing of the netlist and
+      # SPEF with the mode's clocks, cases and derates; a port's external delay counts from this pin
+      link_netlist
+      read_spef $::env(DELIVERY_SPEF)
+      source $::env(DELIVERY_SETUP)
+      set lines {}
+      foreach {clock pin} $::env(DELIVERY_REFERENCES) {
+        set reference [get_pins $pin]
+        # The arrival property crashes the timer unless a report has run on the pin first
+        report_arrival $reference
+        lappend lines "reference $clock $pin [get_property $reference arrival_max_rise] \
+          [get_property $reference arrival_min_rise]"
       }
       write_lines $lines
     }
