@@ -61,9 +61,9 @@ Timing at the boundary
 ======================
 
 The block was signed off with the budgets below in the functional (``func``) and scan capture
-(``capture``) modes. Each budget is an external delay counted from the mean clock arrival at
-the block's own registers, so it assumes that the chip clocks the neighbour's registers at the
-same time as the block's. Every port also has an external delay of 0 for hold. Clock
+(``capture``) modes. Each budget is an external delay counted from the clock arrival at a
+reference register, the block's register nearest the mean latency, so it assumes that the chip
+clocks the neighbour's registers at the same time as that register. Every port also has an external delay of 0 for hold. Clock
 uncertainty is 38 ps for setup and 8 ps for hold.
 
 ===================================================================  ====  ==========  ===========  ==========================
@@ -86,44 +86,267 @@ other ports in ``shift``                                             both  scan_
 The two resets have no budget. They are asynchronous at the pin and are bounded by a maximum
 delay of 1,250 ps from the pin to the first synchronizer stage, with no hold check.
 
-The table below reads the SS Liberty model. For each port group it gives the worst setup at the
-pin (inputs) or the worst clock-to-output (outputs), both counted from the ``clk`` pin, and the
-external delay that is left for the neighbour. That is the period less 38 ps of uncertainty and
-less the model's figure, corrected by the mean latency L of the clock at the block's registers,
-which the chip balances against the neighbour's registers::
+The table below reads the functional SS model with its context file (see `Timing models`_). For
+each port group it gives the worst setup at the pin (inputs) or the worst clock-to-output
+(outputs), both counted from the ``clk`` pin, and the external delay that is left for the
+neighbour. That is the period less 38 ps of uncertainty and less the model's figure, corrected by
+the clock's arrival at the reference register that the functional constraints count the budgets
+from. The neighbour launches late and captures early, so inputs take the late arrival R(late)
+and outputs the early one R(early)::
 
-    left for an input  = period - 38 ps - setup            - L
-    left for an output = period - 38 ps - clock-to-output  + L
+    left for an input  = period - 38 ps - setup            - R(late)
+    left for an output = period - 38 ps - clock-to-output  + R(early)
 
-The ``cfg_`` ports count the 2,500 ps period of ``ctrl_clk``, because the chip times them over
-two ``clk`` periods (see `Views`_). For example, ``rob_flush_age[2]`` needs 243.8 ps of setup at
-the pin, so a west neighbour has 1,250 - 38 - 243.8 - 398.3 = 569.9 ps, which is 69.9 ps more
-than its 500 ps budget.
+The ``cfg_`` ports count the 2,500 ps period of ``ctrl_clk`` and its own reference register,
+because the context file times them over two ``clk`` periods. For example, ``rob_flush_age[2]``
+needs 253.1 ps of setup at the pin, so a west neighbour has 1,250 - 38 - 253.1 - 430.5 = 528.4 ps,
+which is 28.4 ps more than its 500 ps budget. Sign-off left 554.1 ps there (the budget and
+54.1 ps of slack on the worst setup path of run 12), so the model is 25.7 ps on the safe side.
 
-Run 12, SS, L = 398.3 ps for ``clk`` and 389.3 ps for ``ctrl_clk``:
+Run 14, views of run 12's layout, SS. ``clk`` reaches its reference register
+``u_load_queue.g_fields[18].addr_r[10]`` at 367.3 ps early and 430.5 ps late, and ``ctrl_clk``
+reaches ``u_config.wdata_q[12]`` at 357.8 and 419.4 ps:
 
 ============================================  ====  ========  ======  ======================  ===============  ===========  ========
 Ports                                         Dir   Period    Budget  Worst port              Setup or output  Left         Margin
 ============================================  ====  ========  ======  ======================  ===============  ===========  ========
-``ld_``, ``st_``, ``rob_``                    in    1,250 ps  500     ``rob_flush_age[2]``    244 ps           570 ps       70 ps
-``ld_ready``, ``st_ready``                    out   1,250 ps  500     ``st_ready``            716 ps           895 ps       395 ps
-``ldr_``, ``ord_``                            out   1,250 ps  625     ``ldr_cause[1]``        801 ps           810 ps       185 ps
-``l2_``, ``snp_``                             in    1,250 ps  560     ``l2_fill_valid``       90 ps            724 ps       164 ps
-``l2_``, ``snp_``                             out   1,250 ps  560     ``l2_wb_addr[11]``      854 ps           756 ps       196 ps
-``cfg_``                                      in    2,500 ps  1,125   ``cfg_araddr[9]``       320 ps           1,753 ps     628 ps
-``cfg_``                                      out   2,500 ps  1,125   ``cfg_wready``          597 ps           2,254 ps     1,129 ps
-``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,250 ps  625     ``scan_en``             68 ps            746 ps       121 ps
-``scan_out``                                  out   1,250 ps  625     ``scan_out[14]``        712 ps           898 ps       273 ps
+``ld_``, ``st_``, ``rob_``                    in    1,250 ps  500     ``rob_flush_age[2]``    253 ps           528 ps       28 ps
+``ld_ready``, ``st_ready``                    out   1,250 ps  500     ``st_ready``            758 ps           821 ps       321 ps
+``ldr_``, ``ord_``                            out   1,250 ps  625     ``ldr_cause[1]``        848 ps           731 ps       106 ps
+``l2_``, ``snp_``                             in    1,250 ps  560     ``l2_fill_valid``       98 ps            684 ps       124 ps
+``l2_``, ``snp_``                             out   1,250 ps  560     ``l2_wb_addr[11]``      905 ps           675 ps       115 ps
+``cfg_``                                      in    2,500 ps  1,125   ``cfg_araddr[9]``       330 ps           1,713 ps     588 ps
+``cfg_``                                      out   2,500 ps  1,125   ``cfg_wready``          633 ps           2,187 ps     1,062 ps
+``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,250 ps  625     ``scan_en``             74 ps            708 ps       83 ps
+``scan_out``                                  out   1,250 ps  625     ``scan_out[14]``        754 ps           825 ps       200 ps
 ============================================  ====  ========  ======  ======================  ===============  ===========  ========
 
-The figures were computed with ``python3 scripts/check_delivery.py boundary FOLDER --signoff
-RUN``, which reads the netlist's ports, wraps the SS model in a netlist that passes every port
-through, applies the drivers and loads of the functional constraints, sets every external delay
-to 0 and reads each port's slack in the timer (``sta``). The latencies come from the sign-off
-run. The model gives a little more room than sign-off found on the layout. At
-``rob_flush_age[2]``, which starts the worst setup path of run 12, sign-off left 554 ps (the
-500 ps budget and 54.1 ps of slack), where the model gives 570 ps. So the chip should hold each
-neighbour to the budget and treat the margin as reserve.
+The figures were computed with ``make delivery-boundary`` on the hand-off folder. It reads the
+netlist's ports, wraps the SS model in a netlist that passes every port through, brings the
+propagated ``clk`` to its pin, reads the context file and the drivers and loads of the functional
+constraints, sets every external delay to 0 and reads each port's slack in the timer (``sta``).
+The arrivals at the reference registers come from flat timing of the hand-off netlist and SS
+SPEF with the functional clocks and derates. The chip should hold each neighbour to its budget
+and treat the margin as reserve.
+
+
+Timing models
+=============
+
+Each grade comes with a Liberty model of the block for every mode group and corner. The cell is
+``latina_lsu`` in every model, so either grade drops into the same place, while the grade, mode
+group and corner stand in the file and library names. Each file holds one library of its own
+name.
+
+=======  ==========  ======  ======================================  ======================================
+Grade    Mode group  Corner  File                                    Library
+=======  ==========  ======  ======================================  ======================================
+800 MHz  func        SS      ``latina_lsu_800mhz_func_SS.lib``       ``latina_lsu_800mhz_func_SS``
+800 MHz  func        TT      ``latina_lsu_800mhz_func_TT.lib``       ``latina_lsu_800mhz_func_TT``
+800 MHz  func        FF      ``latina_lsu_800mhz_func_FF.lib``       ``latina_lsu_800mhz_func_FF``
+800 MHz  shift       SS      ``latina_lsu_800mhz_shift_SS.lib``      ``latina_lsu_800mhz_shift_SS``
+800 MHz  shift       TT      ``latina_lsu_800mhz_shift_TT.lib``      ``latina_lsu_800mhz_shift_TT``
+800 MHz  shift       FF      ``latina_lsu_800mhz_shift_FF.lib``      ``latina_lsu_800mhz_shift_FF``
+800 MHz  capture     SS      ``latina_lsu_800mhz_capture_SS.lib``    ``latina_lsu_800mhz_capture_SS``
+800 MHz  capture     TT      ``latina_lsu_800mhz_capture_TT.lib``    ``latina_lsu_800mhz_capture_TT``
+800 MHz  capture     FF      ``latina_lsu_800mhz_capture_FF.lib``    ``latina_lsu_800mhz_capture_FF``
+1 GHz    func        SS      ``latina_lsu_1ghz_func_SS.lib``         ``latina_lsu_1ghz_func_SS``
+1 GHz    func        TT      ``latina_lsu_1ghz_func_TT.lib``         ``latina_lsu_1ghz_func_TT``
+1 GHz    func        FF      ``latina_lsu_1ghz_func_FF.lib``         ``latina_lsu_1ghz_func_FF``
+1 GHz    shift       SS      ``latina_lsu_1ghz_shift_SS.lib``        ``latina_lsu_1ghz_shift_SS``
+1 GHz    shift       TT      ``latina_lsu_1ghz_shift_TT.lib``        ``latina_lsu_1ghz_shift_TT``
+1 GHz    shift       FF      ``latina_lsu_1ghz_shift_FF.lib``        ``latina_lsu_1ghz_shift_FF``
+1 GHz    capture     SS      ``latina_lsu_1ghz_capture_SS.lib``      ``latina_lsu_1ghz_capture_SS``
+1 GHz    capture     TT      ``latina_lsu_1ghz_capture_TT.lib``      ``latina_lsu_1ghz_capture_TT``
+1 GHz    capture     FF      ``latina_lsu_1ghz_capture_FF.lib``      ``latina_lsu_1ghz_capture_FF``
+=======  ==========  ======  ======================================  ======================================
+
+The mode groups differ in their clock and in the two test inputs:
+
+============  ============  ==============================================================================
+Mode group    Clock         Arcs
+============  ============  ==============================================================================
+``func``      ``clk``       every timed port, ``scan_en`` included, with ``test_mode`` held at 0
+``capture``   ``clk``       every timed port at speed, with ``test_mode`` at 1 and ``scan_en`` at 0, and
+                            no arc on either
+``shift``     ``scan_clk``  every timed port at the shift rate, ``scan_in`` and ``scan_out`` included, with
+                            ``test_mode`` and ``scan_en`` at 1 and no arc on either
+============  ============  ==============================================================================
+
+``capture`` differs from ``func`` only in the two test inputs. It still needs a model of its own,
+because ``scan_en`` is timed in ``func`` and held in ``capture``. The models are written from the
+layout after the ECO round, one mode and corner in each session of the timer, from the signed-off
+constraints of the mode without their driving cells.
+
+``scan_en`` and ``test_mode`` stay constant in the test-mode models, exactly as in the signed-off
+constraints of those modes. They select the root clock through a multiplexer that is not
+glitch-free (see `Clocks`_), so the chip must change them only while ``clk`` and ``scan_clk``
+are both low. This is the switching rule. ``scan_en``'s timed arcs are in the ``func`` model,
+where its tree is timed at the core clock.
+
+What the arcs carry
+-------------------
+
+The setup and hold arcs carry the block's on-chip variation and no clock uncertainty, which the
+chip adds. They are written with the block's derates widened by one point (0.94 and 1.06, and
+0.89 and 1.11 on the macros), because the router's timer, which writes the models, and the
+sign-off timer differ by up to half a percent on a path. The clock-to-output arcs are written
+without derates, because one arc serves both the latest and the earliest analysis, and the
+context file gives them 1.06 late and 0.94 early.
+
+The reset arcs of ``rst_n`` and ``ctrl_rst_n`` hold the delay from the pin to the first
+synchronizer stage with its setup time, and no clock latency. They have no hold arc.
+
+Context files
+-------------
+
+A context file per grade and mode group goes with the models into chip-level timing. It is read
+after the models are linked and the chip's clocks are defined, and it acts on every
+``latina_lsu`` instance:
+
+=============================================  ==============================================
+File                                           Models it takes
+=============================================  ==============================================
+``latina_lsu_800mhz_func_context.sdc``         ``latina_lsu_800mhz_func_SS``, ``_TT``, ``_FF``
+``latina_lsu_800mhz_shift_context.sdc``        ``latina_lsu_800mhz_shift_SS``, ``_TT``, ``_FF``
+``latina_lsu_800mhz_capture_context.sdc``      ``latina_lsu_800mhz_capture_SS``, ``_TT``, ``_FF``
+``latina_lsu_1ghz_func_context.sdc``           ``latina_lsu_1ghz_func_SS``, ``_TT``, ``_FF``
+``latina_lsu_1ghz_shift_context.sdc``          ``latina_lsu_1ghz_shift_SS``, ``_TT``, ``_FF``
+``latina_lsu_1ghz_capture_context.sdc``        ``latina_lsu_1ghz_capture_SS``, ``_TT``, ``_FF``
+=============================================  ==============================================
+
+Each file does the following.
+
+* It stops the timer with an error unless every ``latina_lsu`` instance and every library named
+  ``latina_lsu*`` that is loaded belongs to its own grade and mode group.
+* It sets the derates of the instances to 0.94 and 1.06 on their delay arcs and 1.0 on their
+  checks, in place of the chip's own.
+* It holds ``test_mode`` and ``scan_en`` at the mode's values by case analysis (``func``:
+  ``test_mode`` 0 and ``scan_en`` timed; ``capture``: 1 and 0; ``shift``: 1 and 1). The values
+  may change only under the switching rule above.
+* In ``func`` and ``capture`` it puts a multicycle of 2 for setup and 1 for hold on every
+  ``cfg_`` pin that has an arc in the model. The model writes these arcs against ``clk``, while
+  the configuration registers run on ``ctrl_clk``, which passes every other ``clk`` pulse. In
+  ``shift`` the ``cfg_`` arcs are on ``scan_clk`` and take no multicycle.
+* It bounds both resets to one core period (1,250 ps at 800 MHz, 1,000 ps at 1 GHz) from the
+  chip's source to the first synchronizer stage, as a maximum delay without clock latency, and
+  removes their hold check. The model's reset arc holds the block's share of that path, so the
+  chip must not add another bound on top of it.
+
+For example, a chip that takes the 800 MHz grade in its functional mode at SS links
+``latina_lsu_800mhz_func_SS.lib``, creates ``clk`` at the block's ``clk`` pin as a propagated
+clock and reads ``latina_lsu_800mhz_func_context.sdc``. Linking ``latina_lsu_1ghz_func_SS.lib``
+instead stops the timer in the context file. Note that the chip must propagate its clock to the
+block's pin. With an ideal clock the model's setup figures grow by the missing tree, about
+220 ps, which is safe but far from the layout.
+
+Accuracy of the models
+----------------------
+
+``make check-models`` (with ``GRADE=1ghz`` for the faster grade) compares each model with flat
+timing of the hand-off netlist and SPEF in the same mode and corner. Both sides get the mode's
+clock at the ``clk`` or ``scan_clk`` pin, the constraints' driving cells and loads, an external
+delay of 0 on that clock at every sampled port, and the same clock uncertainty. The flat side
+also reads the block's own mode constraints (generated clock, derates, reset bounds) and the
+flat form of the ``cfg_`` multicycle, and the model side reads the context file. The sample holds
+the worst port of each port class of the placement report, six more of each class, every
+``rob_flush_age`` bit and both resets, 65 ports in each grade. Setup and the latest
+clock-to-output are compared at SS, hold and the earliest clock-to-output at FF, in all three
+modes. The check also reads back each model's arcs: no arc on an input that the mode holds
+constant, and every timed port related to the mode's clock.
+
+The check is one-sided. A model slack above the flat slack fails, and so does a model slack more
+than 25 ps below it. The 25 ps bound on pessimism is the sum of the largest difference found
+between the two timers on one port path (13.8 ps, ``rob_flush_age[2]`` at 800 MHz, SS) and the
+one-point derate margin on the longest port path of about 1 ns. It is 2% of the 800 MHz period.
+A port that only one side times fails too, unless the mode holds it constant, it is an unread
+input, or the check is a reset's hold, which neither side has. ``make check-models-bad`` shows the
+check failing on a copy of the functional SS model whose setup at ``rob_flush_age[2]`` was made
+negative, and on a shift context file whose guard names the other grade.
+
+Results of run 14 (worst optimism is the most that the model slack stands above the flat slack,
+negative when the model is pessimistic at every port, and worst pessimism the most that it stands
+below):
+
+=========  ========  ==================  =====================  =====================
+Grade      Mode      Check               Worst optimism (ps)    Worst pessimism (ps)
+=========  ========  ==================  =====================  =====================
+800 MHz    func      setup, SS           -0.3                   23.1
+800 MHz    func      clock-to-out, SS    -4.6                   7.0
+800 MHz    func      hold, FF            -2.7                   11.9
+800 MHz    func      clock-to-out, FF    -2.5                   3.8
+800 MHz    shift     setup, SS           -0.3                   24.1
+800 MHz    shift     clock-to-out, SS    -6.6                   8.6
+800 MHz    shift     hold, FF            -2.8                   12.1
+800 MHz    shift     clock-to-out, FF    -3.4                   4.7
+800 MHz    capture   setup, SS           -0.3                   23.1
+800 MHz    capture   clock-to-out, SS    -4.6                   7.0
+800 MHz    capture   hold, FF            -2.7                   11.9
+800 MHz    capture   clock-to-out, FF    -2.5                   3.8
+1 GHz      func      setup, SS           -0.3                   16.0
+1 GHz      func      clock-to-out, SS    -3.2                   4.8
+1 GHz      func      hold, FF            -1.9                   10.5
+1 GHz      func      clock-to-out, FF    -3.1                   4.0
+1 GHz      shift     setup, SS           -0.3                   15.9
+1 GHz      shift     clock-to-out, SS    -3.7                   5.3
+1 GHz      shift     hold, FF            -1.9                   10.5
+1 GHz      shift     clock-to-out, FF    -3.1                   4.0
+1 GHz      capture   setup, SS           -0.3                   16.0
+1 GHz      capture   clock-to-out, SS    -3.2                   4.8
+1 GHz      capture   hold, FF            -1.9                   10.5
+1 GHz      capture   clock-to-out, FF    -3.1                   4.0
+=========  ========  ==================  =====================  =====================
+
+The least margin, 0.3 ps, is at the reset arcs, whose paths are short. TT models are read with
+their context files but not compared.
+
+The west ports against sign-off
+-------------------------------
+
+Release 1.1's notes found the SS model leaving a west neighbour 570 ps at ``rob_flush_age[2]``,
+where sign-off left 554 ps (800 MHz), and 450.3 against 421.0 ps at ``rob_flush_age[1]``
+(1 GHz). The model was not the cause: it is pessimistic on that path. The notes counted the
+neighbour's time from the mean latency L, while sign-off counts the budget from the late, derated
+clock arrival at a reference register near the mean. The table follows the path term by term,
+each figure from the timer at SS with the signed-off derates and uncertainty and the
+constraints' driving cells:
+
+==============================================================  ============  ============
+Step                                                            800 MHz (ps)  1 GHz (ps)
+==============================================================  ============  ============
+Sign-off: budget and slack                                      554.1         421.0
+Parasitics: the hand-off SPEF in place of sign-off's own        -4.9          -3.7
+Flat timing of the hand-off netlist and SPEF                    549.2         417.3
+Late derate on the clock path of the reference register         +20.6         +19.6
+Reference register above the mean latency (nominal)             +13.0         +13.0
+Flat timing, counted from L                                     582.8         450.0
+Release 1.1 model in place of flat timing                       -13.8         -0.3
+Driving cells without derates in the notes' figures             +0.9          +0.6
+Release 1.1 notes                                               569.9         450.3
+==============================================================  ============  ============
+
+The reference registers of this account are ``u_store_queue.g_fields[2].data_r[62]`` (431.8 ps
+late and 411.3 ps nominal, against L = 398.3 ps) and ``u_miss_unit.entry[2].victim_tag[21]``
+(411.7 and 392.1 ps, against L = 379.1 ps), those of sign-off's own runs. Counted in the same
+way, the release 1.2 models leave 526.2 ps (800 MHz) and 409.3 ps (1 GHz) at these ports, 27.9
+and 11.7 ps less than sign-off.
+
+The model check, run on release 1.1's way of writing the models, found three ways in which they
+were optimistic, and each is removed:
+
+* The clock-to-output arcs carry no derates, and release 1.1 gave the chip none for them. The
+  latest clock-to-output was read up to 42 ps early (``l2_fill_ready``, SS) and the earliest up
+  to 21 ps late (FF). The context files now give these arcs their derates.
+* The reset arcs were written against the clock latency of the first synchronizer stage, which
+  made them 361 ps (``rst_n``) and 348 ps (``ctrl_rst_n``) optimistic against a bound taken
+  without clock latency. The model is now written a second time with an ideal clock at those two
+  stages, and only the two reset pins are taken from it.
+* The router's timer reads some paths shorter than the sign-off timer, up to 0.9 ps at setup
+  (``scan_in``) and 0.4 ps at hold (``rob_flush_age[2]``, FF). The one-point derate margin
+  covers this.
+
+The drivers were not a cause. The models come out byte for byte the same whether the constraints
+keep the driving cells or drop them, because the arcs are tables over the input slew.
 
 
 Clocks
@@ -145,10 +368,10 @@ scan_clk (shift)   534.7 / 378.5 / 291.0 ps   none                        not re
 =================  =========================  ==========================  ===================  ================
 
 All figures are of run 12. The mean latencies and skews are sign-off's, the spreads come from
-the layout report after the ECO round, and the clock-tree arcs are those of the SS Liberty model
-at the smallest clock slew (158 to 337 ps at TT, 133 to 272 ps at FF). The earliest sinks are
+the layout report after the ECO round, and the clock-tree arcs are those of release 1.1's SS
+functional model at the smallest clock slew (158 to 337 ps at TT, 133 to 272 ps at FF). The earliest sinks are
 the macros' clock pins, which the tree clocks 118 to 127 ps ahead of the registers that drive
-them at SS (59 to 66 ps at FF). The SS model states a minimum period of 1,175 ps.
+them at SS (59 to 66 ps at FF). That SS model states a minimum period of 1,175 ps.
 
 ``ctrl_clk`` runs at 400 MHz and is made inside the block. A clock gate on the core tree passes
 every other ``clk`` pulse, and its enable is a flop that loads ``ctrl_clk_phase`` at every
@@ -359,59 +582,64 @@ committed design, and ``make delivery GRADE=1ghz RUN=NN`` builds the 1 GHz grade
 ``build/latina_lsu_1ghz/delivery``. Each takes the views and the GDS of its grade's layout after
 the ECO round, draws the IR maps from the sign-off runs of the power virus and of the sustained
 workload, which ``make signoff`` makes, and writes ``manifest.json`` with each file's size and
-SHA-256, the commit (marked ``-dirty`` for a changed tree), the run and the verdict of each
-sign-off run. It stops if either sign-off run read another layout than the one handed off. Both
-folders hold the files below, under the same names.
+SHA-256, the grade, the level, the commit (marked ``-dirty`` for a changed tree), the run and the
+verdict of each sign-off run. It stops if either sign-off run read another layout than the one
+handed off. The abstract and the pin order are shared by the grades and keep their names. Every
+other file carries the grade (``800mhz`` or ``1ghz``), shown as GRADE below.
 
-=================================================  ===========================================================================
-File                                               Contents
-=================================================  ===========================================================================
-``latina_lsu.gds``                                 layout after the ECO round, merged from the DEF with the kit's cell layouts
-``latina_lsu.lef``                                 abstract with outline, signal pins, M9 supply pins and obstructions
-``latina_lsu_SS.lib``, ``_TT``, ``_FF``            timing models at 0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C
-``latina_lsu.v``                                   flat netlist with the scan chains, without fillers and well taps
-``latina_lsu_SS.spef``, ``_TT``, ``_FF``           parasitics extracted from the routed layout
-``latina_lsu_func.sdc``, ``_shift``, ``_capture``  constraints of each mode as signed off, with the port budgets resolved
-``latina_lsu_pins.txt``                            pin order
-``latina_lsu_scan.def``                            scan chain order (DEF SCANCHAINS), traced along the netlist's scan inputs
-``ir_maps/``                                       static IR-drop maps of VDD and VSS for both workloads
-``manifest.json``                                  files, sizes, SHA-256, commit, run and sign-off verdicts
-=================================================  ===========================================================================
+=========================================================  ===========================================================================
+File                                                       Contents
+=========================================================  ===========================================================================
+``latina_lsu.lef``                                         abstract with outline, signal pins, M9 supply pins and obstructions, the
+                                                           same byte for byte in both grades
+``latina_lsu_pins.txt``                                    pin order, the same byte for byte in both grades
+``latina_lsu_GRADE.gds``                                   layout after the ECO round, merged from the DEF with the kit's cell layouts
+``latina_lsu_GRADE_MODE_CORNER.lib``                       timing models, see `Timing models`_ (SS 0.63 V and 100 C, TT 0.70 V and
+                                                           25 C, FF 0.77 V and 0 C)
+``latina_lsu_GRADE_MODE_context.sdc``                      context file of each mode group for the models
+``latina_lsu_GRADE.v``                                     flat netlist with the scan chains, without fillers and well taps
+``latina_lsu_GRADE_SS.spef``, ``_TT``, ``_FF``             parasitics extracted from the routed layout
+``latina_lsu_GRADE_func.sdc``, ``_shift``, ``_capture``    constraints of each mode as signed off, with the port budgets resolved
+``latina_lsu_GRADE_scan.def``                              scan chain order (DEF SCANCHAINS), traced along the netlist's scan inputs
+``ir_maps/latina_lsu_GRADE_WORKLOAD_NET.png``              static IR-drop maps of VDD and VSS for both workloads
+``manifest.json``                                          files, sizes, SHA-256, grade, level, commit, run and sign-off verdicts
+=========================================================  ===========================================================================
 
 ``make check-delivery`` (with ``GRADE=1ghz`` for the faster grade) reads every view back in the
-tool that consumes it. The LEF is read by OpenROAD and the Liberty models by the timer. Each
-mode's constraints and each SPEF file are read against the linked netlist, and any object not
-found fails. The GDS must have the top cell ``latina_lsu``, the ten macros and as many standard
-cells of each master as the netlist. The pin order must list every netlist port once, on the
-edge, layer and place of its pin in the abstract. The chain order is read by OpenROAD's DEF
+tool that consumes it, for the grade that the grade's own configuration names. The LEF is read by
+OpenROAD. Every model is read by the timer with its context file in a stand-in for the chip, and
+any warning fails, as does a context file that does not stop the timer on the other grade's
+library. Each mode's constraints and each SPEF file are read against the linked netlist, and any
+object not found fails. The GDS must have the top cell ``latina_lsu``, the ten macros and as many
+standard cells of each master as the netlist. The pin order must list every netlist port once, on
+the edge, layer and place of its pin in the abstract. The chain order is read by OpenROAD's DEF
 reader with the netlist, and each chain must follow the netlist's SI connections from its
 ``scan_in`` pin to its ``scan_out`` pin, hold every scan flop once and have the length of the
-chain record of the clock tree stage (``cts/scan_chains.json`` in the build). ``make
-check-delivery-bad`` shows the check failing on a pin order with a port listed twice and one
-missing, on constraints that name a port the netlist lacks, and on a chain order with two flops
-swapped and one dropped.
+chain record of the clock tree stage (``cts/scan_chains.json`` in the build). A view of the other
+grade is refused by its library name, its file name and the manifest's grade, and the abstract
+and pin order must match the other grade's folder byte for byte. A Liberty model carries no
+period, so the period is not the test. ``make check-delivery-bad`` shows the check failing on a
+pin order with a port listed twice and one missing, on constraints that name a port the netlist
+lacks, on a chain order with two flops swapped and one dropped, on a model whose library names
+the other grade, on a context file without its guard, on files named for the other grade or for
+no grade, on a manifest of the other grade, on the other grade's name given with this grade's
+configuration, and on another folder whose pin order differs.
 
 A few things about the views are easy to miss.
 
 * One set of extraction rules serves every corner, so the three SPEF files carry the same
   parasitics (133.4 pF of wire capacitance each, run 12). The corners differ in their cells only.
-* The Liberty models were written by the router's timing-model writer from the database after
-  the ECO round, one session per corner with that corner's own extracted parasitics, from the
-  functional constraints without their drivers. They describe the functional mode only, with
-  ``test_mode`` at 0, and have no ``scan_clk`` arcs. Shift and capture are timed flat, with the
-  netlist, the SPEF and the constraints of those modes.
-* ``ctrl_clk`` is made inside the block, so the models write every ``cfg_`` arc against ``clk``.
-  The chip times ``cfg_`` with a multicycle of two ``clk`` periods for setup and one for hold,
-  which matches a bus master on the same ``ctrl_clk`` edges.
+* ``ctrl_clk`` is made inside the block, so the models write every ``cfg_`` arc against ``clk``,
+  and the context files put the multicycle of two ``clk`` periods for setup and one for hold on
+  them. This matches a bus master on the same ``ctrl_clk`` edges.
 * Unread inputs (``ld_addr[2:0]``, ``st_addr[2:0]``, ``cfg_awaddr[1:0]``, ``cfg_araddr[1:0]``,
-  ``cfg_wdata[30:16]``), ``test_mode`` and the constant outputs ``cfg_bresp`` and ``cfg_rresp``
-  have no arcs. The resets have setup arcs against ``clk`` in the models, but at chip level they
-  are asynchronous inputs bounded by their maximum delay.
-* The mode constraints fix each port budget against the clock pin of one register at the mean
-  latency, so they fit flat timing of the block's netlist and not the Liberty model.
+  ``cfg_wdata[30:16]``) and the constant outputs ``cfg_bresp`` and ``cfg_rresp`` have no arcs,
+  and neither have the inputs that a mode holds constant.
+* The mode constraints fix each port budget against the clock pin of one reference register, so
+  they fit flat timing of the block's netlist and not the Liberty model.
 * The layout checks ran as sign-off runs them on ASAP7. The DRC deck judged one draw of 98 of
-  the die's 486 windows (run 12), and LVS traced the metal to the cells' pins without extracting
-  devices, because the kit has no LVS deck.
+  the die's 486 windows in each sign-off run (run 12), with four further draws in run 13, and LVS
+  traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck.
 
 
 The 1 GHz grade
@@ -507,33 +735,34 @@ other ports in ``shift``                                             both  scan_
                                                                                                     maximum delay
 ===================================================================  ====  ==========  ===========  ==========================
 
-The table below reads the grade's SS Liberty model in the same way as the 800 MHz table, with the
-same formulas. It was computed with ``python3 scripts/check_delivery.py boundary FOLDER --signoff
-RUN --limits signoff/latina_lsu_1ghz.limits.toml`` on the grade's netlist, functional constraints
-and SS model. A setup below zero means that the port's edge may reach the pin after the ``clk``
-edge.
+The table below reads the grade's functional SS model with its context file in the same way as
+the 800 MHz table, with the same formulas (``make delivery-boundary GRADE=1ghz``). A setup below
+zero means that the port's edge may reach the pin after the ``clk`` edge.
 
-Run 11, SS, L = 379.1 ps for ``clk`` and 372.8 ps for ``ctrl_clk``:
+Run 14, views of run 11's layout, SS. ``clk`` reaches its reference register
+``u_load_queue.g_fields[38].addr_r[24]`` at 347.9 ps early and 410.2 ps late, and ``ctrl_clk``
+reaches ``u_config.full_timeout[14]`` at 343.3 and 403.2 ps:
 
 ============================================  ====  ========  ======  ======================  ===============  ===========  ========
 Ports                                         Dir   Period    Budget  Worst port              Setup or output  Left         Margin
 ============================================  ====  ========  ======  ======================  ===============  ===========  ========
-``ld_``, ``st_``, ``rob_``                    in    1,000 ps  400     ``rob_flush_age[1]``    133 ps           450 ps       50 ps
-``ld_ready``, ``st_ready``                    out   1,000 ps  400     ``ld_ready``            666 ps           675 ps       275 ps
-``ldr_``, ``ord_``                            out   1,000 ps  500     ``ldr_age[6]``          729 ps           613 ps       113 ps
-``l2_``, ``snp_``                             in    1,000 ps  448     ``l2_fill_valid``       41 ps            542 ps       94 ps
-``l2_``, ``snp_``                             out   1,000 ps  448     ``l2_wb_addr[11]``      757 ps           584 ps       136 ps
-``cfg_``                                      in    2,000 ps  900     ``cfg_araddr[9]``       291 ps           1,298 ps     398 ps
-``cfg_``                                      out   2,000 ps  900     ``cfg_rdata[11]``       615 ps           1,720 ps     820 ps
-``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,000 ps  500     ``scan_en``             -9 ps            592 ps       92 ps
-``scan_out``                                  out   1,000 ps  500     ``scan_out[8]``         669 ps           672 ps       172 ps
+``ld_``, ``st_``, ``rob_``                    in    1,000 ps  400     ``rob_flush_age[1]``    140 ps           411 ps       11 ps
+``ld_ready``, ``st_ready``                    out   1,000 ps  400     ``ld_ready``            706 ps           604 ps       204 ps
+``ldr_``, ``ord_``                            out   1,000 ps  500     ``ldr_age[6]``          772 ps           538 ps       38 ps
+``l2_``, ``snp_``                             in    1,000 ps  448     ``l2_fill_valid``       48 ps            504 ps       56 ps
+``l2_``, ``snp_``                             out   1,000 ps  448     ``l2_wb_addr[11]``      802 ps           508 ps       60 ps
+``cfg_``                                      in    2,000 ps  900     ``cfg_araddr[9]``       300 ps           1,259 ps     359 ps
+``cfg_``                                      out   2,000 ps  900     ``cfg_rdata[11]``       652 ps           1,654 ps     754 ps
+``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,000 ps  500     ``scan_en``             -5 ps            557 ps       57 ps
+``scan_out``                                  out   1,000 ps  500     ``scan_out[8]``         709 ps           601 ps       101 ps
 ============================================  ====  ========  ======  ======================  ===============  ===========  ========
 
-For example, ``rob_flush_age[1]`` needs 132.6 ps of setup at the pin, so a west neighbour has
-1,000 - 38 - 132.6 - 379.1 = 450.3 ps, which is 50.3 ps more than its 400 ps budget. Sign-off
-left 421.0 ps there (the budget and 21.0 ps of slack on the grade's worst setup path). The west
-inputs keep the least reserve of any group in this grade, and as at 800 MHz the chip should hold
-each neighbour to its budget and treat the margin as reserve.
+For example, ``rob_flush_age[1]`` needs 140.4 ps of setup at the pin, so a west neighbour has
+1,000 - 38 - 140.4 - 410.2 = 411.4 ps, which is 11.4 ps more than its 400 ps budget. Sign-off
+left 421.0 ps there (the budget and 21.0 ps of slack on the grade's worst setup path), so the
+model is 9.6 ps on the safe side. The west inputs keep the least reserve of any group in this
+grade, and as at 800 MHz the chip should hold each neighbour to its budget and treat the margin
+as reserve.
 
 Power and IR drop at 1 GHz
 --------------------------
@@ -591,24 +820,23 @@ Views of the grade
 ------------------
 
 The grade's views are written in the same way as the 800 MHz views, from the grade's layout after
-the ECO round and from its functional constraints at 1.0 ns. The models describe the functional
-mode only, write the ``cfg_`` arcs against ``clk`` and have no arcs for the same unread inputs
-and constant outputs. At chip level ``cfg_`` is timed with a multicycle of two ``clk`` periods
-(2.0 ns) for setup and one for hold. The SS model states a minimum period of 959 ps (run 11),
-41 ps inside the clock. The three SPEF files carry 138.1 pF of wire capacitance each (run 11),
-and the mode constraints hold the budgets above and a maximum delay of 1,000 ps on both resets.
-The layout checks ran as for the 800 MHz grade, with DRC judged on one draw of 98 of the 486
-windows (run 11).
+the ECO round and from its mode constraints at 1.0 ns, and its models and context files are those
+of `Timing models`_ with ``1ghz`` in their names. The three SPEF files carry 138.1 pF of wire
+capacitance each (run 11), and the mode constraints hold the budgets above and a maximum delay of
+1,000 ps on both resets. The layout checks ran as for the 800 MHz grade, with DRC judged on one
+draw of 98 of the 486 windows (run 11) and four further draws (run 13).
 
 The netlist is the grade's own. Synthesis at 1.0 ns took faster cells where they paid, and
 placement, the clock tree and the repairs followed from it. After the ECO round the grade has
 62,993 cells, 7.21% of them SLVT (run 11). Instances, nets and the scan order therefore differ
 between the grades. The netlist, SPEF, Liberty models, constraints, chain order and GDS of one
-grade are not interchangeable with the other's, and only the abstract and the pin order can be
-shared. Both grades' files carry the same names (the cell and module ``latina_lsu``, the
-libraries ``latina_lsu_SS``, ``_TT`` and ``_FF``), so the file names do not tell the grades
-apart. All views must come from one grade's hand-off folder, whose ``manifest.json`` names that
-grade's sign-off runs and whose constraints create ``clk`` with its period.
+grade are not interchangeable with the other's, and only the abstract and the pin order are
+shared. The cell and module stay ``latina_lsu`` in both grades, so either grade drops into the
+same place, but every grade-specific file carries the grade in its name, the models also in
+their library names, and ``manifest.json`` names the grade. A context file stops the chip's timer
+when a model of the other grade is linked. A model carries no period (the grade's SS model states
+a minimum period that fits the 800 MHz clock too), so the names and the context files are what
+tell the grades apart.
 
 
 Known weaknesses and open items
@@ -624,11 +852,13 @@ None of these is covered by a sign-off check.
   several flags is reported only in one directed case.
 * Run 12 has 2,963 hold buffers. Counted by cause (run 13), 1,121 pad input ports against
   registers clocked after the mean arrival, 699 serve shift and none a macro input.
-* The Liberty models are for the functional mode and write the ``cfg_`` arcs against ``clk``,
-  and the root clock multiplexer is not glitch-free.
-* The views of both grades carry the same file, cell and library names, so a view taken from
-  the wrong grade's folder is caught only where it fails to match the netlist. A Liberty model
-  or the mode constraints of the other grade would be read without complaint.
+* The root clock multiplexer is not glitch-free, so ``test_mode`` and ``scan_en`` must follow the
+  switching rule, which no check at the block can enforce.
+* The model check compares a sample of 65 ports of each grade, not every port, and compares setup
+  at SS and hold at FF only. The TT models are read with their context files but not compared.
+  The models are up to 24.1 ps pessimistic at 800 MHz and 16.0 ps at 1 GHz (run 14).
+* A chip timer that links a model without its context file reads the other grade's model without
+  complaint, and gets no derates on the clock-to-output arcs and no ``cfg_`` multicycle.
 * Of the 1 GHz grade's 2,303 hold buffers (run 11), 1,070 pad input ports and 482 serve shift
   (run 13).
 * The bump row at y = 175 um lies beyond the die's top edge and is left out of the IR sources,
