@@ -38,14 +38,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=directed",
+      "+test=directed +fakeram7_64x256_fault0=400,17,8000000080000000800000008000000080000000800000008000000080000000,u_main_tag +verilator+rand+reset+2 +verilator+seed+11",
       "+test=atomics",
-      "+test=snoops",
+      "+test=snoops +verilator+rand+reset+2 +verilator+seed+13",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=workload",
       "+test=power_virus",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+17",
       "+test=random +seed=3",
       "+test=random +seed=4",
       "+test=random +seed=5",

@@ -178,11 +178,16 @@ Ready              Low when
 ld_ready           core reset or tag walk, all 40 load-queue entries in use, one cycle to make room for an atomic result, the cycle after a flush
 st_ready           core reset or tag walk, all ``SQ_DEPTH`` store-queue entries in use
 snp_req_ready      core reset or tag walk, four snoops wait in the snoop unit (two in its buffer, one in each stage)
-l2_fill_ready      core reset or tag walk, a tag read-modify-write of the fill's set is open, or the beat cannot be written yet
+l2_fill_ready      core reset or tag walk, a tag read-modify-write of a set with a fill due is open, or the beat cannot be written yet
 cfg_awready        control reset, or a write already in progress
 cfg_wready         control reset, or a write already in progress
 cfg_arready        control reset, or a read already in progress
 =================  ===============================================================================
+
+A set has a fill due from the transfer of its miss request on ``l2_req_`` until the last beat
+is taken, so this holds before the first beat too. A snoop that changes the state of another
+line in such a set opens a read-modify-write of the set between its transfer and its
+response, and ``l2_fill_ready`` is low in at least one cycle of that time.
 
 A load-queue entry is in use from the load's transfer until the load retires, returns a
 replay or is flushed. A flagged load that replays keeps its entry until its report (see
@@ -264,6 +269,18 @@ invalidated in both tag macros. Its data is lost, because the tag cannot be trus
 reissued load misses. Loads, stores and atomics never see data from a way with a parity
 error.
 
+When one read finds several ways in error, the lowest-numbered way is logged and scrubbed
+first. The scrub reads the set again before it writes, so each way in error is found by the
+scrubs in turn and the whole set is cleaned without further loads. Each scrub is a tag write,
+and loads in A can replay with cause 6 while they go on. Once the scrubs of a set have ended
+(at most 80 cycles after the error for eight ways), a read of that set finds no parity error,
+so a later load there logs nothing and never replays with cause 7. An error that a read finds while the
+scrub of an earlier error waits for the tag engine is neither logged nor scrubbed at that
+time. It is found again by the next read of its set after that scrub, and logged then if
+PARITY_LOG is empty. For example, with PARITY_LOG cleared while the scrub of set 5 waits, an
+error in set 9 read in that time is not logged, and the scrub's own read of set 5 is logged
+instead.
+
 
 Stores and the drain
 ====================
@@ -295,6 +312,11 @@ the atomic at the retirement pointer waits for older stores  no older store is l
 a snoop waits for the line of a retired atomic               that atomic has drained and freed its lock
 a just-filled line is held for a waiting retired store       that store has drained or the fill hold has ended
 ===========================================================  =================================================
+
+A drain that does not go ahead of loads waits for a free array slot for a few cycles after
+its lookup, then gives its pin back and starts again later. How long it waits is free, and
+so is the cycle in which such a store lands, because a store that must land by a given time
+always meets one of the conditions in the table above.
 
 
 Atomics
@@ -349,9 +371,17 @@ An atomic either returns its result or is reported on ``ord_``, never both. An a
 reported on ``ord_`` waits for the flush. A flush removes an unretired atomic at once, with
 its store-queue entry and its lock.
 
-A lock holds off snoops to the line and keeps the line from being chosen as a victim. It
-never makes a load replay. A younger load forwards the atomic's new value from the store
-queue, and an older load reads the cache, which still holds the old value.
+A lock holds off snoops to the line and keeps the line from being chosen as a victim. This
+holds also for a lock taken in the cycles in which a miss in the set chooses its victim: the
+miss then chooses again. A lock never makes a load replay.
+
+An atomic waits only for events on its own line. A fill, snoop or victim writeback of another
+line does not hold it up, so an atomic at the retirement pointer whose line is held in E or M,
+with no older store in the store queue and a lock entry free, returns its result within 24
+cycles of its transfer even while the L2 holds ``l2_wb_ready`` low for another line's victim.
+
+A younger load forwards the atomic's new value from the store queue, and an older load reads
+the cache, which still holds the old value.
 
 
 Ordering replay
@@ -378,10 +408,29 @@ edge e+2 or later flags a load taken at edge e, and one taken at edge e+1 or bef
 by the load instead. A load flagged before its replay result leaves is still reported, and
 it keeps its load-queue entry until then.
 
-One age is reported per cycle, the oldest flagged one first. The oldest flagged access is
-reported within 3 cycles after the edge of the event that raised it, so for a store taken at
-edge s its report is in ``ord_`` no later than the cycle after edge s+3. A flag on a younger
-access raised in that time waits behind the older report and is covered by it.
+One age is reported per cycle, the oldest flagged one first, so of the loads that one event
+flags the oldest is named. The oldest flagged access is reported within 3 cycles after the
+edge of the event that raised it, so for a store taken at edge s its report is in ``ord_`` no
+later than the cycle after edge s+3. A flag on a younger access raised in that time waits
+behind the older report and is covered by it.
+
+Age order is kept by program age, not by the load-queue entry that a load takes. Loads may
+be taken in any order of age, and the oldest flagged load and the youngest load of a full
+queue are found in whichever entries they sit.
+
+Only some of these events show at the ports at the edge that raises the flag. A report must
+fall in these windows:
+
+===============================  ================================================================================================================
+Event                            Report
+===============================  ================================================================================================================
+store or atomic taken at s       after edge s, no later than the cycle after edge s+3
+atomic computes its result       between the atomic's transfer and 3 cycles after its result
+invalidating snoop               between the snoop's transfer and 3 cycles after its response
+victim eviction                  between 8 cycles before and 3 cycles after the set's miss request, or the victim's writeback, is first offered
+hold-off                         between HOLDOFF_LIMIT and HOLDOFF_LIMIT + 12 cycles after the held snoop's transfer, before its response
+full queue                       while the queue has been full for FULL_TIMEOUT cycles or more
+===============================  ================================================================================================================
 
 A reported age holds back every flag at or younger than it until the core flushes from that
 age or the age retires. Those flags are then dropped, because the core's flush removes their
@@ -412,10 +461,22 @@ at most one entry per line. A load miss to a line that already has an entry merg
 A store or atomic that needs ownership while a shared request for its line is pending waits
 for that fill and then asks again.
 
-Before a request is sent a victim way is chosen by pseudo-LRU in the set, skipping locked,
-pinned and pending ways and a line held after its fill. A load hit and the install of a
-filled line both count as a use of the way, so the line just installed is never the next
-victim of its set. If every way is blocked, the request waits. A dirty victim is
+Before a request is sent a victim way is chosen in the set, skipping locked, pinned and
+pending ways and a line held after its fill. These ways are called blocked here, and the
+others free. A load hit and the install of a filled line both count as a use of the way,
+and only uses in the set itself count, so the line used last in a set is never the next
+victim of that set. If every way is blocked, the request waits.
+
+Each set keeps a pseudo-LRU tree of seven bits, which the tag walk clears. Bit 0 picks a half
+of the set (0 for ways 0 to 3, 1 for ways 4 to 7), bits 1 and 2 pick a pair in the lower and
+the upper half, and bits 3 to 6 pick a way in the pairs 0-1, 2-3, 4-5 and 6-7. A use of way w
+sets the three bits on its path to point away from w. The tree's way is found by following
+the bits from bit 0. The victim is the lowest-numbered invalid way if the set has one, else
+the tree's way if it is free, else the lowest-numbered free way. A use of the set in the
+cycles in which the miss looks the set up may or may not count for that choice. For example,
+when the eight ways of an empty set are filled in order and each fill is used by its load,
+every bit of the tree is 0 again. Uses of ways 0, 2 and 4 then make way 1 the victim, and
+after the new line in way 1 is used the next victim is way 6. A dirty victim is
 written back on ``l2_wb_`` (4 beats, ``l2_wb_snoop`` = 0) before the miss request goes out.
 A clean victim is dropped silently.
 
@@ -432,6 +493,18 @@ After a fill, snoops to the line are held off until the line has been used once 
 oldest store or atomic waiting for it, or by the load that missed when no store or atomic
 waits. The hold also ends after FILL_HOLD cycles or when that access is flushed. A held
 store or atomic gets the array slot within that time.
+
+The hold passes to a store or atomic that asks for the line while its request is not yet
+offered, even when a load's miss made the request. A store that has not asked by the last
+beat does not count as waiting. A retired store for which the line is held drains ahead of
+loads, within 24 cycles after the last beat when no other drain, snoop or fill is in
+progress. Once the hold ends, by that use, by a flush of the access or after FILL_HOLD
+cycles, a snoop that waits only for the hold is answered within 40 cycles, provided that
+``l2_wb_ready`` and ``snp_resp_ready`` are high and no fill beat arrives. A snoop held only
+by the hold of a clean line that its access does not use is answered no earlier than
+FILL_HOLD cycles and no later than FILL_HOLD + 16 cycles after the edge at which the last
+beat is taken, when no other snoop waits and no fill beat or drain of the set comes in that
+time. With the reset value of 16 the response comes 27 cycles after the last beat.
 
 The L2 must follow three rules, and the testbench's L2 model obeys them:
 
@@ -464,6 +537,10 @@ snoop taken at edge s is valid after edge s+3. Only these hold the stream:
 * A hit that changes the state waits for the tag engine (its read, then the write of both
   tag macros), and an M line sends its four data beats before the response.
 * A waiting snoop whose set gets a tag write looks its set up again, which takes two cycles.
+
+A snoop taken at edge s that changes the state of a clean line (a share of an E line, or an
+invalidate of an S or E line) has its response valid after edge s+7, when the tag engine is
+idle, ``snp_resp_ready`` is high and no other snoop, fill, drain or miss waits.
 
 ===========  ==========  ===============  ===============  ==============================
 Snoop type   Line state  New state        Data on l2_wb    Response hit, dirty
@@ -600,7 +677,9 @@ capture     1            0          ``clk``                functional ports at s
 
 In ``func`` the clock selection is held by ``test_mode`` alone, so ``scan_en`` does not
 touch the clock root, but it still selects the scan input of every register and opens every
-clock gate. The chip must therefore hold ``scan_en`` low in normal operation. Its tree is
+clock gate. The chip must therefore hold ``scan_en`` low in normal operation. While
+``scan_en`` is high in ``func``, every register loads its scan input, so no functional output
+has a meaning and no functional result is defined. Its tree is
 timed at the core clock in ``func`` so that a scan test can switch it at speed. In ``shift`` every register is on one of the 16
 scan chains between ``scan_in[i]`` and ``scan_out[i]``, the clock gates pass every pulse,
 and the other outputs toggle with the chains and must be ignored. The chains are stitched
@@ -649,6 +728,9 @@ atomic and older retired stores                   the atomic may execute, and it
 atomic whose line is snooped away before it runs  it asks for the line again, and the fill hold gives it one use
 flush and atomic                                  the atomic, its entry and its lock go at once, no result follows, and a held-off snoop goes on
 hold-off limit and atomic result in one cycle     either the result or the ``ord_`` report, never both
+held-off snoop and unreturned atomics of a line   the oldest is flagged, whatever order they executed in and whichever lock entries they hold
+miss whose victim choice meets a new lock         the locked line stays, and the miss takes another way or waits
+atomic and another line's victim writeback        the atomic goes on, the writeback does not hold it up
 ================================================  ==============================================================================================
 
 Snoops, fills and the drain
@@ -667,6 +749,7 @@ snoop to a line whose miss is pending     acts on the present state (absent answ
 snoop and a just-filled line              held off as given in `L2 channels`_, then acts on the line's state
 snoop waiting and a new lock of the line  the lock waits until the snoop is answered, unless the fill is held for that atomic
 load and fill on one line                 L replays with cause 3 while beats arrive, and hits after the tag write
+tag update in a set with a fill due       ``l2_fill_ready`` is low while the update is open, before the first beat too
 load and a fill beat in one cycle         the beat takes the array slot, L replays with cause 6
 fill and drain on one line                the drain waits for the fill's tag write, and a victim is never a pinned way
 ========================================  =============================================================================================================================
@@ -684,4 +767,5 @@ configuration write and traffic              in effect by the write response, ac
 counter clear and an event in one cycle      the event may or may not be counted
 counter read and events                      the value is taken at one edge during the read
 PARITY_LOG clear and a new error             the new error is logged
+parity error while a scrub waits             not logged then, found and logged by a later read of its set
 ===========================================  ========================================================================

@@ -12,6 +12,8 @@ module latina_lsu_tb;
   localparam int RETIRED_REPORT_CYCLES = 2;
   localparam int STEADY_CYCLES = 2000;
   localparam int SNOOP_RESUME_CYCLES = 3;
+  // Every way of a row can fail parity, and each way's scrub is a tag write
+  localparam int SCRUB_CYCLES = 80;
   // No cycle count is specified for a snoop's state change, so these bounds only catch a stall that grows
   localparam int SNOOP_CLEAN_STALL = 12;
   localparam int SNOOP_DIRTY_STALL = 20;
@@ -166,6 +168,21 @@ module latina_lsu_tb;
     bit [32:0] dword = 0;
     bit [7:0]  mask = 0;
     longint    taken_edge = 0;
+
+    function new(bit [7:0] age = 0, bit [32:0] dword = 0, bit [7:0] mask = 0, longint taken_edge = 0);
+      this.age = age;
+      this.dword = dword;
+      this.mask = mask;
+      this.taken_edge = taken_edge;
+    endfunction
+  endclass
+
+  class pending_report;
+    lsu_op     owner;
+    bit [7:0]  age = 0;
+    longint    edge_number = 0;
+    longint    since = 0;
+    bit        atomic_cause = 0;
   endclass
 
   class expect_request;
@@ -299,6 +316,7 @@ module latina_lsu_tb;
   bit [31:0] reg_holdoff;
   bit [31:0] reg_full_timeout;
   bit [31:0] reg_fill_hold;
+  bit [31:0] reg_parity_log;
   longint    ctrl_change_lo;
   longint    ctrl_change_hi;
   bit [31:0] ctrl_previous;
@@ -320,6 +338,23 @@ module latina_lsu_tb;
 
   // Workload figures
   longint    hit_latency_max;
+
+  // Tag faults that the macro model injects, read from its own plusargs
+  localparam int FAULT_SLOTS = 8;
+  bit        fault_given[FAULT_SLOTS];
+  longint    fault_edge[FAULT_SLOTS];
+  int        fault_row[FAULT_SLOTS];
+  bit        fault_dup[FAULT_SLOTS];
+  longint    parity_set_edge[int];
+  longint    last_parity_edge;
+  longint    line_request_edge[bit [29:0]];
+  bit [7:0]  ord_log_age[$];
+  longint    ord_log_edge[$];
+  pending_report reports_to_judge[$];
+  store_event atomic_results[$];
+  snoop_record snoop_history[$];
+  longint    request_seen[int][$];
+  longint    victim_seen[bit [29:0]];
 
   function automatic int chance(int percent);
     return ($urandom_range(99, 0) < percent) ? 1 : 0;
@@ -537,6 +572,7 @@ module latina_lsu_tb;
     store_events.delete();
     lq_full_edge = -1000;
     sq_full_edge = -1000;
+    last_parity_edge = -1000;
     report_active = 0;
     report_age = 0;
     fill_done_edges.delete();
@@ -572,11 +608,34 @@ module latina_lsu_tb;
     hit_latency_max = 0;
   endfunction
 
+  function automatic void read_faults();
+    for (int f = 0; f < FAULT_SLOTS; f++) begin
+      string text;
+      string name;
+      int edge_number;
+      int row;
+      bit [255:0] bits;
+      fault_given[f] = 0;
+      if (!$value$plusargs($sformatf("fakeram7_64x256_fault%0d=%%s", f), text))
+        continue;
+      if ($sscanf(text, "%d,%d,%h,%s", edge_number, row, bits, name) != 4 || bits == 0) begin
+        fail($sformatf("unreadable fault option %s", text));
+        continue;
+      end
+      fault_given[f] = 1;
+      fault_edge[f] = edge_number;
+      fault_row[f] = row;
+      fault_dup[f] = name == "u_dup_tag";
+      parity_set_edge[row] = edge_number;
+    end
+  endfunction
+
   function automatic void reset_config_model();
     reg_ctrl = 0;
     reg_holdoff = 256;
     reg_full_timeout = 64;
     reg_fill_hold = 16;
+    reg_parity_log = 0;
     ctrl_change_lo = -100;
     ctrl_change_hi = -100;
     ctrl_previous = 0;
@@ -860,7 +919,15 @@ module latina_lsu_tb;
         fail($sformatf("%s: replay with non-zero data %h", who, data));
       case (cause)
         CAUSE_NONE: fail($sformatf("%s: replay with cause 0", who));
-        CAUSE_PARITY: fail($sformatf("%s: tag parity replay, but no tag was corrupted", who));
+        CAUSE_PARITY: begin
+          if (!parity_set_edge.exists(set) || parity_set_edge[set] > slot.taken_edge + 1)
+            fail($sformatf("%s: tag parity replay, but no tag was corrupted", who));
+          set_disturb_edge[set] = now;
+          last_parity_edge = now;
+          foreach (reference.state[other])
+            if (set_of(other) == set && !reference.known_dirty(other))
+              reference.set_line(other, LINE_I, 0);
+        end
         CAUSE_ATOMIC: begin
           if (!atomic_possible)
             fail($sformatf("%s: cause 4 without an older overlapping atomic in flight", who));
@@ -969,6 +1036,7 @@ module latina_lsu_tb;
       end
       CAUSE_CONFLICT: begin
         if (now - last_fill_beat_edge > 12 && now - last_wb_edge > 12 && now - last_snoop_edge > 16 &&
+            now - last_parity_edge > SCRUB_CYCLES &&
             snoop_out.size() == 0 && !retired_store_waiting() && !atomic_in_flight() &&
             !set_recently_active(set, taken_edge, 24))
           fail($sformatf("%s: cause 6 with no fill, snoop, victim read, tag write or raised drain", load.describe()));
@@ -1009,6 +1077,12 @@ module latina_lsu_tb;
     atomic.done = 1;
     atomic.done_at = now;
     atomic.result = data;
+    begin
+      store_event item = new(atomic.age, atomic.dword, atomic.mask, now);
+      atomic_results.push_back(item);
+    end
+    while (atomic_results.size() > 0 && atomic_results[0].taken_edge < now - 40)
+      void'(atomic_results.pop_front());
     atomic.value = atomic_result(atomic.op, atomic.mask, expected, atomic.data) & lane_mask(atomic.mask);
     atomic.value_known = 1;
     atomics_done++;
@@ -1084,6 +1158,12 @@ module latina_lsu_tb;
     if (!ord_valid)
       return;
     ord_reports++;
+    ord_log_age.push_back(ord_age);
+    ord_log_edge.push_back(now);
+    if (ord_log_age.size() > 64) begin
+      void'(ord_log_age.pop_front());
+      void'(ord_log_edge.pop_front());
+    end
     count_event(6);
     owner = find_age(ord_age);
     if (owner == null || owner.retired) begin
@@ -1096,9 +1176,18 @@ module latina_lsu_tb;
     end
     if (!owner.taken && !owner.done && now - owner.replayed_at > 4)
       fail($sformatf("ord_ names %s, which is not in the unit", owner.describe()));
-    else if (!ord_has_cause(owner))
-      fail($sformatf("ord_ names %s with no late store, snoop, eviction, hold-off or full queue to explain it",
-                     owner.describe()));
+    else begin
+      pending_report item;
+      item = new();
+      item.owner = owner;
+      item.age = ord_age;
+      item.edge_number = now;
+      item.since = owner.taken ? owner.taken_edge : owner.replayed_at - 4;
+      // Retired atomics leave the reference soon, so this cause is judged at once
+      item.atomic_cause = owner.kind == KIND_LOAD && atomic_explains(owner, item.since);
+      reports_to_judge.push_back(item);
+      check_oldest_reported(owner);
+    end
     if (report_active && older_or_same(report_age, ord_age))
       fail($sformatf("ord_ names age %0d after age %0d was reported and before its flush", ord_age, report_age));
     report_active = 1;
@@ -1140,35 +1229,110 @@ module latina_lsu_tb;
     end
   endfunction
 
-  // Every report needs an event that the ordering rules name
-  function automatic bit ord_has_cause(lsu_op owner);
-    longint since;
-    bit [29:0] line;
-    line = owner.line();
-    since = owner.taken ? owner.taken_edge : owner.replayed_at - 4;
-    if (owner.kind == KIND_LOAD && now - lq_full_edge < longint'(reg_full_timeout) + 40)
-      return 1;
-    if (owner.kind != KIND_LOAD && now - sq_full_edge < longint'(reg_full_timeout) + 40)
-      return 1;
+  // Every report needs an event that the ordering rules admit, within its window. A store is reported no later
+  // than the cycle after its edge s+3, a snoop within 3 cycles of its tag write and so of its response, and an
+  // eviction within 3 cycles of the victim choice, which comes before its request or writeback shows.
+  localparam int ORD_WINDOW = 3;
+  localparam int VICTIM_LEAD = 8;
+  localparam int HOLDOFF_SLACK = 12;
+
+  function automatic bit store_explains(lsu_op owner, longint at_edge);
     foreach (store_events[i])
-      if (store_events[i].dword == owner.dword && (store_events[i].mask & owner.mask) != 0 &&
-          older(store_events[i].age, owner.age) && store_events[i].taken_edge >= since)
+      if (store_events[i].dword == owner.dword && older(store_events[i].age, owner.age) &&
+          store_events[i].taken_edge < at_edge && store_events[i].taken_edge >= at_edge - ORD_WINDOW &&
+          (owner.kind != KIND_LOAD || (store_events[i].mask & owner.mask) != 0))
         return 1;
-    if (line_snoop_edge.exists(line) && line_snoop_edge[line] >= since - 8)
-      return 1;
-    if (snoop_pending_for(line))
-      return 1;
-    if (set_disturb_edge.exists(set_of(line)) && set_disturb_edge[set_of(line)] >= since - 8)
-      return 1;
-    if (set_activity_edge.exists(set_of(line)) && set_activity_edge[set_of(line)] >= since - 8)
-      return 1;
-    foreach (misses[i])
-      if (misses[i] != null)
-        if (set_of(misses[i].line) == set_of(line))
-          return 1;
-    if (owner.kind == KIND_LOAD && reference.older_atomic_pending(owner, -1))
-      return 1;
     return 0;
+  endfunction
+
+  function automatic bit atomic_explains(lsu_op load, longint since);
+    foreach (reference.ops[i]) begin
+      lsu_op atomic;
+      atomic = reference.ops[i];
+      if (atomic.kind != KIND_ATOMIC || atomic.dword != load.dword || (atomic.mask & load.mask) == 0 ||
+          !older(atomic.age, load.age) || atomic.first_taken_edge < 0)
+        continue;
+      if (!atomic.done || atomic.done_at >= since)
+        return 1;
+    end
+    // A retired atomic has left the reference, so its result is looked up here
+    foreach (atomic_results[i])
+      if (atomic_results[i].dword == load.dword && (atomic_results[i].mask & load.mask) != 0 &&
+          older(atomic_results[i].age, load.age) && atomic_results[i].taken_edge >= now - ORD_WINDOW)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit snoop_explains(lsu_op load, longint at_edge);
+    foreach (snoop_history[i])
+      if (snoop_history[i].line == load.line() && snoop_history[i].kind != 0 &&
+          snoop_history[i].taken_edge <= at_edge &&
+          (!snoop_history[i].responded || snoop_history[i].resp_edge >= at_edge - ORD_WINDOW))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit eviction_explains(lsu_op load, longint at_edge);
+    int set;
+    set = set_of(load.line());
+    if (request_seen.exists(set))
+      foreach (request_seen[set][i])
+        if (request_seen[set][i] >= at_edge - ORD_WINDOW && request_seen[set][i] <= at_edge + VICTIM_LEAD)
+          return 1;
+    if (victim_seen.exists(load.line()))
+      if (victim_seen[load.line()] >= at_edge - ORD_WINDOW && victim_seen[load.line()] <= at_edge + VICTIM_LEAD)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit holdoff_explains(lsu_op atomic, longint at_edge);
+    longint limit;
+    limit = reg_holdoff[15:0] == 0 ? 1 : longint'(reg_holdoff[15:0]);
+    foreach (snoop_history[i])
+      if (snoop_history[i].line == atomic.line() && snoop_history[i].taken_edge + limit <= at_edge &&
+          snoop_history[i].taken_edge + limit + HOLDOFF_SLACK >= at_edge &&
+          (!snoop_history[i].responded || snoop_history[i].resp_edge >= at_edge))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit full_queue_explains(lsu_op owner, longint at_edge);
+    if (owner.kind == KIND_LOAD)
+      return at_edge - lq_full_edge < longint'(reg_full_timeout) + 40;
+    return at_edge - sq_full_edge < longint'(reg_full_timeout) + 40;
+  endfunction
+
+  function automatic void judge_reports();
+    while (reports_to_judge.size() > 0 && reports_to_judge[0].edge_number + VICTIM_LEAD <= now) begin
+      pending_report item;
+      lsu_op owner;
+      longint at_edge;
+      bit explained;
+      item = reports_to_judge.pop_front();
+      owner = item.owner;
+      at_edge = item.edge_number;
+      explained = store_explains(owner, at_edge) || full_queue_explains(owner, at_edge);
+      if (owner.kind == KIND_LOAD)
+        explained = explained || item.atomic_cause || snoop_explains(owner, at_edge) ||
+                    eviction_explains(owner, at_edge);
+      if (owner.kind == KIND_ATOMIC)
+        explained = explained || holdoff_explains(owner, at_edge);
+      if (!explained)
+        fail($sformatf("ord_ at %0d names %s with no admitted cause in its window", at_edge, owner.describe()));
+    end
+  endfunction
+
+  // The oldest flagged access is reported first: of the loads that one late store flags, the oldest is named
+  function automatic void check_oldest_reported(lsu_op owner);
+    foreach (obligations[i]) begin
+      if (obligations[i].load != owner)
+        continue;
+      foreach (obligations[k])
+        if (obligations[k].store_age == obligations[i].store_age && obligations[k].deadline == obligations[i].deadline &&
+            older(obligations[k].load.age, owner.age) && !obligations[k].load.flagged)
+          fail($sformatf("ord_ names %s, but store age %0d also flagged the older %s", owner.describe(),
+                         obligations[i].store_age, obligations[k].load.describe()));
+    end
   endfunction
 
   // Applies a flush that the DUT samples at the next edge
@@ -1461,16 +1625,11 @@ module latina_lsu_tb;
     if (unretired >= sq_depth)
       fail($sformatf("store taken with %0d unretired stores already in the queue", unretired));
     begin
-      store_event item;
-      item = new();
-      item.age = store.age;
-      item.dword = store.dword;
-      item.mask = store.mask;
-      item.taken_edge = at_edge;
+      store_event item = new(store.age, store.dword, store.mask, at_edge);
       store_events.push_back(item);
-      while (store_events.size() > 0 && store_events[0].taken_edge < now - 40)
-        void'(store_events.pop_front());
     end
+    while (store_events.size() > 0 && store_events[0].taken_edge < now - 40)
+      void'(store_events.pop_front());
     store.taken = 1;
     store.taken_edge = at_edge;
     if (store.first_taken_edge < 0)
@@ -1546,6 +1705,7 @@ module latina_lsu_tb;
       record.ready_at = now + fill_latency_override[line];
     record.grant = 0;
     misses[l2_req_id] = record;
+    line_request_edge[line] = at_edge;
     miss_pending[line] = now;
     set_disturb_edge[set_of(line)] = at_edge;
     set_activity_edge[set_of(line)] = at_edge;
@@ -1770,6 +1930,9 @@ module latina_lsu_tb;
       snoop_present.state_at_take = reference.line_state(snoop_present.line);
       snoop_present.present_at_take = line_certainly_present(snoop_present.line, now + 1);
       snoop_out.push_back(snoop_present);
+      snoop_history.push_back(snoop_present);
+      while (snoop_history.size() > 64)
+        void'(snoop_history.pop_front());
       if (snoop_present.kind != 0)
         line_snoop_edge[snoop_present.line] = now + 1;
       last_snoop_edge = now + 1;
@@ -1885,7 +2048,7 @@ module latina_lsu_tb;
       12'h004: return reg_holdoff;
       12'h008: return reg_full_timeout;
       12'h00C: return reg_fill_hold;
-      12'h010: return 32'd0;
+      12'h010: return reg_parity_log;
       12'h014: return 32'h4C53_0001;
       default: begin
         if (address >= 12'h100 && address <= 12'h11F) begin
@@ -1921,6 +2084,10 @@ module latina_lsu_tb;
       12'h004: reg_holdoff = merge_strobes(reg_holdoff, txn.data, txn.strb, 32'hFFFF);
       12'h008: reg_full_timeout = merge_strobes(reg_full_timeout, txn.data, txn.strb, 32'hFFFF);
       12'h00C: reg_fill_hold = merge_strobes(reg_fill_hold, txn.data, txn.strb, 32'hFF);
+      12'h010: begin
+        if (txn.strb[3] && txn.data[31])
+          reg_parity_log = 0;
+      end
       default: begin
         if (address >= 12'h100 && address <= 12'h11C) begin
           int k;
@@ -2102,6 +2269,7 @@ module latina_lsu_tb;
   // Resets
 
   function automatic void reset_core_models();
+    reports_to_judge.delete();
     reference.reset_core();
     slots.delete();
     obligations.delete();
@@ -2238,8 +2406,17 @@ module latina_lsu_tb;
       check_obligations();
       check_expected_requests();
       apply_other_writes();
-      if (l2_req_valid)
+      if (l2_req_valid) begin
         set_disturb_edge[set_of(l2_req_addr)] = now;
+        request_seen[set_of(l2_req_addr)].push_back(now);
+        while (request_seen[set_of(l2_req_addr)].size() > 16)
+          void'(request_seen[set_of(l2_req_addr)].pop_front());
+      end
+      if (l2_wb_valid && !l2_wb_snoop && !victim_seen.exists(l2_wb_addr))
+        victim_seen[l2_wb_addr] = now;
+      if (l2_wb_valid && !l2_wb_snoop && now - victim_seen[l2_wb_addr] > 64)
+        victim_seen[l2_wb_addr] = now;
+      judge_reports();
       check_readies();
       if (now - last_progress > 3000 && reference.ops.size() > 0)
         fail_progress();
@@ -3272,10 +3449,114 @@ module latina_lsu_tb;
     case_done("configuration_registers");
   endtask
 
+  // Tag parity, from the fault option of the tag macro model. Every fault flips the parity bit of every way of its
+  // row, so the stored tags stay readable and the lowest way is the one logged.
+  function automatic int fault_slot(int order);
+    int found;
+    found = 0;
+    for (int f = 0; f < FAULT_SLOTS; f++)
+      if (fault_given[f] && !fault_dup[f]) begin
+        if (found == order)
+          return f;
+        found++;
+      end
+    return -1;
+  endfunction
+
+  function automatic bit [31:0] parity_log_value(int set, int way);
+    return 32'h8000_0000 | (32'(set) << 3) | 32'(way);
+  endfunction
+
+  task automatic wait_edge(longint edge_number);
+    while (now < edge_number)
+      cycles(1);
+  endtask
+
+  // A load to a set whose tags fail parity replays with cause 7, PARITY_LOG keeps the first error, and the line,
+  // whose data is lost, is fetched again
+  task automatic case_tag_parity();
+    int slot;
+    bit [29:0] line;
+    lsu_op load;
+    slot = fault_slot(0);
+    if (slot < 0) begin
+      note("no tag fault is given, so the parity case is left out");
+      return;
+    end
+    line = make_line(400, fault_row[slot]);
+    warm(line, 2);
+    if (now >= fault_edge[slot])
+      fail($sformatf("the tag fault at edge %0d came before its line was held", fault_edge[slot]));
+    wait_edge(fault_edge[slot] + 2);
+    load = add_load(dword_address(line, 3), 8'hFF);
+    wait_for(load, "retired", 800);
+    if (load.replays == 0 || load.first_cause != CAUSE_PARITY)
+      fail($sformatf("a load to a set with a tag parity error replayed %0d times, first with cause %0d", load.replays,
+                     load.first_cause));
+    if (!line_request_edge.exists(line) || line_request_edge[line] < fault_edge[slot])
+      fail("a line whose tag failed parity was used again without a new fill");
+    reg_parity_log = parity_log_value(fault_row[slot], 0);
+    cfg_expect(12'h010, reg_parity_log);
+    cycles(20);
+    cfg_expect(12'h010, reg_parity_log);
+    cfg_write(12'h010, 32'h8000_0000);
+    cfg_expect(12'h010, 32'd0);
+    case_done("tag_parity_error");
+  endtask
+
+  // A fill's set counts from its request on: the tag update of a snoop to another line of that set drops
+  // l2_fill_ready before any beat of the fill has come
+  task automatic case_fill_ready_set_update();
+    bit [29:0] held;
+    bit [29:0] missing;
+    lsu_op load;
+    snoop_record record;
+    int low_cycles;
+    longint start;
+    held = make_line(440, 57);
+    missing = make_line(441, 57);
+    warm(held, 2);
+    fill_latency_override[missing] = 80;
+    load = add_load(dword_address(missing, 0), 8'hFF);
+    start = now;
+    while (!line_request_edge.exists(missing) && now < start + 200)
+      cycles(1);
+    if (!line_request_edge.exists(missing)) begin
+      fail("no miss request for a load to an absent line");
+      return;
+    end
+    load.hold_issue = 1;
+    while (load.taken)
+      cycles(1);
+    cycles(4);
+    queue_snoop(held, 1);
+    record = snoop_queue[snoop_queue.size() - 1];
+    low_cycles = 0;
+    while (!record.responded && now < line_request_edge[missing] + 70) begin
+      cycles(1);
+      if (record.taken_edge > 0 && !record.responded && !l2_fill_ready)
+        low_cycles++;
+    end
+    if (!record.responded)
+      fail("the snoop beside a pending fill was not answered before the fill");
+    else if (low_cycles == 0)
+      fail("l2_fill_ready stayed high through a snoop's tag update of a set whose fill is due");
+    load.hold_issue = 0;
+    wait_for(load, "retired", 400);
+    fill_latency_override.delete(missing);
+    case_done("fill_ready_during_tag_update_of_its_set");
+  endtask
+
+  `include "lsu_draw2_cases.svh"
+
+  `include "lsu_draw3_cases.svh"
+
   task automatic test_directed();
     quiet_profile();
     errors_before = error_count;
     setup_pool(2, 4, 0);
+    case_tag_parity();
+    case_parity_set_cleaned();
     case_config_registers();
     case_cold_and_hit();
     for (int delay = 0; delay <= 4; delay++)
@@ -3308,6 +3589,19 @@ module latina_lsu_tb;
     case_partial_drain();
     case_fill_hold();
     case_forwarding();
+    case_fill_ready_set_update();
+    case_age_pair(32, 36, 0);
+    case_age_pair(19, 38, 1);
+    case_age_pair(6, 25, 1);
+    case_full_queue_youngest_entry();
+    case_used_line_kept_beside(26, 29);
+    case_store_joins_waiting_miss(2, 0);
+    case_store_joins_waiting_miss(3, 1);
+    // Known RTL fault, run apart from the sign-off runs by make known-faults
+    if ($test$plusargs("known_faults"))
+      case_waiting_miss_beside_retired_store();
+    case_hold_of_flushed_load(3);
+    draw3_cases();
   endtask
 
   // Atomics
@@ -3663,6 +3957,155 @@ module latina_lsu_tb;
     case_done("atomics_only_when_oldest");
   endtask
 
+  function automatic int first_report_after(longint from_edge);
+    foreach (ord_log_edge[i])
+      if (ord_log_edge[i] >= from_edge)
+        return int'(ord_log_age[i]);
+    return -1;
+  endfunction
+
+  // An invalidating snoop to a locked line must be held off, and the first report after it must name the
+  // oldest locking atomic
+  task automatic snoop_flags_oldest(bit [29:0] line, lsu_op oldest);
+    snoop_record record;
+    int reported;
+    queue_snoop(line, 1);
+    record = snoop_queue[snoop_queue.size() - 1];
+    while (!record.responded && now < oldest.taken_edge + 2000)
+      cycles(1);
+    reported = first_report_after(record.taken_edge);
+    if (reported != int'(oldest.age))
+      fail($sformatf("hold-off: the first report after the snoop names age %0d, the oldest locking atomic is %s",
+                     reported, oldest.describe()));
+  endtask
+
+  // Two unreturned atomics lock one line, the younger in the lower lock entry. The held-off snoop flags the older.
+  task automatic case_holdoff_oldest_of_two();
+    bit [29:0] line;
+    lsu_op blocker;
+    lsu_op older_atomic;
+    lsu_op younger_atomic;
+    line = make_line(430, 38);
+    warm(line, 2);
+    cfg_write(12'h004, 32'd24);
+    blocker = add_load(dword_address(make_line(431, 39), 0), 8'hFF);
+    blocker.hold_retire = 1;
+    older_atomic = add_atomic(dword_address(line, 0), 4'd2, 8'hFF, {$urandom(), $urandom()});
+    older_atomic.hold_issue = 1;
+    younger_atomic = add_atomic(dword_address(line, 1), 4'd2, 8'hFF, {$urandom(), $urandom()});
+    wait_for(younger_atomic, "taken", 100);
+    cycles(30);
+    older_atomic.hold_issue = 0;
+    wait_for(older_atomic, "taken", 100);
+    cycles(30);
+    snoop_flags_oldest(line, older_atomic);
+    blocker.hold_retire = 0;
+    wait_quiet(1000);
+    cfg_write(12'h004, 32'd256);
+    case_done("snoop_hold_off_oldest_of_two_atomics");
+  endtask
+
+  // Four unreturned atomics lock one line. The three younger ones take lock entries 0 to 2, so the oldest, held
+  // from returning by a retired store that waits for a slow fill, takes the last entry, and the snoop must flag it.
+  task automatic case_holdoff_oldest_in_last_entry();
+    bit [29:0] line;
+    bit [29:0] slow;
+    lsu_op store;
+    lsu_op oldest;
+    lsu_op younger[3];
+    line = make_line(492, 43);
+    slow = make_line(493, 47);
+    warm(line, 2);
+    cfg_write(12'h004, 32'd24);
+    fill_latency_override[slow] = 300;
+    store = add_store(dword_address(slow, 0), 8'hFF, {$urandom(), $urandom()});
+    oldest = add_atomic(dword_address(line, 0), 4'd2, 8'hFF, {$urandom(), $urandom()});
+    oldest.hold_issue = 1;
+    for (int i = 0; i < 3; i++)
+      younger[i] = add_atomic(dword_address(line, i + 1), 4'd2, 8'hFF, {$urandom(), $urandom()});
+    wait_for(younger[2], "taken", 100);
+    cycles(20);
+    oldest.hold_issue = 0;
+    wait_for(oldest, "taken", 100);
+    cycles(20);
+    snoop_flags_oldest(line, oldest);
+    wait_for(younger[2], "retired", 1500);
+    fill_latency_override.delete();
+    wait_quiet(1000);
+    cfg_write(12'h004, 32'd256);
+    case_done("snoop_hold_off_oldest_in_last_lock_entry");
+  endtask
+
+  // The victim writeback of another line never holds up an atomic whose line is held
+  task automatic case_atomic_beside_writeback();
+    bit [29:0] line;
+    lsu_op atomic;
+    lsu_op load;
+    longint wait_start;
+    lsu_op second;
+    for (int i = 0; i < 8; i++) begin
+      warm(make_line(450 + i, 58), 3);
+      warm(make_line(450 + i, 60), 3);
+    end
+    line = make_line(460, 59);
+    warm(line, 2);
+    atomic = add_atomic(dword_address(line, 2), 4'd2, 8'hFF, {$urandom(), $urandom()});
+    atomic.hold_issue = 1;
+    wb_ready_pct = 0;
+    load = add_load(dword_address(make_line(458, 58), 0), 8'hFF);
+    second = add_load(dword_address(make_line(458, 60), 0), 8'hFF);
+    wait_start = now;
+    while (!l2_wb_valid && now < wait_start + 200)
+      cycles(1);
+    if (!l2_wb_valid)
+      fail("no victim writeback for a miss to a set of dirty lines");
+    cycles(12);
+    atomic.hold_issue = 0;
+    wait_for(atomic, "taken", 20);
+    wait_for(atomic, "done", 24);
+    wb_ready_pct = 100;
+    wait_quiet(1000);
+    case_done("atomic_beside_a_waiting_writeback");
+  endtask
+
+  // A line locked by an atomic is never a victim, also when the lock lands as a miss in the set chooses one
+  task automatic case_locked_victim_race();
+    for (int offset = -3; offset <= 8; offset++) begin
+      bit [29:0] lines[8];
+      int set;
+      lsu_op atomic;
+      lsu_op load;
+      set = 4 + offset + 3;
+      for (int i = 0; i < 8; i++) begin
+        lines[i] = make_line(470 + i, set);
+        warm(lines[i], 2);
+      end
+      atomic = add_atomic(dword_address(lines[0], 1), 4'd4, 8'hFF, {$urandom(), $urandom()});
+      atomic.hold_issue = 1;
+      atomic.hold_retire = 1;
+      load = add_load(dword_address(make_line(478 + offset + 3, set), 0), 8'hFF);
+      load.hold_issue = 1;
+      cycles(2);
+      if (offset < 0) begin
+        load.hold_issue = 0;
+        cycles(-offset);
+        atomic.hold_issue = 0;
+      end else begin
+        atomic.hold_issue = 0;
+        cycles(offset);
+        load.hold_issue = 0;
+      end
+      wait_for(atomic, "done", 100);
+      cycles(30);
+      atomic.hold_retire = 0;
+      wait_quiet(1000);
+      if (line_request_edge.exists(lines[0]) && line_request_edge[lines[0]] > atomic.first_taken_edge)
+        fail($sformatf("line %h, locked by %s, was evicted by a miss in its set (load %0d cycles after the atomic)",
+                       lines[0], atomic.describe(), offset));
+    end
+    case_done("locked_line_kept_from_victim_choice");
+  endtask
+
   task automatic test_atomics();
     quiet_profile();
     errors_before = error_count;
@@ -3671,6 +4114,10 @@ module latina_lsu_tb;
     case_holdoff(0);
     case_holdoff(1);
     case_holdoff_each_entry();
+    case_holdoff_oldest_of_two();
+    case_holdoff_oldest_in_last_entry();
+    case_atomic_beside_writeback();
+    case_locked_victim_race();
     case_atomic_holdoff_relock();
     case_atomic_contended();
     case_atomic_behind_store();
@@ -4319,6 +4766,7 @@ module latina_lsu_tb;
     bit [31:0] unused;
     init_bench();
     trace = $test$plusargs("trace");
+    read_faults();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
