@@ -410,3 +410,85 @@ cases through its targets, its budgets and release 1.0's measured figures.
 The port budgets as fractions of the period, the control clock and its AXI4-Lite budget, the
 scaling of the macro power, an IR drop at about 60 mW of virus power, the reset maximum
 delay, shift and capture at the new clock and the macro clock lead at FF came out sound.
+
+Review of release 1.2
+=====================
+
+Release 1.2 adds timing models for every mode, names the views by grade and strengthens the
+testbench. Its plan was reviewed from the released documents, run records, constraints,
+bench description and delivery scripts, by working failing cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The SS models of release 1.1 are optimistic at the worst west ports. At
+       ``rob_flush_age[2]`` the 800 MHz model leaves 570 ps where sign-off left 554 ps, and
+       at ``rob_flush_age[1]`` the 1 GHz model leaves 450.3 ps where sign-off left 421.0 ps.
+       A chip that spends the model's margin breaks the signed-off budget. A two-sided
+       accuracy bar of a few picoseconds would fail at once, and hold binds at FF, not SS.
+     - high
+     - The cause is found in how the models are written and removed there. The accuracy
+       check is one-sided: the model is never more optimistic than flat timing (setup at SS,
+       hold at FF, clock-to-output at both), and its pessimism stays within a stated bound.
+     - the model check (``make check-models``) of every mode group in both grades, and its
+       bad case (``make check-models-bad``)
+   * - H2
+     - ``scan_en`` is held at 1 by case analysis in shift. A shift model with ``scan_en``
+       arcs would tell the chip that it may change between shift edges, while ``scan_en``
+       selects the root clock through gates that are not glitch-free, so a fall while
+       ``scan_clk`` is high cuts a pulse across the whole tree.
+     - high
+     - ``scan_en`` and ``test_mode`` stay constant in each test-mode model as signed off.
+       Their switching rule is a case value per mode in the context constraints and a rule
+       in the integration notes. ``scan_en`` keeps its timed arcs in the ``func`` model.
+     - the arc read-back of ``make check-models`` (no arc on ``test_mode`` or ``scan_en`` in
+       the test-mode models, every timed port of ``shift`` on ``scan_clk``, ``scan_en`` on
+       ``clk`` in ``func``), and the context files read by the timer in ``make
+       check-delivery``
+   * - H3
+     - The sign-off bench allows twelve runs, 40 s in all and no reach inside ``dut``. A
+       parity injection by hierarchical reference or a new run turns the design and bench
+       checks red. The tag walk rewrites every set, so random contents at power-up cause no
+       parity error, and ``ord_`` carries only a valid and an age, so a replay's cause is
+       not seen at the ports.
+     - high
+     - A tag parity error is injected by a fault option of the macro simulation model,
+       chosen by a plusarg on an existing run. The macros start from random contents in
+       more runs than the reset run. Each ordering replay is checked against the events
+       that the interface admits as its causes, within their windows. The 40 s are measured
+       after the new cases.
+     - ``signoff run --only design,bench`` and the mutant check on the release commit
+   * - H4
+     - The surviving mutant on ``l2_fill_ready`` during an open tag update changes a
+       behaviour that the interface document does not time. A case for it would check what
+       the specification does not state, and further draws will show more such survivors.
+     - medium
+     - The interface document specifies each survivor's behaviour first, or states that the
+       order there is free. A survivor that changes only what is properly left free is
+       listed with that reason and gets no case.
+     - the mutant check on the release draw and on two further draws (seeds 2 and 3), each
+       recorded with its survivors and their cases or reasons
+   * - H5
+     - The delivery check does not know the grade, and a Liberty model carries no period
+       (the 1 GHz model's minimum period of 959 ps fits an 800 MHz clock), so a check by
+       period cannot fail. At chip level the cell is ``latina_lsu`` in both grades. One
+       context file per grade read with the shift model would match no ``cfg_`` or reset
+       arc, and each warning counts as a failure.
+     - medium
+     - One context file per grade and mode group, each stopping the timer unless its
+       grade's library is loaded. The delivery check takes the grade from its own
+       configuration and refuses a view of the other grade by library name, file name and
+       manifest.
+     - ``make check-delivery`` and ``make check-delivery-bad`` on both grades' folders,
+       with a bad case of each kind
+
+The review also found that a DRC marker on a new draw must be fixed in the shared flow with
+both grades rebuilt, so that the grid and the abstract stay identical, and that the chip
+must not add the block's reset bound to the model's reset arc, so the bound is stated once.
