@@ -845,11 +845,16 @@ Known weaknesses and open items
 None of these is covered by a sign-off check.
 
 * A favoured atomic whose fill is held does not overtake an older atomic that has not executed.
-* Two mutants of the main draw survive: a tag parity error while a scrub is pending, which no
-  port can cause, and ``l2_fill_ready`` for the first beat of a sent miss during an open tag
-  update, which the interface document does not time. Four survive in the control draw.
-* The bench checks the causes of ordering replays loosely, and checks that the oldest of
-  several flags is reported only in one directed case.
+* A load's miss request that waits unsent on ``l2_req_`` goes out shared when a store that
+  needs the line retires after the load's lookup, so the store asks again after the fill and
+  loses the fill hold (run 14). The interface rule can be read either way, and the case that
+  shows it is kept apart from the sign-off runs (``make known-faults``).
+* Release 1.0's mutant draw leaves two survivors (a tag parity error while a scrub waits, and
+  ``l2_fill_ready`` for a sent miss during a tag update of its set). The draw with seed 2 leaves
+  eight and passes the control bar but not the main one (80% against 85%), and the draw with
+  seed 3 leaves two (run 14). Each survivor has a case to come or a reason in ``tb/pending``.
+* The bench's window for an ordering replay after a victim eviction was set from the runs, not
+  derived from the RTL.
 * Run 12 has 2,963 hold buffers. Counted by cause (run 13), 1,121 pad input ports against
   registers clocked after the mean arrival, 699 serve shift and none a macro input.
 * The root clock multiplexer is not glitch-free, so ``test_mode`` and ``scan_en`` must follow the

@@ -42,6 +42,7 @@ area for run 01 and the design area reported by the flow otherwise.
 - Run 11: hold buffers kept off setup-critical loads, and both grades signed off (``r11_both_grades.rst``)
 - Run 12, release 1.1: ``make signoff`` and the release run of each grade from clean checkouts of commit ``f31f7bb`` (``r12_release.rst``)
 - Run 13: four further DRC draws of each released layout and the hold buffers by cause (``r13_layout_records.rst``)
+- Run 14, release 1.2: timing models of every mode, the hand-off by grade, the bench against the surviving mutants, and the release runs of both grades (``r14_release.rst``)
 
 ``signoff.csv`` holds the sign-off figures of run 11 for both grades (``latina_lsu`` and
 ``latina_lsu_1ghz``), written by the command's ``--record``. The 800 MHz grade's slack figures
