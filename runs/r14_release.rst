@@ -97,7 +97,9 @@ carry that only 2^20 events reach), 28 (a pseudo-LRU bit that the victim order c
 reach) and 107 (a fill hold passed in the two cycles of a drain's lookup). Release 1.0's draw
 keeps 22 (parity error while a scrub waits) and 30 (``l2_fill_ready`` during a tag update of the
 set), and the seed 3 draw keeps 13 (a counter carry at 2^28) and 31 (no port change).
-``tb/pending`` gives each its reason.
+``tb/pending`` gives each its reason. The draws with seeds 2 and 3 were run on the bench of the
+working tree and again on a clean checkout of the release commit, with the same survivors, and the
+release draw as part of each grade's sign-off run below.
 
 Coverage rose from 98.0% of lines and 97.3% of branches to 99.38% (1,443 of 1,452) and 98.82%
 (586 of 593). The twelve runs took 5.9 s of simulation together at 800 MHz, on a loaded
@@ -112,3 +114,70 @@ unsent request and takes the fill hold. It made two other runs fail (an ``ord_``
 atomic outside its admitted windows, and an exclusive request after a reset), so it was not
 taken, and the layouts were not rebuilt. The case stays in the bench, outside the sign-off runs,
 and ``make known-faults`` checks that it still fails.
+
+Release runs
+------------
+
+Release 1.2 is commit ``c00761a``. Two clean clones of it were made, each with ``../shared``
+beside it for the lock comparison, and run two at a time:
+
+=====  ====================================================================  ==============  =========
+Clone  Command                                                               Verdict         Wall time
+=====  ====================================================================  ==============  =========
+a      ``make signoff PNR_THREADS=8 SIGNOFF_FLAGS="-j 4"``                   SIGNOFF PASS    151 min
+a      ``signoff run signoff/latina_lsu.toml --release -j 7``                SIGNOFF PASS    68 min
+b      ``make signoff GRADE=1ghz PNR_THREADS=8 SIGNOFF_FLAGS="-j 4"``        SIGNOFF PASS    156 min
+b      ``signoff run signoff/latina_lsu_1ghz.toml --release -j 7``           SIGNOFF PASS    68 min
+=====  ====================================================================  ==============  =========
+
+The ``make signoff`` times include synthesis, the layout flow and the sustained workload's run.
+Both clones built the released layouts again: the DEFs after the ECO round have the SHA-256
+``351bd174...`` and ``cc29c19e...``, as in runs 12 and 11. Every figure of the record check lay
+within 2% of ``runs/signoff.csv``, so the file was not renewed. Clone a, ``make signoff``::
+
+    PASS  slack        54 of 54 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 22 (all): rtl/lsu_tag_ctrl.sv:649: '!scrub_valid_q' stuck at 1, ...
+            note: survivor 30 (all): rtl/lsu_miss_unit.sv:287: 'state_q[m] == MISS_SENT' stuck at 0, ...
+    PASS  record       23 of 23 items passed
+    figures: ... power_mw=48.04 period_ns=1.25 setup_slack_ns=0.054084 hold_slack_ns=0.01216 ...
+    SIGNOFF PASS latina_lsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each release run ended with the same verdict and figures as its grade's ``make signoff``, with
+nothing open (``SIGNOFF PASS latina_lsu: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``, and the same for ``latina_lsu_1ghz``).
+
+Clone b, ``make signoff GRADE=1ghz``::
+
+    PASS  slack        54 of 54 items passed
+    PASS  record       23 of 23 items passed
+    figures: ... power_mw=60.477 period_ns=1 setup_slack_ns=0.021001 hold_slack_ns=0.003961 ...
+    SIGNOFF PASS latina_lsu_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make delivery RUN=14`` and ``make delivery GRADE=1ghz RUN=14`` then built both hand-off folders in
+the clones, beside the release runs, and ``check-delivery`` passed all 17 sections in each, with
+each folder's abstract and pin order compared with the other clone's folder::
+
+    PASS manifest: 27 files of the 800mhz grade, run 14, commit c00761afab769f98a543811130f57d9bbec0926e, ...
+    PASS shared: latina_lsu.lef and latina_lsu_pins.txt byte for byte as in .../b/build/latina_lsu_1ghz/delivery
+    check-delivery of the 800mhz grade: 17 passed, 0 failed
+    check-delivery of the 1ghz grade: 17 passed, 0 failed
+
+``make check-delivery-bad`` failed on every bad case as it should in both clones, among them the
+model whose library names the other grade, the context file without its guard, the files named
+for the other grade, and the manifest of the other grade.
+
+The routed layouts are unchanged, so their pictures are those of runs 12 and 11, drawn again
+from the release builds:
+
+.. image:: img/r14_800_routed.png
+
+.. image:: img/r14_1ghz_routed.png
+
+Not done
+--------
+
+The RTL question that the bench found (a store that retires after a load's lookup) is open, and
+so are the survivors listed above. The models' hold at SS and setup at FF were not compared, and
+the TT models were only read. The seed 2 draw fails its main bar.
