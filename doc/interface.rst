@@ -297,7 +297,9 @@ The entry leaves the store queue when the write lands, so until then loads forwa
 
 A store needs its line in E or M. If the line is absent or in S, the store asks for it with
 ``l2_req_excl`` = 1 (a line in S is upgraded by a new fill) and drains once it holds it.
-Stores to a line that a snoop takes away ask again.
+Stores to a line that a snoop takes away ask again. When a store's request goes out is not
+bounded. Other misses can delay it, for example one that has chosen the store's way as its
+victim, and the request and its outcome are then the same.
 
 Stores normally drain only in cycles in which no load takes the array slot, so a load every
 cycle keeps its full rate. The drain goes ahead of loads (a load in A then replays with
@@ -358,7 +360,11 @@ Other atomics execute only in cycles that no load wants.
 
 An atomic does not lock a line for which a snoop is waiting, unless the line's fill is held
 for that atomic. So an atomic that the hold-off limit flagged, and that the core issues again
-at once, finds the waiting snoop answered before it can lock the line again.
+at once, finds the waiting snoop answered before it can lock the line again. A fill held for
+another access of the line (a load or a store) does not let the atomic lock. A snoop is
+waiting from the edge at which it is taken until its response, so an atomic taken after a
+snoop to its line that hits executes only after a new request has brought the line back in E
+or M.
 
 The result is the old value, returned on ``ldr_`` with the atomic's age, ``ldr_replay`` 0,
 cause 0 and zero outside the mask. It is returned only when the atomic has executed, its age
@@ -458,8 +464,13 @@ A load miss sends ``l2_req_excl`` = 0, and a store or atomic that needs ownershi
 A load miss to a line that a store or atomic in the store queue waits to own also sends 1.
 Each request takes one of four miss table entries, whose number is ``l2_req_id``. There is
 at most one entry per line. A load miss to a line that already has an entry merges with it.
-A store or atomic that needs ownership while a shared request for its line is pending waits
-for that fill and then asks again.
+A request is raised to ``l2_req_excl`` = 1 while it is not yet offered, whenever the oldest
+retired store or the oldest atomic that has not executed comes to wait for its line, and the
+fill is then held for that store or atomic. For example, a load misses while every miss
+request ahead of it waits on ``l2_req_ready``, and a store to the same line retires before the
+load's request is offered: the request goes out with ``l2_req_excl`` = 1. A store or atomic
+that needs ownership once a shared request for its line has been offered waits for that fill
+and then asks again.
 
 Before a request is sent a victim way is chosen in the set, skipping locked, pinned and
 pending ways and a line held after its fill. These ways are called blocked here, and the
@@ -540,7 +551,11 @@ snoop taken at edge s is valid after edge s+3. Only these hold the stream:
 
 A snoop taken at edge s that changes the state of a clean line (a share of an E line, or an
 invalidate of an S or E line) has its response valid after edge s+7, when the tag engine is
-idle, ``snp_resp_ready`` is high and no other snoop, fill, drain or miss waits.
+idle, ``snp_resp_ready`` is high and no other snoop, fill, drain or miss waits. A snoop may
+also wait while an atomic to its line is executing, from the cycle the atomic reads the line
+until it has locked the line or given up, and the order of the two is free. Either the atomic
+locks first and the snoop is held off as for any lock, or the atomic gives up and asks for
+the line again after the snoop's answer.
 
 ===========  ==========  ===============  ===============  ==============================
 Snoop type   Line state  New state        Data on l2_wb    Response hit, dirty

@@ -528,6 +528,7 @@ module latina_lsu
   logic [MISS_IDS-1:0][LINE_W-1:0] miss_busy_line;
   logic [MISS_IDS-1:0] miss_filling_valid;
   logic [MISS_IDS-1:0] miss_hold_valid;
+  logic [MISS_IDS-1:0][AGE_W-1:0] miss_hold_age;
   logic [MISS_IDS-1:0] miss_victim_valid;
   logic [MISS_IDS-1:0][LINE_W-1:0] miss_victim_line;
   logic [MISS_IDS-1:0] reserved_valid;
@@ -851,6 +852,7 @@ module latina_lsu
     .busy_line(miss_busy_line),
     .filling_valid(miss_filling_valid),
     .hold_valid(miss_hold_valid),
+    .hold_age(miss_hold_age),
     .victim_valid(miss_victim_valid),
     .victim_line(miss_victim_line),
     .reserved_valid(reserved_valid),
@@ -1074,6 +1076,7 @@ module latina_lsu
     .victim_valid(miss_victim_valid),
     .victim_line(miss_victim_line),
     .hold_valid(miss_hold_valid),
+    .hold_age(miss_hold_age),
     .entry_line(miss_entry_line),
     .pin_valid(pin_valid),
     .pin_line(pin_line),

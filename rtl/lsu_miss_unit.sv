@@ -40,6 +40,7 @@ module lsu_miss_unit
   output logic [MISS_IDS-1:0][LINE_W-1:0] busy_line,
   output logic [MISS_IDS-1:0] filling_valid,
   output logic [MISS_IDS-1:0] hold_valid,
+  output logic [MISS_IDS-1:0][AGE_W-1:0] hold_age,
   output logic [MISS_IDS-1:0] victim_valid,
   output logic [MISS_IDS-1:0][LINE_W-1:0] victim_line,
   output logic [MISS_IDS-1:0] reserved_valid,
@@ -506,6 +507,10 @@ module lsu_miss_unit
     logic owner;
     logic pipe_takes_hold;
     logic drain_takes_hold;
+    logic store_waits;
+    logic store_takes_hold;
+    logic atomic_waits_here;
+    logic atomic_takes_hold;
     logic [2:0] way;
     logic [TAG_W-1:0] victim_tag;
     logic [1:0] grant;
@@ -529,13 +534,19 @@ module lsu_miss_unit
     assign used = (pipe_used_valid && (pipe_used_line == line) && (pipe_used_age == age))
       || (drain_used_valid && (drain_used_line == line) && (drain_used_age == age));
     assign flushed_requester = late_flush_valid && !age_older(age, late_flush_age);
+    // The drain head and the oldest atomic send no request of their own while a miss for their line is pending,
+    // so a request that is still unsent asks for ownership on their behalf
+    assign store_waits = head_wait_valid && (head_wait_line == line);
+    assign atomic_waits_here = atomic_wait_valid && (atomic_wait_line == line);
     assign merge_excl = ((candidate_valid_q && candidate_owner_q && candidate_match[m])
-      || (drain_request && drain_match[m])) && unsent[m];
+      || (drain_request && drain_match[m]) || store_waits || atomic_waits_here) && unsent[m];
     // The hold goes to the oldest store or atomic that asks for the line before its fill is installed
     assign pipe_takes_hold = candidate_valid_q && candidate_owner_q && candidate_match[m] && (excl || unsent[m])
       && (!owner || age_older(candidate_age_q, age));
     assign drain_takes_hold = drain_request && drain_match[m] && (excl || unsent[m])
       && (!owner || age_older(drain_age, age));
+    assign store_takes_hold = store_waits && unsent[m] && (!owner || age_older(head_wait_age, age));
+    assign atomic_takes_hold = atomic_waits_here && unsent[m] && (!owner || age_older(atomic_wait_age, age));
     // The gate opens from registered state only, since an allocation and a fill beat are known late in the
     // cycle. The fields change in no other state than these.
     assign entry_enable = (state != MISS_INSTALL) && (state != MISS_HOLD);
@@ -574,6 +585,12 @@ module lsu_miss_unit
           owner <= 1'b1;
         end else if (drain_takes_hold) begin
           age <= drain_age;
+          owner <= 1'b1;
+        end else if (store_takes_hold) begin
+          age <= head_wait_age;
+          owner <= 1'b1;
+        end else if (atomic_takes_hold) begin
+          age <= atomic_wait_age;
           owner <= 1'b1;
         end
       end
@@ -666,6 +683,7 @@ module lsu_miss_unit
     assign entry_line[m] = line;
     assign filling_valid[m] = (state == MISS_FILL) || (state == MISS_INSTALL);
     assign hold_valid[m] = (state == MISS_HOLD);
+    assign hold_age[m] = age;
     assign victim_valid[m] = (state == MISS_WRITEBACK) || (state == MISS_INVALIDATE);
     assign victim_line[m] = {victim_tag, line_set(line)};
     // A held line keeps its way out of the victim choice too

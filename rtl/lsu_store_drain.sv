@@ -131,6 +131,7 @@ module lsu_store_drain
   input  logic [MISS_IDS-1:0] victim_valid,
   input  logic [MISS_IDS-1:0][LINE_W-1:0] victim_line,
   input  logic [MISS_IDS-1:0] hold_valid,
+  input  logic [MISS_IDS-1:0][AGE_W-1:0] hold_age,
   input  logic [MISS_IDS-1:0][LINE_W-1:0] entry_line,
 
   // Pin and first use
@@ -418,7 +419,7 @@ module lsu_store_drain
       if (hold_valid[m] && (entry_line[m] == candidate_line_q)) begin
         held_for_candidate = 1'b1;
       end
-      if (hold_valid[m] && (entry_line[m] == flight_addr_q[DWORD_W-1:3])) begin
+      if (hold_valid[m] && (entry_line[m] == flight_addr_q[DWORD_W-1:3]) && (hold_age[m] == flight_age_q)) begin
         held_for_flight = 1'b1;
       end
     end
@@ -468,7 +469,7 @@ module lsu_store_drain
   end
 
   // The line is locked in the cycle the atomic samples the store queue and the tags. A snoop waiting for the
-  // line keeps the lock off unless the fill is held for this atomic, so that an atomic flagged by the hold-off
+  // line keeps the lock off unless the fill is held for this atomic itself, so that an atomic flagged by the hold-off
   // limit and issued again at once cannot lock the line again before that snoop is answered.
   logic snoop_blocks;
 

@@ -788,9 +788,14 @@ module latina_lsu_tb;
     return set_activity_edge.exists(set) && set_activity_edge[set] >= at_edge - window;
   endfunction
 
+  // A retired store that the reference took as written, because a written-back line already held its bytes,
+  // may still wait in the store queue and ask for its line
   function automatic bit store_possible_in_line(bit [29:0] line);
     foreach (reference.retired_stores[i])
       if (reference.retired_stores[i].line() == line)
+        return 1;
+    foreach (reference.maybe_queued[i])
+      if (reference.maybe_queued[i].line() == line)
         return 1;
     foreach (reference.ops[i])
       if (reference.ops[i].kind != KIND_LOAD && reference.ops[i].line() == line &&
@@ -802,6 +807,9 @@ module latina_lsu_tb;
   function automatic bit store_possible_in_set(int set);
     foreach (reference.retired_stores[i])
       if (set_of(reference.retired_stores[i].line()) == set)
+        return 1;
+    foreach (reference.maybe_queued[i])
+      if (set_of(reference.maybe_queued[i].line()) == set)
         return 1;
     foreach (reference.ops[i])
       if (reference.ops[i].kind != KIND_LOAD && reference.ops[i].taken && set_of(reference.ops[i].line()) == set)
@@ -1285,14 +1293,23 @@ module latina_lsu_tb;
     return 0;
   endfunction
 
+  // A snoop is held off by a lock only once the snoops ahead of it have been answered, so its count starts at
+  // the later of its own transfer and the last earlier response
   function automatic bit holdoff_explains(lsu_op atomic, longint at_edge);
     longint limit;
     limit = reg_holdoff[15:0] == 0 ? 1 : longint'(reg_holdoff[15:0]);
     foreach (snoop_history[i])
       if (snoop_history[i].line == atomic.line() && snoop_history[i].taken_edge + limit <= at_edge &&
-          snoop_history[i].taken_edge + limit + HOLDOFF_SLACK >= at_edge &&
-          (!snoop_history[i].responded || snoop_history[i].resp_edge >= at_edge))
-        return 1;
+          (!snoop_history[i].responded || snoop_history[i].resp_edge >= at_edge)) begin
+        longint head_edge;
+        head_edge = snoop_history[i].taken_edge;
+        foreach (snoop_history[j])
+          if (snoop_history[j].taken_edge < snoop_history[i].taken_edge && snoop_history[j].responded &&
+              snoop_history[j].resp_edge > head_edge)
+            head_edge = snoop_history[j].resp_edge;
+        if (head_edge + limit + HOLDOFF_SLACK >= at_edge)
+          return 1;
+      end
     return 0;
   endfunction
 
@@ -3505,17 +3522,28 @@ module latina_lsu_tb;
   endtask
 
   // A fill's set counts from its request on: the tag update of a snoop to another line of that set drops
-  // l2_fill_ready before any beat of the fill has come
-  task automatic case_fill_ready_set_update();
+  // l2_fill_ready before any beat of the fill has come. Entries below the given miss-table entry wait for slow
+  // fills of other sets, so that the request takes that entry.
+  task automatic case_fill_ready_set_update(int entry);
     bit [29:0] held;
     bit [29:0] missing;
+    bit [29:0] busy_lines[$];
     lsu_op load;
     snoop_record record;
     int low_cycles;
     longint start;
-    held = make_line(440, 57);
-    missing = make_line(441, 57);
+    held = make_line(440 + 4 * entry, 57);
+    missing = make_line(441 + 4 * entry, 57);
     warm(held, 2);
+    for (int i = 0; i < entry; i++) begin
+      busy_lines.push_back(make_line(600 + 4 * entry + i, 20 + i));
+      fill_latency_override[busy_lines[i]] = 160;
+      void'(add_load(dword_address(busy_lines[i], 0), 8'hFF));
+    end
+    start = now;
+    foreach (busy_lines[i])
+      while (!line_request_edge.exists(busy_lines[i]) && now < start + 100)
+        cycles(1);
     fill_latency_override[missing] = 80;
     load = add_load(dword_address(missing, 0), 8'hFF);
     start = now;
@@ -3541,10 +3569,16 @@ module latina_lsu_tb;
       fail("the snoop beside a pending fill was not answered before the fill");
     else if (low_cycles == 0)
       fail("l2_fill_ready stayed high through a snoop's tag update of a set whose fill is due");
+    foreach (misses[i])
+      if (misses[i] != null && misses[i].line == missing && misses[i].id != entry)
+        note($sformatf("fill ready case: line %h took miss table entry %0d, not %0d", missing, misses[i].id, entry));
     load.hold_issue = 0;
     wait_for(load, "retired", 400);
+    wait_quiet(600);
     fill_latency_override.delete(missing);
-    case_done("fill_ready_during_tag_update_of_its_set");
+    foreach (busy_lines[i])
+      fill_latency_override.delete(busy_lines[i]);
+    case_done($sformatf("fill_ready_during_tag_update_of_its_set_entry_%0d", entry));
   endtask
 
   `include "lsu_draw2_cases.svh"
@@ -3589,7 +3623,8 @@ module latina_lsu_tb;
     case_partial_drain();
     case_fill_hold();
     case_forwarding();
-    case_fill_ready_set_update();
+    for (int entry = 0; entry < 4; entry++)
+      case_fill_ready_set_update(entry);
     case_age_pair(32, 36, 0);
     case_age_pair(19, 38, 1);
     case_age_pair(6, 25, 1);
@@ -3597,9 +3632,7 @@ module latina_lsu_tb;
     case_used_line_kept_beside(26, 29);
     case_store_joins_waiting_miss(2, 0);
     case_store_joins_waiting_miss(3, 1);
-    // Known RTL fault, run apart from the sign-off runs by make known-faults
-    if ($test$plusargs("known_faults"))
-      case_waiting_miss_beside_retired_store();
+    case_waiting_miss_beside_retired_store();
     case_hold_of_flushed_load(3);
     draw3_cases();
   endtask
@@ -4106,6 +4139,62 @@ module latina_lsu_tb;
     case_done("locked_line_kept_from_victim_choice");
   endtask
 
+  // A snoop taken before an atomic to its line is waiting when the atomic comes to lock, so the lock waits for
+  // the snoop's answer and the atomic then needs the line again. An older load is kept from retiring, so a lock
+  // taken first would hold the snoop until the hold-off limit flags the atomic. A load miss to another set a few
+  // cycles before the snoop keeps the tag engine busy at some of these offsets, so that the snoop has decided
+  // but still waits for its tag operation when the atomic arrives.
+  task automatic case_snoop_before_atomic(int kind, int delay, int miss_offset);
+    bit [29:0] line;
+    lsu_op blocker;
+    lsu_op atomic;
+    lsu_op miss;
+    snoop_record record;
+    longint start;
+    line = make_line(620 + 32 * kind + 8 * miss_offset + delay, 20 + delay);
+    warm(line, 2);
+    cfg_write(12'h004, 32'd40);
+    wait_quiet(400);
+    blocker = add_load(dword_address(make_line(619, 19), 0), 8'hFF);
+    blocker.hold_retire = 1;
+    wait_for(blocker, "done", 100);
+    miss = add_load(dword_address(make_line(621 + 32 * kind + 8 * miss_offset + delay, 30 + delay), 0), 8'hFF);
+    wait_for(miss, "taken", 100);
+    cycles(miss_offset);
+    queue_snoop(line, kind);
+    record = snoop_queue[snoop_queue.size() - 1];
+    cycles(delay);
+    atomic = add_atomic(dword_address(line, 1), 4'd2, 8'hFF, 64'd3);
+    wait_for(atomic, "taken", 100);
+    start = now;
+    while (!record.responded && now < start + 200)
+      cycles(1);
+
+    // The other core writes the atomic's doubleword once it owns the line, so an atomic that used the line
+    // after the snoop took it returns a value that memory order does not give
+    if (record.responded && other_write_at.exists(line)) begin
+      other_write_at.delete(line);
+      reference.write_memory({line, 3'd1}, {$urandom(), $urandom()}, 8'hFF);
+      line_change_edge[line] = now;
+    end
+    if (record.taken_edge < atomic.first_taken_edge) begin
+      if (!record.responded || record.resp_edge > record.taken_edge + 30)
+        fail($sformatf("a snoop taken %0d cycles before an atomic to its line waited for that atomic's lock",
+                       atomic.first_taken_edge - record.taken_edge));
+      if (atomic.last_flagged_at >= 0)
+        fail("an atomic that came after a snoop to its line locked it and was flagged by the hold-off limit");
+    end
+    blocker.hold_retire = 0;
+    wait_for(atomic, "done", 400);
+    if (record.taken_edge < atomic.first_taken_edge && record.resp_hit
+        && !(line_request_edge.exists(line) && line_request_edge[line] > record.taken_edge))
+      fail($sformatf("an atomic taken after a snoop (type %0d) of its line returned its result without asking for the line again",
+                     kind));
+    wait_quiet(1000);
+    cfg_write(12'h004, 32'd256);
+    case_done($sformatf("snoop_%0d_before_atomic_delay_%0d_miss_%0d", kind, delay, miss_offset));
+  endtask
+
   task automatic test_atomics();
     quiet_profile();
     errors_before = error_count;
@@ -4126,6 +4215,10 @@ module latina_lsu_tb;
     case_reserved_lock_entry();
     case_load_miss_for_waiting_atomic();
     case_oldest_only();
+    for (int kind = 0; kind < 2; kind++)
+      for (int miss_offset = 1; miss_offset < 4; miss_offset++)
+        for (int delay = 1; delay < 5; delay++)
+          case_snoop_before_atomic(kind, delay, miss_offset);
     mixed_traffic(45, 25, 25, 3, 80);
     retire_stall_pct = 10;
     flush_per_mille = 3;

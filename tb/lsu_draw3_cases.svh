@@ -65,6 +65,43 @@
     case_done($sformatf("victim_order_set_%0d", set));
   endtask
 
+  // Victim order in the upper pair. After ways 0 to 7 are filled in order, a use of way 6 points its pair at
+  // way 7. The next miss takes way 0, and uses of ways 4 and 0 turn the tree to the upper pair, so the following
+  // miss must take way 7. Neither the install in way 0 nor the uses of other pairs may touch the pair's own bit.
+  task automatic case_victim_order_upper_pair(int set);
+    bit [29:0] lines[$];
+    bit [29:0] first;
+    bit [29:0] second;
+    lsu_op load;
+    clear_set_for_installs(set);
+    for (int way = 0; way < 8; way++) begin
+      lines.push_back(make_line(450 + way, set));
+      warm(lines[way], 2);
+    end
+    load = add_load(dword_address(lines[6], 1), 8'hFF);
+    wait_for(load, "retired", 200);
+    first = make_line(458, set);
+    warm(first, 2);
+    wait_quiet(400);
+    load = add_load(dword_address(lines[4], 1), 8'hFF);
+    wait_for(load, "retired", 200);
+    load = add_load(dword_address(first, 1), 8'hFF);
+    wait_for(load, "retired", 200);
+    second = make_line(459, set);
+    warm(second, 2);
+    wait_quiet(400);
+
+    // Present lines first, since each miss below chooses a victim again
+    for (int way = 1; way < 7; way++)
+      check_line_held(lines[way], 1, "victim order in the upper pair");
+    check_line_held(first, 1, "victim order in the upper pair");
+    check_line_held(second, 1, "victim order in the upper pair");
+    check_line_held(lines[7], 0, "victim order in the upper pair");
+    check_line_held(lines[0], 0, "victim order in the upper pair");
+    wait_quiet(600);
+    case_done($sformatf("victim_order_upper_pair_set_%0d", set));
+  endtask
+
   // The install into the last empty way counts as its use without a hit after it. Uses of ways 4 and 0 after
   // ways 0 to 6 are filled point the tree at way 7, so only the install turns the next victim to way 2.
   task automatic case_install_into_empty_way(int set);
@@ -321,6 +358,7 @@
     case_victim_order(5);
     case_victim_order(6);
     case_victim_order(36);
+    case_victim_order_upper_pair(36);
     case_install_into_empty_way(13);
     case_miss_table_full();
     case_held_fill_drains_under_loads();
