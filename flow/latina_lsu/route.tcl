@@ -43,6 +43,9 @@ estimate_parasitics -global_routing
 read_built_constraints
 global_route -start_incremental
 repair_design
+# Ends that already miss hold are mended before the setup repair, which is taken back as a whole when it
+# costs hold slack at ends that it cannot mend
+repair_timing -hold -hold_margin 0 -setup_margin [hold_repair_setup_margin]
 repair_timing -setup -skip_pin_swap -skip_last_gasp
 set cells_before [dict create]
 foreach inst [$block getInsts] {
