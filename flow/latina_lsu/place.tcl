@@ -18,6 +18,7 @@ build_scan_enable_tree
 
 # Timing-driven placement of the stitched netlist
 global_placement -density $density -timing_driven -incremental
+rehome_scan_enable_loads [ord::microns_to_dbu 40]
 
 # Port buffers and electrical repair
 estimate_parasitics -placement

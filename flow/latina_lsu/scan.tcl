@@ -325,6 +325,62 @@ proc build_scan_enable_tree {} {
   puts "scan: scan_en drives $loads pins through $created buffers"
 }
 
+# Scan enable loads that timing-driven placement carried away from their leaf are hung on the nearest net of
+# the tree with the same polarity, before repair. Left where they were, one flop 85 um from its leaf took
+# 435 ps of insertion at 1 GHz behind a long repair buffer.
+proc rehome_scan_enable_loads {reach} {
+  global scan_enable_port
+  set block [ord::get_db_block]
+
+  # Nets of the tree, through buffers and inverters, with the place of their driver
+  set queue [list [list [[$block findBTerm $scan_enable_port] getNet] 0]]
+  set tree {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      set parity [expr {$inverted ^ [string match INV* $master]}]
+      lappend queue [list $output $parity]
+      if {!$parity} {
+        lappend tree [list {*}[$inst getLocation] $output]
+      }
+    }
+  }
+
+  # Scan enable pins farther than the reach from their driver move to a driver at most half as far
+  set moved 0
+  foreach entry $tree {
+    lassign $entry driver_x driver_y net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "SE"} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $reach} continue
+      set best $net
+      set best_distance [expr {$distance / 2}]
+      foreach other $tree {
+        lassign $other other_x other_y other_net
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+  puts "scan: $moved scan enable pins hung on a nearer net of the tree"
+}
+
 # Latest clock arrival at a flop at the fast corner
 proc leaf_arrival {name} {
   clock_arrival [get_pins [string map {\\ ""} $name]/CLK] fast late
