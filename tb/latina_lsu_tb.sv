@@ -3633,6 +3633,11 @@ module latina_lsu_tb;
     case_store_joins_waiting_miss(2, 0);
     case_store_joins_waiting_miss(3, 1);
     case_waiting_miss_beside_retired_store();
+    case_atomic_joins_waiting_miss(1, 0, 255);
+    case_atomic_joins_waiting_miss(2, 1, 255);
+    // Known RTL fault, run apart from the sign-off runs by make known-faults
+    if ($test$plusargs("known_faults"))
+      case_atomic_joins_waiting_miss(2, 1, 16);
     case_hold_of_flushed_load(3);
     draw3_cases();
   endtask

@@ -391,3 +391,111 @@
       fill_latency_override.delete(busy_lines[i]);
     case_done("waiting_miss_beside_retired_store");
   endtask
+
+  // A load's miss request waits unsent while every request ahead of it is kept on the port by l2_req_ready, and an
+  // atomic to the same line, older or younger than the load, comes to wait for the line. The load is kept from
+  // issuing again, so only the waiting atomic can raise the request to exclusive. The fill is then held for the
+  // atomic, which must lock the line ahead of a snoop taken right after the fill and run without a second request.
+  // With FILL_HOLD at its reset value the older atomic can lose its first array slot to a tag write and come back
+  // after its backoff, once the hold has ended, which the interface does not allow.
+  task automatic case_atomic_joins_waiting_miss(int entry, bit atomic_older, int fill_hold);
+    bit [29:0] line;
+    bit [29:0] busy_lines[$];
+    lsu_op atomic;
+    lsu_op load;
+    lsu_op busy;
+    snoop_record record;
+    bit seen;
+    bit excl;
+    longint start;
+    longint sent;
+    longint filled;
+    int saved_hold;
+    string name;
+    name = $sformatf("atomic_%0s_joins_waiting_miss_entry_%0d_hold_%0d", atomic_older ? "older" : "younger", entry,
+                     fill_hold);
+    line = spare_line(216 + entry + 4 * atomic_older, 50 + entry);
+    grant_override[line] = 2;
+
+    saved_hold = int'(reg_fill_hold);
+    cfg_write(12'h00C, 32'(fill_hold));
+    atomic = null;
+    if (atomic_older) begin
+      atomic = add_atomic(dword_address(line, 5), 4'd2, 8'hFF, {$urandom(), $urandom()});
+      atomic.hold_issue = 1;
+    end
+
+    // Requests ahead of the load's stay on the port
+    req_ready_pct = 0;
+    for (int i = 0; i < entry; i++) begin
+      busy_lines.push_back(spare_line(224 + i + 4 * atomic_older, 54 + i));
+      busy = add_load(dword_address(busy_lines[i], 0), 8'hFF);
+      start = now;
+      while (!(i == 0 ? l2_req_valid && l2_req_addr == busy_lines[0] : busy.replays > 0) && now < start + 100)
+        cycles(1);
+      if (i == 0 && !(l2_req_valid && l2_req_addr == busy_lines[0]))
+        fail($sformatf("%s: the first request ahead is not waiting on the port", name));
+      else if (i > 0 && (busy.replays == 0 || busy.first_cause != CAUSE_MISS))
+        fail($sformatf("%s: the load to line %h did not miss", name, busy_lines[i]));
+    end
+    load = add_load(dword_address(line, 2), 8'hFF);
+    wait_for(load, "taken", 100);
+    load.hold_issue = 1;
+    start = now;
+    while (load.replays == 0 && now < start + 100)
+      cycles(1);
+    if (load.replays == 0 || load.first_cause != CAUSE_MISS)
+      fail($sformatf("%s: the load to line %h did not miss", name, line));
+
+    // The atomic comes to wait for the line while the request is unsent
+    if (atomic_older)
+      atomic.hold_issue = 0;
+    else
+      atomic = add_atomic(dword_address(line, 5), 4'd2, 8'hFF, {$urandom(), $urandom()});
+    wait_for(atomic, "taken", 100);
+    cycles(20);
+    if (line_requested(line))
+      fail($sformatf("%s: the load's request went out while every request ahead waited", name));
+    req_ready_pct = 100;
+    seen = 0;
+    excl = 0;
+    sent = 0;
+    start = now;
+    while (!seen && now < start + 60) begin
+      cycles(1);
+      if (l2_req_valid && l2_req_ready && l2_req_addr == line) begin
+        seen = 1;
+        excl = l2_req_excl;
+      end
+    end
+    if (!seen)
+      fail($sformatf("%s: no miss request for line %h", name, line));
+    else
+      sent = line_request_edge[line];
+    if (seen && !excl)
+      fail($sformatf("%s: a load's request, not yet offered while an atomic waited for its line, went out shared", name));
+
+    // Snoop right after the last beat, while the fill is held
+    while (line_requested(line) && now < start + 300)
+      cycles(1);
+    filled = now;
+    queue_snoop(line, 1);
+    record = snoop_queue[snoop_queue.size() - 1];
+    record.expect_set = 1;
+    record.expect_hit = 1;
+    record.expect_dirty = 1;
+    load.hold_issue = 0;
+    wait_for(atomic, "done", 600);
+    if (seen && line_request_edge[line] != sent)
+      fail($sformatf("%s: the atomic asked for its line again although the fill was held for it", name));
+    while (!record.responded && now < filled + 800)
+      cycles(1);
+    if (!record.responded)
+      fail($sformatf("%s: the snoop after the fill was not answered", name));
+    note($sformatf("%s: atomic result %0d cycles and snoop answer %0d cycles after the install", name,
+                   atomic.done_at - filled, record.resp_edge - filled));
+    wait_quiet(1000);
+    grant_override.delete(line);
+    cfg_write(12'h00C, 32'(saved_hold));
+    case_done(name);
+  endtask
