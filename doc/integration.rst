@@ -297,8 +297,10 @@ Grade      Mode      Check               Worst optimism (ps)    Worst pessimism 
 1 GHz      capture   clock-to-out, FF    -3.1                   4.0
 =========  ========  ==================  =====================  =====================
 
-The least margin, 0.3 ps, is at the reset arcs, whose paths are short. TT models are read with
-their context files but not compared.
+On run 15's views, which are signed off but not yet released (see the README), the check passed on
+both grades with at most 19.0 ps of pessimism at 800 MHz and 13.4 ps at 1 GHz, and no optimism
+above -0.3 ps. The least margin, 0.3 ps, is at the reset arcs, whose paths are short. TT models are
+read with their context files but not compared.
 
 The west ports against sign-off
 -------------------------------
@@ -845,14 +847,19 @@ Known weaknesses and open items
 None of these is covered by a sign-off check.
 
 * A favoured atomic whose fill is held does not overtake an older atomic that has not executed.
-* A load's miss request that waits unsent on ``l2_req_`` goes out shared when a store that
-  needs the line retires after the load's lookup, so the store asks again after the fill and
-  loses the fill hold (run 14). The interface rule can be read either way, and the case that
-  shows it is kept apart from the sign-off runs (``make known-faults``).
-* Release 1.0's mutant draw leaves two survivors (a tag parity error while a scrub waits, and
-  ``l2_fill_ready`` for a sent miss during a tag update of its set). The draw with seed 2 leaves
-  eight and passes the control bar but not the main one (80% against 85%), and the draw with
-  seed 3 leaves two (run 14). Each survivor has a case to come or a reason in ``tb/pending``.
+* Release 1.2's RTL, in the layouts of runs 12 and 11, sends a load's unsent miss request shared
+  when a store to its line retires after the load's lookup, so the store asks again after the
+  fill. Run 15 fixes this and is signed off in both grades, but is not yet released.
+* With ``FILL_HOLD`` at its reset value of 16, an atomic for which a fill is held can lose its
+  first array slot to another line's install, back off and come back after the hold has ended,
+  so a waiting snoop takes the line and the atomic asks for it again. The interface gives it the
+  slot within ``FILL_HOLD`` cycles. The case that shows it is kept apart from the sign-off runs
+  (``make known-faults``), and the fault is not yet fixed. The same case passes with ``FILL_HOLD``
+  at 255.
+* On run 15's RTL the release draw of mutants leaves three survivors (93.3% of the main draw and
+  95.0% of the control draw), the draw with seed 3 three (90.0% and 100%), and the draw with seed 2
+  seven, which fails its main bar (80% against 85%). Four of them have no case yet, and the others
+  have a reason in ``tb/pending``.
 * The bench's window for an ordering replay after a victim eviction was set from the runs, not
   derived from the RTL.
 * Run 12 has 2,963 hold buffers. Counted by cause (run 13), 1,121 pad input ports against

@@ -9,27 +9,26 @@ way, and two 64x256 tag macros, the main tag and a duplicate for snoops. It come
 grades from one RTL, 800 MHz (`latina_lsu`) and 1 GHz (`latina_lsu_1ghz`), with the same
 outline, pins, macros and power grid.
 
-![Routed layout](runs/img/r11_1ghz_routed.png)
+![Routed layout](runs/img/r15_1ghz_routed.png)
 
-The routed layout of the 1 GHz grade (run 11): the data macros stand as four facing pairs in one
+The routed layout of the 1 GHz grade (run 15): the data macros stand as four facing pairs in one
 band, the tags at the west end of the north strip, the queues in the west column.
 
-**Release 1.2, both grades signed off.** Release 1.2 is commit `c00761a`. It keeps release
-1.1's RTL and layouts and changes the hand-off and the bench (`runs/r14_release.rst`). Each grade
-now comes with a Liberty model for every mode group (`func`, `shift`, `capture`) and corner,
-named for grade, mode and corner, and a context file per mode group that guards the grade, holds
-the test inputs at the mode's values, puts the `cfg_` multicycle on `clk` and bounds the resets.
-`make check-models` holds every model to flat timing of the netlist and SPEF, and none is more
-optimistic than flat timing or more than 25 ps pessimistic. The west-port gap of release 1.1's
-notes came from counting from the mean clock latency, not from the models. Every grade-specific
-hand-off file carries the grade in its name, and `check-delivery` refuses the other grade's
-views. The bench now answers the surviving mutants: the interface states the behaviour that each
-changes, then a case catches it, or `tb/pending` gives the reason. From clean
-checkouts of it, `make signoff` and `make signoff GRADE=1ghz` each gave `SIGNOFF PASS` in every
-mode and corner with the record check equal to `runs/signoff.csv`, rebuilding the released
-layouts byte for byte, and `signoff run --release` gave `SIGNOFF PASS` with nothing open for each
-grade's configuration (run 14). Both hand-off folders passed `check-delivery` and
-`check-delivery-bad`.
+**Run 15: an RTL fault fixed after release 1.2, both grades signed off again.** Release 1.2
+(commit `c00761a`, `runs/r14_release.rst`) kept release 1.1's RTL and layouts and renewed the
+hand-off and the bench. Each grade comes with a Liberty model for every mode group (`func`,
+`shift`, `capture`) and corner, named for grade, mode and corner, and a context file per mode
+group that guards the grade, holds the test inputs at the mode's values, puts the `cfg_`
+multicycle on `clk` and bounds the resets. `make check-models` holds every model to flat timing
+of the netlist and SPEF. Every grade-specific hand-off file carries the grade in its name, and
+`check-delivery` refuses the other grade's views. The bench found an RTL fault in release 1.2: a
+load's miss request that waits unsent went out shared although a store to its line had retired
+meanwhile. Run 15 (`runs/r15_miss_upgrade.rst`) fixes it, with two changes to the shared layout
+flow that the new netlists needed, and rebuilds both grades from commit `c32579d`. From clones
+of it, `make signoff` and `make signoff GRADE=1ghz` each gave `SIGNOFF PASS` in every mode and
+corner, and renewed `runs/signoff.csv`. The release run (`signoff run --release`) of the new
+layouts is still to come, so release 1.2 stays the released design until then. A second RTL
+fault that the new bench cases found is listed under known weaknesses.
 
 Release 1.1 (commit `f31f7bb`, `runs/r12_release.rst`) first signed off both grades, and release
 1.0 was commit `3916117` (`runs/r09_release.rst`). The DRC deck judges a sample of 98 of the
@@ -48,29 +47,28 @@ outline as numbers and still prints the estimate from the netlist.
 
 Each target is stated as the requirements state it, with the 1 GHz grade's own target beside it
 where it differs. Figures are the sign-off command's own, on the layout after the ECO round,
-unless the row names another source. The 800 MHz figures come from the release run of its
-layout (run 12), the 1 GHz figures from run 11, whose layout is the one released (same DEF).
+unless the row names another source. All come from run 15's `make signoff` of each grade.
 
-| Target | 800 MHz (run 12) | 1 GHz (run 11) |
+| Target | 800 MHz (run 15) | 1 GHz (run 15) |
 | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C: 800 MHz, and 1 GHz for the faster grade; setup uncertainty 38 ps, hold 8 ps; hold also met at FF | setup +54.1 ps, worst over every mode and corner; hold +30.6 ps at SS, +12.2 ps at FF | setup +21.0 ps; hold +4.0 ps at SS (`shift`), +6.8 ps at FF |
-| Control clock 400 MHz (500 MHz), divided from the core clock, synchronous; scan shift clock 100 MHz, asynchronous | `ctrl_clk` gated from `clk` on the same tree, timed with it (port skew 6.7 ps, limit 125); `scan_clk` at 10 ns in `shift`, setup +1,003 ps | port skew 5.2 ps, limit 100; `scan_clk` setup +817.7 ps |
-| Modes: functional, scan shift, scan capture; full scan and clock gating | slack met in all three, 54 of 54 items; 16 chains of 619 or 620 flops, every chain shifts (own scan shift simulation); 9,929 clock pins behind the gated tree | the same: 54 of 54, 16 chains shift, 9,928 clock pins |
-| West inputs: 500 ps (400 ps) | constraints at 500 ps passed the sdc check; setup met | at 400 ps; setup met, worst west path +21.0 ps |
+| Core clock at SS, 0.63 V, 100 C: 800 MHz, and 1 GHz for the faster grade; setup uncertainty 38 ps, hold 8 ps; hold also met at FF | setup +85.6 ps, worst over every mode and corner; hold +26.1 ps at SS, +10.2 ps at FF | setup +33.3 ps; hold +23.2 ps at SS, +8.1 ps at FF |
+| Control clock 400 MHz (500 MHz), divided from the core clock, synchronous; scan shift clock 100 MHz, asynchronous | `ctrl_clk` gated from `clk` on the same tree, timed with it (port skew 3.8 ps, limit 125); `scan_clk` at 10 ns in `shift`, setup +1,183 ps | port skew 3.7 ps, limit 100; `scan_clk` setup +940 ps |
+| Modes: functional, scan shift, scan capture; full scan and clock gating | slack met in all three, 54 of 54 items; 16 chains, every chain shifts (own scan shift simulation); 9,927 clock pins behind the gated tree | the same: 54 of 54, 16 chains shift, 9,929 clock pins |
+| West inputs: 500 ps (400 ps) | constraints at 500 ps passed the sdc check; setup met | at 400 ps; setup met |
 | East outputs: 625 ps (500 ps) | constraints at 625 ps passed the sdc check; setup met | at 500 ps; setup met |
 | North L2 and snoop channels: 560 ps (448 ps) each way; AXI4-Lite: 1,125 ps (900 ps) | constraints passed the sdc check; setup met | at 448 and 900 ps; setup met |
-| Port-register skew within 5% of the period | 43.8 ps, limit 62.5 | 27.7 ps, limit 50 |
+| Port-register skew within 5% of the period | 35.1 ps, limit 62.5 | 48.8 ps, limit 50 |
 | Load-to-use latency for a hit at most 5 cycles | 4 cycles (bench) | 4 cycles (bench at 1.0 ns) |
 | Sustained rate one load per cycle | 1.000 (bench, `+test=workload`) | 1.000 |
 | A snoop every cycle (power virus) | 1.000 snoops taken per cycle on the virus and on miss and no-change streams (bench) | 1.000 (goal of the grade's limits) |
-| Outline: rectangle 1.5:1, long side east-west, 54% utilization, fixed at RTL freeze; the 1 GHz grade in the same outline with at most 10% more standard-cell area | 261.63 x 174.42 um, 53.8% placed (own floorplan check); die area 45,634 um2 within its goal of 45,565 to 45,702 | the same die; 54.0% placed, standard cells 1.0% over release 1.0 (own floorplan check against its budget) |
+| Outline: rectangle 1.5:1, long side east-west, 54% utilization, fixed at RTL freeze; the 1 GHz grade in the same outline with at most 10% more standard-cell area | 261.63 x 174.42 um, 53.9% placed (own floorplan check); die area 45,634 um2 within its goal of 45,565 to 45,702 | the same die; 54.1% placed, within its budget (own floorplan check) |
 | Layers: signals M1 to M7; M8 and M9 carry power only | no signal net above M7, no supply above M9 | the same |
-| Vt mix: SLVT at most 35% of cells; LVT unrestricted | SLVT 4.75% of 63,615 cells (own check) | SLVT 7.21% of 62,993 cells |
-| Static IR drop at most 3% per rail at 1.25 times power-virus power, bumps on a 50 um array | VDD 0.80% and VSS 0.65% at the virus (48.0 mW), so 1.00% and 0.81% at 1.25 times; an estimate, see below | VDD 1.02% and VSS 0.87% at the virus (60.5 mW), so 1.27% and 1.08% at 1.25 times; an estimate |
-| `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 143 to 433 ps on the placed design (own check) | 140 to 385 ps (own check) |
-| About 50,000 instances and 10 SRAM macros | 51,617 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 63,615 placed cells | 52,600 after synthesis at 1.0 ns; 62,993 placed |
-| Coverage (sign-off bar: 90% of lines and branches) | 99.4% of lines, 98.8% of branches (run 14) | the same |
-| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw; seed 3 93.3% and 100%; seed 2 80.0% and 90.0% (run 14) | the same (same RTL and bench) |
+| Vt mix: SLVT at most 35% of cells; LVT unrestricted | SLVT 3.60% of 63,584 cells (own check) | SLVT 7.87% of 64,067 cells |
+| Static IR drop at most 3% per rail at 1.25 times power-virus power, bumps on a 50 um array | VDD 0.82% and VSS 0.67% at the virus (48.6 mW), so 1.03% and 0.84% at 1.25 times; an estimate, see below | VDD 1.00% and VSS 0.69% at the virus (59.2 mW), so 1.25% and 0.87% at 1.25 times; an estimate |
+| `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 173 to 475 ps on the placed design (own check) | 136 to 413 ps (own check) |
+| About 50,000 instances and 10 SRAM macros | 52,068 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 63,584 placed cells | 53,174 after synthesis at 1.0 ns; 64,067 placed |
+| Coverage (sign-off bar: 90% of lines and branches) | 99.4% of lines, 98.8% of branches | the same |
+| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 95.0% on the release draw | the same (same RTL and bench) |
 | DRC and LVS with no class of error beyond a stock block's | DRC passed on a draw of 98 of 486 windows; LVS traced the metal to every pin | the same |
 | Reset: no control output unknown after reset | 31 of 31 known on the RTL and the netlist (own four-state check) | the same |
 
@@ -78,31 +76,33 @@ The IR figure is the drop that sign-off measured at the power of the power virus
 1.25, since a static drop grows with the current. Power and IR are estimates, because the
 fakerams have typical-only views and no power model of their own beyond Liberty and the stated
 macro power. The block is flat, so the whole IR-drop limit is its own. The power virus is the
-heaviest workload in both grades: 48.0 against 40.9 mW at 800 MHz and 60.5 against 50.4 mW at
-1 GHz for the sustained workload. `make ir-maps` draws the maps of both workloads (the 1 GHz
-grade's of run 11 are in `runs/img/`).
+heaviest workload in both grades: 48.6 against 40.6 mW at 800 MHz and 59.2 against 50.2 mW at
+1 GHz for the sustained workload (run 15). `make ir-maps` draws the maps of both workloads (the
+1 GHz grade's of run 11 are in `runs/img/`).
 
 Known weaknesses, none of which a sign-off check covers:
 
-- A load's miss request that waits unsent goes out shared when a store that needs the line
-  retires after the load's lookup (run 14). The interface rule can be read either way. The case
-  that shows it runs apart from the sign-off runs (`make known-faults`), and an RTL change that
-  was tried broke two other runs, so it was not taken.
-- The release draw of mutants leaves two survivors, the seed 3 draw two, and the seed 2 draw
-  eight, which fails its main bar at 80% (run 14). Each has a case to come or a reason in
-  `tb/pending`.
+- On run 15's RTL the release draw of mutants leaves three survivors (93.3% and 95.0%), the seed
+  3 draw three (90.0% and 100%), and the seed 2 draw seven, which fails its main bar at 80%.
+  Four of them (25, 29, 106, 108) have no case yet, and the others have a reason in `tb/pending`.
 - The bench's window for an ordering replay after a victim eviction was set from the runs, not
   derived from the RTL.
 - A favoured atomic whose fill is held does not overtake an older atomic that has not executed.
-- About 900 hold buffers in each grade (counted on run 11's netlists) still pad input ports
-  against registers clocked after the mean arrival (hold external delay 0 counted from the
-  mean), now only on branches that can spare the setup. Counted by cause on the released layouts
-  (run 13), input ports take 1,121 of 2,963 hold buffers at 800 MHz and 1,070 of 2,303 at 1 GHz.
+- With FILL_HOLD at its reset value of 16, an atomic for which a fill is held can lose its first
+  array slot to another line's install, back off and come back after the hold has ended, so a
+  waiting snoop takes the line and the atomic asks for it again. The interface gives it the slot
+  within FILL_HOLD cycles. The case that shows it runs apart from the sign-off runs
+  (`make known-faults`), and the fault is not yet fixed.
+- Hold buffers pad input ports against registers clocked after the mean arrival (hold external
+  delay 0 counted from the mean), now only on branches that can spare the setup. Counted by cause
+  on run 15's layouts, input ports take 975 of 3,415 hold buffers at 800 MHz and 1,090 of 2,958 at
+  1 GHz, and shift 964 and 596. Both counts rose from release 1.2's 2,963 and 2,303 (run 13), and
+  the cause of the rise was not traced.
 - The DRC deck judges a sample of the die's windows: over the release draw and four further draws
   (run 13) it found nothing in 213 (800 MHz) and 216 (1 GHz) of the 486 windows, and the rest were
   not judged.
-- The 1 GHz grade's worst setup paths start at west ports (`rob_flush_age`, `st_age`) with
-  21 to 39 ps to spare, and its hold margin is 4.0 ps (`shift`, at SS).
+- The 1 GHz grade's port-register skew is 48.8 ps against its limit of 50 ps, and its setup and
+  hold margins are 33.3 ps and 8.1 ps (run 15).
 - The root clock multiplexer is built from plain gates and is not glitch-free, so `test_mode`
   and `scan_en` must change only while both clocks are low. The model check samples 65 ports a
   grade, compares setup at SS and hold at FF only, and reads the TT models without comparing them.
