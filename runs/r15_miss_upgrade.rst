@@ -88,7 +88,10 @@ The twelve runs of both grades, simulated outside the sign-off command with the 
     CASE atomic_older_joins_waiting_miss_entry_2_hold_16 fail
     BENCH FAIL: 2 errors in test directed
 
-The sign-off runs below used the bench of commit ``c32579d``, without the two atomic cases.
+``make known-faults`` on commit ``8edc982`` ran the sign-off command's bench check (16 of 16
+items passed, so the twelve runs pass with the atomic cases) and then the directed run with
+``+known_faults``, in which that case alone failed. The sign-off runs below used the bench of
+commit ``c32579d``, without the two atomic cases.
 
 Sign-off
 --------
@@ -120,7 +123,8 @@ The command's own run took 79 minutes at 800 MHz and 91 minutes at 1 GHz. Clone 
 Clone b ended with ``power_mw=59.223 period_ns=1 setup_slack_ns=0.033335 hold_slack_ns=0.008079``
 and ``SIGNOFF PASS latina_lsu_1ghz`` with the same items. The lock comparison was not
 applicable because the clones had no lock folder beside them, and the record comparison because
-the runs wrote the record. The project's own checks in ``make signoff`` passed in both: floorplan
+the runs wrote the record. A later ``--only lock`` run in each clone, with the lock folder beside
+it, passed 2 of 2 items. The project's own checks in ``make signoff`` passed in both: floorplan
 and scan enable targets, Vt mix, macro clock lead and hold, scan shift of 16 of 16 chains, and
 the four-state reset check with 31 of 31 outputs known.
 
@@ -227,6 +231,7 @@ Not done
 The release run (``signoff run --release``) of run 15's layouts was not made in this run, so
 release 1.2 (commit ``c00761a``) stays the released design, and its hand-off figures in the
 integration notes are those of runs 11, 12 and 14. The lock comparison was not applicable in the
-two ``make signoff`` runs, because no lock folder stood beside the clones. The fault of the fill
+two ``make signoff`` runs, because no lock folder stood beside the clones, and was run on its own
+afterwards. The fault of the fill
 hold for an atomic is not fixed, and survivors 25, 29, 106 and 108 have no case. The seed 2
 draw fails its main bar.
