@@ -490,7 +490,9 @@ module lsu_store_drain
         abort_q <= 1'b0;
       end else if (atomic_done) begin
         flight_q <= 1'b0;
-        if (!execute) begin
+        // An atomic that did not execute backs off, unless its line's fill is held for it: it then comes back
+        // at once, so that it gets the array slot before the hold ends
+        if (!execute && !held_for_flight) begin
           backoff_q <= 4'd7;
         end
       end else begin
