@@ -58,7 +58,7 @@ include models.mk
 
 .PHONY: synth floorplan place place-image check-floorplan check-floorplan-bad check-clock check-clock-bad
 .PHONY: equivalence equivalence-synth equivalence-place
-.PHONY: bench known-faults early signoff ci clean hold-buffers
+.PHONY: bench early signoff ci clean hold-buffers
 .PHONY: reset-x-check reset-x-check-bad
 .PHONY: scan-shift scan-shift-bad
 
@@ -170,25 +170,6 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def flow/latina_lsu/image
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff/bench
-
-# Bench cases that show a known RTL fault (tb/pending) are left out of the sign-off runs. Each must still fail
-# here, so a change that mends the fault, or breaks the case, is noticed.
-KNOWN_FAULTS_DIR := $(BUILD)/signoff/known_faults
-KNOWN_FAULT_CASES := atomic_older_joins_waiting_miss_entry_2_hold_16
-known-faults:
-	mkdir -p $(KNOWN_FAULTS_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only bench --out $(KNOWN_FAULTS_DIR) > $(KNOWN_FAULTS_DIR).log 2>&1
-	period=$$(python3 -c 'import sys, tomllib; print(next(clock["period_ns"] for clock in \
-	  tomllib.load(open(sys.argv[1], "rb"))["timing"]["clock"] if clock["name"][0] == "clk"))' $(LIMITS)); \
-	plusargs=$$(jq -r '.bench.plusargs[] | select(startswith("+test=directed"))' design.json); \
-	test -n "$$period" -a -n "$$plusargs"; \
-	$(KNOWN_FAULTS_DIR)/bench/obj/bench $$plusargs +known_faults +period_ns=$$period > $(KNOWN_FAULTS_DIR)/directed.log 2>&1 \
-	  || true
-	grep -q '^BENCH FAIL' $(KNOWN_FAULTS_DIR)/directed.log
-	for name in $(KNOWN_FAULT_CASES); do grep -q "^CASE $$name fail" $(KNOWN_FAULTS_DIR)/directed.log \
-	  || { echo "known-faults: $$name did not fail"; exit 1; }; done
-	test "$$(grep -c '^CASE .* fail' $(KNOWN_FAULTS_DIR)/directed.log)" = "$(words $(KNOWN_FAULT_CASES))"
-	@echo "known-faults: $(KNOWN_FAULT_CASES) still fail, as listed in tb/pending"
 
 early: $(BUILD)/place/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early

@@ -850,12 +850,6 @@ None of these is covered by a sign-off check.
 * Release 1.2's RTL, in the layouts of runs 12 and 11, sends a load's unsent miss request shared
   when a store to its line retires after the load's lookup, so the store asks again after the
   fill. Run 15 fixes this and is signed off in both grades, but is not yet released.
-* With ``FILL_HOLD`` at its reset value of 16, an atomic for which a fill is held can lose its
-  first array slot to another line's install, back off and come back after the hold has ended,
-  so a waiting snoop takes the line and the atomic asks for it again. The interface gives it the
-  slot within ``FILL_HOLD`` cycles. The case that shows it is kept apart from the sign-off runs
-  (``make known-faults``), and the fault is not yet fixed. The same case passes with ``FILL_HOLD``
-  at 255.
 * On run 15's RTL the release draw of mutants leaves three survivors (93.3% of the main draw and
   95.0% of the control draw), the draw with seed 3 three (90.0% and 100%), and the draw with seed 2
   seven, which fails its main bar (80% against 85%). Four of them have no case yet, and the others

@@ -3585,6 +3585,10 @@ module latina_lsu_tb;
 
   `include "lsu_draw3_cases.svh"
 
+  `include "lsu_draw4_cases.svh"
+
+  `include "lsu_draw5_cases.svh"
+
   task automatic test_directed();
     quiet_profile();
     errors_before = error_count;
@@ -3635,11 +3639,16 @@ module latina_lsu_tb;
     case_waiting_miss_beside_retired_store();
     case_atomic_joins_waiting_miss(1, 0, 255);
     case_atomic_joins_waiting_miss(2, 1, 255);
-    // Known RTL fault, run apart from the sign-off runs by make known-faults
-    if ($test$plusargs("known_faults"))
-      case_atomic_joins_waiting_miss(2, 1, 16);
+    // FILL_HOLD at its reset value: the held atomic must get the array slot within the hold, even when its first
+    // try loses the slot to another line's install
+    for (int lag = 0; lag < 10; lag++) begin
+      case_atomic_joins_waiting_miss(1, 0, 16, lag);
+      case_atomic_joins_waiting_miss(2, 1, 16, lag);
+    end
     case_hold_of_flushed_load(3);
     draw3_cases();
+    draw4_cases();
+    draw5_cases();
   endtask
 
   // Atomics

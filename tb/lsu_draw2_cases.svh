@@ -398,7 +398,7 @@
   // atomic, which must lock the line ahead of a snoop taken right after the fill and run without a second request.
   // With FILL_HOLD at its reset value the older atomic can lose its first array slot to a tag write and come back
   // after its backoff, once the hold has ended, which the interface does not allow.
-  task automatic case_atomic_joins_waiting_miss(int entry, bit atomic_older, int fill_hold);
+  task automatic case_atomic_joins_waiting_miss(int entry, bit atomic_older, int fill_hold, int busy_lag = -1);
     bit [29:0] line;
     bit [29:0] busy_lines[$];
     lsu_op atomic;
@@ -411,10 +411,15 @@
     longint sent;
     longint filled;
     int saved_hold;
+    int tag_base;
     string name;
     name = $sformatf("atomic_%0s_joins_waiting_miss_entry_%0d_hold_%0d", atomic_older ? "older" : "younger", entry,
                      fill_hold);
-    line = spare_line(216 + entry + 4 * atomic_older, 50 + entry);
+    if (busy_lag >= 0)
+      name = $sformatf("%0s_lag_%0d", name, busy_lag);
+    // Lines of their own for each variant, so that a variant never finds the lines of one run before it
+    tag_base = (fill_hold == 255) ? 0 : 16 + 8 * (busy_lag + 1);
+    line = spare_line(216 + tag_base + entry + 4 * atomic_older, 50 + entry);
     grant_override[line] = 2;
 
     saved_hold = int'(reg_fill_hold);
@@ -428,7 +433,7 @@
     // Requests ahead of the load's stay on the port
     req_ready_pct = 0;
     for (int i = 0; i < entry; i++) begin
-      busy_lines.push_back(spare_line(224 + i + 4 * atomic_older, 54 + i));
+      busy_lines.push_back(spare_line(224 + tag_base + i + 4 * atomic_older, 54 + i));
       busy = add_load(dword_address(busy_lines[i], 0), 8'hFF);
       start = now;
       while (!(i == 0 ? l2_req_valid && l2_req_addr == busy_lines[0] : busy.replays > 0) && now < start + 100)
@@ -456,6 +461,12 @@
     cycles(20);
     if (line_requested(line))
       fail($sformatf("%s: the load's request went out while every request ahead waited", name));
+    // With a lag, the line's fill and the last busy line's fill are timed so that the busy line's install comes
+    // BUSY_LAG cycles after the line's: the held atomic's first try then meets another line's install
+    if (busy_lag >= 0) begin
+      fill_latency_override[line] = 20;
+      fill_latency_override[busy_lines[entry - 1]] = 20 + busy_lag;
+    end
     req_ready_pct = 100;
     seen = 0;
     excl = 0;
@@ -496,6 +507,9 @@
                    atomic.done_at - filled, record.resp_edge - filled));
     wait_quiet(1000);
     grant_override.delete(line);
+    fill_latency_override.delete(line);
+    foreach (busy_lines[i])
+      fill_latency_override.delete(busy_lines[i]);
     cfg_write(12'h00C, 32'(saved_hold));
     case_done(name);
   endtask

@@ -88,11 +88,6 @@ Known weaknesses, none of which a sign-off check covers:
 - The bench's window for an ordering replay after a victim eviction was set from the runs, not
   derived from the RTL.
 - A favoured atomic whose fill is held does not overtake an older atomic that has not executed.
-- With FILL_HOLD at its reset value of 16, an atomic for which a fill is held can lose its first
-  array slot to another line's install, back off and come back after the hold has ended, so a
-  waiting snoop takes the line and the atomic asks for it again. The interface gives it the slot
-  within FILL_HOLD cycles. The case that shows it runs apart from the sign-off runs
-  (`make known-faults`), and the fault is not yet fixed.
 - Hold buffers pad input ports against registers clocked after the mean arrival (hold external
   delay 0 counted from the mean), now only on branches that can spare the setup. Counted by cause
   on run 15's layouts, input ports take 975 of 3,415 hold buffers at 800 MHz and 1,090 of 2,958 at
@@ -141,7 +136,7 @@ Everything is built by `make` from this checkout and the installed tools. The re
 | `make scan-shift`, `reset-x-check`, `check-clock`, `check-floorplan` | the project's own checks, each with a `-bad` target that shows it failing on a bad case |
 | `make delivery RUN=NN`, `check-delivery`, `check-delivery-bad` | the hand-off folder with its manifest and scan chain order, the read-back check of its views, and its bad cases |
 | `make delivery-boundary` | port figures of the functional SS model with its context file, counted from the reference registers |
-| `make bench`, `known-faults` | the design and bench checks of the sign-off command alone, and the cases of known RTL faults, which must still fail |
+| `make bench` | the design and bench checks of the sign-off command alone |
 | `make hold-breakdown` | hold buffers of the clock tree and route stages by mode, corner, endpoint kind and cause |
 | `make hold-buffers` | hold buffers of the layout after the ECO round by cause and by the stage that added them |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
