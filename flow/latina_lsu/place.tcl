@@ -19,10 +19,12 @@ build_scan_enable_tree
 # Timing-driven placement of the stitched netlist
 global_placement -density $density -timing_driven -incremental
 rehome_scan_enable_loads [ord::microns_to_dbu 40]
+restore_scan_enable_masters
 
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+size_scan_enable_port_buffer 1
 repair_design
 
 # Legalization stretches a few nets past their slew limit, so repair runs once more on legal places
@@ -30,6 +32,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+size_scan_enable_port_buffer 0
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS

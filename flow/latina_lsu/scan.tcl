@@ -301,7 +301,8 @@ proc buffer_group {group master name} {
 # functional mode. Loads are grouped by location into leaves, leaves into branches, and each group
 # gets a buffer at its centre, so that no load sits more than three buffers from the port.
 proc build_scan_enable_tree {} {
-  global scan_enable_port enable_levels enable_root
+  global scan_enable_port enable_levels enable_root enable_masters
+  set enable_masters {}
   set block [ord::get_db_block]
   set source [[$block findBTerm $scan_enable_port] getNet]
   set items {}
@@ -318,9 +319,11 @@ proc build_scan_enable_tree {} {
     set items {}
     foreach group $groups {
       lappend items [buffer_group $group $master "scan_enable_[incr created]"]
+      dict set enable_masters "scan_enable_$created" $master
     }
   }
   set root [buffer_group $items $enable_root "scan_enable_[incr created]"]
+  dict set enable_masters "scan_enable_$created" $enable_root
   [lindex $root 2] connect $source
   puts "scan: scan_en drives $loads pins through $created buffers"
 }
@@ -379,6 +382,46 @@ proc rehome_scan_enable_loads {reach} {
     }
   }
   puts "scan: $moved scan enable pins hung on a nearer net of the tree"
+}
+
+# The port buffer of scan_en drives the trunk from the south edge to the tree's root near the middle of the block.
+# Sized for a port, it and two repair buffers on the long wire took 186 ps at 800 MHz before the root's input. A
+# root-sized buffer drives the trunk, and is kept from resizing until placement ends (keep 0 lets it go).
+proc size_scan_enable_port_buffer {keep} {
+  global scan_enable_port enable_root
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $scan_enable_port] getNet]
+  set sized 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    if {$keep} {
+      $inst swapMaster [[ord::get_db] findMaster $enable_root]
+      set_dont_touch [get_cells [$inst getName]]
+    } else {
+      unset_dont_touch [get_cells [$inst getName]]
+    }
+    incr sized
+  }
+  if {$sized != 1} {
+    error "scan: the scan_en port drives $sized buffers, not the one port buffer"
+  }
+}
+
+# Timing-driven placement resizes the tree's buffers for slew alone and can leave a leaf of 20 loads on a BUFx3
+# behind a BUFx2 (575 ps of insertion at 800 MHz against the 545 ps target). Each buffer of the tree gets back
+# the master it was built with.
+proc restore_scan_enable_masters {} {
+  global enable_masters
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name master} $enable_masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+  puts "scan: $restored scan enable buffers given back their built size"
 }
 
 # Latest clock arrival at a flop at the fast corner
