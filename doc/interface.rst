@@ -382,9 +382,11 @@ holds also for a lock taken in the cycles in which a miss in the set chooses its
 miss then chooses again. A lock never makes a load replay.
 
 An atomic waits only for events on its own line. A fill, snoop or victim writeback of another
-line does not hold it up, so an atomic at the retirement pointer whose line is held in E or M,
-with no older store in the store queue and a lock entry free, returns its result within 24
-cycles of its transfer even while the L2 holds ``l2_wb_ready`` low for another line's victim.
+line does not hold it up, and neither does a flush that removes only younger accesses, even one
+that arrives while the atomic executes. So an atomic at the retirement pointer whose line is
+held in E or M, with no older store in the store queue and a lock entry free, returns its result
+within 24 cycles of its transfer, even while the L2 holds ``l2_wb_ready`` low for another line's
+victim or the core flushes younger ages in that time.
 
 A younger load forwards the atomic's new value from the store queue, and an older load reads
 the cache, which still holds the old value.
@@ -407,6 +409,11 @@ a victim line is evicted                         every performed, unretired load
 a snoop held off longer than HOLDOFF_LIMIT       the oldest atomic locking the line that has not returned its result
 a full queue without retired entries             its youngest entry (after FULL_TIMEOUT cycles with its ready low)
 ===============================================  ==========================================================================
+
+No other event flags an access. Each event compares the whole address: a store, an atomic or
+an atomic's result flags only loads of its own doubleword (``ld_addr[35:3]`` equal), and a
+snoop or an eviction only loads of its own line (bits 35 to 6 equal). For example, an atomic at
+0x0_0028_0690 never flags a load at 0x1_0028_0690.
 
 A load is performed from the edge at which it enters A until it retires, returns a replay
 or is flushed, whatever its result turns out to be. So an older overlapping store taken at
@@ -474,7 +481,11 @@ and then asks again.
 
 Before a request is sent a victim way is chosen in the set, skipping locked, pinned and
 pending ways and a line held after its fill. These ways are called blocked here, and the
-others free. A load hit and the install of a filled line both count as a use of the way,
+others free. A way is pending from the end of the lookup in which a miss takes it, as its
+victim or as the way of its own line in S that it upgrades, until its line has been installed
+and the hold after the fill has ended. A miss that is still looking its set up, or looks it up
+again, holds no way, so the way that its miss table entry took for an earlier line is free for
+every choice, its own included. A load hit and the install of a filled line both count as a use of the way,
 and only uses in the set itself count, so the line used last in a set is never the next
 victim of that set. If every way is blocked, the request waits.
 
@@ -720,6 +731,7 @@ older store taken at or before e+1, partial      L replays with cause 2
 older store taken at edge e, the same edge as L  as above, L sees the store
 older store taken at e+2 or later, overlapping   L returns what it read and is flagged on ``ord_`` within 3 cycles
 younger store, taken at any time                 no effect on L
+store or atomic to another doubleword            no effect on L, however few address bits differ
 several older stores overlapping                 the youngest of them alone decides
 older store already drained                      L reads the new value from the cache
 load and drain on one line                       L replays with cause 3 while the line is pinned, and the store forwards until its write lands
@@ -742,6 +754,7 @@ two atomics to one doubleword                     the younger forwards the older
 atomic and older retired stores                   the atomic may execute, and its result waits until those stores have drained
 atomic whose line is snooped away before it runs  it asks for the line again, and the fill hold gives it one use
 flush and atomic                                  the atomic, its entry and its lock go at once, no result follows, and a held-off snoop goes on
+flush of younger ages and an atomic               the atomic goes on untouched, and its result keeps the bound of `Atomics`_
 hold-off limit and atomic result in one cycle     either the result or the ``ord_`` report, never both
 held-off snoop and unreturned atomics of a line   the oldest is flagged, whatever order they executed in and whichever lock entries they hold
 miss whose victim choice meets a new lock         the locked line stays, and the miss takes another way or waits
