@@ -191,8 +191,11 @@ response, and ``l2_fill_ready`` is low in at least one cycle of that time.
 
 A load-queue entry is in use from the load's transfer until the load retires, returns a
 replay or is flushed. A flagged load that replays keeps its entry until its report (see
-`Ordering replay`_). Outside reset and the tag walk, ``ld_ready`` is never low for more than
-8 consecutive cycles while at least two load-queue entries are free.
+`Ordering replay`_). Otherwise a replay result frees its entry at once: with the other 39
+entries in use and none of the other cases of the ready table, ``ld_ready`` is high in the
+second cycle after the cycle in which ``ldr_valid`` shows the replay. Outside reset and the tag
+walk, ``ld_ready`` is never low for more than 8 consecutive cycles while at least two
+load-queue entries are free.
 
 The configuration slave accepts the write address and the write data in either order and
 returns the write response once it has both. It handles one write and one read at a time.
@@ -320,6 +323,14 @@ its lookup, then gives its pin back and starts again later. How long it waits is
 so is the cycle in which such a store lands, because a store that must land by a given time
 always meets one of the conditions in the table above.
 
+A drain that goes ahead of loads asks for the array slot in four cycles after its lookup
+before it gives its pin back. Only a fill beat written into its way or a snoop or victim read
+can take the slot from it in that time, so up to three such cycles in a row delay its write,
+and the answer to a snoop waiting on its pin, by those cycles only. For example, when the
+lines of a store and of another fill are each the first line of an empty set, both are in way
+0, and fill beats that take the slot in two of the drain's cycles make the store land two
+cycles later.
+
 
 Atomics
 =======
@@ -416,7 +427,10 @@ snoop or an eviction only loads of its own line (bits 35 to 6 equal). For exampl
 0x0_0028_0690 never flags a load at 0x1_0028_0690.
 
 A load is performed from the edge at which it enters A until it retires, returns a replay
-or is flushed, whatever its result turns out to be. So an older overlapping store taken at
+or is flushed, whatever its result turns out to be. A load that has returned a replay is
+performed again only when it enters A again, so no event flags it while the core waits to
+issue it. For example, an invalidating snoop to the line of a load that replayed with cause 2
+flags nothing until that load is taken again, whichever load-queue entry it held. So an older overlapping store taken at
 edge e+2 or later flags a load taken at edge e, and one taken at edge e+1 or before is seen
 by the load instead. A load flagged before its replay result leaves is still reported, and
 it keeps its load-queue entry until then.

@@ -3589,6 +3589,10 @@ module latina_lsu_tb;
 
   `include "lsu_draw5_cases.svh"
 
+  `include "lsu_draw6_cases.svh"
+
+  `include "lsu_draw7_cases.svh"
+
   task automatic test_directed();
     quiet_profile();
     errors_before = error_count;
@@ -3649,6 +3653,8 @@ module latina_lsu_tb;
     draw3_cases();
     draw4_cases();
     draw5_cases();
+    draw6_cases();
+    draw7_cases();
   endtask
 
   // Atomics
