@@ -37,7 +37,7 @@ centre, the west and east edges from south to north and the north and south edge
 east.
 
 =====  =====  ====  =====================================================  ======================  =======================
-Edge   Layer  Pins  Interfaces in pin order                                Span (run 12)           Neighbour
+Edge   Layer  Pins  Interfaces in pin order                                Span (run 16)           Neighbour
 =====  =====  ====  =====================================================  ======================  =======================
 west   M4     193   ``rob_``, ``st_``, ``ld_``                             y = 41.1 to 133.3 um    address generation and TLB
 east   M4     86    ``ldr_``, ``ord_``                                     y = 3.3 to 31.9 um      register file, with the bypass network beyond it
@@ -98,27 +98,27 @@ and outputs the early one R(early)::
     left for an output = period - 38 ps - clock-to-output  + R(early)
 
 The ``cfg_`` ports count the 2,500 ps period of ``ctrl_clk`` and its own reference register,
-because the context file times them over two ``clk`` periods. For example, ``rob_flush_age[2]``
-needs 253.1 ps of setup at the pin, so a west neighbour has 1,250 - 38 - 253.1 - 430.5 = 528.4 ps,
-which is 28.4 ps more than its 500 ps budget. Sign-off left 554.1 ps there (the budget and
-54.1 ps of slack on the worst setup path of run 12), so the model is 25.7 ps on the safe side.
+because the context file times them over two ``clk`` periods. For example, ``st_age[1]`` needs
+298.0 ps of setup at the pin, so a west neighbour has 1,250 - 38 - 298.0 - 411.8 = 502.2 ps,
+which is 2.2 ps more than its 500 ps budget. Sign-off left 523.6 ps there (the budget and
+23.6 ps of slack on the worst setup path of run 16), so the model is 21.4 ps on the safe side.
 
-Run 14, views of run 12's layout, SS. ``clk`` reaches its reference register
-``u_load_queue.g_fields[18].addr_r[10]`` at 367.3 ps early and 430.5 ps late, and ``ctrl_clk``
-reaches ``u_config.wdata_q[12]`` at 357.8 and 419.4 ps:
+Run 16, SS. ``clk`` reaches its reference register ``u_load_queue.g_fields[1].age_r[3]`` at
+349.1 ps early and 411.8 ps late, and ``ctrl_clk`` reaches ``u_config.cfg_rdata[2]`` at 347.9 and
+409.3 ps:
 
 ============================================  ====  ========  ======  ======================  ===============  ===========  ========
 Ports                                         Dir   Period    Budget  Worst port              Setup or output  Left         Margin
 ============================================  ====  ========  ======  ======================  ===============  ===========  ========
-``ld_``, ``st_``, ``rob_``                    in    1,250 ps  500     ``rob_flush_age[2]``    253 ps           528 ps       28 ps
-``ld_ready``, ``st_ready``                    out   1,250 ps  500     ``st_ready``            758 ps           821 ps       321 ps
-``ldr_``, ``ord_``                            out   1,250 ps  625     ``ldr_cause[1]``        848 ps           731 ps       106 ps
-``l2_``, ``snp_``                             in    1,250 ps  560     ``l2_fill_valid``       98 ps            684 ps       124 ps
-``l2_``, ``snp_``                             out   1,250 ps  560     ``l2_wb_addr[11]``      905 ps           675 ps       115 ps
-``cfg_``                                      in    2,500 ps  1,125   ``cfg_araddr[9]``       330 ps           1,713 ps     588 ps
-``cfg_``                                      out   2,500 ps  1,125   ``cfg_wready``          633 ps           2,187 ps     1,062 ps
-``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,250 ps  625     ``scan_en``             74 ps            708 ps       83 ps
-``scan_out``                                  out   1,250 ps  625     ``scan_out[14]``        754 ps           825 ps       200 ps
+``ld_``, ``st_``, ``rob_``                    in    1,250 ps  500     ``st_age[1]``           298 ps           502 ps       2 ps
+``ld_ready``, ``st_ready``                    out   1,250 ps  500     ``st_ready``            767 ps           794 ps       294 ps
+``ldr_``, ``ord_``                            out   1,250 ps  625     ``ord_valid``           838 ps           723 ps       98 ps
+``l2_``, ``snp_``                             in    1,250 ps  560     ``l2_fill_beat[1]``     162 ps           638 ps       78 ps
+``l2_``, ``snp_``                             out   1,250 ps  560     ``l2_wb_addr[15]``      904 ps           657 ps       97 ps
+``cfg_``                                      in    2,500 ps  1,125   ``cfg_araddr[2]``       320 ps           1,733 ps     608 ps
+``cfg_``                                      out   2,500 ps  1,125   ``cfg_rdata[15]``       667 ps           2,143 ps     1,018 ps
+``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,250 ps  625     ``scan_en``             90 ps            710 ps       85 ps
+``scan_out``                                  out   1,250 ps  625     ``scan_out[9]``         760 ps           801 ps       176 ps
 ============================================  ====  ========  ======  ======================  ===============  ===========  ========
 
 The figures were computed with ``make delivery-boundary`` on the hand-off folder. It reads the
@@ -264,54 +264,53 @@ input, or the check is a reset's hold, which neither side has. ``make check-mode
 check failing on a copy of the functional SS model whose setup at ``rob_flush_age[2]`` was made
 negative, and on a shift context file whose guard names the other grade.
 
-Results of run 14 (worst optimism is the most that the model slack stands above the flat slack,
+Results of run 16 (worst optimism is the most that the model slack stands above the flat slack,
 negative when the model is pessimistic at every port, and worst pessimism the most that it stands
 below):
 
 =========  ========  ==================  =====================  =====================
 Grade      Mode      Check               Worst optimism (ps)    Worst pessimism (ps)
 =========  ========  ==================  =====================  =====================
-800 MHz    func      setup, SS           -0.3                   23.1
-800 MHz    func      clock-to-out, SS    -4.6                   7.0
-800 MHz    func      hold, FF            -2.7                   11.9
-800 MHz    func      clock-to-out, FF    -2.5                   3.8
-800 MHz    shift     setup, SS           -0.3                   24.1
-800 MHz    shift     clock-to-out, SS    -6.6                   8.6
-800 MHz    shift     hold, FF            -2.8                   12.1
-800 MHz    shift     clock-to-out, FF    -3.4                   4.7
-800 MHz    capture   setup, SS           -0.3                   23.1
-800 MHz    capture   clock-to-out, SS    -4.6                   7.0
-800 MHz    capture   hold, FF            -2.7                   11.9
-800 MHz    capture   clock-to-out, FF    -2.5                   3.8
-1 GHz      func      setup, SS           -0.3                   16.0
-1 GHz      func      clock-to-out, SS    -3.2                   4.8
-1 GHz      func      hold, FF            -1.9                   10.5
-1 GHz      func      clock-to-out, FF    -3.1                   4.0
-1 GHz      shift     setup, SS           -0.3                   15.9
-1 GHz      shift     clock-to-out, SS    -3.7                   5.3
-1 GHz      shift     hold, FF            -1.9                   10.5
-1 GHz      shift     clock-to-out, FF    -3.1                   4.0
-1 GHz      capture   setup, SS           -0.3                   16.0
-1 GHz      capture   clock-to-out, SS    -3.2                   4.8
-1 GHz      capture   hold, FF            -1.9                   10.5
-1 GHz      capture   clock-to-out, FF    -3.1                   4.0
+800 MHz    func      setup, SS           -0.3                   19.6
+800 MHz    func      clock-to-out, SS    -4.0                   7.1
+800 MHz    func      hold, FF            -1.9                   8.2
+800 MHz    func      clock-to-out, FF    -3.0                   4.5
+800 MHz    shift     setup, SS           -0.3                   19.5
+800 MHz    shift     clock-to-out, SS    -4.4                   7.5
+800 MHz    shift     hold, FF            -1.9                   8.1
+800 MHz    shift     clock-to-out, FF    -3.1                   4.6
+800 MHz    capture   setup, SS           -0.3                   19.6
+800 MHz    capture   clock-to-out, SS    -4.0                   7.1
+800 MHz    capture   hold, FF            -1.9                   8.2
+800 MHz    capture   clock-to-out, FF    -3.0                   4.5
+1 GHz      func      setup, SS           -0.3                   22.8
+1 GHz      func      clock-to-out, SS    -3.0                   4.8
+1 GHz      func      hold, FF            -0.8                   10.6
+1 GHz      func      clock-to-out, FF    -3.0                   3.9
+1 GHz      shift     setup, SS           -0.3                   22.7
+1 GHz      shift     clock-to-out, SS    -3.7                   5.5
+1 GHz      shift     hold, FF            -0.8                   10.7
+1 GHz      shift     clock-to-out, FF    -3.0                   3.9
+1 GHz      capture   setup, SS           -0.3                   22.8
+1 GHz      capture   clock-to-out, SS    -3.0                   4.8
+1 GHz      capture   hold, FF            -0.8                   10.6
+1 GHz      capture   clock-to-out, FF    -3.0                   3.9
 =========  ========  ==================  =====================  =====================
 
-On run 15's views, which are signed off but not yet released (see the README), the check passed on
-both grades with at most 19.0 ps of pessimism at 800 MHz and 13.4 ps at 1 GHz, and no optimism
-above -0.3 ps. The least margin, 0.3 ps, is at the reset arcs, whose paths are short. TT models are
-read with their context files but not compared.
+The worst pessimism is at ``rob_flush_age[2]`` at 800 MHz and at ``cfg_araddr[8]`` at 1 GHz, both
+in setup at SS. The least margin against optimism, 0.3 ps, is at the reset arc of ``rst_n``, whose
+path is short. TT models are read with their context files but not compared.
 
 The west ports against sign-off
 -------------------------------
 
-Release 1.1's notes found the SS model leaving a west neighbour 570 ps at ``rob_flush_age[2]``,
-where sign-off left 554 ps (800 MHz), and 450.3 against 421.0 ps at ``rob_flush_age[1]``
-(1 GHz). The model was not the cause: it is pessimistic on that path. The notes counted the
-neighbour's time from the mean latency L, while sign-off counts the budget from the late, derated
-clock arrival at a reference register near the mean. The table follows the path term by term,
-each figure from the timer at SS with the signed-off derates and uncertainty and the
-constraints' driving cells:
+Release 1.1's notes found the SS model of run 12's layout leaving a west neighbour 570 ps at
+``rob_flush_age[2]``, where sign-off left 554 ps (800 MHz), and 450.3 against 421.0 ps at
+``rob_flush_age[1]`` on run 11's layout (1 GHz). The model was not the cause: it is pessimistic
+on that path. The notes counted the neighbour's time from the mean latency L, while sign-off
+counts the budget from the late, derated clock arrival at a reference register near the mean.
+The table follows the path term by term, each figure from the timer at SS with the signed-off
+derates and uncertainty and the constraints' driving cells:
 
 ==============================================================  ============  ============
 Step                                                            800 MHz (ps)  1 GHz (ps)
@@ -330,8 +329,8 @@ Release 1.1 notes                                               569.9         45
 The reference registers of this account are ``u_store_queue.g_fields[2].data_r[62]`` (431.8 ps
 late and 411.3 ps nominal, against L = 398.3 ps) and ``u_miss_unit.entry[2].victim_tag[21]``
 (411.7 and 392.1 ps, against L = 379.1 ps), those of sign-off's own runs. Counted in the same
-way, the release 1.2 models leave 526.2 ps (800 MHz) and 409.3 ps (1 GHz) at these ports, 27.9
-and 11.7 ps less than sign-off.
+way, the models that run 14 wrote of those layouts leave 526.2 ps (800 MHz) and 409.3 ps (1 GHz)
+at these ports, 27.9 and 11.7 ps less than sign-off.
 
 The model check, run on release 1.1's way of writing the models, found three ways in which they
 were optimistic, and each is removed:
@@ -356,7 +355,7 @@ Clocks
 
 ``clk`` is the core clock, 800 MHz (1.25 ns). It enters on the south edge and drives one tree
 for the whole block. The chip drives it like a ``BUFx8_ASAP7_75t_R`` would, into a pin of
-7.44 fF at SS (run 12). Note that the block's registers see ``clk`` well after the pin, because
+2.53 fF at SS (run 16). Note that the block's registers see ``clk`` well after the pin, because
 the tree inside is deep. The chip's tree must reach the block's ``clk`` pin earlier than the
 neighbours' registers by that latency, which is what the budgets assume.
 
@@ -364,16 +363,16 @@ neighbours' registers by that latency, which is what the budgets assume.
 Clock              Mean register latency      Model clock-tree arcs,      Register latency     Port-register
                    SS / TT / FF               earliest to latest, SS      spread at SS         skew at SS
 =================  =========================  ==========================  ===================  ================
-clk                398.3 / 294.2 / 236.0 ps   203 to 452 ps               345.8 to 465.9 ps    43.8 ps (limit 62.5)
-ctrl_clk           389.3 / 286.4 / 229.2 ps   (inside the clk arcs)       345.8 to 424.8 ps    6.7 ps (limit 125)
-scan_clk (shift)   534.7 / 378.5 / 291.0 ps   none                        not reported         17.2 ps (limit 500)
+clk                379.3 / 280.4 / 224.8 ps   198 to 445 ps               338.4 to 441.9 ps    35.9 ps (limit 62.5)
+ctrl_clk           382.8 / 282.2 / 225.4 ps   (inside the clk arcs)       342.6 to 409.6 ps    4.9 ps (limit 125)
+scan_clk (shift)   402.1 / 293.2 / 231.7 ps   none                        not reported         16.8 ps (limit 500)
 =================  =========================  ==========================  ===================  ================
 
-All figures are of run 12. The mean latencies and skews are sign-off's, the spreads come from
-the layout report after the ECO round, and the clock-tree arcs are those of release 1.1's SS
-functional model at the smallest clock slew (158 to 337 ps at TT, 133 to 272 ps at FF). The earliest sinks are
-the macros' clock pins, which the tree clocks 118 to 127 ps ahead of the registers that drive
-them at SS (59 to 66 ps at FF). That SS model states a minimum period of 1,175 ps.
+All figures are of run 16. The mean latencies and skews are sign-off's, the spreads come from
+the layout report after the ECO round, and the clock-tree arcs are those of the SS functional
+model at the smallest clock slew (154 to 332 ps at TT, 129 to 270 ps at FF). The earliest sinks are
+the macros' clock pins, which the tree clocks 121 to 128 ps ahead of the registers that drive
+them at SS (62 to 68 ps at FF). That SS model states a minimum period of 1,205 ps.
 
 ``ctrl_clk`` runs at 400 MHz and is made inside the block. A clock gate on the core tree passes
 every other ``clk`` pulse, and its enable is a flop that loads ``ctrl_clk_phase`` at every
@@ -446,14 +445,14 @@ The block has full scan with 16 chains, stitched by location after placement. Ch
 inverts, and a chain with an odd number of flops returns its input inverted.
 
 ==========================  =====  =================  ===============
-Chains (run 12)             Flops  scan_out shows     Lockup latches
+Chains (run 16)             Flops  scan_out shows     Lockup latches
 ==========================  =====  =================  ===============
 0 to 6                      620    scan_in            1 each
-7 to 9, 11 to 15            619    scan_in inverted   none
-10                          619    scan_in inverted   1
+7, 10                       619    scan_in inverted   1 each
+8, 9, 11 to 15              619    scan_in inverted   none
 ==========================  =====  =================  ===============
 
-That is 9,911 flops and 8 lockup latches. Flops on the ``ctrl_clk`` branch stand first in their
+That is 9,911 flops and 9 lockup latches. Flops on the ``ctrl_clk`` branch stand first in their
 chain, and where a chain passes to the core branch it goes through a lockup latch clocked by
 the control branch. The chains are stitched by location after placement and
 ordered by clock leaf after the clock tree. The hand-off folder gives the chain order in
@@ -512,13 +511,13 @@ which is pessimistic. In every copy the bumps must fall at these places relative
 origin, whatever the copy's orientation, or the drop must be analysed again.
 
 Power is sign-off's, at TT and 800 MHz, with the activity of the testbench over 2,499 ns of
-each workload (run 12, an estimate because of the macros):
+each workload (run 16, an estimate because of the macros):
 
 ==================  ========  ========  =======  ==========  =============  ==========
 Workload            Total     Macros    Clock    Registers   Combinational  64 copies
 ==================  ========  ========  =======  ==========  =============  ==========
-power virus         48.04 mW  31.27 mW  3.59 mW  6.75 mW     6.42 mW        3.07 W
-sustained           40.94 mW  29.80 mW  3.59 mW  5.32 mW     2.23 mW        2.62 W
+power virus         48.55 mW  31.42 mW  3.20 mW  6.75 mW     7.18 mW        3.11 W
+sustained           40.40 mW  29.80 mW  3.20 mW  5.31 mW     2.09 mW        2.59 W
 ==================  ========  ========  =======  ==========  =============  ==========
 
 The power virus loads every cycle to alternating sets with a full store queue of partially
@@ -527,13 +526,13 @@ load hit every cycle.
 
 The limit is 3% of 0.7 V (21 mV) per rail at 1.25 times the power-virus power. A static drop
 grows in proportion to the current, so sign-off held the drop at the virus power itself to 2.4%.
-Scaled to 1.25 times, the drops of run 12 stand well within the limit.
+Scaled to 1.25 times, the drops of run 16 stand well within the limit.
 
 ==================  ==================  =====================  ==================  =====================
 Workload            VDD drop            VDD at 1.25 times      VSS drop            VSS at 1.25 times
 ==================  ==================  =====================  ==================  =====================
-power virus         5.62 mV (0.80%)     7.03 mV (1.00%)        4.54 mV (0.65%)     5.68 mV (0.81%)
-sustained           5.34 mV (0.76%)     6.68 mV (0.95%)        3.52 mV (0.50%)     4.40 mV (0.63%)
+power virus         5.64 mV (0.81%)     7.06 mV (1.01%)        4.02 mV (0.57%)     5.03 mV (0.72%)
+sustained           5.27 mV (0.75%)     6.59 mV (0.94%)        3.44 mV (0.49%)     4.30 mV (0.61%)
 ==================  ==================  =====================  ==================  =====================
 
 The worst VDD point is the clock leaf in the top row of the north mouth of the second macro
@@ -630,7 +629,7 @@ configuration, and on another folder whose pin order differs.
 A few things about the views are easy to miss.
 
 * One set of extraction rules serves every corner, so the three SPEF files carry the same
-  parasitics (133.4 pF of wire capacitance each, run 12). The corners differ in their cells only.
+  parasitics (137.1 pF of wire capacitance each, run 16). The corners differ in their cells only.
 * ``ctrl_clk`` is made inside the block, so the models write every ``cfg_`` arc against ``clk``,
   and the context files put the multicycle of two ``clk`` periods for setup and one for hold on
   them. This matches a bus master on the same ``ctrl_clk`` edges.
@@ -640,8 +639,9 @@ A few things about the views are easy to miss.
 * The mode constraints fix each port budget against the clock pin of one reference register, so
   they fit flat timing of the block's netlist and not the Liberty model.
 * The layout checks ran as sign-off runs them on ASAP7. The DRC deck judged one draw of 98 of
-  the die's 486 windows in each sign-off run (run 12), with four further draws in run 13, and LVS
-  traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck.
+  the die's 486 windows in each sign-off run (run 16), with four further draws in run 13 on the
+  earlier layout of run 12, and LVS traced the metal to the cells' pins without extracting
+  devices, because the kit has no LVS deck.
 
 
 The 1 GHz grade
@@ -652,7 +652,7 @@ for the chip's faster bin. It drops into the place of the 800 MHz block, with no
 chip's floorplan, grid or bumps. Its RTL and its behaviour at the ports in clock cycles are those
 of the 800 MHz grade. Only the implementation differs, from synthesis at 1.0 ns through
 placement and the clock tree to the routed layout. ``make GRADE=1ghz`` builds it in
-``build/latina_lsu_1ghz``, and the released layout is that of run 11, which signed off with
+``build/latina_lsu_1ghz``, and the released layout is that of run 16, which signed off with
 ``SIGNOFF PASS``.
 
 What stays the same
@@ -675,7 +675,7 @@ power grid             the same supply wiring in the layouts, strap for strap an
                        15 bumps with 72 VDD and 63 VSS feed points in the IR analysis
 layers                 signals on M1 to M7, with M8 and M9 for power only
 RTL                    the same source files, read by both grades' sign-off runs
-cycle behaviour        a load hit in 4 cycles, one load and one snoop per cycle (run 11)
+cycle behaviour        a load hit in 4 cycles, one load and one snoop per cycle (run 16)
 scan                   16 chains with the same lengths and ``scan_out`` polarity, see `Test at 1 GHz`_
 =====================  ======================================================================================
 
@@ -689,21 +689,21 @@ Clocks at 1 GHz
 ``clk`` runs at 1.0 ns. ``ctrl_clk`` still passes every other ``clk`` pulse, so it runs at
 2.0 ns, and ``scan_clk`` stays at 10 ns. Uncertainty is 38 ps for setup and 8 ps for hold, as in
 the 800 MHz grade, because jitter does not shrink with the period. The chip drives ``clk`` and
-``scan_clk`` like a ``BUFx8_ASAP7_75t_R``. The grade's ``clk`` pin is 2.62 fF at SS (run 11).
+``scan_clk`` like a ``BUFx8_ASAP7_75t_R``. The grade's ``clk`` pin is 2.62 fF at SS (run 16).
 
 =================  ========  =========================  ==========================  ===================  ================
 Clock              Period    Mean register latency      Model clock-tree arcs,      Register latency     Port-register
                              SS / TT / FF               earliest to latest, SS      spread at SS         skew at SS
 =================  ========  =========================  ==========================  ===================  ================
-clk                1.0 ns    379.1 / 281.8 / 226.9 ps   204 to 431 ps               332.1 to 433.6 ps    27.7 ps (limit 50)
-ctrl_clk           2.0 ns    372.8 / 275.1 / 220.0 ps   (inside the clk arcs)       332.1 to 405.1 ps    5.2 ps (limit 100)
-scan_clk (shift)   10 ns     406.1 / 296.7 / 234.9 ps   none                        not reported         27.6 ps (limit 500)
+clk                1.0 ns    355.1 / 262.5 / 210.9 ps   185 to 417 ps               317.8 to 415.5 ps    37.9 ps (limit 50)
+ctrl_clk           2.0 ns    357.1 / 267.0 / 217.1 ps   (inside the clk arcs)       319.2 to 386.4 ps    6.2 ps (limit 100)
+scan_clk (shift)   10 ns     385.3 / 279.8 / 220.9 ps   none                        not reported         37.8 ps (limit 500)
 =================  ========  =========================  ==========================  ===================  ================
 
-All figures are of run 11 and are taken as for the 800 MHz table. The clock-tree arcs of the
-other models are 159 to 322 ps at TT and 134 to 260 ps at FF. Sign-off measured a clock skew of
-39.9 ps and a clock slew of at most 40.4 ps at TT. The macros' clock pins lead the registers that
-drive them by 116 to 124 ps at SS and by 56 to 70 ps at FF, above the 45 ps that their input hold
+All figures are of run 16 and are taken as for the 800 MHz table. The clock-tree arcs of the
+other models are 142 to 314 ps at TT and 118 to 256 ps at FF. Sign-off measured a clock skew of
+48.0 ps and a clock slew of at most 35.0 ps at TT. The macros' clock pins lead the registers that
+drive them by 104 to 114 ps at SS and by 53 to 62 ps at FF, above the 45 ps that their input hold
 needs at FF.
 
 Note that the mean latency of ``clk`` differs from the 800 MHz grade's. The chip balances its
@@ -741,42 +741,42 @@ The table below reads the grade's functional SS model with its context file in t
 the 800 MHz table, with the same formulas (``make delivery-boundary GRADE=1ghz``). A setup below
 zero means that the port's edge may reach the pin after the ``clk`` edge.
 
-Run 14, views of run 11's layout, SS. ``clk`` reaches its reference register
-``u_load_queue.g_fields[38].addr_r[24]`` at 347.9 ps early and 410.2 ps late, and ``ctrl_clk``
-reaches ``u_config.full_timeout[14]`` at 343.3 and 403.2 ps:
+Run 16, SS. ``clk`` reaches its reference register ``u_store_queue.g_fields[3].data_r[6]`` at
+327.3 ps early and 384.7 ps late, and ``ctrl_clk`` reaches ``u_config.cfg_rdata[0]`` at 326.4 and
+385.7 ps:
 
 ============================================  ====  ========  ======  ======================  ===============  ===========  ========
 Ports                                         Dir   Period    Budget  Worst port              Setup or output  Left         Margin
 ============================================  ====  ========  ======  ======================  ===============  ===========  ========
-``ld_``, ``st_``, ``rob_``                    in    1,000 ps  400     ``rob_flush_age[1]``    140 ps           411 ps       11 ps
-``ld_ready``, ``st_ready``                    out   1,000 ps  400     ``ld_ready``            706 ps           604 ps       204 ps
-``ldr_``, ``ord_``                            out   1,000 ps  500     ``ldr_age[6]``          772 ps           538 ps       38 ps
-``l2_``, ``snp_``                             in    1,000 ps  448     ``l2_fill_valid``       48 ps            504 ps       56 ps
-``l2_``, ``snp_``                             out   1,000 ps  448     ``l2_wb_addr[11]``      802 ps           508 ps       60 ps
-``cfg_``                                      in    2,000 ps  900     ``cfg_araddr[9]``       300 ps           1,259 ps     359 ps
-``cfg_``                                      out   2,000 ps  900     ``cfg_rdata[11]``       652 ps           1,654 ps     754 ps
-``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,000 ps  500     ``scan_en``             -5 ps            557 ps       57 ps
-``scan_out``                                  out   1,000 ps  500     ``scan_out[8]``         709 ps           601 ps       101 ps
+``ld_``, ``st_``, ``rob_``                    in    1,000 ps  400     ``st_age[4]``           142 ps           435 ps       35 ps
+``ld_ready``, ``st_ready``                    out   1,000 ps  400     ``st_ready``            667 ps           623 ps       223 ps
+``ldr_``, ``ord_``                            out   1,000 ps  500     ``ord_valid``           722 ps           567 ps       67 ps
+``l2_``, ``snp_``                             in    1,000 ps  448     ``l2_fill_state[0]``    42 ps            535 ps       87 ps
+``l2_``, ``snp_``                             out   1,000 ps  448     ``l2_wb_addr[7]``       773 ps           516 ps       68 ps
+``cfg_``                                      in    2,000 ps  900     ``cfg_araddr[9]``       326 ps           1,250 ps     350 ps
+``cfg_``                                      out   2,000 ps  900     ``cfg_rdata[14]``       621 ps           1,667 ps     767 ps
+``ctrl_clk_phase``, ``scan_en``, ``scan_in``  in    1,000 ps  500     ``scan_en``             33 ps            544 ps       44 ps
+``scan_out``                                  out   1,000 ps  500     ``scan_out[5]``         643 ps           646 ps       146 ps
 ============================================  ====  ========  ======  ======================  ===============  ===========  ========
 
-For example, ``rob_flush_age[1]`` needs 140.4 ps of setup at the pin, so a west neighbour has
-1,000 - 38 - 140.4 - 410.2 = 411.4 ps, which is 11.4 ps more than its 400 ps budget. Sign-off
-left 421.0 ps there (the budget and 21.0 ps of slack on the grade's worst setup path), so the
-model is 9.6 ps on the safe side. The west inputs keep the least reserve of any group in this
-grade, and as at 800 MHz the chip should hold each neighbour to its budget and treat the margin
-as reserve.
+For example, ``st_age[4]`` needs 141.84 ps of setup at the pin, so a west neighbour has
+1,000 - 38 - 141.84 - 384.72 = 435.44 ps, which is 35.4 ps more than its 400 ps budget. Sign-off
+left at least 451.0 ps there (the budget and 51.0 ps of slack on the worst setup path from a west
+port, at ``st_age[1]``), so the model is at least 15.6 ps on the safe side. The west inputs keep
+the least reserve of any group in this grade, and as at 800 MHz the chip should hold each
+neighbour to its budget and treat the margin as reserve.
 
 Power and IR drop at 1 GHz
 --------------------------
 
 Power is sign-off's, at TT and 1 GHz, with the activity of the testbench over 1,999 ns of each
-workload, about 2,000 cycles as at 800 MHz (run 11, an estimate because of the macros):
+workload, about 2,000 cycles as at 800 MHz (run 16, an estimate because of the macros):
 
 ==================  ========  ========  =======  ==========  =============  ==========
 Workload            Total     Macros    Clock    Registers   Combinational  64 copies
 ==================  ========  ========  =======  ==========  =============  ==========
-power virus         60.48 mW  39.54 mW  4.12 mW  8.39 mW     8.43 mW        3.87 W
-sustained           50.43 mW  36.94 mW  4.12 mW  6.64 mW     2.73 mW        3.23 W
+power virus         60.66 mW  39.65 mW  4.12 mW  8.55 mW     8.34 mW        3.88 W
+sustained           50.55 mW  36.93 mW  4.12 mW  6.74 mW     2.76 mW        3.24 W
 ==================  ========  ========  =======  ==========  =============  ==========
 
 The macros are counted at 3.75 mW for a data macro and 2.5 mW for a tag macro when accessed
@@ -784,38 +784,40 @@ every cycle, the 800 MHz figures scaled with the clock. The Liberty clock-pin en
 macro 2.69 mW at 1 GHz, so sign-off adds 1.06 mW to each, and nothing to a tag macro.
 
 The IR limit is the same 3% of 0.7 V per rail, taken at 1.25 times the grade's virus power.
-The drops of run 11, scaled in the same way, use less than half of it:
+The drops of run 16, scaled in the same way, use less than half of it:
 
 ==================  ==================  =====================  ==================  =====================
 Workload            VDD drop            VDD at 1.25 times      VSS drop            VSS at 1.25 times
 ==================  ==================  =====================  ==================  =====================
-power virus         7.11 mV (1.02%)     8.89 mV (1.27%)        6.06 mV (0.87%)     7.58 mV (1.08%)
-sustained           6.58 mV (0.94%)     8.23 mV (1.18%)        4.30 mV (0.61%)     5.37 mV (0.77%)
+power virus         7.21 mV (1.03%)     9.01 mV (1.29%)        6.00 mV (0.86%)     7.49 mV (1.07%)
+sustained           6.61 mV (0.94%)     8.26 mV (1.18%)        4.27 mV (0.61%)     5.34 mV (0.76%)
 ==================  ==================  =====================  ==================  =====================
 
-Under the power virus the worst points lie where the 800 MHz grade has them, at the clock leaf in
-the second macro channel for VDD and at the tag macros' clock trunk for VSS. Under the sustained
-workload the worst VSS point moves to the duplicate tag macro, at (134.3, 148.5) um. The bumps and
-the grid are those of the 800 MHz grade, so all that `Power`_ says about them and about the chip's
-grid holds for this grade. The IR maps of both workloads are in the grade's hand-off folder.
+Under the power virus the worst VSS point lies where the 800 MHz grade has it, at the tag macros'
+clock trunk. The worst VDD point is a gate fed by the main tag macro's read data, at
+(153.3, 126.6) um, about 6 um from the clock leaf in the second macro channel that is the 800 MHz
+grade's worst point. Under the sustained workload the worst VDD point is that clock leaf, and the
+worst VSS point moves to the duplicate tag macro, at (134.3, 148.5) um. The bumps and the grid
+are those of the 800 MHz grade, so all that `Power`_ says about them and about the chip's grid
+holds for this grade. The IR maps of both workloads are in the grade's hand-off folder.
 
 Test at 1 GHz
 -------------
 
 ==========================  =====  =================  ===============
-Chains (run 11)             Flops  scan_out shows     Lockup latches
+Chains (run 16)             Flops  scan_out shows     Lockup latches
 ==========================  =====  =================  ===============
-0 to 5                      620    scan_in            1 each
-6                           620    scan_in            none
-7 to 9, 11 to 15            619    scan_in inverted   none
-10                          619    scan_in inverted   1
+0, 1                        620    scan_in            1 each
+2 to 6                      620    scan_in            none
+7, 8, 10 to 15              619    scan_in inverted   none
+9                           619    scan_in inverted   1
 ==========================  =====  =================  ===============
 
-That is again 9,911 flops, but 7 lockup latches. The chains have the same count, lengths, ports
+That is again 9,911 flops, but 3 lockup latches. The chains have the same count, lengths, ports
 and polarity as at 800 MHz. They are stitched on the grade's placement, however, so each chain
-holds other flops in another order, and chain 6 has no flop on the ``ctrl_clk`` branch and needs
-no lockup latch. Patterns must therefore be generated from the grade's netlist and its
-``latina_lsu_scan.def``. Shift still takes 620 pulses of ``scan_clk`` at up to 100 MHz, and
+holds other flops in another order, and only chains 0, 1 and 9 hold flops on the ``ctrl_clk``
+branch and need a lockup latch. Patterns must therefore be generated from the grade's netlist
+and its ``latina_lsu_scan.def``. Shift still takes 620 pulses of ``scan_clk`` at up to 100 MHz, and
 capture runs ``clk`` at 1.0 ns.
 
 Views of the grade
@@ -823,14 +825,15 @@ Views of the grade
 
 The grade's views are written in the same way as the 800 MHz views, from the grade's layout after
 the ECO round and from its mode constraints at 1.0 ns, and its models and context files are those
-of `Timing models`_ with ``1ghz`` in their names. The three SPEF files carry 138.1 pF of wire
-capacitance each (run 11), and the mode constraints hold the budgets above and a maximum delay of
+of `Timing models`_ with ``1ghz`` in their names. The three SPEF files carry 140.4 pF of wire
+capacitance each (run 16), and the mode constraints hold the budgets above and a maximum delay of
 1,000 ps on both resets. The layout checks ran as for the 800 MHz grade, with DRC judged on one
-draw of 98 of the 486 windows (run 11) and four further draws (run 13).
+draw of 98 of the 486 windows (run 16) and four further draws on the earlier layout of run 11
+(run 13).
 
 The netlist is the grade's own. Synthesis at 1.0 ns took faster cells where they paid, and
 placement, the clock tree and the repairs followed from it. After the ECO round the grade has
-62,993 cells, 7.21% of them SLVT (run 11). Instances, nets and the scan order therefore differ
+63,052 cells, 9.85% of them SLVT (run 16). Instances, nets and the scan order therefore differ
 between the grades. The netlist, SPEF, Liberty models, constraints, chain order and GDS of one
 grade are not interchangeable with the other's, and only the abstract and the pin order are
 shared. The cell and module stay ``latina_lsu`` in both grades, so either grade drops into the
@@ -847,25 +850,29 @@ Known weaknesses and open items
 None of these is covered by a sign-off check.
 
 * A favoured atomic whose fill is held does not overtake an older atomic that has not executed.
-* Release 1.2's RTL, in the layouts of runs 12 and 11, sends a load's unsent miss request shared
-  when a store to its line retires after the load's lookup, so the store asks again after the
-  fill. Run 15 fixes this and is signed off in both grades, but is not yet released.
-* On run 15's RTL the release draw of mutants leaves three survivors (93.3% of the main draw and
-  95.0% of the control draw), the draw with seed 3 three (90.0% and 100%), and the draw with seed 2
-  seven, which fails its main bar (80% against 85%). Four of them have no case yet, and the others
-  have a reason in ``tb/pending``.
+* Release 1.2 is commit ``034865a`` with the layouts of run 16, and supersedes the earlier
+  release run of commit ``c00761a`` (run 14). Its RTL fixes two faults that the bench found after
+  release 1.1. A load's unsent miss request went out shared when a store to its line retired after
+  the load's lookup, so the store asked again after the fill (found in run 14). An atomic for
+  which a fill was held could lose its array slot to another line's install and come back after
+  the hold had ended (found in run 15).
+* On run 16's RTL the release draw of mutants leaves survivors 21 and 22 (93.3% of the main draw
+  and 100% of the control draw), and the draw with seed 3 survivors 13 and 31 (93.3% and 100%).
+  The draw with seed 2 fails its main bar (76.7% against 85%, and 90.0% of the control draw) with
+  nine survivors: 1, 5, 6, 12, 16, 23, 25, 92 and 108. Survivors 23, 25 and 92 get cases in the
+  commit after the release, and the others have a reason in ``tb/pending``.
 * The bench's window for an ordering replay after a victim eviction was set from the runs, not
   derived from the RTL.
-* Run 12 has 2,963 hold buffers. Counted by cause (run 13), 1,121 pad input ports against
-  registers clocked after the mean arrival, 699 serve shift and none a macro input.
+* Run 16 has 3,119 hold buffers at 800 MHz after the ECO round. Counted by cause, 1,031 pad input
+  ports against registers clocked after the mean arrival, 517 serve shift and none a macro input.
 * The root clock multiplexer is not glitch-free, so ``test_mode`` and ``scan_en`` must follow the
   switching rule, which no check at the block can enforce.
 * The model check compares a sample of 65 ports of each grade, not every port, and compares setup
   at SS and hold at FF only. The TT models are read with their context files but not compared.
-  The models are up to 24.1 ps pessimistic at 800 MHz and 16.0 ps at 1 GHz (run 14).
+  The models are up to 19.6 ps pessimistic at 800 MHz and 22.8 ps at 1 GHz (run 16), against the
+  bound of 25 ps.
 * A chip timer that links a model without its context file reads the other grade's model without
   complaint, and gets no derates on the clock-to-output arcs and no ``cfg_`` multicycle.
-* Of the 1 GHz grade's 2,303 hold buffers (run 11), 1,070 pad input ports and 482 serve shift
-  (run 13).
+* Of the 1 GHz grade's 1,880 hold buffers (run 16), 713 pad input ports and 663 serve shift.
 * The bump row at y = 175 um lies beyond the die's top edge and is left out of the IR sources,
   which is pessimistic.
