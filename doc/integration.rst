@@ -861,8 +861,11 @@ None of these is covered by a sign-off check.
   The draw with seed 2 fails its main bar (76.7% against 85%, and 90.0% of the control draw) with
   nine survivors: 1, 5, 6, 12, 16, 23, 25, 92 and 108. Survivors 23, 25 and 92 get cases in the
   commit after the release, and the others have a reason in ``tb/pending``.
-* The bench's window for an ordering replay after a victim eviction was set from the runs, not
-  derived from the RTL.
+* The bench admits an ordering replay after a victim eviction when the set's miss request is
+  offered from 3 cycles before to 8 after the report. That request has no bound while the L2
+  holds ``l2_req_ready`` low, so the check fails on the correct RTL under hard stalls of that
+  channel (seen at 10% ready in a private copy of the bench, run 16); the bench's streams do not
+  stall it so.
 * Run 16 has 3,119 hold buffers at 800 MHz after the ECO round. Counted by cause, 1,031 pad input
   ports against registers clocked after the mean arrival, 517 serve shift and none a macro input.
 * The root clock multiplexer is not glitch-free, so ``test_mode`` and ``scan_en`` must follow the

@@ -9,26 +9,34 @@ way, and two 64x256 tag macros, the main tag and a duplicate for snoops. It come
 grades from one RTL, 800 MHz (`latina_lsu`) and 1 GHz (`latina_lsu_1ghz`), with the same
 outline, pins, macros and power grid.
 
-![Routed layout](runs/img/r15_1ghz_routed.png)
+![Routed layout](runs/img/r16_1ghz_routed.png)
 
-The routed layout of the 1 GHz grade (run 15): the data macros stand as four facing pairs in one
-band, the tags at the west end of the north strip, the queues in the west column.
+The routed layout of the 1 GHz grade (run 16): the data macros stand as four facing pairs in one
+band, the tags in the north strip west of the middle, the queues in the west column.
 
-**Run 15: an RTL fault fixed after release 1.2, both grades signed off again.** Release 1.2
-(commit `c00761a`, `runs/r14_release.rst`) kept release 1.1's RTL and layouts and renewed the
-hand-off and the bench. Each grade comes with a Liberty model for every mode group (`func`,
-`shift`, `capture`) and corner, named for grade, mode and corner, and a context file per mode
-group that guards the grade, holds the test inputs at the mode's values, puts the `cfg_`
-multicycle on `clk` and bounds the resets. `make check-models` holds every model to flat timing
-of the netlist and SPEF. Every grade-specific hand-off file carries the grade in its name, and
-`check-delivery` refuses the other grade's views. The bench found an RTL fault in release 1.2: a
-load's miss request that waits unsent went out shared although a store to its line had retired
-meanwhile. Run 15 (`runs/r15_miss_upgrade.rst`) fixes it, with two changes to the shared layout
-flow that the new netlists needed, and rebuilds both grades from commit `c32579d`. From clones
-of it, `make signoff` and `make signoff GRADE=1ghz` each gave `SIGNOFF PASS` in every mode and
-corner, and renewed `runs/signoff.csv`. The release run (`signoff run --release`) of the new
-layouts is still to come, so release 1.2 stays the released design until then. A second RTL
-fault that the new bench cases found is listed under known weaknesses.
+**Release 1.2 is commit `034865a` (run 16, `runs/r16_release.rst`).** Both grades were rebuilt
+from clones of that commit, and in each `make signoff` (with `--record`) and then `signoff run
+--release` gave `SIGNOFF PASS` in every mode and corner; the release runs passed 29 checks and
+compared the record 23 of 23. Release 1.2 brings, over release 1.1:
+
+- a Liberty model for every mode group (`func`, `shift`, `capture`) and corner of each grade,
+  named for grade, mode and corner, each with a context file that guards the grade, holds the
+  test inputs at the mode's values, puts the `cfg_` multicycle on `clk` and bounds the resets;
+  `make check-models` holds every model to flat timing of the netlist and SPEF;
+- hand-off files that carry the grade in their names, and a `check-delivery` that refuses the
+  other grade's views;
+- two RTL fixes found by the new bench cases: a load's miss request that waits unsent is raised to
+  exclusive when a retired store or an atomic comes to wait for its line (run 15), and an atomic
+  for which a fill is held no longer backs off after a try that lost the array slot, so it gets
+  the slot within `FILL_HOLD` cycles (run 16);
+- bench cases for the surviving mutants of three draws, each with the interface rule it checks,
+  and three changes to the shared layout flow that the new netlists needed (hold repair before
+  setup repair on global routes, and two for the placed `scan_en` tree).
+
+The first release run of release 1.2, on commit `c00761a` in run 14, kept release 1.1's RTL and
+layouts; it is superseded, because the bench then found the two RTL faults above. Commit
+`fe5f986`, after the release commit, adds bench cases for three survivors of the seed 2 draw on
+the release RTL; it changes no RTL and no layout.
 
 Release 1.1 (commit `f31f7bb`, `runs/r12_release.rst`) first signed off both grades, and release
 1.0 was commit `3916117` (`runs/r09_release.rst`). The DRC deck judges a sample of 98 of the
@@ -47,28 +55,28 @@ outline as numbers and still prints the estimate from the netlist.
 
 Each target is stated as the requirements state it, with the 1 GHz grade's own target beside it
 where it differs. Figures are the sign-off command's own, on the layout after the ECO round,
-unless the row names another source. All come from run 15's `make signoff` of each grade.
+unless the row names another source. All come from run 16's `make signoff` of each grade.
 
-| Target | 800 MHz (run 15) | 1 GHz (run 15) |
+| Target | 800 MHz (run 16) | 1 GHz (run 16) |
 | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C: 800 MHz, and 1 GHz for the faster grade; setup uncertainty 38 ps, hold 8 ps; hold also met at FF | setup +85.6 ps, worst over every mode and corner; hold +26.1 ps at SS, +10.2 ps at FF | setup +33.3 ps; hold +23.2 ps at SS, +8.1 ps at FF |
-| Control clock 400 MHz (500 MHz), divided from the core clock, synchronous; scan shift clock 100 MHz, asynchronous | `ctrl_clk` gated from `clk` on the same tree, timed with it (port skew 3.8 ps, limit 125); `scan_clk` at 10 ns in `shift`, setup +1,183 ps | port skew 3.7 ps, limit 100; `scan_clk` setup +940 ps |
-| Modes: functional, scan shift, scan capture; full scan and clock gating | slack met in all three, 54 of 54 items; 16 chains, every chain shifts (own scan shift simulation); 9,927 clock pins behind the gated tree | the same: 54 of 54, 16 chains shift, 9,929 clock pins |
+| Core clock at SS, 0.63 V, 100 C: 800 MHz, and 1 GHz for the faster grade; setup uncertainty 38 ps, hold 8 ps; hold also met at FF | setup +23.6 ps, worst over every mode and corner; hold +19.4 ps at SS, +6.2 ps at FF | setup +45.7 ps; hold +13.4 ps at SS, +4.6 ps at FF |
+| Control clock 400 MHz (500 MHz), divided from the core clock, synchronous; scan shift clock 100 MHz, asynchronous | `ctrl_clk` gated from `clk` on the same tree, timed with it (port skew 4.9 ps, limit 125); `scan_clk` at 10 ns in `shift`, setup +1,187 ps | port skew 6.2 ps, limit 100; `scan_clk` setup +942 ps |
+| Modes: functional, scan shift, scan capture; full scan and clock gating | slack met in all three, 54 of 54 items; 16 chains, every chain shifts (own scan shift simulation); 9,920 sinks on the gated `clk` tree (clock tree stage) | the same: 54 of 54, 16 chains shift, 9,914 sinks |
 | West inputs: 500 ps (400 ps) | constraints at 500 ps passed the sdc check; setup met | at 400 ps; setup met |
 | East outputs: 625 ps (500 ps) | constraints at 625 ps passed the sdc check; setup met | at 500 ps; setup met |
 | North L2 and snoop channels: 560 ps (448 ps) each way; AXI4-Lite: 1,125 ps (900 ps) | constraints passed the sdc check; setup met | at 448 and 900 ps; setup met |
-| Port-register skew within 5% of the period | 35.1 ps, limit 62.5 | 48.8 ps, limit 50 |
+| Port-register skew within 5% of the period | 35.9 ps, limit 62.5 | 37.9 ps, limit 50 |
 | Load-to-use latency for a hit at most 5 cycles | 4 cycles (bench) | 4 cycles (bench at 1.0 ns) |
 | Sustained rate one load per cycle | 1.000 (bench, `+test=workload`) | 1.000 |
 | A snoop every cycle (power virus) | 1.000 snoops taken per cycle on the virus and on miss and no-change streams (bench) | 1.000 (goal of the grade's limits) |
-| Outline: rectangle 1.5:1, long side east-west, 54% utilization, fixed at RTL freeze; the 1 GHz grade in the same outline with at most 10% more standard-cell area | 261.63 x 174.42 um, 53.9% placed (own floorplan check); die area 45,634 um2 within its goal of 45,565 to 45,702 | the same die; 54.1% placed, within its budget (own floorplan check) |
+| Outline: rectangle 1.5:1, long side east-west, 54% utilization, fixed at RTL freeze; the 1 GHz grade in the same outline with at most 10% more standard-cell area | 261.63 x 174.42 um, 54.0% placed (own floorplan check); die area 45,634 um2 within its goal of 45,565 to 45,702 | the same die; 54.0% placed, within its budget (own floorplan check) |
 | Layers: signals M1 to M7; M8 and M9 carry power only | no signal net above M7, no supply above M9 | the same |
-| Vt mix: SLVT at most 35% of cells; LVT unrestricted | SLVT 3.60% of 63,584 cells (own check) | SLVT 7.87% of 64,067 cells |
-| Static IR drop at most 3% per rail at 1.25 times power-virus power, bumps on a 50 um array | VDD 0.82% and VSS 0.67% at the virus (48.6 mW), so 1.03% and 0.84% at 1.25 times; an estimate, see below | VDD 1.00% and VSS 0.69% at the virus (59.2 mW), so 1.25% and 0.87% at 1.25 times; an estimate |
-| `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 173 to 475 ps on the placed design (own check) | 136 to 413 ps (own check) |
-| About 50,000 instances and 10 SRAM macros | 52,068 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 63,584 placed cells | 53,174 after synthesis at 1.0 ns; 64,067 placed |
-| Coverage (sign-off bar: 90% of lines and branches) | 99.4% of lines, 98.8% of branches | the same |
-| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 95.0% on the release draw | the same (same RTL and bench) |
+| Vt mix: SLVT at most 35% of cells; LVT unrestricted | SLVT 2.22% of 63,445 cells (own check) | SLVT 9.85% of 63,052 cells |
+| Static IR drop at most 3% per rail at 1.25 times power-virus power, bumps on a 50 um array | VDD 0.81% and VSS 0.57% at the virus (48.5 mW), so 1.01% and 0.72% at 1.25 times; an estimate, see below | VDD 1.03% and VSS 0.86% at the virus (60.7 mW), so 1.29% and 1.07% at 1.25 times; an estimate |
+| `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 183 to 514 ps on the placed design (own check) | 182 to 412 ps (own check) |
+| About 50,000 instances and 10 SRAM macros | 52,096 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 63,445 placed cells | 52,664 after synthesis at 1.0 ns; 63,052 placed |
+| Coverage (sign-off bar: 90% of lines and branches) | 99.4% of lines, 98.7% of branches | the same |
+| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw | the same (same RTL and bench) |
 | DRC and LVS with no class of error beyond a stock block's | DRC passed on a draw of 98 of 486 windows; LVS traced the metal to every pin | the same |
 | Reset: no control output unknown after reset | 31 of 31 known on the RTL and the netlist (own four-state check) | the same |
 
@@ -76,28 +84,30 @@ The IR figure is the drop that sign-off measured at the power of the power virus
 1.25, since a static drop grows with the current. Power and IR are estimates, because the
 fakerams have typical-only views and no power model of their own beyond Liberty and the stated
 macro power. The block is flat, so the whole IR-drop limit is its own. The power virus is the
-heaviest workload in both grades: 48.6 against 40.6 mW at 800 MHz and 59.2 against 50.2 mW at
-1 GHz for the sustained workload (run 15). `make ir-maps` draws the maps of both workloads (the
+heaviest workload in both grades: 48.5 against 40.4 mW at 800 MHz and 60.7 against 50.5 mW at
+1 GHz for the sustained workload (run 16). `make ir-maps` draws the maps of both workloads (the
 1 GHz grade's of run 11 are in `runs/img/`).
 
 Known weaknesses, none of which a sign-off check covers:
 
-- On run 15's RTL the release draw of mutants leaves three survivors (93.3% and 95.0%), the seed
-  3 draw three (90.0% and 100%), and the seed 2 draw seven, which fails its main bar at 80%.
-  Four of them (25, 29, 106, 108) have no case yet, and the others have a reason in `tb/pending`.
-- The bench's window for an ordering replay after a victim eviction was set from the runs, not
-  derived from the RTL.
+- On the release RTL the release draw of mutants leaves two survivors (93.3% and 100%), the seed 3
+  draw two (93.3% and 100%), and the seed 2 draw nine (76.7% and 90.0%), which fails its main bar of
+  85% (run 16). Survivors 23, 25 and 92 of the seed 2 draw get cases in commit `fe5f986`, after the
+  release commit; every other survivor has a reason in `tb/pending`.
+- The bench admits an ordering replay after a victim eviction when the set's miss request is
+  offered from 3 cycles before to 8 after the report. Traced in the RTL (run 16), that request has
+  no bound while the L2 holds `l2_req_ready` low, so the check fails on the correct RTL when the
+  streams stall that channel hard (seen at 10% ready); the bench's streams do not.
 - A favoured atomic whose fill is held does not overtake an older atomic that has not executed.
 - Hold buffers pad input ports against registers clocked after the mean arrival (hold external
   delay 0 counted from the mean), now only on branches that can spare the setup. Counted by cause
-  on run 15's layouts, input ports take 975 of 3,415 hold buffers at 800 MHz and 1,090 of 2,958 at
-  1 GHz, and shift 964 and 596. Both counts rose from release 1.2's 2,963 and 2,303 (run 13), and
-  the cause of the rise was not traced.
-- The DRC deck judges a sample of the die's windows: over the release draw and four further draws
-  (run 13) it found nothing in 213 (800 MHz) and 216 (1 GHz) of the 486 windows, and the rest were
-  not judged.
-- The 1 GHz grade's port-register skew is 48.8 ps against its limit of 50 ps, and its setup and
-  hold margins are 33.3 ps and 8.1 ps (run 15).
+  on run 16's layouts, input ports take 1,031 of 3,119 hold buffers at 800 MHz and 713 of 1,880 at
+  1 GHz, and shift 517 and 663.
+- The DRC deck judges a sample of the die's windows: 98 of the 486 in each sign-off run. Four
+  further draws of each grade (run 13) judged 213 (800 MHz) and 216 (1 GHz) windows of the earlier
+  layouts with nothing found; no further draw was made on run 16's released layouts.
+- The 800 MHz grade's setup margin is +23.6 ps (run 16, at `st_age[1]`, a west input), down from
+  +85.6 ps in run 15; the fall was not traced. The 1 GHz grade's hold margin at FF is +4.6 ps.
 - The root clock multiplexer is built from plain gates and is not glitch-free, so `test_mode`
   and `scan_en` must change only while both clocks are low. The model check samples 65 ports a
   grade, compares setup at SS and hold at FF only, and reads the TT models without comparing them.
