@@ -251,9 +251,9 @@ also reads the block's own mode constraints (generated clock, derates, reset bou
 flat form of the ``cfg_`` multicycle, and the model side reads the context file. The sample holds
 the worst port of each port class of the placement report, six more of each class, every
 ``rob_flush_age`` bit and both resets, 65 ports in each grade. Setup and the latest
-clock-to-output are compared at SS, hold and the earliest clock-to-output at FF, in all three
-modes. The check also reads back each model's arcs: no arc on an input that the mode holds
-constant, and every timed port related to the mode's clock.
+clock-to-output are compared at SS and TT, hold and the earliest clock-to-output at TT and FF, in
+all three modes. The check also reads back each model's arcs: no arc on an input that the mode
+holds constant, and every timed port related to the mode's clock.
 
 The check is one-sided. A model slack above the flat slack fails, and so does a model slack more
 than 25 ps below it. The 25 ps bound on pessimism is the sum of the largest difference found
@@ -262,44 +262,82 @@ one-point derate margin on the longest port path of about 1 ns. It is 2% of the 
 A port that only one side times fails too, unless the mode holds it constant, it is an unread
 input, or the check is a reset's hold, which neither side has. ``make check-models-bad`` shows the
 check failing on a copy of the functional SS model whose setup at ``rob_flush_age[2]`` was made
-negative, and on a shift context file whose guard names the other grade.
+negative, on a copy of the functional TT model whose hold there was made negative, and on a shift
+context file whose guard names the other grade.
 
-Results of run 16 (worst optimism is the most that the model slack stands above the flat slack,
+The results below are from run 17, on the layouts of run 16 (release 1.2, commit ``034865a``)
+rebuilt unchanged. Worst optimism is the most that the model slack stands above the flat slack,
 negative when the model is pessimistic at every port, and worst pessimism the most that it stands
-below):
+below:
 
-=========  ========  ==================  =====================  =====================
-Grade      Mode      Check               Worst optimism (ps)    Worst pessimism (ps)
-=========  ========  ==================  =====================  =====================
-800 MHz    func      setup, SS           -0.3                   19.6
-800 MHz    func      clock-to-out, SS    -4.0                   7.1
-800 MHz    func      hold, FF            -1.9                   8.2
-800 MHz    func      clock-to-out, FF    -3.0                   4.5
-800 MHz    shift     setup, SS           -0.3                   19.5
-800 MHz    shift     clock-to-out, SS    -4.4                   7.5
-800 MHz    shift     hold, FF            -1.9                   8.1
-800 MHz    shift     clock-to-out, FF    -3.1                   4.6
-800 MHz    capture   setup, SS           -0.3                   19.6
-800 MHz    capture   clock-to-out, SS    -4.0                   7.1
-800 MHz    capture   hold, FF            -1.9                   8.2
-800 MHz    capture   clock-to-out, FF    -3.0                   4.5
-1 GHz      func      setup, SS           -0.3                   22.8
-1 GHz      func      clock-to-out, SS    -3.0                   4.8
-1 GHz      func      hold, FF            -0.8                   10.6
-1 GHz      func      clock-to-out, FF    -3.0                   3.9
-1 GHz      shift     setup, SS           -0.3                   22.7
-1 GHz      shift     clock-to-out, SS    -3.7                   5.5
-1 GHz      shift     hold, FF            -0.8                   10.7
-1 GHz      shift     clock-to-out, FF    -3.0                   3.9
-1 GHz      capture   setup, SS           -0.3                   22.8
-1 GHz      capture   clock-to-out, SS    -3.0                   4.8
-1 GHz      capture   hold, FF            -0.8                   10.6
-1 GHz      capture   clock-to-out, FF    -3.0                   3.9
-=========  ========  ==================  =====================  =====================
+=========  ========  ==========================  =====================  =====================
+Grade      Mode      Check                       Worst optimism (ps)    Worst pessimism (ps)
+=========  ========  ==========================  =====================  =====================
+800 MHz    func      setup, SS                   -0.3                   19.6
+800 MHz    func      latest clock-to-out, SS     -4.0                   7.1
+800 MHz    func      setup, TT                   -0.2                   13.3
+800 MHz    func      latest clock-to-out, TT     -3.5                   5.6
+800 MHz    func      hold, TT                    -2.4                   12.6
+800 MHz    func      earliest clock-to-out, TT   -3.7                   5.7
+800 MHz    func      hold, FF                    -1.9                   8.2
+800 MHz    func      earliest clock-to-out, FF   -3.0                   4.5
+800 MHz    shift     setup, SS                   -0.3                   19.5
+800 MHz    shift     latest clock-to-out, SS     -4.4                   7.5
+800 MHz    shift     setup, TT                   -0.2                   13.4
+800 MHz    shift     latest clock-to-out, TT     -3.7                   5.8
+800 MHz    shift     hold, TT                    -2.5                   12.8
+800 MHz    shift     earliest clock-to-out, TT   -4.0                   6.0
+800 MHz    shift     hold, FF                    -1.9                   8.1
+800 MHz    shift     earliest clock-to-out, FF   -3.1                   4.6
+800 MHz    capture   setup, SS                   -0.3                   19.6
+800 MHz    capture   latest clock-to-out, SS     -4.0                   7.1
+800 MHz    capture   setup, TT                   -0.2                   13.3
+800 MHz    capture   latest clock-to-out, TT     -3.5                   5.6
+800 MHz    capture   hold, TT                    -2.4                   12.6
+800 MHz    capture   earliest clock-to-out, TT   -3.7                   5.7
+800 MHz    capture   hold, FF                    -1.9                   8.2
+800 MHz    capture   earliest clock-to-out, FF   -3.0                   4.5
+1 GHz      func      setup, SS                   -0.3                   22.8
+1 GHz      func      latest clock-to-out, SS     -3.0                   4.8
+1 GHz      func      setup, TT                   -0.2                   15.6
+1 GHz      func      latest clock-to-out, TT     -3.0                   4.6
+1 GHz      func      hold, TT                    -1.0                   13.4
+1 GHz      func      earliest clock-to-out, TT   -3.6                   4.8
+1 GHz      func      hold, FF                    -0.8                   10.6
+1 GHz      func      earliest clock-to-out, FF   -3.0                   3.9
+1 GHz      shift     setup, SS                   -0.3                   22.7
+1 GHz      shift     latest clock-to-out, SS     -3.7                   5.5
+1 GHz      shift     setup, TT                   -0.2                   15.6
+1 GHz      shift     latest clock-to-out, TT     -3.3                   4.9
+1 GHz      shift     hold, TT                    -1.2                   13.7
+1 GHz      shift     earliest clock-to-out, TT   -3.8                   5.0
+1 GHz      shift     hold, FF                    -0.8                   10.7
+1 GHz      shift     earliest clock-to-out, FF   -3.0                   3.9
+1 GHz      capture   setup, SS                   -0.3                   22.8
+1 GHz      capture   latest clock-to-out, SS     -3.0                   4.8
+1 GHz      capture   setup, TT                   -0.2                   15.6
+1 GHz      capture   latest clock-to-out, TT     -3.0                   4.6
+1 GHz      capture   hold, TT                    -1.0                   13.4
+1 GHz      capture   earliest clock-to-out, TT   -3.6                   4.8
+1 GHz      capture   hold, FF                    -0.8                   10.6
+1 GHz      capture   earliest clock-to-out, FF   -3.0                   3.9
+=========  ========  ==========================  =====================  =====================
 
-The worst pessimism is at ``rob_flush_age[2]`` at 800 MHz and at ``cfg_araddr[8]`` at 1 GHz, both
-in setup at SS. The least margin against optimism, 0.3 ps, is at the reset arc of ``rst_n``, whose
-path is short. TT models are read with their context files but not compared.
+The SS and FF rows are the same as in run 16's check. The worst pessimism is at
+``rob_flush_age[2]`` at 800 MHz and at ``cfg_araddr[8]`` at 1 GHz, both in setup at SS. No TT
+model is optimistic. At TT the worst pessimism is 13.4 ps at 800 MHz (setup at
+``rob_flush_age[2]``, shift) and 15.6 ps at 1 GHz (setup at ``cfg_araddr[8]``). Hold is more
+pessimistic at TT than at FF, up to 13.7 ps at ``snp_req_addr[12]`` (1 GHz, shift), because both
+terms of the bound grow with the delays. The least margin against optimism, 0.3 ps at SS and
+0.2 ps at TT, is at the reset arcs of ``rst_n`` and ``ctrl_rst_n``, whose paths are short.
+
+The same 25 ps bound holds at TT. The models carry the same derates and the same one-point
+margin at every corner, so both terms of the bound shrink with the delays, which are about a
+quarter shorter at TT than at SS (mean clock latency 280.4 against 379.3 ps). Run 17 split each
+sampled port's pessimism in the functional mode into the derate margin and the rest, by timing
+the layouts flat once more with the model's widened derates. The largest sum at TT is 15.7 ps
+(1 GHz). At SS the rest reaches 14.1 ps at ``cfg_araddr[8]`` (1 GHz), a little above the 13.8 ps
+that the bound was built from, while the sum stays at 22.8 ps.
 
 The west ports against sign-off
 -------------------------------
@@ -870,10 +908,9 @@ None of these is covered by a sign-off check.
   ports against registers clocked after the mean arrival, 517 serve shift and none a macro input.
 * The root clock multiplexer is not glitch-free, so ``test_mode`` and ``scan_en`` must follow the
   switching rule, which no check at the block can enforce.
-* The model check compares a sample of 65 ports of each grade, not every port, and compares setup
-  at SS and hold at FF only. The TT models are read with their context files but not compared.
-  The models are up to 19.6 ps pessimistic at 800 MHz and 22.8 ps at 1 GHz (run 16), against the
-  bound of 25 ps.
+* The model check compares a sample of 65 ports of each grade, not every port, and compares
+  neither hold at SS nor setup at FF. The models are up to 19.6 ps pessimistic at 800 MHz and
+  22.8 ps at 1 GHz (setup at SS, run 16), against the bound of 25 ps.
 * A chip timer that links a model without its context file reads the other grade's model without
   complaint, and gets no derates on the clock-to-output arcs and no ``cfg_`` multicycle.
 * Of the 1 GHz grade's 1,880 hold buffers (run 16), 713 pad input ports and 663 serve shift.

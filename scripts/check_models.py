@@ -29,8 +29,8 @@ CLASSES = {
 }
 RESETS = ("rst_n", "ctrl_rst_n")
 
-# Inputs are held at setup at SS and at hold at FF, outputs at their latest clock-to-output at SS and earliest at FF
-CHECKS = {"SS": ("setup", "max"), "FF": ("hold", "min")}
+# Setup and the latest clock-to-output at SS and TT, hold and the earliest clock-to-output at TT and FF
+CHECKS = {"SS": ("setup", "max"), "TT": ("setup", "max", "hold", "min"), "FF": ("hold", "min")}
 
 
 def glob_match(name, pattern):
