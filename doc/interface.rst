@@ -300,9 +300,26 @@ The entry leaves the store queue when the write lands, so until then loads forwa
 
 A store needs its line in E or M. If the line is absent or in S, the store asks for it with
 ``l2_req_excl`` = 1 (a line in S is upgraded by a new fill) and drains once it holds it.
-Stores to a line that a snoop takes away ask again. When a store's request goes out is not
-bounded. Other misses can delay it, for example one that has chosen the store's way as its
-victim, and the request and its outcome are then the same.
+Stores to a line that a snoop takes away ask again.
+
+Other misses of the store's set can delay its request. For example, when another miss holds
+the way of the store's line in S pending (see `L2 channels`_), the upgrade waits until that
+miss's line has been installed and its hold has ended, and the request and its outcome are
+then the same. Misses in other sets never hold a request back in this way. In the plain
+case the upgrade of a line in S goes out soon after the retirement. For a store retired at
+edge r (the first edge at which its age is older than ``rob_retire_age``), ``l2_req_valid``
+is high with the request in the cycle after edge r+14 or earlier. The plain case is the
+following:
+
+* The store is the only retired store left to drain, and no atomic is in the store queue.
+* A miss table entry is free, and no other line of the store's set has one. Misses in other
+  sets may be waiting for their fills.
+* From 100 cycles before edge r until the request, no load or atomic is taken, no snoop is
+  taken or waits for its response, no fill beat is taken, ``l2_wb_valid`` stays low, no
+  other request is on ``l2_req_`` and no tag parity error is found.
+
+Outside the plain case the time is not bounded. A load in every cycle, for example, can keep
+the drain from starting.
 
 Stores normally drain only in cycles in which no load takes the array slot, so a load every
 cycle keeps its full rate. The drain goes ahead of loads (a load in A then replays with
@@ -454,10 +471,22 @@ Event                            Report
 store or atomic taken at s       after edge s, no later than the cycle after edge s+3
 atomic computes its result       between the atomic's transfer and 3 cycles after its result
 invalidating snoop               between the snoop's transfer and 3 cycles after its response
-victim eviction                  between 8 cycles before and 3 cycles after the set's miss request, or the victim's writeback, is first offered
+victim eviction                  no later than the cycle after the set's miss request is first offered, and earlier only while that request waits
 hold-off                         between HOLDOFF_LIMIT and HOLDOFF_LIMIT + 12 cycles after the held snoop's transfer, before its response
 full queue                       while the queue has been full for FULL_TIMEOUT cycles or more
 ===============================  ================================================================================================================
+
+An eviction is flagged when the victim's tag is written invalid, before the miss that chose the
+victim can offer its request. That request can wait behind other requests for as long as the L2
+holds ``l2_req_ready`` low, so the report may come long before it. From 2 cycles before the
+report until the set's miss request is first offered, ``l2_req_valid`` is never low in two
+consecutive cycles, except while an invalidating snoop to a line of that set waits for its
+response. The exception is needed because a request for the snooped line itself goes out only
+after the snoop's last data beat. A dirty victim is written back before its tag is written
+invalid, so its writeback always precedes the report. For example, when ``l2_req_ready`` stays
+low for 40 cycles from the report on while three other requests wait ahead of the set's request,
+the report comes more than 40 cycles before that request, and ``l2_req_valid`` stays high all the
+while.
 
 A reported age holds back every flag at or younger than it until the core flushes from that
 age or the age retires. Those flags are then dropped, because the core's flush removes their

@@ -183,6 +183,12 @@ module latina_lsu_tb;
     longint    edge_number = 0;
     longint    since = 0;
     bit        atomic_cause = 0;
+    int        set = 0;
+    longint    busy_edge = 0;
+    bit        request_met = 0;
+    longint    request_edge = 0;
+    bit        channel_idle = 0;
+    longint    idle_edge = 0;
   endclass
 
   class expect_request;
@@ -351,10 +357,14 @@ module latina_lsu_tb;
   bit [7:0]  ord_log_age[$];
   longint    ord_log_edge[$];
   pending_report reports_to_judge[$];
+  pending_report eviction_waits[$];
+  pending_report evictions_to_judge[$];
+  int        eviction_reports;
+  int        eviction_reports_early;
   store_event atomic_results[$];
   snoop_record snoop_history[$];
-  longint    request_seen[int][$];
-  longint    victim_seen[bit [29:0]];
+  bit        request_log[4];
+  int        request_set_log[4];
 
   function automatic int chance(int percent);
     return ($urandom_range(99, 0) < percent) ? 1 : 0;
@@ -527,6 +537,12 @@ module latina_lsu_tb;
     ld_low_cycles = 0;
     foreach (busy_history[i])
       busy_history[i] = 0;
+    foreach (request_log[i]) begin
+      request_log[i] = 0;
+      request_set_log[i] = 0;
+    end
+    eviction_reports = 0;
+    eviction_reports_early = 0;
     last_progress = 0;
     hold_retire_all = 0;
     loads_taken = 0;
@@ -1194,6 +1210,8 @@ module latina_lsu_tb;
       // Retired atomics leave the reference soon, so this cause is judged at once
       item.atomic_cause = owner.kind == KIND_LOAD && atomic_explains(owner, item.since);
       reports_to_judge.push_back(item);
+      if (owner.kind == KIND_LOAD)
+        start_eviction_wait(item);
       check_oldest_reported(owner);
     end
     if (report_active && older_or_same(report_age, ord_age))
@@ -1238,10 +1256,10 @@ module latina_lsu_tb;
   endfunction
 
   // Every report needs an event that the ordering rules admit, within its window. A store is reported no later
-  // than the cycle after its edge s+3, a snoop within 3 cycles of its tag write and so of its response, and an
-  // eviction within 3 cycles of the victim choice, which comes before its request or writeback shows.
+  // than the cycle after its edge s+3 and a snoop within 3 cycles of its tag write and so of its response. An
+  // eviction shows only through its set's miss request, which may come long after the report.
   localparam int ORD_WINDOW = 3;
-  localparam int VICTIM_LEAD = 8;
+  localparam int JUDGE_DELAY = 8;
   localparam int HOLDOFF_SLACK = 12;
 
   function automatic bit store_explains(lsu_op owner, longint at_edge);
@@ -1280,17 +1298,73 @@ module latina_lsu_tb;
     return 0;
   endfunction
 
-  function automatic bit eviction_explains(lsu_op load, longint at_edge);
-    int set;
-    set = set_of(load.line());
-    if (request_seen.exists(set))
-      foreach (request_seen[set][i])
-        if (request_seen[set][i] >= at_edge - ORD_WINDOW && request_seen[set][i] <= at_edge + VICTIM_LEAD)
-          return 1;
-    if (victim_seen.exists(load.line()))
-      if (victim_seen[load.line()] >= at_edge - ORD_WINDOW && victim_seen[load.line()] <= at_edge + VICTIM_LEAD)
+  // Eviction: the set's miss request is first offered in the cycle before the report or later. Until then the
+  // channel is never idle for two cycles in a row, counted from two cycles before the report. A cycle is idle
+  // when l2_req_valid is low and no invalidating snoop to the set waits for its response, because a request
+  // waits for the snoop data of its own line.
+  function automatic bit snoop_holds_set(int set, longint at_edge);
+    foreach (snoop_history[i])
+      if (set_of(snoop_history[i].line) == set && snoop_history[i].kind != 0 && snoop_history[i].taken_edge <= at_edge &&
+          (!snoop_history[i].responded || snoop_history[i].resp_edge > at_edge))
         return 1;
     return 0;
+  endfunction
+
+  function automatic void follow_eviction(pending_report item, bit valid, int request_set, longint at_edge, bit may_meet);
+    if (item.request_met || item.channel_idle)
+      return;
+    if (may_meet && valid && request_set == item.set) begin
+      item.request_met = 1;
+      item.request_edge = at_edge;
+    end else if (valid || snoop_holds_set(item.set, at_edge))
+      item.busy_edge = at_edge;
+    else if (item.busy_edge < at_edge - 1) begin
+      item.channel_idle = 1;
+      item.idle_edge = at_edge;
+    end
+  endfunction
+
+  function automatic void start_eviction_wait(pending_report item);
+    int back;
+    item.set = set_of(item.owner.line());
+    item.busy_edge = now - 3;
+    for (int k = 2; k >= 1; k--) begin
+      back = int'((now - k) % 4);
+      follow_eviction(item, request_log[back], request_set_log[back], now - k, k == 1);
+    end
+    eviction_waits.push_back(item);
+  endfunction
+
+  function automatic void follow_evictions();
+    pending_report open[$];
+    foreach (eviction_waits[i]) begin
+      follow_eviction(eviction_waits[i], l2_req_valid, set_of(l2_req_addr), now, 1);
+      if (!eviction_waits[i].request_met && !eviction_waits[i].channel_idle)
+        open.push_back(eviction_waits[i]);
+    end
+    eviction_waits = open;
+    request_log[now % 4] = l2_req_valid;
+    request_set_log[now % 4] = set_of(l2_req_addr);
+  endfunction
+
+  // A load report that no other cause explains stays open while its set's request can still come
+  function automatic void judge_evictions();
+    pending_report open[$];
+    foreach (evictions_to_judge[i]) begin
+      pending_report item;
+      item = evictions_to_judge[i];
+      if (item.channel_idle)
+        fail($sformatf("ord_ at %0d names %s with no admitted cause: l2_req_ idle at %0d and %0d before a request of set %0d",
+                       item.edge_number, item.owner.describe(), item.idle_edge - 1, item.idle_edge, item.set));
+      else if (!item.request_met)
+        open.push_back(item);
+      else begin
+        eviction_reports++;
+        if (item.request_edge > item.edge_number)
+          eviction_reports_early++;
+      end
+    end
+    evictions_to_judge = open;
   endfunction
 
   // A snoop is held off by a lock only once the snoops ahead of it have been answered, so its count starts at
@@ -1320,7 +1394,7 @@ module latina_lsu_tb;
   endfunction
 
   function automatic void judge_reports();
-    while (reports_to_judge.size() > 0 && reports_to_judge[0].edge_number + VICTIM_LEAD <= now) begin
+    while (reports_to_judge.size() > 0 && reports_to_judge[0].edge_number + JUDGE_DELAY <= now) begin
       pending_report item;
       lsu_op owner;
       longint at_edge;
@@ -1330,13 +1404,15 @@ module latina_lsu_tb;
       at_edge = item.edge_number;
       explained = store_explains(owner, at_edge) || full_queue_explains(owner, at_edge);
       if (owner.kind == KIND_LOAD)
-        explained = explained || item.atomic_cause || snoop_explains(owner, at_edge) ||
-                    eviction_explains(owner, at_edge);
+        explained = explained || item.atomic_cause || snoop_explains(owner, at_edge);
       if (owner.kind == KIND_ATOMIC)
         explained = explained || holdoff_explains(owner, at_edge);
-      if (!explained)
+      if (!explained && owner.kind == KIND_LOAD)
+        evictions_to_judge.push_back(item);
+      else if (!explained)
         fail($sformatf("ord_ at %0d names %s with no admitted cause in its window", at_edge, owner.describe()));
     end
+    judge_evictions();
   endfunction
 
   // The oldest flagged access is reported first: of the loads that one late store flags, the oldest is named
@@ -2287,6 +2363,10 @@ module latina_lsu_tb;
 
   function automatic void reset_core_models();
     reports_to_judge.delete();
+    eviction_waits.delete();
+    evictions_to_judge.delete();
+    foreach (request_log[i])
+      request_log[i] = 0;
     reference.reset_core();
     slots.delete();
     obligations.delete();
@@ -2423,16 +2503,9 @@ module latina_lsu_tb;
       check_obligations();
       check_expected_requests();
       apply_other_writes();
-      if (l2_req_valid) begin
+      if (l2_req_valid)
         set_disturb_edge[set_of(l2_req_addr)] = now;
-        request_seen[set_of(l2_req_addr)].push_back(now);
-        while (request_seen[set_of(l2_req_addr)].size() > 16)
-          void'(request_seen[set_of(l2_req_addr)].pop_front());
-      end
-      if (l2_wb_valid && !l2_wb_snoop && !victim_seen.exists(l2_wb_addr))
-        victim_seen[l2_wb_addr] = now;
-      if (l2_wb_valid && !l2_wb_snoop && now - victim_seen[l2_wb_addr] > 64)
-        victim_seen[l2_wb_addr] = now;
+      follow_evictions();
       judge_reports();
       check_readies();
       if (now - last_progress > 3000 && reference.ops.size() > 0)
@@ -3593,6 +3666,8 @@ module latina_lsu_tb;
 
   `include "lsu_draw7_cases.svh"
 
+  `include "lsu_draw8_cases.svh"
+
   task automatic test_directed();
     quiet_profile();
     errors_before = error_count;
@@ -3655,6 +3730,7 @@ module latina_lsu_tb;
     draw5_cases();
     draw6_cases();
     draw7_cases();
+    draw8_cases();
   endtask
 
   // Atomics
@@ -4839,6 +4915,7 @@ module latina_lsu_tb;
 
   task automatic test_random();
     int seed_shape;
+    int drawn_ready_pct;
     seed_shape = int'(seed % 4);
     load_pct = 50 + pick(20);
     store_pct = 25 + pick(10);
@@ -4850,6 +4927,7 @@ module latina_lsu_tb;
     reorder_pct = 10 + pick(20);
     late_store_pct = 5 + pick(20);
     req_ready_pct = 60 + pick(40);
+    drawn_ready_pct = req_ready_pct;
     wb_ready_pct = 60 + pick(40);
     resp_ready_pct = 60 + pick(40);
     fill_ready_gap_pct = pick(30);
@@ -4860,6 +4938,10 @@ module latina_lsu_tb;
     generate_ops = 1;
     for (int round = 0; round < 16; round++) begin
       bit [31:0] value;
+      // Seeds 2, 5, 8 and so on let the L2 take one request in ten for half of the rounds, so that miss requests
+      // queue up and evictions are reported long before their set's request
+      if (seed % 3 == 2)
+        req_ready_pct = round % 4 >= 2 ? 10 : drawn_ready_pct;
       cycles(500);
       case (pick(6))
         0: cfg_write(12'h004, 32'(16 + pick(300)));
@@ -4870,6 +4952,7 @@ module latina_lsu_tb;
       endcase
     end
     generate_ops = 0;
+    req_ready_pct = drawn_ready_pct;
     wait_quiet(6000);
     cfg_write(12'h000, 32'h0);
     case_done("random");
@@ -4917,10 +5000,14 @@ module latina_lsu_tb;
     sweep();
     check_final_counters();
     cycles(4);
+    if (evictions_to_judge.size() > 0)
+      fail($sformatf("%0d load reports still wait for their set's miss request at the end", evictions_to_judge.size()));
     finished = 1;
     $display("loads %0d done %0d stores %0d atomics %0d ord %0d flushes %0d replays %0d/%0d/%0d/%0d/%0d/%0d",
              loads_taken, loads_done, stores_taken, atomics_done, ord_reports, flush_count, replay_count[1],
              replay_count[2], replay_count[3], replay_count[4], replay_count[5], replay_count[6]);
+    $display("eviction reports %0d, %0d of them ahead of their set's miss request", eviction_reports,
+             eviction_reports_early);
     if (hit_latency_max > 0)
       $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     if (error_count == 0)
