@@ -437,8 +437,8 @@ bench description and delivery scripts, by working failing cases through them.
      - The cause is found in how the models are written and removed there. The accuracy
        check is one-sided: the model is never more optimistic than flat timing (setup at SS,
        hold at FF, clock-to-output at both), and its pessimism stays within a stated bound.
-     - the model check (``make check-models``) of every mode group in both grades, and its
-       bad case (``make check-models-bad``)
+     - the model check (``make check-models``) of every mode group and corner in both
+       grades (TT added in run 17), and its bad cases (``make check-models-bad``)
    * - H2
      - ``scan_en`` is held at 1 by case analysis in shift. A shift model with ``scan_en``
        arcs would tell the chip that it may change between shift edges, while ``scan_en``
@@ -465,6 +465,7 @@ bench description and delivery scripts, by working failing cases through them.
        that the interface admits as its causes, within their windows. The 40 s are measured
        after the new cases.
      - ``signoff run --only design,bench`` and the mutant check on the release commit
+       (run 17)
    * - H4
      - The surviving mutant on ``l2_fill_ready`` during an open tag update changes a
        behaviour that the interface document does not time. A case for it would check what
@@ -474,7 +475,7 @@ bench description and delivery scripts, by working failing cases through them.
        order there is free. A survivor that changes only what is properly left free is
        listed with that reason and gets no case.
      - the mutant check on the release draw and on two further draws (seeds 2 and 3), each
-       recorded with its survivors and their cases or reasons
+       recorded with its survivors and their cases or reasons (runs 16 and 17)
    * - H5
      - The delivery check does not know the grade, and a Liberty model carries no period
        (the 1 GHz model's minimum period of 959 ps fits an 800 MHz clock), so a check by

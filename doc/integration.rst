@@ -265,7 +265,7 @@ check failing on a copy of the functional SS model whose setup at ``rob_flush_ag
 negative, on a copy of the functional TT model whose hold there was made negative, and on a shift
 context file whose guard names the other grade.
 
-The results below are from run 17, on the layouts of run 16 (release 1.2, commit ``034865a``)
+The results below are from run 17, on the layouts of run 16 (commit ``034865a``, released as 1.2)
 rebuilt unchanged. Worst optimism is the most that the model slack stands above the flat slack,
 negative when the model is pessimistic at every port, and worst pessimism the most that it stands
 below:
@@ -677,8 +677,8 @@ A few things about the views are easy to miss.
 * The mode constraints fix each port budget against the clock pin of one reference register, so
   they fit flat timing of the block's netlist and not the Liberty model.
 * The layout checks ran as sign-off runs them on ASAP7. The DRC deck judged one draw of 98 of
-  the die's 486 windows in each sign-off run (run 16), with four further draws in run 13 on the
-  earlier layout of run 12, and LVS traced the metal to the cells' pins without extracting
+  the die's 486 windows in each sign-off run, and further draws on the released layout (run 17)
+  brought the windows judged to 227 of the 486, and LVS traced the metal to the cells' pins without extracting
   devices, because the kit has no LVS deck.
 
 
@@ -866,8 +866,8 @@ the ECO round and from its mode constraints at 1.0 ns, and its models and contex
 of `Timing models`_ with ``1ghz`` in their names. The three SPEF files carry 140.4 pF of wire
 capacitance each (run 16), and the mode constraints hold the budgets above and a maximum delay of
 1,000 ps on both resets. The layout checks ran as for the 800 MHz grade, with DRC judged on one
-draw of 98 of the 486 windows (run 16) and four further draws on the earlier layout of run 11
-(run 13).
+draw of 98 of the 486 windows in each sign-off run, and further draws on the released layout
+brought the windows judged to 219 of the 486 (run 17).
 
 The netlist is the grade's own. Synthesis at 1.0 ns took faster cells where they paid, and
 placement, the clock tree and the repairs followed from it. After the ECO round the grade has
@@ -888,22 +888,19 @@ Known weaknesses and open items
 None of these is covered by a sign-off check.
 
 * A favoured atomic whose fill is held does not overtake an older atomic that has not executed.
-* Release 1.2 is commit ``034865a`` with the layouts of run 16, and supersedes the earlier
-  release run of commit ``c00761a`` (run 14). Its RTL fixes two faults that the bench found after
-  release 1.1. A load's unsent miss request went out shared when a store to its line retired after
-  the load's lookup, so the store asked again after the fill (found in run 14). An atomic for
-  which a fill was held could lose its array slot to another line's install and come back after
-  the hold had ended (found in run 15).
-* On run 16's RTL the release draw of mutants leaves survivors 21 and 22 (93.3% of the main draw
-  and 100% of the control draw), and the draw with seed 3 survivors 13 and 31 (93.3% and 100%).
-  The draw with seed 2 fails its main bar (76.7% against 85%, and 90.0% of the control draw) with
-  nine survivors: 1, 5, 6, 12, 16, 23, 25, 92 and 108. Survivors 23, 25 and 92 get cases in the
-  commit after the release, and the others have a reason in ``tb/pending``.
-* The bench admits an ordering replay after a victim eviction when the set's miss request is
-  offered from 3 cycles before to 8 after the report. That request has no bound while the L2
-  holds ``l2_req_ready`` low, so the check fails on the correct RTL under hard stalls of that
-  channel (seen at 10% ready in a private copy of the bench, run 16); the bench's streams do not
-  stall it so.
+* Release 1.2 is commit ``5165ac6`` (run 17), with the RTL and layouts of commit ``034865a``
+  (run 16), and supersedes the earlier release run of commit ``c00761a`` (run 14). Its RTL fixes
+  two faults that the bench found after release 1.1. A load's unsent miss request went out shared
+  when a store to its line retired after the load's lookup, so the store asked again after the
+  fill (found in run 14). An atomic for which a fill was held could lose its array slot to another
+  line's install and come back after the hold had ended (found in run 15).
+* On release 1.2 (run 17) the release draw of mutants leaves survivors 21 and 22 (93.3% and
+  100%), the draw with seed 3 survivors 13 and 31 (93.3% and 100%), and the draw with seed 2
+  survivors 1, 5, 12 and 16, and 108 in control logic (86.7% and 95.0%). Each has a reason in
+  ``tb/pending``.
+* The bench checks the ordering replay of an eviction by set, so a flag on the wrong line of a set
+  with a real eviction passes. The rule's exception for a waiting snoop's data is met only when
+  ``l2_wb_ready`` stays low for long, which no sign-off run of the bench does.
 * Run 16 has 3,119 hold buffers at 800 MHz after the ECO round. Counted by cause, 1,031 pad input
   ports against registers clocked after the mean arrival, 517 serve shift and none a macro input.
 * The root clock multiplexer is not glitch-free, so ``test_mode`` and ``scan_en`` must follow the

@@ -25,6 +25,8 @@ Run  Design                 Stage reached           WNS    TNS     Hold   Overfl
 15   1 GHz, ``c32579d``     sign-off (PASS)         +33.3  0       +8.1   0          0    23,874
 16   800 MHz, ``034865a``   release 1.2 (PASS)      +23.6  0       +6.2   0          0    23,816
 16   1 GHz, ``034865a``     release 1.2 (PASS)      +45.7  0       +4.6   0          0    23,817
+17   800 MHz, ``5165ac6``   release 1.2 (PASS)      +23.6  0       +6.2   0          0    23,816
+17   1 GHz, ``5165ac6``     release 1.2 (PASS)      +45.7  0       +4.6   0          0    23,817
 ===  =====================  ======================  =====  ======  =====  =========  ===  ==========
 
 Run 02's placements time ideal clocks before timing repair; runs 03 and 04 are routed and
@@ -49,7 +51,9 @@ area for run 01 and the design area reported by the flow otherwise.
 - Run 14, release 1.2: timing models of every mode, the hand-off by grade, the bench against the surviving mutants, and the release runs of both grades (``r14_release.rst``)
 - Run 15: a load's unsent shared request raised to exclusive for a waiting store or atomic, two flow changes that the new netlists needed, and both grades signed off again (``r15_miss_upgrade.rst``)
 - Run 16: release 1.2, the fill hold fixed for an atomic, bench cases for the surviving mutants, the placed ``scan_en`` tree kept at its built sizes, and both grades signed off and released (``r16_release.rst``)
+- Run 17: release 1.2 again from the commit that holds the whole bench, with the same layouts, an eviction window that holds under stalls, the model check at TT and further DRC draws (``r17_bench_and_draws.rst``)
 
 ``signoff.csv`` holds the sign-off figures of run 16 for both grades (``latina_lsu`` and
 ``latina_lsu_1ghz``), written by the command's ``--record`` in each grade's ``make signoff``.
+Run 17's release runs of the same layouts compared their figures with it, 23 of 23.
 

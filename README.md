@@ -14,15 +14,18 @@ outline, pins, macros and power grid.
 The routed layout of the 1 GHz grade (run 16): the data macros stand as four facing pairs in one
 band, the tags in the north strip west of the middle, the queues in the west column.
 
-**Release 1.2 is commit `034865a` (run 16, `runs/r16_release.rst`).** Both grades were rebuilt
-from clones of that commit, and in each `make signoff` (with `--record`) and then `signoff run
---release` gave `SIGNOFF PASS` in every mode and corner; the release runs passed 29 checks and
-compared the record 23 of 23. Release 1.2 brings, over release 1.1:
+**Release 1.2 is commit `5165ac6` (run 17, `runs/r17_bench_and_draws.rst`).** Its RTL and
+layouts are those of commit `034865a`, first released in run 16 (`runs/r16_release.rst`); the
+later commits add bench cases, interface rules and the model check at TT, and change no RTL or
+layout script. Both grades were rebuilt from clones of `5165ac6` to the same DEF as in the
+working checkout, and `signoff run --release` gave `SIGNOFF PASS` for each, with 29 checks
+passed and the record compared 23 of 23. Run 16's `make signoff` of each grade gave `SIGNOFF
+PASS` on the same layouts and wrote the record in `runs/signoff.csv`. Release 1.2 brings, over release 1.1:
 
 - a Liberty model for every mode group (`func`, `shift`, `capture`) and corner of each grade,
   named for grade, mode and corner, each with a context file that guards the grade, holds the
   test inputs at the mode's values, puts the `cfg_` multicycle on `clk` and bounds the resets;
-  `make check-models` holds every model to flat timing of the netlist and SPEF;
+  `make check-models` holds every model to flat timing of the netlist and SPEF at SS, TT and FF;
 - hand-off files that carry the grade in their names, and a `check-delivery` that refuses the
   other grade's views;
 - two RTL fixes found by the new bench cases: a load's miss request that waits unsent is raised to
@@ -30,13 +33,12 @@ compared the record 23 of 23. Release 1.2 brings, over release 1.1:
   for which a fill is held no longer backs off after a try that lost the array slot, so it gets
   the slot within `FILL_HOLD` cycles (run 16);
 - bench cases for the surviving mutants of three draws, each with the interface rule it checks,
-  and three changes to the shared layout flow that the new netlists needed (hold repair before
-  setup repair on global routes, and two for the placed `scan_en` tree).
+  an eviction window for ordering replays that holds while the L2 stalls its request channel, and
+  three changes to the shared layout flow that the new netlists needed (hold repair before setup
+  repair on global routes, and two for the placed `scan_en` tree).
 
 The first release run of release 1.2, on commit `c00761a` in run 14, kept release 1.1's RTL and
-layouts; it is superseded, because the bench then found the two RTL faults above. Commit
-`fe5f986`, after the release commit, adds bench cases for three survivors of the seed 2 draw on
-the release RTL; it changes no RTL and no layout.
+layouts; it is superseded, because the bench then found the two RTL faults above.
 
 Release 1.1 (commit `f31f7bb`, `runs/r12_release.rst`) first signed off both grades, and release
 1.0 was commit `3916117` (`runs/r09_release.rst`). The DRC deck judges a sample of 98 of the
@@ -55,7 +57,9 @@ outline as numbers and still prints the estimate from the netlist.
 
 Each target is stated as the requirements state it, with the 1 GHz grade's own target beside it
 where it differs. Figures are the sign-off command's own, on the layout after the ECO round,
-unless the row names another source. All come from run 16's `make signoff` of each grade.
+unless the row names another source. They come from run 16's `make signoff` of each grade,
+and run 17's release runs of the same layouts gave the same figures; rows that name run 17 are
+its own.
 
 | Target | 800 MHz (run 16) | 1 GHz (run 16) |
 | --- | --- | --- |
@@ -75,9 +79,9 @@ unless the row names another source. All come from run 16's `make signoff` of ea
 | Static IR drop at most 3% per rail at 1.25 times power-virus power, bumps on a 50 um array | VDD 0.81% and VSS 0.57% at the virus (48.5 mW), so 1.01% and 0.72% at 1.25 times; an estimate, see below | VDD 1.03% and VSS 0.86% at the virus (60.7 mW), so 1.29% and 1.07% at 1.25 times; an estimate |
 | `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 183 to 514 ps on the placed design (own check) | 182 to 412 ps (own check) |
 | About 50,000 instances and 10 SRAM macros | 52,096 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 63,445 placed cells | 52,664 after synthesis at 1.0 ns; 63,052 placed |
-| Coverage (sign-off bar: 90% of lines and branches) | 99.4% of lines, 98.7% of branches | the same |
-| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw | the same (same RTL and bench) |
-| DRC and LVS with no class of error beyond a stock block's | DRC passed on a draw of 98 of 486 windows; LVS traced the metal to every pin | the same |
+| Coverage (sign-off bar: 90% of lines and branches) | 99.4% of lines, 98.7% of branches (run 17) | the same (run 17) |
+| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw (run 17); 86.7% and 95.0% with seed 2, 93.3% and 100% with seed 3 | 93.3% and 100% on the release draw (run 17) |
+| DRC and LVS with no class of error beyond a stock block's | DRC passed on seven draws of 98 windows, 227 of 486 distinct (run 17); LVS traced the metal to every pin | DRC passed on six draws, 219 of 486 distinct (run 17); LVS the same |
 | Reset: no control output unknown after reset | 31 of 31 known on the RTL and the netlist (own four-state check) | the same |
 
 The IR figure is the drop that sign-off measured at the power of the power virus, scaled by
@@ -90,27 +94,27 @@ heaviest workload in both grades: 48.5 against 40.4 mW at 800 MHz and 60.7 again
 
 Known weaknesses, none of which a sign-off check covers:
 
-- On the release RTL the release draw of mutants leaves two survivors (93.3% and 100%), the seed 3
-  draw two (93.3% and 100%), and the seed 2 draw nine (76.7% and 90.0%), which fails its main bar of
-  85% (run 16). Survivors 23, 25 and 92 of the seed 2 draw get cases in commit `fe5f986`, after the
-  release commit; every other survivor has a reason in `tb/pending`.
-- The bench admits an ordering replay after a victim eviction when the set's miss request is
-  offered from 3 cycles before to 8 after the report. Traced in the RTL (run 16), that request has
-  no bound while the L2 holds `l2_req_ready` low, so the check fails on the correct RTL when the
-  streams stall that channel hard (seen at 10% ready); the bench's streams do not.
+- On release 1.2 (run 17) the release draw of mutants leaves two (93.3% and 100%), the seed 3
+  draw two (93.3% and 100%), and the seed 2 draw four and one in control logic (86.7% and 95.0%).
+  Every survivor has a reason in `tb/pending`: an order the interface leaves free, no behaviour
+  that it defines, or an event counter that only a million events or more would carry.
+- The bench checks an ordering replay after a victim eviction by set, so a flag on the wrong line
+  of a set with a real eviction passes. The rule's exception for a waiting snoop's data is met only
+  when `l2_wb_ready` stays low for long, which no sign-off run does.
 - A favoured atomic whose fill is held does not overtake an older atomic that has not executed.
 - Hold buffers pad input ports against registers clocked after the mean arrival (hold external
   delay 0 counted from the mean), now only on branches that can spare the setup. Counted by cause
   on run 16's layouts, input ports take 1,031 of 3,119 hold buffers at 800 MHz and 713 of 1,880 at
   1 GHz, and shift 517 and 663.
-- The DRC deck judges a sample of the die's windows: 98 of the 486 in each sign-off run. Four
-  further draws of each grade (run 13) judged 213 (800 MHz) and 216 (1 GHz) windows of the earlier
-  layouts with nothing found; no further draw was made on run 16's released layouts.
+- The DRC deck judges a sample of the die's windows: 98 of the 486 in each sign-off run. With
+  further draws on the released layouts (run 17), 227 (800 MHz) and 219 (1 GHz) of the 486
+  windows have been judged, with nothing found; the rest of the die has not.
 - The 800 MHz grade's setup margin is +23.6 ps (run 16, at `st_age[1]`, a west input), down from
-  +85.6 ps in run 15; the fall was not traced. The 1 GHz grade's hold margin at FF is +4.6 ps.
+  +85.6 ps in run 15. Its capture register hangs on an ungated clock leaf, 64 ps before the
+  gated reference register of the input budget (run 17); what changed from run 15 was not found. The 1 GHz grade's hold margin at FF is +4.6 ps.
 - The root clock multiplexer is built from plain gates and is not glitch-free, so `test_mode`
   and `scan_en` must change only while both clocks are low. The model check samples 65 ports a
-  grade, compares setup at SS and hold at FF only, and reads the TT models without comparing them.
+  grade, and compares neither hold at SS nor setup at FF.
 - The bump row at y = 175 um lies beyond the die's top edge and is left out of the IR sources,
   which is pessimistic.
 
