@@ -1,5 +1,5 @@
 Run 17: release 1.2 with the whole bench, further DRC draws and the model check at TT
-====================================================================================
+=====================================================================================
 
 Run 16 released commit ``034865a``, but the bench cases of ``fe5f986`` came after it, the seed 2
 draw of mutants stayed under its bar, the bench's window for an eviction report failed under hard
