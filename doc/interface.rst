@@ -175,9 +175,9 @@ Ready outputs of the block are low in these cases:
 =================  ===============================================================================
 Ready              Low when
 =================  ===============================================================================
-ld_ready           core reset or tag walk, all 40 load-queue entries in use, one cycle to make room for an atomic result, the cycle after a flush
-st_ready           core reset or tag walk, all ``SQ_DEPTH`` store-queue entries in use
-snp_req_ready      core reset or tag walk, four snoops wait in the snoop unit (two in its buffer, one in each stage)
+ld_ready           core reset or tag walk, all 40 load-queue entries in use, one cycle to make room for an atomic result or for a favoured atomic's read, the cycle after edge f+1 of a flush sampled at edge f
+st_ready           core reset or tag walk, all ``SQ_DEPTH`` store-queue entries in use, the cycle after edge f+1 of a flush sampled at edge f
+snp_req_ready      core reset or tag walk, or both entries of the snoop unit's input buffer in use
 l2_fill_ready      core reset or tag walk, a tag read-modify-write of a set with a fill due is open, or the beat cannot be written yet
 cfg_awready        control reset, or a write already in progress
 cfg_wready         control reset, or a write already in progress
@@ -189,13 +189,13 @@ is taken, so this holds before the first beat too. A snoop that changes the stat
 line in such a set opens a read-modify-write of the set between its transfer and its
 response, and ``l2_fill_ready`` is low in at least one cycle of that time.
 
-A load-queue entry is in use from the load's transfer until the load retires, returns a
-replay or is flushed. A flagged load that replays keeps its entry until its report (see
-`Ordering replay`_). Otherwise a replay result frees its entry at once: with the other 39
-entries in use and none of the other cases of the ready table, ``ld_ready`` is high in the
-second cycle after the cycle in which ``ldr_valid`` shows the replay. Outside reset and the tag
-walk, ``ld_ready`` is never low for more than 8 consecutive cycles while at least two
-load-queue entries are free.
+A load-queue entry is in use from the load's transfer until the load retires, returns a replay
+or is flushed. A flagged load that replays keeps its entry until its report, or until the
+report of an older age that covers its flag (see `Ordering replay`_). Otherwise a replay
+result frees its entry at once: with the other 39 entries in use and none of the other cases
+of the ready table, ``ld_ready`` is high in the second cycle after the cycle in which
+``ldr_valid`` shows the replay. Outside reset and the tag walk, ``ld_ready`` is never low for
+more than 8 consecutive cycles while at least two load-queue entries are free.
 
 The configuration slave accepts the write address and the write data in either order and
 returns the write response once it has both. It handles one write and one read at a time.
@@ -260,7 +260,7 @@ Cause  Name                         Condition
 7      tag parity error             a way of the set read in A has a tag parity error
 3      line pending                 fill beats are arriving for the line, a drain pins it, its set has an open tag read-modify-write, or an invalidating snoop to it is in progress
 1      miss                         the line is absent, a miss request is made or merged with the one pending for the line
-5      miss table full              the line is absent and all four miss table entries are busy with other lines
+5      miss table full              the line is absent and all four miss table entries are busy with other lines (an entry is busy from the miss until its line has been installed and the hold after its fill has ended)
 =====  ===========================  ==========================================================================
 
 A load to a line held in S, E or M that none of these stops returns its data. A load never
@@ -449,8 +449,8 @@ performed again only when it enters A again, so no event flags it while the core
 issue it. For example, an invalidating snoop to the line of a load that replayed with cause 2
 flags nothing until that load is taken again, whichever load-queue entry it held. So an older overlapping store taken at
 edge e+2 or later flags a load taken at edge e, and one taken at edge e+1 or before is seen
-by the load instead. A load flagged before its replay result leaves is still reported, and
-it keeps its load-queue entry until then.
+by the load instead. A load flagged before its replay result leaves is still reported, or
+covered by the report of an older age, and it keeps its load-queue entry until then.
 
 One age is reported per cycle, the oldest flagged one first, so of the loads that one event
 flags the oldest is named. The oldest flagged access is reported within 3 cycles after the
@@ -472,7 +472,7 @@ store or atomic taken at s       after edge s, no later than the cycle after edg
 atomic computes its result       between the atomic's transfer and 3 cycles after its result
 invalidating snoop               between the snoop's transfer and 3 cycles after its response
 victim eviction                  no later than the cycle after the set's miss request is first offered, and earlier only while that request waits
-hold-off                         between HOLDOFF_LIMIT and HOLDOFF_LIMIT + 12 cycles after the held snoop's transfer, before its response
+hold-off                         no earlier than HOLDOFF_LIMIT cycles after the held snoop's transfer, and no later than HOLDOFF_LIMIT + 12 cycles after its transfer or the response of the snoop ahead of it, whichever is later, before its response
 full queue                       while the queue has been full for FULL_TIMEOUT cycles or more
 ===============================  ================================================================================================================
 
@@ -489,7 +489,8 @@ the report comes more than 40 cycles before that request, and ``l2_req_valid`` s
 while.
 
 A reported age holds back every flag at or younger than it until the core flushes from that
-age or the age retires. Those flags are then dropped, because the core's flush removes their
+age or the age retires. This includes flags raised by events at the edge at which the age
+retires. Those flags are then dropped, because the core's flush removes their
 accesses. A flag is also dropped when its access is flushed. A snoop or eviction flag may be
 dropped when its load retires first, which is harmless because every older access has then
 completed. A report may name an age that the core retired in the last two cycles.
@@ -523,14 +524,15 @@ that needs ownership once a shared request for its line has been offered waits f
 and then asks again.
 
 Before a request is sent a victim way is chosen in the set, skipping locked, pinned and
-pending ways and a line held after its fill. These ways are called blocked here, and the
-others free. A way is pending from the end of the lookup in which a miss takes it, as its
-victim or as the way of its own line in S that it upgrades, until its line has been installed
-and the hold after the fill has ended. A miss that is still looking its set up, or looks it up
-again, holds no way, so the way that its miss table entry took for an earlier line is free for
-every choice, its own included. A load hit and the install of a filled line both count as a use of the way,
-and only uses in the set itself count, so the line used last in a set is never the next
-victim of that set. If every way is blocked, the request waits.
+pending ways, a line held after its fill and a way whose line a snoop is still reading out.
+These ways are called blocked here, and the others free. A way is pending from the end of the
+lookup in which a miss takes it, as its victim or as the way of its own line in S that it
+upgrades, until its line has been installed and the hold after the fill has ended. A miss that
+is still looking its set up, or looks it up again, holds no way, so the way that its miss
+table entry took for an earlier line is free for every choice, its own included. A load hit
+and the install of a filled line both count as a use of the way, and only uses in the set
+itself count, so the line used last in a set is never the next victim of that set. If every
+way is blocked, the request waits.
 
 Each set keeps a pseudo-LRU tree of seven bits, which the tag walk clears. Bit 0 picks a half
 of the set (0 for ways 0 to 3, 1 for ways 4 to 7), bits 1 and 2 pick a pair in the lower and
@@ -569,7 +571,9 @@ cycles, a snoop that waits only for the hold is answered within 40 cycles, provi
 by the hold of a clean line that its access does not use is answered no earlier than
 FILL_HOLD cycles and no later than FILL_HOLD + 16 cycles after the edge at which the last
 beat is taken, when no other snoop waits and no fill beat or drain of the set comes in that
-time. With the reset value of 16 the response comes 27 cycles after the last beat.
+time. With the reset value of 16 and the last beat taken at edge b, the response is valid after
+edge b+26 for a snoop that changes the line's state and after edge b+22 for one that changes
+nothing.
 
 The L2 must follow three rules, and the testbench's L2 model obeys them:
 
@@ -598,10 +602,12 @@ snoop taken at edge s is valid after edge s+3. Only these hold the stream:
 * A tag write (a fill install, a drain's state change, a snoop's state change or a parity
   scrub) takes the duplicate tag for one cycle, so the stream loses that cycle.
 * A snoop whose line is held off, as listed below, waits with its lookup result kept. The
-  snoops behind it wait too, and ``snp_req_ready`` falls once four snoops are held.
+  snoops behind it wait too, and ``snp_req_ready`` falls once both entries of the input buffer
+  are in use.
 * A hit that changes the state waits for the tag engine (its read, then the write of both
   tag macros), and an M line sends its four data beats before the response.
-* A waiting snoop whose set gets a tag write looks its set up again, which takes two cycles.
+* A waiting snoop whose set gets a tag write looks its set up again, which takes two cycles,
+  so a tag write can cost a stream of snoops to its own set up to four cycles.
 
 A snoop taken at edge s that changes the state of a clean line (a share of an E line, or an
 invalidate of an S or E line) has its response valid after edge s+7, when the tag engine is
@@ -626,8 +632,12 @@ invalidate   M           I                4 beats          1, 1
 A snoop waits while its line is locked, pinned by a drain, being filled, held after a
 fill or written back as a victim, or while its set has an open tag read-modify-write. It
 then acts on the line's state at that time. A waiting snoop blocks the ``snp_req_`` channel
-only once the snoop unit is full. A snoop held off by a lock whose atomic has not returned its result
-flags that atomic after HOLDOFF_LIMIT cycles. Once the atomic has returned its result, the
+only once both entries of the input buffer are in use. Up to six snoops can be unanswered (two
+in the input buffer, one in each stage, two responses), and a tag write that delays the read
+stage can fill the buffer with three. A snoop held off by a lock whose atomic has not returned
+its result flags that atomic, and the report comes no earlier than HOLDOFF_LIMIT cycles after
+the snoop's transfer and no later than HOLDOFF_LIMIT + 12 cycles after its transfer or the
+response of the snoop ahead of it, whichever is later. Once the atomic has returned its result, the
 drain of that atomic goes ahead of loads, and the snoop is answered within 32 cycles after
 the result, provided that ``l2_wb_ready`` and ``snp_resp_ready`` are high, no fill beat
 arrives and no earlier snoop is waiting.
@@ -836,7 +846,7 @@ flush and retired accesses                   retired accesses are never removed
 reset and a transfer in flight               lost on both sides, see `Clocks, resets and modes`_
 configuration write and traffic              in effect by the write response, accesses in flight may use either value
 counter clear and an event in one cycle      the event may or may not be counted
-counter read and events                      the value is taken at one edge during the read
+counter read and events                      the counter as it stands in the cycle before the edge at which the read address is taken
 PARITY_LOG clear and a new error             the new error is logged
 parity error while a scrub waits             not logged then, found and logged by a later read of its set
 ===========================================  ========================================================================

@@ -235,18 +235,18 @@ and pinned ones.
 Miss handling
 -------------
 
-The miss table has 4 entries, one per line. A load miss merges with an entry for its line,
-and asks for ownership if a store or atomic in the store queue waits to own the line, so
-that one fill serves both. Before a request is sent, a victim way is chosen by pseudo-LRU,
-skipping locked, pinned, pending and held ways, and a dirty victim is written back in four
-beats. The fill beats of one line come in order and are written one row per beat with the
-top array-slot priority. The miss unit keeps ``l2_fill_ready`` low while a tag
-read-modify-write of the fill's set is open. The L2 side owes three rules of its own (order
-of our transfers, no snoop during a fill, and serving our requests while it waits on a
-snoop), given in the interface document, section L2 channels. After the
-last beat a tag read-modify-write installs the granted state in both tags. A store or atomic
-asks for ownership, and a line in S is upgraded by a new fill of the whole line. When a
-queue is full of accesses that cannot move because an older one cannot enter, the
+The miss table has 4 entries, one per line. A load miss merges with an entry for its line, and
+asks for ownership if a store or atomic in the store queue waits to own the line, so that one
+fill serves both. Before a request is sent, a victim way is chosen by pseudo-LRU, skipping
+locked, pinned, pending and held ways and a way whose line a snoop is still reading out. A
+dirty victim is written back in four beats. The fill beats of one line come in order and are
+written one row per beat with the top array-slot priority. The miss unit keeps
+``l2_fill_ready`` low while a tag read-modify-write of the fill's set is open. The L2 side
+owes three rules of its own (order of our transfers, no snoop during a fill, and serving our
+requests while it waits on a snoop), given in the interface document, section L2 channels.
+After the last beat a tag read-modify-write installs the granted state in both tags. A store
+or atomic asks for ownership, and a line in S is upgraded by a new fill of the whole line.
+When a queue is full of accesses that cannot move because an older one cannot enter, the
 full-queue timeout flags the youngest entry, so the core flushes it and room is made.
 
 After ``rst_n`` the tag controller walks all 64 sets and writes them invalid in both tag
