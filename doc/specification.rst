@@ -211,7 +211,10 @@ queue picks its oldest flagged load into a candidate register, then the candidat
 oldest first, with the lock table's flag and the two full-queue escapes, and the winner is
 registered onto ``ord_``, where the core sees it in the cycle after edge s+3. The reported
 age then becomes a floor. Flags at or younger than it are held back and dropped until the
-core flushes from it or it retires, because the core's flush removes their loads.
+core flushes from it or it retires, because the core's flush removes their loads. The floor
+that a newer, older report replaces is kept beneath it. A report can name an age that the core
+has just retired, whose floor ends at once, and the kept floor then comes back, so the earlier
+report goes on holding back its flags until the core's flush.
 
 A candidate is reported even if its load retires between the pick and the merge. Dropping it
 would cost the younger flags behind it one cycle for every older flagged load that retires in

@@ -285,6 +285,10 @@ module latina_lsu
   logic sq_escape_valid;
   logic [AGE_W-1:0] sq_escape_age;
 
+  // Fills held for a store or an atomic, from the miss unit
+  logic [MISS_IDS-1:0] miss_hold_valid;
+  logic [MISS_IDS-1:0][AGE_W-1:0] miss_hold_age;
+
   lsu_store_queue #(
     .SQ_DEPTH(SQ_DEPTH)
   ) u_store_queue (
@@ -311,6 +315,9 @@ module latina_lsu
     .match_partial(sq_match_partial),
     .match_atomic(sq_match_atomic),
     .match_data(sq_match_data),
+    .atomic_oldest_only(atomic_oldest_only),
+    .hold_valid(miss_hold_valid),
+    .hold_age(miss_hold_age),
     .atomic_valid(sq_atomic_valid),
     .atomic_index(sq_atomic_index),
     .atomic_addr(sq_atomic_addr),
@@ -527,8 +534,6 @@ module latina_lsu
   logic [MISS_IDS-1:0] miss_busy_valid;
   logic [MISS_IDS-1:0][LINE_W-1:0] miss_busy_line;
   logic [MISS_IDS-1:0] miss_filling_valid;
-  logic [MISS_IDS-1:0] miss_hold_valid;
-  logic [MISS_IDS-1:0][AGE_W-1:0] miss_hold_age;
   logic [MISS_IDS-1:0] miss_victim_valid;
   logic [MISS_IDS-1:0][LINE_W-1:0] miss_victim_line;
   logic [MISS_IDS-1:0] reserved_valid;

@@ -19,8 +19,7 @@ module lsu_event_counters
   output logic [2:0] parity_capture_way
 );
 
-  // Events are registered first, because they come at the end of pipeline logic. A clear from the control
-  // domain lasts two core cycles.
+  // Events are registered first, because they come at the end of pipeline logic
   logic [COUNTERS-1:0] event_q;
 
   always_ff @(posedge clk) begin
@@ -53,9 +52,24 @@ module lsu_event_counters
     return value ^ carry;
   endfunction
 
+  // A clear from the control domain lasts one control cycle, which is two core cycles. Only its first core
+  // cycle clears, so that the event counted at the edge after the clear is kept.
+  logic [COUNTERS-1:0] clear_second_q;
+  logic [COUNTERS-1:0] clear_now;
+
+  assign clear_now = counter_clear & ~clear_second_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_second_q <= '0;
+    end else begin
+      clear_second_q <= clear_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < COUNTERS; k++) begin
-      if (!rst_n || counter_clear[k]) begin
+      if (!rst_n || clear_now[k]) begin
         counter_value[k] <= '0;
       end else if (event_q[k]) begin
         counter_value[k] <= increment(counter_value[k]);

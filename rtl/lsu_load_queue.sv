@@ -3,7 +3,8 @@
 // end of stage A. Late stores, atomic results, invalidating snoops and victim evictions flag performed loads that
 // they overlap. The oldest flag is taken into a candidate register, merged with the lock table's flag and the two
 // full-queue escapes, and the oldest of those leaves on the ord_ register. A reported age stays as a floor until
-// the core flushes from it or retires it, and flags at or younger than the floor are held back meanwhile.
+// the core flushes from it or retires it, and flags at or younger than the floor are held back meanwhile. The
+// floor that a report replaces is kept beneath it, and comes back when the newer floor retires unflushed.
 // A flush removes entries one edge late, so that the pins drive only registers; until then the entries are
 // masked wherever they could reach ord_.
 module lsu_load_queue
@@ -277,7 +278,7 @@ module lsu_load_queue
     end
   end
 
-  // Full-queue escape, held while flushed entries are still in place
+  // Full-queue escape, held while a flush removes entries
   logic escape_q;
   logic [AGE_W-1:0] escape_age_q;
 
@@ -288,7 +289,7 @@ module lsu_load_queue
     .rst_n(rst_n),
     .full_timeout(full_timeout),
     .valid(valid_q),
-    .hold(late_flush_valid),
+    .hold(|(flush_hit & valid_q)),
     .older(older),
     .age(age_q),
     .escape_valid(escape_q),
@@ -379,32 +380,56 @@ module lsu_load_queue
     end
   end
 
-  // Floor of reported ages, and the entries that it holds back
+  // Floor of reported ages, and the entries that it holds back. A report can name an age that the core has just
+  // retired, and that floor then ends at once. The earlier report's floor must still hold until the core's flush,
+  // so a replaced floor is kept and comes back.
   logic floor_clear;
+  logic kept_q;
+  logic [AGE_W-1:0] kept_age_q;
+  logic kept_clear;
+  logic kept_back;
 
   assign floor_clear = (flush_valid && !age_older(floor_age_q, flush_age)) || age_older(floor_age_q, retire_age);
+  assign kept_clear = (flush_valid && !age_older(kept_age_q, flush_age)) || age_older(kept_age_q, retire_age);
+  assign kept_back = kept_q && !kept_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       floor_q <= 1'b0;
       floor_age_q <= '0;
+      kept_q <= 1'b0;
+      kept_age_q <= '0;
     end else if (report) begin
       floor_q <= 1'b1;
       floor_age_q <= merged_age;
+      if (floor_q && !floor_clear) begin
+        kept_q <= 1'b1;
+        kept_age_q <= floor_age_q;
+      end else if (kept_clear) begin
+        kept_q <= 1'b0;
+      end
     end else if (floor_clear) begin
-      floor_q <= 1'b0;
+      floor_q <= kept_back;
+      floor_age_q <= kept_age_q;
+      kept_q <= 1'b0;
+    end else if (kept_clear) begin
+      kept_q <= 1'b0;
     end
   end
 
   logic alloc_under_report;
   logic alloc_under_floor;
+  logic alloc_under_kept;
   logic [LQ_DEPTH-1:0] under_report;
+  logic [LQ_DEPTH-1:0] under_kept;
 
   assign alloc_under_report = !age_older(alloc_age, merged_age);
   assign alloc_under_floor = floor_q && !age_older(alloc_age, floor_age_q);
+  assign alloc_under_kept = kept_back && !age_older(alloc_age, kept_age_q);
 
   for (genvar i = 0; i < LQ_DEPTH; i++) begin : g_under_report
     assign under_report[i] = !age_older(age_q[i], merged_age);
+    assign under_kept[i] = kept_back && !age_older(age_q[i], kept_age_q);
   end
 
   always_ff @(posedge clk) begin
@@ -414,7 +439,7 @@ module lsu_load_queue
       end else if (report) begin
         held_q[i] <= alloc_write[i] ? alloc_under_report : under_report[i];
       end else if (floor_clear) begin
-        held_q[i] <= 1'b0;
+        held_q[i] <= alloc_write[i] ? alloc_under_kept : under_kept[i];
       end else if (alloc_write[i]) begin
         held_q[i] <= alloc_under_floor;
       end

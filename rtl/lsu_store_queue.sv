@@ -44,7 +44,10 @@ module lsu_store_queue
   output logic match_atomic,
   output logic [63:0] match_data,
 
-  // Oldest unexecuted atomic
+  // Atomic to execute: the oldest one for which a fill is held, else the oldest unexecuted one
+  input  logic atomic_oldest_only,
+  input  logic [MISS_IDS-1:0] hold_valid,
+  input  logic [MISS_IDS-1:0][AGE_W-1:0] hold_age,
   output logic atomic_valid,
   output logic [INDEX_W-1:0] atomic_index,
   output logic [DWORD_W-1:0] atomic_addr,
@@ -280,9 +283,13 @@ module lsu_store_queue
     end
   end
 
-  // Oldest unexecuted atomic and oldest retired entry share one read mux. The head is read into its registers
+  // The atomic to execute and the oldest retired entry share one read mux. The head is read into its registers
   // in the cycle after a pop (or when the first entry retires), and the atomic is offered in every other cycle.
+  // An atomic for which a fill is held goes ahead of older atomics, so that it executes within the hold, unless
+  // atomics execute only when oldest.
   logic [SQ_DEPTH-1:0] waiting_atomic;
+  logic [SQ_DEPTH-1:0] held_atomic;
+  logic [SQ_DEPTH-1:0] offer_atomic;
   logic [SQ_DEPTH-1:0] atomic_pick;
   logic [SQ_DEPTH-1:0] retired_valid;
   logic [SQ_DEPTH-1:0] head_pick;
@@ -293,8 +300,21 @@ module lsu_store_queue
   assign waiting_atomic = valid_q & unexecuted & ~flush_hit;
   assign retired_valid = valid_q & retired_q;
 
+  always_comb begin
+    for (int i = 0; i < SQ_DEPTH; i++) begin
+      held_atomic[i] = 1'b0;
+      for (int m = 0; m < MISS_IDS; m++) begin
+        if (hold_valid[m] && (hold_age[m] == age_q[i])) begin
+          held_atomic[i] = waiting_atomic[i] && !atomic_oldest_only;
+        end
+      end
+    end
+  end
+
+  assign offer_atomic = (|held_atomic) ? held_atomic : waiting_atomic;
+
   for (genvar i = 0; i < SQ_DEPTH; i++) begin : g_read_pick
-    assign atomic_pick[i] = waiting_atomic[i] && !(|(waiting_atomic & younger[i]));
+    assign atomic_pick[i] = offer_atomic[i] && !(|(offer_atomic & younger[i]));
     assign head_pick[i] = retired_valid[i] && !(|(retired_valid & younger[i]));
   end
 
@@ -365,7 +385,8 @@ module lsu_store_queue
   assign retired_present = |retired_valid;
   assign full = &valid_q;
 
-  // Full-queue escape, held while a retired entry can still drain or flushed entries are still in place
+  // Full-queue escape, held while a retired entry can still drain or while a flush removes entries. A flush of
+  // younger work alone must not restart the count, or a core that flushes often never sees the escape.
   lsu_queue_escape #(
     .DEPTH(SQ_DEPTH)
   ) u_escape (
@@ -373,7 +394,7 @@ module lsu_store_queue
     .rst_n(rst_n),
     .full_timeout(full_timeout),
     .valid(valid_q),
-    .hold(retired_present || late_flush_valid),
+    .hold(retired_present || (|flush_hit)),
     .older(older),
     .age(age_q),
     .escape_valid(escape_valid),

@@ -338,6 +338,8 @@ module lsu_tag_ctrl
   logic [WAYS-1:0] main_state_valid;
   logic [WAYS-1:0] main_present;
   logic [WAYS-1:0] main_tag_match;
+  logic [WAYS-1:0] main_state_high;
+  logic [WAYS-1:0] main_state_exclusive;
   logic [WAYS-1:0] main_match;
   logic [WAYS-1:0] dup_bad;
   logic [WAYS-1:0] dup_match;
@@ -351,6 +353,8 @@ module lsu_tag_ctrl
       main_state_valid[w] = (main_row[w*ENTRY_W+TAG_W +: 2] != MESI_I);
       main_present[w] = main_state_valid[w] && !main_bad[w];
       main_tag_match[w] = (main_row[w*ENTRY_W+TAG_W +: 2] != MESI_I) && (main_row[w*ENTRY_W +: TAG_W] == compare_tag);
+      main_state_high[w] = main_row[w*ENTRY_W+TAG_W+1];
+      main_state_exclusive[w] = (main_row[w*ENTRY_W+TAG_W +: 2] == MESI_E);
       main_match[w] = main_tag_match[w] && !main_bad[w];
       dup_bad[w] = entry_bad(dup_row[w*ENTRY_W +: ENTRY_W]);
       dup_match[w] = (dup_row[w*ENTRY_W+TAG_W +: 2] != MESI_I) && !dup_bad[w] && (dup_row[w*ENTRY_W +: TAG_W] == dup_tag);
@@ -415,11 +419,13 @@ module lsu_tag_ctrl
     end
   end
 
-  // A drain pins its line before the engine has told it the way, so the pinned line is found by its tag too
+  // A drain pins its line before the engine has told it the way, so the pinned line is found by its tag too.
+  // An invalidation leaves the tag in the entry, so only valid ways are compared.
   always_comb begin
     blocked = held_ways_q;
     for (int w = 0; w < WAYS; w++) begin
-      if (pin_valid && (line_set(pin_line) == op_set) && (main_row[w*ENTRY_W +: TAG_W] == line_tag(pin_line))) begin
+      if (pin_valid && (line_set(pin_line) == op_set) && main_state_valid[w]
+        && (main_row[w*ENTRY_W +: TAG_W] == line_tag(pin_line))) begin
         blocked[w] = 1'b1;
       end
     end
@@ -534,7 +540,7 @@ module lsu_tag_ctrl
           engine_q <= ENGINE_READ;
         end
         ENGINE_READ: begin
-          engine_q <= may_write_q ? ENGINE_WRITE : ENGINE_DONE;
+          engine_q <= tag_write_request ? ENGINE_WRITE : ENGINE_DONE;
         end
         default: begin
           engine_q <= ENGINE_IDLE;
@@ -545,12 +551,24 @@ module lsu_tag_ctrl
   end
 
   // The engine reads in the cycle it picks a request, since its read ranks above loads. An operation that
-  // may write takes the tag write slot right after its read, and writes the row back unchanged when the
-  // set turns out to need no change.
+  // changes the row takes the tag write slot right after its read. The change is found from the tag compare
+  // without parity, to keep the parity trees off the slot arbitration, so a way with a parity error can
+  // cost a write of the unchanged row.
   logic engine_done;
+  logic row_change;
+
+  always_comb begin
+    case (code_q)
+      TOP_INSTALL: row_change = 1'b1;
+      TOP_SHARE: row_change = |(main_tag_match & main_state_high);
+      TOP_INVAL: row_change = |main_tag_match;
+      TOP_OWN: row_change = |(main_tag_match & main_state_exclusive);
+      default: row_change = 1'b0;
+    endcase
+  end
 
   assign engine_read_request = (engine_q == ENGINE_IDLE) && !walk_busy && (|requests);
-  assign tag_write_request = (engine_q == ENGINE_READ) && may_write_q;
+  assign tag_write_request = (engine_q == ENGINE_READ) && may_write_q && row_change;
   assign engine_done = (engine_q == ENGINE_WRITE) || (engine_q == ENGINE_DONE);
   assign snoop_op_done = engine_done && (owner_q == 2'(RQ_SNOOP));
   assign miss_op_done = engine_done && (owner_q == 2'(RQ_MISS));
