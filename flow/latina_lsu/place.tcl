@@ -17,9 +17,11 @@ stitch_scan_chains $reports/scan_chains.json
 build_scan_enable_tree
 
 # Timing-driven placement of the stitched netlist
+hold_scan_enable_tree 1
 global_placement -density $density -timing_driven -incremental
+hold_scan_enable_tree 0
+strip_scan_enable_tree
 rehome_scan_enable_loads [ord::microns_to_dbu 40]
-restore_scan_enable_masters
 
 # Port buffers and electrical repair
 estimate_parasitics -placement

@@ -355,7 +355,8 @@ proc rehome_scan_enable_loads {reach} {
     }
   }
 
-  # Scan enable pins farther than the reach from their driver move to a driver at most half as far
+  # Scan enable pins farther than the reach from their driver move to a driver at most half as far, and those
+  # farther than twice the reach to the nearest driver
   set moved 0
   foreach entry $tree {
     lassign $entry driver_x driver_y net
@@ -365,7 +366,7 @@ proc rehome_scan_enable_loads {reach} {
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$distance <= $reach} continue
       set best $net
-      set best_distance [expr {$distance / 2}]
+      set best_distance [expr {$distance > 2 * $reach ? $distance : $distance / 2}]
       foreach other $tree {
         lassign $other other_x other_y other_net
         set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
@@ -408,20 +409,65 @@ proc size_scan_enable_port_buffer {keep} {
   }
 }
 
-# Timing-driven placement resizes the tree's buffers for slew alone and can leave a leaf of 20 loads on a BUFx3
-# behind a BUFx2 (575 ps of insertion at 800 MHz against the 545 ps target). Each buffer of the tree gets back
-# the master it was built with.
-proc restore_scan_enable_masters {} {
+# Timing-driven placement keeps its repairs. It resized the tree's buffers for slew alone, leaving a leaf of 20
+# loads on a BUFx3 behind a BUFx2 (575 ps of insertion at 800 MHz against the 545 ps target), and on one netlist
+# it removed the tree's root, which left the port on two buffers of the first level. So the tree's buffers are
+# held through that placement.
+proc hold_scan_enable_tree {hold} {
   global enable_masters
-  set block [ord::get_db_block]
-  set restored 0
-  dict for {name master} $enable_masters {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} continue
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    incr restored
+  set cells [get_cells [dict keys $enable_masters]]
+  if {$hold} {
+    set_dont_touch $cells
+  } else {
+    unset_dont_touch $cells
   }
-  puts "scan: $restored scan enable buffers given back their built size"
+}
+
+# Buffers and inverters that timing-driven placement put into the held tree's nets are taken out again, and
+# their loads go back on the tree net that they came from. Left in, they once put 51 loads on a BUFx3 (427 ps
+# at 1 GHz against the 420 ps target). Holding the nets as well kept the tree but spoilt the placement's timing.
+proc strip_scan_enable_tree {} {
+  global enable_masters scan_enable_port
+  set block [ord::get_db_block]
+  set tree_nets [list [[$block findBTerm $scan_enable_port] getNet]]
+  dict for {name master} $enable_masters {
+    lappend tree_nets [[[$block findInst $name] findITerm Y] getNet]
+  }
+  set removed 0
+  foreach net $tree_nets {
+    set queue [list [list $net 0]]
+    set moves {}
+    set added {}
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue entry]
+      lassign $entry current inverted
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $enable_masters [$inst getName]] && [regexp {^(BUF|INV)} $master]} {
+          lappend queue [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+          lappend added $inst
+        } elseif {$current ne $net} {
+          if {$inverted} {
+            error "scan: [$inst getName] hangs on an inverted branch of the scan enable tree"
+          }
+          lappend moves $iterm
+        }
+      }
+    }
+    foreach iterm $moves {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach inst $added {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "scan: $removed buffers taken out of the scan enable tree"
 }
 
 # Latest clock arrival at a flop at the fast corner
