@@ -629,18 +629,19 @@ invalidate   S or E      I                none             1, 0
 invalidate   M           I                4 beats          1, 1
 ===========  ==========  ===============  ===============  ==============================
 
-A snoop waits while its line is locked, pinned by a drain, being filled, held after a
-fill or written back as a victim, or while its set has an open tag read-modify-write. It
-then acts on the line's state at that time. A waiting snoop blocks the ``snp_req_`` channel
-only once both entries of the input buffer are in use. Up to six snoops can be unanswered (two
-in the input buffer, one in each stage, two responses), and a tag write that delays the read
-stage can fill the buffer with three. A snoop held off by a lock whose atomic has not returned
-its result flags that atomic, and the report comes no earlier than HOLDOFF_LIMIT cycles after
-the snoop's transfer and no later than HOLDOFF_LIMIT + 12 cycles after its transfer or the
-response of the snoop ahead of it, whichever is later. Once the atomic has returned its result, the
-drain of that atomic goes ahead of loads, and the snoop is answered within 32 cycles after
-the result, provided that ``l2_wb_ready`` and ``snp_resp_ready`` are high, no fill beat
-arrives and no earlier snoop is waiting.
+A snoop waits while its line is locked, pinned by a drain, being filled, held after a fill or
+written back as a victim, or while an open tag read-modify-write of its set is for its own
+line, installs a line or scrubs a way. It then acts on the line's state at that time. A
+waiting snoop blocks the ``snp_req_`` channel only once both entries of the input buffer are
+in use. Up to six snoops can be unanswered (two in the input buffer, one in each stage, two
+responses), and a tag write that delays the read stage can fill the buffer with three. A snoop
+held off by a lock whose atomic has not returned its result flags that atomic, and the report
+comes no earlier than HOLDOFF_LIMIT cycles after the snoop's transfer and no later than
+HOLDOFF_LIMIT + 12 cycles after its transfer or the response of the snoop ahead of it,
+whichever is later. Once the atomic has returned its result, the drain of that atomic goes
+ahead of loads, and the snoop is answered within 32 cycles after the result, provided that
+``l2_wb_ready`` and ``snp_resp_ready`` are high, no fill beat arrives and no earlier snoop is
+waiting.
 
 
 Configuration registers

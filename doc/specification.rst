@@ -179,21 +179,22 @@ register that every tag read checks and takes the newer row from, and only one
 read-modify-write of a set is open at a time, so two snoops to one set cannot write back a
 stale row.
 
-Snoops pass through a two-entry buffer, a read stage and a compare stage. A duplicate-tag
-read requested in cycle r loads the macro's access register at the end of r, the macro is
-clocked at the end of r+1, and the row is compared in r+2. A snoop moves from the read stage
-into the compare stage only if its own read was taken in the cycle before, so it compares in
-its first cycle there, and a snoop that misses or changes nothing leaves at once. The compare
-stage keeps the hit and state of its lookup. A snoop held off by a lock, a pin, a victim, a
-fill or fill hold, a busy atomic or an open read-modify-write of its set waits on that kept
-result and reads nothing, so the read stage behind it reads every cycle and moves as soon as
-it leaves. A tag write of the waiting snoop's set makes the kept result stale, and the snoop
-then reads its set once more, ahead of the read stage. A write granted in the cycle after a
-read does not, because that read lands while the engine holds the set parked and takes the
-pending-write row. Every tag write is granted inside an open read-modify-write of its set,
-from the engine's read grant to its write, which is itself a hold-off, so no snoop decides
-from a row that a write in the same cycle changes. A tag write blocks the duplicate-tag read
-of its cycle, which costs the snoop stream that one cycle.
+Snoops pass through a two-entry buffer, a read stage and a compare stage. A duplicate-tag read
+requested in cycle r loads the macro's access register at the end of r, the macro is clocked
+at the end of r+1, and the row is compared in r+2. A snoop moves from the read stage into the
+compare stage only if its own read was taken in the cycle before, so it compares in its first
+cycle there, and a snoop that misses or changes nothing leaves at once. The compare stage
+keeps the hit and state of its lookup. A snoop held off by a lock, a pin, a victim, a fill or
+fill hold, a busy atomic or an open read-modify-write that can change its line (one for its
+own line, or an install or scrub in its set) waits on that kept result and reads nothing, so
+the read stage behind it reads every cycle and moves as soon as it leaves. A tag write of the
+waiting snoop's set makes the kept result stale, and the snoop then reads its set once more,
+ahead of the read stage. A write granted in the cycle after a read does not, because that read
+lands while the engine holds the set parked and takes the pending-write row. Every tag write
+is granted inside an open read-modify-write of its set, from the engine's read grant to its
+write, which is itself a hold-off for every snoop whose line it can change, so no snoop
+decides from an entry that a write in the same cycle changes. A tag write blocks the
+duplicate-tag read of its cycle, which costs the snoop stream that one cycle.
 
 A load counts as performed from stage A, when it has sampled the store queue and the tags,
 and its load-queue entry is marked then. An invalidating snoop compares the load queue by

@@ -486,6 +486,8 @@ module latina_lsu
   logic load_parity_error;
   logic open_valid;
   logic [SET_W-1:0] open_set;
+  logic [LINE_W-1:0] open_line;
+  logic open_install;
   logic open_next_valid;
   logic [SET_W-1:0] open_next_set;
   logic touch_valid;
@@ -585,6 +587,8 @@ module latina_lsu
     .load_parity_error(load_parity_error),
     .open_valid(open_valid),
     .open_set(open_set),
+    .open_line(open_line),
+    .open_install(open_install),
     .open_next_valid(open_next_valid),
     .open_next_set(open_next_set),
     .touch_valid(touch_valid),
@@ -952,6 +956,8 @@ module latina_lsu
     .entry_line(miss_entry_line),
     .open_valid(open_valid),
     .open_set(open_set),
+    .open_line(open_line),
+    .open_install(open_install),
     .atomic_busy_valid(atomic_busy_valid),
     .atomic_busy_line(atomic_busy_line),
     .op_request(snoop_op_request),

@@ -46,6 +46,8 @@ module lsu_snoop
   input  logic [MISS_IDS-1:0][LINE_W-1:0] entry_line,
   input  logic open_valid,
   input  logic [SET_W-1:0] open_set,
+  input  logic [LINE_W-1:0] open_line,
+  input  logic open_install,
   input  logic atomic_busy_valid,
   input  logic [LINE_W-1:0] atomic_busy_line,
 
@@ -150,7 +152,9 @@ module lsu_snoop
   assign look_hit = c_row ? dup_hit : c_look_hit_q;
   assign look_state = c_row ? dup_state : c_look_state_q;
 
-  // Hold-off
+  // Hold-off. An open read-modify-write holds a snoop only where it can change the snoop's line: an install or
+  // scrub anywhere in the set, or any operation on the line itself. An operation on another line of the set
+  // changes only that line's entry.
   logic hazard;
 
   assign lock_query_valid = c_valid_q && ((c_phase_q == PHASE_LOOK) || (c_phase_q == PHASE_OP));
@@ -159,7 +163,8 @@ module lsu_snoop
   always_comb begin
     hazard = lock_hold
       || (pin_valid && (pin_line == c_line_q))
-      || (open_valid && (open_set == line_set(c_line_q)))
+      || (open_valid && open_install && (open_set == line_set(c_line_q)))
+      || (open_valid && (open_line == c_line_q))
       || (atomic_busy_valid && (atomic_busy_line == c_line_q));
     for (int m = 0; m < MISS_IDS; m++) begin
       if ((victim_valid[m] && (victim_line[m] == c_line_q))

@@ -30,6 +30,8 @@ module lsu_tag_ctrl
   // Open read-modify-write, for loads and snoops, and the one open in the next cycle for the fill ready
   output logic open_valid,
   output logic [SET_W-1:0] open_set,
+  output logic [LINE_W-1:0] open_line,
+  output logic open_install,
   output logic open_next_valid,
   output logic [SET_W-1:0] open_next_set,
 
@@ -576,6 +578,8 @@ module lsu_tag_ctrl
 
   assign open_valid = may_write_q && (engine_q != ENGINE_IDLE);
   assign open_set = op_set;
+  assign open_line = line_q;
+  assign open_install = (code_q == TOP_INSTALL);
   assign open_next_valid = (engine_read_grant && (pick_code != TOP_LOOKUP))
     || (may_write_q && ((engine_q == ENGINE_ACCESS) || (engine_q == ENGINE_READ)));
   assign open_next_set = engine_read_grant ? line_set(pick_line) : op_set;
