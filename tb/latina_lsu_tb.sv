@@ -2214,8 +2214,8 @@ module latina_lsu_tb;
     end else begin
       longint low;
       longint high;
-      // The value is taken at one edge between the address and the data, and a counter shows an event from
-      // the edge after it
+      // Any value from two edges before the read address is taken up to the data edge is accepted, and a
+      // counter shows an event from the edge after it
       low = counter_at(counter, txn.addr_edge - 2) - counter_base_hi[counter];
       high = counter_at(counter, txn.data_edge) - counter_base_lo[counter];
       if (low < 0)
@@ -3668,6 +3668,8 @@ module latina_lsu_tb;
 
   `include "lsu_draw8_cases.svh"
 
+  `include "lsu_port_cases.svh"
+
   task automatic test_directed();
     quiet_profile();
     errors_before = error_count;
@@ -3731,6 +3733,7 @@ module latina_lsu_tb;
     draw6_cases();
     draw7_cases();
     draw8_cases();
+    port_directed_cases();
   endtask
 
   // Atomics
@@ -4315,6 +4318,7 @@ module latina_lsu_tb;
       for (int miss_offset = 1; miss_offset < 4; miss_offset++)
         for (int delay = 1; delay < 5; delay++)
           case_snoop_before_atomic(kind, delay, miss_offset);
+    port_atomic_cases();
     mixed_traffic(45, 25, 25, 3, 80);
     retire_stall_pct = 10;
     flush_per_mille = 3;
@@ -4608,6 +4612,7 @@ module latina_lsu_tb;
     case_set_conflicts();
     case_fill_hold();
     case_snoop_streams();
+    port_snoop_cases();
     mixed_traffic(55, 35, 5, 25, 60);
     fill_ready_gap_pct = 20;
     setup_pool(2, 10, 52);
