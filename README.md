@@ -9,18 +9,29 @@ way, and two 64x256 tag macros, the main tag and a duplicate for snoops. It come
 grades from one RTL, 800 MHz (`latina_lsu`) and 1 GHz (`latina_lsu_1ghz`), with the same
 outline, pins, macros and power grid.
 
-![Routed layout](runs/img/r16_1ghz_routed.png)
+![Routed layout](runs/img/r18_1ghz_routed.png)
 
-The routed layout of the 1 GHz grade (run 16): the data macros stand as four facing pairs in one
+The routed layout of the 1 GHz grade (run 18): the data macros stand as four facing pairs in one
 band, the tags in the north strip west of the middle, the queues in the west column.
 
-**Release 1.2 is commit `5165ac6` (run 17, `runs/r17_bench_and_draws.rst`).** Its RTL and
+**The current design is commit `0a23bef` (run 18, `runs/r18_port_faults.rst`), and it is not yet
+signed off.** Its RTL mends six faults at the ports that release 1.2 has. The worst hangs the
+core: a full queue was never reported while the core flushed younger work every FULL_TIMEOUT/2
+cycles. The others dropped a clean line beside a free invalid way, lost the event after a counter
+clear, repeated a report before the core's flush, cost a stream of snoops a cycle for a drain that
+changes nothing, and kept an atomic whose fill is held waiting behind an older atomic. Each has a
+bench case that fails on the old RTL. Both grades were laid out again from the new netlists, and
+their own checks passed; `make signoff` of each was started from clean clones, and the checks
+listed in run 18 passed before it was stopped unfinished. The last signed-off design and the last
+release is release 1.2, with the six faults.
+
+Release 1.2 is commit `5165ac6` (run 17, `runs/r17_bench_and_draws.rst`). Its RTL and
 layouts are those of commit `034865a`, first released in run 16 (`runs/r16_release.rst`); the
 later commits add bench cases, interface rules and the model check at TT, and change no RTL or
 layout script. Both grades were rebuilt from clones of `5165ac6` to the same DEF as in the
 working checkout, and `signoff run --release` gave `SIGNOFF PASS` for each, with 29 checks
 passed and the record compared 23 of 23. Run 16's `make signoff` of each grade gave `SIGNOFF
-PASS` on the same layouts and wrote the record in `runs/signoff.csv`. Release 1.2 brings, over release 1.1:
+PASS` on the same layouts. Release 1.2 brings, over release 1.1:
 
 - a Liberty model for every mode group (`func`, `shift`, `capture`) and corner of each grade,
   named for grade, mode and corner, each with a context file that guards the grade, holds the
@@ -57,9 +68,10 @@ outline as numbers and still prints the estimate from the netlist.
 
 Each target is stated as the requirements state it, with the 1 GHz grade's own target beside it
 where it differs. Figures are the sign-off command's own, on the layout after the ECO round,
-unless the row names another source. They come from run 16's `make signoff` of each grade,
-and run 17's release runs of the same layouts gave the same figures; rows that name run 17 are
-its own.
+unless the row names another source. They are those of release 1.2, the last signed-off design:
+they come from run 16's `make signoff` of each grade, and run 17's release runs of the same
+layouts gave the same figures; rows that name run 17 are its own. Run 18's figures so far are in
+its record.
 
 | Target | 800 MHz (run 16) | 1 GHz (run 16) |
 | --- | --- | --- |
@@ -94,24 +106,33 @@ heaviest workload in both grades: 48.5 against 40.4 mW at 800 MHz and 60.7 again
 
 Known weaknesses, none of which a sign-off check covers:
 
-- On release 1.2 (run 17) the release draw of mutants leaves two (93.3% and 100%), the seed 3
-  draw two (93.3% and 100%), and the seed 2 draw four and one in control logic (86.7% and 95.0%).
-  Every survivor has a reason in `tb/pending`: an order the interface leaves free, no behaviour
-  that it defines, or an event counter that only a million events or more would carry.
+- On the RTL of commit `3ae11c8` (run 18, before the snoop hold-off was narrowed) the release
+  draw of mutants left 21 and 22 (93.3% and 100%), as on release 1.2. The draws with seeds 2 and 3
+  were last made on release 1.2 (run 17), where they left four and one in control logic (86.7%
+  and 95.0%) and two (93.3% and 100%). Every survivor has a reason in `tb/pending`: an
+  order the interface leaves free, no behaviour that it defines, or an event counter that only a
+  million events or more would carry.
+- An atomic whose fill is held does not always get the array slot within `FILL_HOLD` cycles while
+  older retired stores are still draining, so the snoop of its line can be answered before the
+  atomic has used the line (seen in private runs while the run 18 cases were written, on both the
+  new and the old RTL). It is not mended and has no bench case (`tb/pending`).
 - The bench checks an ordering replay after a victim eviction by set, so a flag on the wrong line
   of a set with a real eviction passes. The rule's exception for a waiting snoop's data is met only
   when `l2_wb_ready` stays low for long, which no sign-off run does.
-- A favoured atomic whose fill is held does not overtake an older atomic that has not executed.
 - Hold buffers pad input ports against registers clocked after the mean arrival (hold external
   delay 0 counted from the mean), now only on branches that can spare the setup. Counted by cause
-  on run 16's layouts, input ports take 1,031 of 3,119 hold buffers at 800 MHz and 713 of 1,880 at
-  1 GHz, and shift 517 and 663.
-- The DRC deck judges a sample of the die's windows: 98 of the 486 in each sign-off run. With
-  further draws on the released layouts (run 17), 227 (800 MHz) and 219 (1 GHz) of the 486
-  windows have been judged, with nothing found; the rest of the die has not.
-- The 800 MHz grade's setup margin is +23.6 ps (run 16, at `st_age[1]`, a west input), down from
-  +85.6 ps in run 15. Its capture register hangs on an ungated clock leaf, 64 ps before the
-  gated reference register of the input budget (run 17); what changed from run 15 was not found. The 1 GHz grade's hold margin at FF is +4.6 ps.
+  on run 18's layouts, input ports take 1,159 of 3,493 hold buffers at 800 MHz and 1,035 of 1,991
+  at 1 GHz, and shift 837 and 515.
+- The DRC deck judges a sample of the die's windows: 98 of the 486 in each sign-off run. Run 18's
+  layouts of commit `0a23bef` have not been judged yet, and those of `242f136` passed one draw
+  each. The further draws of run 17 (227 and 219 of the 486 windows, nothing found) judged
+  release 1.2's layouts.
+- The 800 MHz grade's setup margin in release 1.2 is +23.6 ps (run 16, at `st_age[1]`, a west
+  input), down from +85.6 ps in run 15. Its capture register hangs on an ungated clock leaf, 64 ps
+  before the gated reference register of the input budget (run 17); what changed from run 15 was
+  not found. The 1 GHz grade's hold margin at FF is +4.6 ps. Run 18's layouts end the flow's ECO
+  round at +30.4 and +10.5 ps of setup and +10.3 and +6.0 ps of hold at FF, by the flow's own
+  timing; their sign-off figures are not yet known.
 - The root clock multiplexer is built from plain gates and is not glitch-free, so `test_mode`
   and `scan_en` must change only while both clocks are low. The model check samples 65 ports a
   grade, and compares neither hold at SS nor setup at FF.
