@@ -27,15 +27,14 @@ Run  Design                 Stage reached           WNS    TNS     Hold   Overfl
 16   1 GHz, ``034865a``     release 1.2 (PASS)      +45.7  0       +4.6   0          0    23,817
 17   800 MHz, ``5165ac6``   release 1.2 (PASS)      +23.6  0       +6.2   0          0    23,816
 17   1 GHz, ``5165ac6``     release 1.2 (PASS)      +45.7  0       +4.6   0          0    23,817
-18   800 MHz, ``0a23bef``   sign-off (unfinished)   +30.4  0       +10.3  0          0    23,952
-18   1 GHz, ``0a23bef``     sign-off (unfinished)   +10.5  0       +6.0   0          0    23,924
+18   800 MHz, ``0a23bef``   sign-off (PASS)         +50.0  0       +8.1   0          0    23,952
+18   1 GHz, ``0a23bef``     sign-off (PASS)         +15.4  0       +6.5   0          0    23,924
 ===  =====================  ======================  =====  ======  =====  =========  ===  ==========
 
 Run 02's placements time ideal clocks before timing repair; runs 03 and 04 are routed and
 extracted, and the figures of runs 04, 06 to 08, 10 and 11 are the sign-off command's own. Run 10
 ran only the slack, clocks and electrical groups, and hold there and in run 11 is the worst over
-every mode and corner. Run 18's sign-off did not finish, so its figures are the flow's own after
-the ECO round. Area is the synthesized cell
+every mode and corner. Area is the synthesized cell
 area for run 01 and the design area reported by the flow otherwise.
 
 - Run 01: store-queue depth from the first synthesis (``r01_store_queue_depth.rst``)
@@ -55,9 +54,8 @@ area for run 01 and the design area reported by the flow otherwise.
 - Run 15: a load's unsent shared request raised to exclusive for a waiting store or atomic, two flow changes that the new netlists needed, and both grades signed off again (``r15_miss_upgrade.rst``)
 - Run 16: release 1.2, the fill hold fixed for an atomic, bench cases for the surviving mutants, the placed ``scan_en`` tree kept at its built sizes, and both grades signed off and released (``r16_release.rst``)
 - Run 17: release 1.2 again from the commit that holds the whole bench, with the same layouts, an eviction window that holds under stalls, the model check at TT and further DRC draws (``r17_bench_and_draws.rst``)
-- Run 18: six faults at the ports mended with a bench case each, the placed ``scan_en`` tree held and stripped through timing-driven placement, and both grades laid out again, their sign-off unfinished (``r18_port_faults.rst``)
+- Run 18: six faults at the ports mended with a bench case each, the placed ``scan_en`` tree held and stripped through timing-driven placement, and both grades laid out again and signed off (``r18_port_faults.rst``)
 
-``signoff.csv`` holds the sign-off figures of run 16 for both grades (``latina_lsu`` and
+``signoff.csv`` holds the sign-off figures of run 18 for both grades (``latina_lsu`` and
 ``latina_lsu_1ghz``), written by the command's ``--record`` in each grade's ``make signoff``.
-Run 17's release runs of the same layouts compared their figures with it, 23 of 23.
 

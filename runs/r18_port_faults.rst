@@ -1,11 +1,12 @@
-Run 18: six faults at the ports mended, and both grades laid out again
-======================================================================
+Run 18: six faults at the ports mended, both grades laid out again and signed off
+=================================================================================
 
 Reading the RTL of release 1.2 against the interface document found six faults. The first hangs
 the core; the others lose an event, a cache line, a snoop cycle or a fill, or repeat a report.
 This run mends each at its cause, adds a bench case for each that fails on the old RTL, and lays
-both grades out again from the new netlists in clean clones of commit ``0a23bef``. Their
-``make signoff`` runs did not finish within the session, so the new design is not yet signed off.
+both grades out again from the new netlists. ``make signoff`` of each grade gave ``SIGNOFF PASS``
+from clean clones of commit ``6149edb``, whose RTL, bench and layout scripts are those of
+``0a23bef``.
 
 RTL
 ---
@@ -125,16 +126,7 @@ total                      3,493                        1,991
 
 The 800 MHz grade has 374 more hold buffers than run 16, 320 of them on shift paths.
 
-``make check-models`` passed on both grades' views with the bound at 25 ps. The worst
-pessimism is 22.0 ps at 800 MHz and 16.1 ps at 1 GHz, both at ``rob_flush_age`` (setup at SS),
-and the worst optimism -0.4 ps::
-
-    func     setup  SS        32     -0.4 rst_n                  22.0 rob_flush_age[0]       25  PASS (3 unread)
-    func     hold   FF        30     -2.0 rob_flush_age[1]       11.2 ld_addr[5]             25  PASS (3 unread, 2 no hold check)
-    check-models 800mhz: PASS, 0 faults
-    check-models 1ghz: PASS, 0 faults
-
-The CI steps on these layouts passed in the clones: ``check-floorplan-bad``, ``ci-scan-shift``,
+The CI steps on these layouts passed in the first pair's clones: ``check-floorplan-bad``, ``ci-scan-shift``,
 ``reset-x-check-bad``, ``equivalence-place`` and ``early`` at 800 MHz, and ``equivalence-place``
 and ``early`` at 1 GHz.
 
@@ -145,78 +137,121 @@ and ``early`` at 1 GHz.
 Sign-off
 --------
 
-Commit ``0a23bef`` was cloned twice, with the lock folder beside the clones, and each clone ran
-its grade side by side from 10:10 UTC:
+A first pair of ``make signoff`` runs, from clones of ``0a23bef``, was stopped unfinished with
+the session. Every check that had reported then had passed; its benches compiled for up to an
+hour each under the load of both runs.
 
-=====  =======================================================================  ==========================
-Clone  Command                                                                  State at the session's end
-=====  =======================================================================  ==========================
-a      ``make signoff PNR_THREADS=8 SIGNOFF_FLAGS="--record -j 6"``             stopped unfinished
-b      ``make signoff GRADE=1ghz PNR_THREADS=8 SIGNOFF_FLAGS="--record -j 6"``   stopped unfinished
-=====  =======================================================================  ==========================
+The second pair started from empty build folders, in clones of ``6149edb`` with the lock folder
+beside them, at 13:25 UTC, and rebuilt both layouts from synthesis. Each layout stage gave the
+same design area as the first pair's (23,952 and 23,924 um2 after routing), and the ECO round
+the same +30.4 and +10.5 ps of setup in the flow's own timing.
 
-The layout stages and the project's own checks finished and passed in both: floorplan and scan
-enable targets, Vt mix (SLVT 2.00% of 64,910 cells at 800 MHz and 11.37% of 63,928 at 1 GHz after
-the ECO round), macro clock lead and hold, scan shift of 16 of 16 chains, and the four-state reset
-check with 31 of 31 outputs known. The sign-off command's checks that had reported at 13:02 UTC,
-when the session had to end, all passed. Clone a::
+=====  =======================================================================  ============
+Clone  Command                                                                  Verdict
+=====  =======================================================================  ============
+a      ``make signoff PNR_THREADS=8 SIGNOFF_FLAGS="--record -j 6"``             SIGNOFF PASS
+b      ``make signoff GRADE=1ghz PNR_THREADS=8 SIGNOFF_FLAGS="--record -j 6"``   SIGNOFF PASS
+=====  =======================================================================  ============
 
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 47 s
-    PASS  structure    7 of 7 items passed, 55 s
-    PASS  design       14 of 14 items passed, 58 s
-    PASS  placement    4 of 4 items passed, 116 s
-    PASS  crossings    5 of 5 items passed, 192 s
-    PASS  lvs          7 of 7 items passed, 466 s
-    PASS  equiv        6 of 6 items passed, 6065 s
-    PASS  grid         7 of 7 items passed, 6229 s
-    PASS  electrical   19 of 19 items passed, 6420 s
-    PASS  parasitics   3 of 3 items passed, 6424 s
-    PASS  corners      14 of 14 items passed, 6427 s
-    PASS  slack        54 of 54 items passed, 6427 s
-    PASS  bench        16 of 16 items passed, 6486 s
-    PASS  rtl          7 of 7 items passed, 7002 s
-    PASS  exceptions   3 of 3 items passed, 8934 s
-    PASS  clocks       21 of 21 items passed, 8935 s
-    PASS  constrained  26 of 26 items passed, 8935 s
-    PASS  sdc          33 of 33 items passed, 8936 s
-    PASS  macros       11 of 11 items passed, 9410 s
+Clone a, in the command's order::
 
-Clone b::
+    PASS  bench        16 of 16 items passed, 5306 s
+    PASS  coverage     3 of 3 items passed, 5578 s
+    PASS  slack        54 of 54 items passed, 5875 s
+    PASS  ir           2 of 2 items passed, 8686 s
+    PASS  gatesim      24 of 24 items passed, 8977 s
+    PASS  drc          3 of 3 items passed, 9160 s
+    PASS  mutants      2 of 2 items passed, 9379 s
+            note: survivor 21 (all): rtl/lsu_miss_unit.sv:159: 'atomic_wait_line == pipe_line' stuck at 0, ...
+            note: survivor 22 (all): rtl/lsu_tag_ctrl.sv:671: '!scrub_valid_q' stuck at 1, ...
+    PASS  clocks       21 of 21 items passed, 9824 s
+    figures: ... synth_cells=52901 ... power_mw=48.115 period_ns=1.25 setup_slack_ns=0.050049 hold_slack_ns=0.008078 ...
+    SIGNOFF PASS latina_lsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 47 s
-    PASS  design       14 of 14 items passed, 49 s
-    PASS  structure    7 of 7 items passed, 58 s
-    PASS  crossings    5 of 5 items passed, 211 s
-    PASS  equiv        6 of 6 items passed, 2839 s
-    PASS  grid         7 of 7 items passed, 2902 s
-    PASS  placement    4 of 4 items passed, 2965 s
-    PASS  lvs          7 of 7 items passed, 3018 s
-    PASS  bench        16 of 16 items passed, 6132 s
-    PASS  rtl          7 of 7 items passed, 9103 s
-    PASS  power        4 of 4 items passed, 9116 s
-    PASS  macros       11 of 11 items passed, 9230 s
-    PASS  electrical   19 of 19 items passed, 9323 s
-    PASS  parasitics   3 of 3 items passed, 9325 s
-    PASS  slack        54 of 54 items passed, 9330 s
-    PASS  corners      14 of 14 items passed, 9330 s
-    PASS  coverage     3 of 3 items passed, 9331 s
-    PASS  ir           2 of 2 items passed, 9436 s
-    PASS  routing      6 of 6 items passed, 9439 s
+Clone b ended with ``power_mw=60.113 period_ns=1 setup_slack_ns=0.015361 hold_slack_ns=0.006524``
+and ``SIGNOFF PASS latina_lsu_1ghz`` with the same items. The record comparison was not
+applicable, because the runs wrote the record, which is committed beside this file. The
+project's own checks in ``make signoff`` passed in both: floorplan and scan enable targets, Vt
+mix (SLVT 2.00% of 64,910 cells and 11.37% of 63,928), macro clock lead and hold, scan shift of
+16 of 16 chains, and the four-state reset check with 31 of 31 outputs known. The sustained
+workload's power and IR run and the IR maps followed in both.
 
-The benches of the function checks compiled for up to an hour each under the load of both runs,
-and the other checks (gatesim, mutants and DRC in both grades, coverage, power, IR and routing at 800 MHz, clocks, sdc, constrained and exceptions at 1 GHz, and the project checks levels, goals, faults and record) had not reported, so ``runs/signoff.csv`` still holds run
-16's record. An earlier run of the layout checks (``--only logic,layout,decks,timing``) on the
-layouts of ``242f136``, whose RTL differs only in the snoop hold-off, passed every check that
-reported in both grades: size, structure, placement, crossings, equiv, rtl, grid, lvs, macros,
-electrical, parasitics, slack (54 of 54), corners, power, IR, routing and DRC. It was stopped
-before clocks, sdc, constrained and exceptions reported. The mutant and coverage checks on the RTL
-of ``3ae11c8`` with the bench of release 1.2 passed, with the release draw's survivors 21 and 22
-as before (93.3% and 100%).
+=====================================  ===============  ===============  ===============  ===============
+Figure (sign-off command)              800 MHz, run 16  800 MHz, run 18  1 GHz, run 16    1 GHz, run 18
+=====================================  ===============  ===============  ===============  ===============
+setup, worst mode and corner           +23.6 ps         +50.0 ps         +45.7 ps         +15.4 ps
+hold at FF                             +6.2 ps          +8.1 ps          +4.6 ps          +6.5 ps
+port-register skew (limit 5%)          35.9 ps          47.9 ps          37.9 ps          38.0 ps
+cells after synthesis                  52,096           52,901           52,664           53,448
+power at the power virus               48.5 mW          48.1 mW          60.7 mW          60.1 mW
+power at the sustained workload        40.4 mW          40.2 mW          50.5 mW          50.3 mW
+IR drop VDD / VSS at the virus         0.81 / 0.57%     0.82 / 0.71%     1.03 / 0.86%     1.03 / 0.78%
+line / branch coverage                 99.4 / 98.7%     99.4 / 98.7%     99.4 / 98.7%     99.4 / 98.7%
+bench simulation, twelve runs          5.7 s            6.7 s            6.9 s            5.9 s
+mutants, release draw (main, control)  93.3 / 100%      93.3 / 100%      93.3 / 100%      93.3 / 100%
+=====================================  ===============  ===============  ===============  ===============
+
+Both grades' worst setup paths now end at the load queue's hold-back bits (``held_q``), whose
+input grew with the kept floor of fault 4: at 800 MHz from the registered retirement age
+(``retire_age_q[4]`` to ``held_q[7]``, +50.0 ps), at 1 GHz from the west input
+``rob_flush_age[2]`` to ``held_q[14]`` (+15.4 ps). In release 1.2 the 800 MHz grade's worst path
+was the store queue's age compare at +23.6 ps; the new placement clocks its register later.
+
+Mutant draws and further DRC draws
+----------------------------------
+
+The draws with seeds 2 and 3 ran on the same RTL and bench (``signoff run CONFIG --only mutants
+--seed N -j 2``, each in its own output folder of clone c, a third clone of ``6149edb``):
+
+=======  ==============  ===================================================================
+Draw     Main, control   Survivors
+=======  ==============  ===================================================================
+release  93.3%, 100%     21, 22 (reasons in ``tb/pending``, as on release 1.2)
+seed 2   86.7%, 95.0%    1 (new), 5, 12, 16; control 108
+seed 3   93.3%, 100%     13, 31
+=======  ==============  ===================================================================
+
+Seed 2's survivor 1 is a mutant of the new snoop hold-off::
+
+    note: survivor 1 (all): rtl/lsu_snoop.sv:164: 'open_valid && (open_line == c_line_q)' stuck at 0 in 'hazard = lock_hold', in the logic of u_snoop.hazard
+
+It drops the hold of a snoop whose own line has an open tag read-modify-write. Whether another
+term of the hold-off (the drain's pin, the busy atomic, a fill or victim of the line) always
+covers that case, or the bench misses a real window, was not worked out, so it has neither a case
+nor a reason; it is listed in ``tb/pending``. The other survivors are the release 1.2 draws'
+numbers, with the reasons listed there.
+
+DRC ran on two further draws of each grade's layout (``signoff run CONFIG --only drc --seed N
+-j 2``, seeds 2 and 3, each in its own output folder of the grade's clone). Every draw passed with
+markers only in the rules that stock blocks break too, and ``scripts/drc_windows.py`` counts the
+distinct windows judged over the release draw of ``make signoff`` and the two seeds:
+
+=========  =======================  ==============  ==========================
+Grade      Draws (seeds)            Markers judged  Distinct windows judged
+=========  =======================  ==============  ==========================
+800 MHz    release (0), 2, 3        0 in every one  188 of 486 (38.7%)
+1 GHz      release (0), 2, 3        0 in every one  184 of 486 (37.9%)
+=========  =======================  ==============  ==========================
+
+``make check-models`` passed on both grades' views with the bound at 25 ps, with the worst
+pessimism 22.0 ps at 800 MHz (``rob_flush_age[0]``) and 16.1 ps at 1 GHz
+(``rob_flush_age[6]``), both setup at SS, and the worst optimism -0.2 ps::
+
+    func     setup  SS        32     -0.4 rst_n                  22.0 rob_flush_age[0]       25  PASS (3 unread)
+    func     hold   FF        30     -2.0 rob_flush_age[1]       11.2 ld_addr[5]             25  PASS (3 unread, 2 no hold check)
+    check-models 800mhz: PASS, 0 faults
+    check-models 1ghz: PASS, 0 faults
+
+``make delivery RUN=18`` and ``make check-delivery`` built and read back each grade's hand-off
+folder in its clone, 17 of 17 sections passed in each. The manifests name the commit as
+``6149edb`` with the suffix ``-dirty``, because the sign-off run had rewritten
+``runs/signoff.csv`` in the clone. These folders are not a release.
+
+The CI function checks (``make ci-function``: lock, design, bench, mutants and coverage) passed
+in clone c, with the release draw's survivors 21 and 22.
 
 Not run
 -------
 
-No release run (``--release``), no further DRC draw and no mutant draw with seeds 2 and 3 were
-made on the new RTL and layouts, and the hand-off folders were not rebuilt.
+No release run (``--release``) was made on the new RTL and layouts, so release 1.2 stays the
+last release.

@@ -14,16 +14,17 @@ outline, pins, macros and power grid.
 The routed layout of the 1 GHz grade (run 18): the data macros stand as four facing pairs in one
 band, the tags in the north strip west of the middle, the queues in the west column.
 
-**The current design is commit `0a23bef` (run 18, `runs/r18_port_faults.rst`), and it is not yet
-signed off.** Its RTL mends six faults at the ports that release 1.2 has. The worst hangs the
+**The current design is commit `0a23bef` (run 18, `runs/r18_port_faults.rst`), and both grades
+are signed off.** Its RTL mends six faults at the ports that release 1.2 has. The worst hung the
 core: a full queue was never reported while the core flushed younger work every FULL_TIMEOUT/2
 cycles. The others dropped a clean line beside a free invalid way, lost the event after a counter
 clear, repeated a report before the core's flush, cost a stream of snoops a cycle for a drain that
 changes nothing, and kept an atomic whose fill is held waiting behind an older atomic. Each has a
 bench case that fails on the old RTL. Both grades were laid out again from the new netlists, and
-their own checks passed; `make signoff` of each was started from clean clones, and the checks
-listed in run 18 passed before it was stopped unfinished. The last signed-off design and the last
-release is release 1.2, with the six faults.
+`make signoff` of each, from clean clones of commit `6149edb` (the RTL and layout scripts of
+`0a23bef`), gave `SIGNOFF PASS` with 28 checks passed, and the project's own checks passed. No
+release run (`--release`) has been made of it yet, so the last release is still release 1.2,
+whose hand-off views carry the six faults.
 
 Release 1.2 is commit `5165ac6` (run 17, `runs/r17_bench_and_draws.rst`). Its RTL and
 layouts are those of commit `034865a`, first released in run 16 (`runs/r16_release.rst`); the
@@ -67,55 +68,55 @@ outline as numbers and still prints the estimate from the netlist.
 ## Targets and results
 
 Each target is stated as the requirements state it, with the 1 GHz grade's own target beside it
-where it differs. Figures are the sign-off command's own, on the layout after the ECO round,
-unless the row names another source. They are those of release 1.2, the last signed-off design:
-they come from run 16's `make signoff` of each grade, and run 17's release runs of the same
-layouts gave the same figures; rows that name run 17 are its own. Run 18's figures so far are in
-its record.
+where it differs. Figures are the sign-off command's own, on the layout after the ECO round, from
+run 18's `make signoff` of each grade, unless the row names another source. Release 1.2's
+figures are in run 16's and run 17's records.
 
-| Target | 800 MHz (run 16) | 1 GHz (run 16) |
+| Target | 800 MHz (run 18) | 1 GHz (run 18) |
 | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C: 800 MHz, and 1 GHz for the faster grade; setup uncertainty 38 ps, hold 8 ps; hold also met at FF | setup +23.6 ps, worst over every mode and corner; hold +19.4 ps at SS, +6.2 ps at FF | setup +45.7 ps; hold +13.4 ps at SS, +4.6 ps at FF |
-| Control clock 400 MHz (500 MHz), divided from the core clock, synchronous; scan shift clock 100 MHz, asynchronous | `ctrl_clk` gated from `clk` on the same tree, timed with it (port skew 4.9 ps, limit 125); `scan_clk` at 10 ns in `shift`, setup +1,187 ps | port skew 6.2 ps, limit 100; `scan_clk` setup +942 ps |
-| Modes: functional, scan shift, scan capture; full scan and clock gating | slack met in all three, 54 of 54 items; 16 chains, every chain shifts (own scan shift simulation); 9,920 sinks on the gated `clk` tree (clock tree stage) | the same: 54 of 54, 16 chains shift, 9,914 sinks |
+| Core clock at SS, 0.63 V, 100 C: 800 MHz, and 1 GHz for the faster grade; setup uncertainty 38 ps, hold 8 ps; hold also met at FF | setup +50.0 ps, worst over every mode and corner; hold +31.2 ps at SS, +8.1 ps at FF | setup +15.4 ps; hold +18.5 ps at SS, +6.5 ps at FF |
+| Control clock 400 MHz (500 MHz), divided from the core clock, synchronous; scan shift clock 100 MHz, asynchronous | `ctrl_clk` gated from `clk` on the same tree, timed with it (port skew 2.5 ps, limit 125); `scan_clk` at 10 ns in `shift`, setup +1,176 ps | port skew 5.8 ps, limit 100; `scan_clk` setup +920 ps |
+| Modes: functional, scan shift, scan capture; full scan and clock gating | slack met in all three, 54 of 54 items; 16 chains, every chain shifts (own scan shift simulation); 9,945 clock pins on the gated tree in every mode | the same: 54 of 54, 16 chains shift, 9,945 clock pins |
 | West inputs: 500 ps (400 ps) | constraints at 500 ps passed the sdc check; setup met | at 400 ps; setup met |
 | East outputs: 625 ps (500 ps) | constraints at 625 ps passed the sdc check; setup met | at 500 ps; setup met |
 | North L2 and snoop channels: 560 ps (448 ps) each way; AXI4-Lite: 1,125 ps (900 ps) | constraints passed the sdc check; setup met | at 448 and 900 ps; setup met |
-| Port-register skew within 5% of the period | 35.9 ps, limit 62.5 | 37.9 ps, limit 50 |
+| Port-register skew within 5% of the period | 47.9 ps, limit 62.5 | 38.0 ps, limit 50 |
 | Load-to-use latency for a hit at most 5 cycles | 4 cycles (bench) | 4 cycles (bench at 1.0 ns) |
 | Sustained rate one load per cycle | 1.000 (bench, `+test=workload`) | 1.000 |
 | A snoop every cycle (power virus) | 1.000 snoops taken per cycle on the virus and on miss and no-change streams (bench) | 1.000 (goal of the grade's limits) |
-| Outline: rectangle 1.5:1, long side east-west, 54% utilization, fixed at RTL freeze; the 1 GHz grade in the same outline with at most 10% more standard-cell area | 261.63 x 174.42 um, 54.0% placed (own floorplan check); die area 45,634 um2 within its goal of 45,565 to 45,702 | the same die; 54.0% placed, within its budget (own floorplan check) |
+| Outline: rectangle 1.5:1, long side east-west, 54% utilization, fixed at RTL freeze; the 1 GHz grade in the same outline with at most 10% more standard-cell area | 261.63 x 174.42 um, 54.28% placed (own floorplan check); die area 45,634 um2 within its goal of 45,565 to 45,702 | the same die; 54.19% placed, within its budget (own floorplan check) |
 | Layers: signals M1 to M7; M8 and M9 carry power only | no signal net above M7, no supply above M9 | the same |
-| Vt mix: SLVT at most 35% of cells; LVT unrestricted | SLVT 2.22% of 63,445 cells (own check) | SLVT 9.85% of 63,052 cells |
-| Static IR drop at most 3% per rail at 1.25 times power-virus power, bumps on a 50 um array | VDD 0.81% and VSS 0.57% at the virus (48.5 mW), so 1.01% and 0.72% at 1.25 times; an estimate, see below | VDD 1.03% and VSS 0.86% at the virus (60.7 mW), so 1.29% and 1.07% at 1.25 times; an estimate |
-| `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 183 to 514 ps on the placed design (own check) | 182 to 412 ps (own check) |
-| About 50,000 instances and 10 SRAM macros | 52,096 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 63,445 placed cells | 52,664 after synthesis at 1.0 ns; 63,052 placed |
-| Coverage (sign-off bar: 90% of lines and branches) | 99.4% of lines, 98.7% of branches (run 17) | the same (run 17) |
-| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw (run 17); 86.7% and 95.0% with seed 2, 93.3% and 100% with seed 3 | 93.3% and 100% on the release draw (run 17) |
-| DRC and LVS with no class of error beyond a stock block's | DRC passed on seven draws of 98 windows, 227 of 486 distinct (run 17); LVS traced the metal to every pin | DRC passed on six draws, 219 of 486 distinct (run 17); LVS the same |
+| Vt mix: SLVT at most 35% of cells; LVT unrestricted | SLVT 2.00% of 64,910 cells (own check) | SLVT 11.37% of 63,928 cells |
+| Static IR drop at most 3% per rail at 1.25 times power-virus power, bumps on a 50 um array | VDD 0.82% and VSS 0.71% at the virus (48.1 mW), so 1.03% and 0.89% at 1.25 times; an estimate, see below | VDD 1.03% and VSS 0.78% at the virus (60.1 mW), so 1.28% and 0.98% at 1.25 times; an estimate |
+| `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 105.9 to 426.8 ps on the placed design (own check) | 156.5 to 414.5 ps (own check) |
+| About 50,000 instances and 10 SRAM macros | 52,901 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 64,910 placed cells | 53,448 after synthesis at 1.0 ns; 63,928 placed |
+| Coverage (sign-off bar: 90% of lines and branches) | 99.4% of lines, 98.7% of branches | the same |
+| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw; 86.7% and 95.0% with seed 2, 93.3% and 100% with seed 3 (run 18, outside `make signoff`) | 93.3% and 100% on the release draw |
+| DRC and LVS with no class of error beyond a stock block's | DRC passed on three draws of 98 windows, 188 of 486 distinct; LVS traced the metal to every pin | DRC passed on three draws, 184 of 486 distinct; LVS the same |
 | Reset: no control output unknown after reset | 31 of 31 known on the RTL and the netlist (own four-state check) | the same |
 
 The IR figure is the drop that sign-off measured at the power of the power virus, scaled by
 1.25, since a static drop grows with the current. Power and IR are estimates, because the
 fakerams have typical-only views and no power model of their own beyond Liberty and the stated
 macro power. The block is flat, so the whole IR-drop limit is its own. The power virus is the
-heaviest workload in both grades: 48.5 against 40.4 mW at 800 MHz and 60.7 against 50.5 mW at
-1 GHz for the sustained workload (run 16). `make ir-maps` draws the maps of both workloads (the
+heaviest workload in both grades: 48.1 against 40.2 mW at 800 MHz and 60.1 against 50.3 mW at
+1 GHz for the sustained workload (run 18). `make ir-maps` draws the maps of both workloads (the
 1 GHz grade's of run 11 are in `runs/img/`).
 
 Known weaknesses, none of which a sign-off check covers:
 
-- On the RTL of commit `3ae11c8` (run 18, before the snoop hold-off was narrowed) the release
-  draw of mutants left 21 and 22 (93.3% and 100%), as on release 1.2. The draws with seeds 2 and 3
-  were last made on release 1.2 (run 17), where they left four and one in control logic (86.7%
-  and 95.0%) and two (93.3% and 100%). Every survivor has a reason in `tb/pending`: an
-  order the interface leaves free, no behaviour that it defines, or an event counter that only a
-  million events or more would carry.
+- On the RTL of run 18 the release draw of mutants leaves 21 and 22 (93.3% and 100%), the seed 3
+  draw 13 and 31 (93.3% and 100%), and the seed 2 draw 1, 5, 12 and 16, and 108 in control logic
+  (86.7% and 95.0%), the same numbers as on release 1.2. Seed 2's survivor 1 is a new mutant,
+  drawn from the snoop hold-off that run 18 narrowed: it drops the hold of a snoop whose own line
+  has an open tag read-modify-write. It has neither a case nor a reason yet (`tb/pending`). Every
+  other survivor has a reason there: an order the interface leaves free, no behaviour that it
+  defines, or an event counter that only a million events or more would carry.
 - An atomic whose fill is held does not always get the array slot within `FILL_HOLD` cycles while
   older retired stores are still draining, so the snoop of its line can be answered before the
   atomic has used the line (seen in private runs while the run 18 cases were written, on both the
-  new and the old RTL). It is not mended and has no bench case (`tb/pending`).
+  new and the old RTL). It is not mended, so the signed-off design has it, and it has no bench case
+  (`tb/pending`).
 - The bench checks an ordering replay after a victim eviction by set, so a flag on the wrong line
   of a set with a real eviction passes. The rule's exception for a waiting snoop's data is met only
   when `l2_wb_ready` stays low for long, which no sign-off run does.
@@ -124,15 +125,12 @@ Known weaknesses, none of which a sign-off check covers:
   on run 18's layouts, input ports take 1,159 of 3,493 hold buffers at 800 MHz and 1,035 of 1,991
   at 1 GHz, and shift 837 and 515.
 - The DRC deck judges a sample of the die's windows: 98 of the 486 in each sign-off run. Run 18's
-  layouts of commit `0a23bef` have not been judged yet, and those of `242f136` passed one draw
-  each. The further draws of run 17 (227 and 219 of the 486 windows, nothing found) judged
-  release 1.2's layouts.
-- The 800 MHz grade's setup margin in release 1.2 is +23.6 ps (run 16, at `st_age[1]`, a west
-  input), down from +85.6 ps in run 15. Its capture register hangs on an ungated clock leaf, 64 ps
-  before the gated reference register of the input budget (run 17); what changed from run 15 was
-  not found. The 1 GHz grade's hold margin at FF is +4.6 ps. Run 18's layouts end the flow's ECO
-  round at +30.4 and +10.5 ps of setup and +10.3 and +6.0 ps of hold at FF, by the flow's own
-  timing; their sign-off figures are not yet known.
+  layouts passed the release draw in `make signoff` and draws with seeds 2 and 3 (run 18), 188 and
+  184 distinct windows of the 486 with nothing found.
+- The 1 GHz grade's setup margin is +15.4 ps (run 18), down from +45.7 ps in release 1.2, on the
+  path from `rob_flush_age[2]` into the load queue's hold-back bits (`held_q`), which run 18's
+  kept floor lengthened. Its hold margin at FF is +6.5 ps. The 800 MHz grade's worst setup path
+  ends at the same bits, at +50.0 ps.
 - The root clock multiplexer is built from plain gates and is not glitch-free, so `test_mode`
   and `scan_en` must change only while both clocks are low. The model check samples 65 ports a
   grade, and compares neither hold at SS nor setup at FF.
