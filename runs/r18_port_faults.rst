@@ -126,9 +126,9 @@ total                      3,493                        1,991
 
 The 800 MHz grade has 374 more hold buffers than run 16, 320 of them on shift paths.
 
-The CI steps on these layouts passed in the first pair's clones: ``check-floorplan-bad``, ``ci-scan-shift``,
-``reset-x-check-bad``, ``equivalence-place`` and ``early`` at 800 MHz, and ``equivalence-place``
-and ``early`` at 1 GHz.
+The CI steps on these layouts passed in the first pair's clones: ``check-floorplan-bad``,
+``ci-scan-shift``, ``reset-x-check-bad``, ``equivalence-place`` and ``early`` at 800 MHz, and
+``equivalence-place`` and ``early`` at 1 GHz.
 
 .. image:: img/r18_800_routed.png
 
