@@ -897,8 +897,8 @@ None of these is covered by a sign-off check.
   held waits behind an older atomic.
 * On the RTL of run 18 the release draw of mutants leaves survivors 21 and 22 (93.3% and 100%),
   the seed 3 draw 13 and 31, and the seed 2 draw 1, 5, 12 and 16, and 108 in control logic (86.7%
-  and 95.0%). Seed 2's survivor 1 is new, a mutant of the narrowed snoop hold-off, and has neither
-  a case nor a reason yet. Every other survivor has a reason in ``tb/pending``.
+  and 95.0%). Seed 2's survivor 1 is new, a mutant of the narrowed snoop hold-off that, read in
+  the RTL but not proven, changes no port. Every survivor has a reason in ``tb/pending``.
 * An atomic whose fill is held does not always get the array slot within ``FILL_HOLD`` cycles
   while older retired stores are still draining. It is not mended (``tb/pending``).
 * The bench checks the ordering replay of an eviction by set, so a flag on the wrong line of a set

@@ -215,11 +215,13 @@ Seed 2's survivor 1 is a mutant of the new snoop hold-off::
 
     note: survivor 1 (all): rtl/lsu_snoop.sv:164: 'open_valid && (open_line == c_line_q)' stuck at 0 in 'hazard = lock_hold', in the logic of u_snoop.hazard
 
-It drops the hold of a snoop whose own line has an open tag read-modify-write. Whether another
-term of the hold-off (the drain's pin, the busy atomic, a fill or victim of the line) always
-covers that case, or the bench misses a real window, was not worked out, so it has neither a case
-nor a reason; it is listed in ``tb/pending``. The other survivors are the release 1.2 draws'
-numbers, with the reasons listed there.
+It drops the hold of a snoop whose own line has an open tag read-modify-write. Read in the RTL,
+the other terms hold the same snoops: a drain asks for its ``TOP_OWN`` only in its lookup state,
+which pins the line until the operation is done, an install holds the whole set through its own
+term, and a snoop's own operation is open only while that snoop is in its op phase, where the
+hold gates only its op request, which the tag engine samples only when idle. The command's proof
+stopped undecided, so it stays a survivor with that reason in ``tb/pending`` and no case. The
+other survivors are the release 1.2 draws' numbers, with the reasons listed there.
 
 DRC ran on two further draws of each grade's layout (``signoff run CONFIG --only drc --seed N
 -j 2``, seeds 2 and 3, each in its own output folder of the grade's clone). Every draw passed with

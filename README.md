@@ -109,9 +109,10 @@ Known weaknesses, none of which a sign-off check covers:
   draw 13 and 31 (93.3% and 100%), and the seed 2 draw 1, 5, 12 and 16, and 108 in control logic
   (86.7% and 95.0%), the same numbers as on release 1.2. Seed 2's survivor 1 is a new mutant,
   drawn from the snoop hold-off that run 18 narrowed: it drops the hold of a snoop whose own line
-  has an open tag read-modify-write. It has neither a case nor a reason yet (`tb/pending`). Every
-  other survivor has a reason there: an order the interface leaves free, no behaviour that it
-  defines, or an event counter that only a million events or more would carry.
+  has an open tag read-modify-write. Read in the RTL, the drain's pin and the install term hold
+  the same snoops, so it changes no port, but that is not proven. Every survivor has a reason in
+  `tb/pending`: an order the interface leaves free, no behaviour that it defines, a term that
+  others cover, or an event counter that only a million events or more would carry.
 - An atomic whose fill is held does not always get the array slot within `FILL_HOLD` cycles while
   older retired stores are still draining, so the snoop of its line can be answered before the
   atomic has used the line (seen in private runs while the run 18 cases were written, on both the
