@@ -132,6 +132,12 @@ Known weaknesses, none of which a sign-off check covers:
   path from `rob_flush_age[2]` into the load queue's hold-back bits (`held_q`), which run 18's
   kept floor lengthened. Its hold margin at FF is +6.5 ps. The 800 MHz grade's worst setup path
   ends at the same bits, at +50.0 ps.
+- `make ci` runs far past its 20-minute aim: in a clean clone of run 18's records on an otherwise
+  idle machine, the 800 MHz lane's function checks alone ran for over an hour. The testbench's
+  main process compiles as one C++ function of about 159,000 lines (the case tasks are inlined
+  into it), which took over 35 minutes for each of the bench, coverage and mutant builds. Keeping
+  the case tasks apart is not possible as they stand, since they use the bench's module
+  variables.
 - The root clock multiplexer is built from plain gates and is not glitch-free, so `test_mode`
   and `scan_en` must change only while both clocks are low. The model check samples 65 ports a
   grade, and compares neither hold at SS nor setup at FF.
