@@ -218,10 +218,11 @@ store.
 
 A flush sampled at edge f (``rob_flush_valid`` high in the cycle before f) removes every
 load, store and atomic whose age is ``rob_flush_age`` or younger, in every queue and
-pipeline stage. Retired accesses are never removed. Requests taken at edge f itself are
-not removed, because they are taken as the first accesses after the flush. After edge f
-no ``ldr_`` or ``ord_`` output names a removed access. A result shown in the cycle before
-edge f (the flush cycle itself) may still name one, and the core drops it.
+pipeline stage. Their queue entries are freed at edge f+1. Retired accesses are never
+removed. Requests taken at edge f itself are not removed, because they are taken as the
+first accesses after the flush. After edge f no ``ldr_`` or ``ord_`` output names a removed
+access. A result shown in the cycle before edge f (the flush cycle itself) may still name
+one, and the core drops it.
 
 
 Load results
@@ -472,7 +473,7 @@ store or atomic taken at s       after edge s, no later than the cycle after edg
 atomic computes its result       between the atomic's transfer and 3 cycles after its result
 invalidating snoop               between the snoop's transfer and 3 cycles after its response
 victim eviction                  no later than the cycle after the set's miss request is first offered, and earlier only while that request waits
-hold-off                         no earlier than HOLDOFF_LIMIT cycles after the held snoop's transfer, and no later than HOLDOFF_LIMIT + 12 cycles after its transfer or the response of the snoop ahead of it, whichever is later, before its response
+hold-off                         no earlier than HOLDOFF_LIMIT cycles after the held snoop's transfer, and no later than HOLDOFF_LIMIT + 12 cycles after the latest of its transfer, the response of the snoop ahead of it and the last lock of its line, before its response
 full queue                       while the queue has been full for FULL_TIMEOUT cycles or more
 ===============================  ================================================================================================================
 
@@ -637,11 +638,11 @@ in use. Up to six snoops can be unanswered (two in the input buffer, one in each
 responses), and a tag write that delays the read stage can fill the buffer with three. A snoop
 held off by a lock whose atomic has not returned its result flags that atomic, and the report
 comes no earlier than HOLDOFF_LIMIT cycles after the snoop's transfer and no later than
-HOLDOFF_LIMIT + 12 cycles after its transfer or the response of the snoop ahead of it,
-whichever is later. Once the atomic has returned its result, the drain of that atomic goes
-ahead of loads, and the snoop is answered within 32 cycles after the result, provided that
-``l2_wb_ready`` and ``snp_resp_ready`` are high, no fill beat arrives and no earlier snoop is
-waiting.
+HOLDOFF_LIMIT + 12 cycles after the latest of its transfer, the response of the snoop ahead
+of it and the last lock of its line. Once the atomic has returned its result, the drain of
+that atomic goes ahead of loads, and the snoop is answered within 32 cycles after the result,
+provided that ``l2_wb_ready`` and ``snp_resp_ready`` are high, no fill beat arrives and no
+earlier snoop is waiting.
 
 
 Configuration registers
