@@ -342,9 +342,10 @@ so is the cycle in which such a store lands, because a store that must land by a
 always meets one of the conditions in the table above.
 
 A drain that goes ahead of loads asks for the array slot in four cycles after its lookup
-before it gives its pin back. Only a fill beat written into its way or a snoop or victim read
-can take the slot from it in that time, so up to three such cycles in a row delay its write,
-and the answer to a snoop waiting on its pin, by those cycles only. For example, when the
+before it gives its pin back. Only a fill beat written into its way, a snoop or victim read
+or the read of an atomic for which a fill is held can take the slot from it in that time, so
+up to three such cycles in a row delay its write, and the answer to a snoop waiting on its
+pin, by those cycles only. For example, when the
 lines of a store and of another fill are each the first line of an empty set, both are in way
 0, and fill beats that take the slot in two of the drain's cycles make the store land two
 cycles later.
@@ -385,7 +386,8 @@ locks the line.
 Two atomics are favoured: the one at the retirement pointer, and one for which a just-filled
 line is held (see `L2 channels`_). A favoured atomic takes the array slot ahead of loads
 (a load in A then replays with cause 6) and executes before any other atomic that is ready.
-Other atomics execute only in cycles that no load wants.
+An atomic for which a fill is held also takes it ahead of the drain's read and write, which
+then wait a cycle. Other atomics execute only in cycles that no load wants.
 
 An atomic does not lock a line for which a snoop is waiting, unless the line's fill is held
 for that atomic. So an atomic that the hold-off limit flagged, and that the core issues again

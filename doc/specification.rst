@@ -101,13 +101,20 @@ gets them. This is the array slot, and it is granted in this order:
 
 1. fill beat write,
 2. tag write (the second half of a tag read-modify-write),
-3. drain write,
-4. snoop or victim data read,
-5. a favoured atomic (the one at the retirement pointer, or one that a fill is held for),
+3. an atomic that a fill is held for,
+4. drain write,
+5. snoop or victim data read,
 6. raised drain read,
-7. load,
-8. any other atomic,
-9. drain read.
+7. the atomic at the retirement pointer,
+8. load,
+9. any other atomic,
+10. drain read.
+
+An atomic gets a fill held for it only for FILL_HOLD cycles, and one that loses the slot
+comes back about nine cycles later, so a stream of retired stores could take both of its
+tries. Its read therefore goes ahead of the drain, whose write waits a cycle and whose tag
+lookup is not started in that cycle. The atomic at the retirement pointer needs no such
+rank, since its result waits for the older stores anyway.
 
 The drain read is raised above loads in the cases listed in the interface document,
 section Stores and the drain. Each of those cases exists because something outside waits
@@ -117,8 +124,8 @@ loses the slot replays, so its result timing is not affected.
 
 The drain is split into a read and a write. Between them the line is pinned, which makes
 snoops and the victim choice wait and makes loads to the line replay. The write ranks above
-snoop and victim reads and so follows within 4 cycles, with only fill beats and tag writes
-able to delay it. The store-queue entry is freed only
+snoop and victim reads and so follows within 4 cycles, with only fill beats, tag writes and
+the read of an atomic that a fill is held for able to delay it. The store-queue entry is freed only
 when the write lands, so a load that reads the row in between still forwards from the
 entry.
 

@@ -669,6 +669,7 @@ module latina_lsu
   // Load pipeline
   logic atomic_issue;
   logic atomic_raise;
+  logic atomic_held;
   logic [DWORD_W-1:0] issue_addr;
   logic [7:0] issue_mask;
   logic [AGE_W-1:0] issue_age;
@@ -697,6 +698,7 @@ module latina_lsu
   logic drain_read_grant;
   logic drain_write_grant;
   logic slot_idle;
+  logic slot_held;
   logic pipe_miss_request;
   logic [LINE_W-1:0] pipe_miss_line;
   logic pipe_miss_excl;
@@ -733,6 +735,7 @@ module latina_lsu
     .lq_free_index(lq_free_index),
     .atomic_issue(atomic_issue),
     .atomic_raise(atomic_raise),
+    .atomic_held(atomic_held),
     .atomic_addr(issue_addr),
     .atomic_mask(issue_mask),
     .atomic_age(issue_age),
@@ -775,6 +778,7 @@ module latina_lsu
     .drain_read_grant(drain_read_grant),
     .drain_write_grant(drain_write_grant),
     .slot_idle(slot_idle),
+    .slot_held(slot_held),
     .access_enable(access_enable),
     .access_write(access_write),
     .access_address(access_address),
@@ -1035,6 +1039,7 @@ module latina_lsu
     .snoop_drain_urgent(lock_drain_urgent),
     .atomic_issue(atomic_issue),
     .atomic_raise(atomic_raise),
+    .atomic_held(atomic_held),
     .issue_addr(issue_addr),
     .issue_mask(issue_mask),
     .issue_age(issue_age),
@@ -1066,6 +1071,7 @@ module latina_lsu
     .result_way(result_way),
     .result_state(result_state),
     .slot_idle(slot_idle),
+    .slot_held(slot_held),
     .drain_raise(drain_raise),
     .drain_read_request(drain_read_request),
     .drain_write_request(drain_write_request),

@@ -6,7 +6,8 @@
 // An atomic's read uses the same stages and enters I only in a cycle without a new load; for a favoured
 // atomic ld_ready drops for one cycle to make that room.
 // The arbiter gives the tag macro and each data way to one user per cycle, in the order fill beat, drain
-// write, tag write, engine read, line read, load, drain read.
+// write, tag write, engine read, line read, load, drain read. The read of an atomic whose fill is held goes
+// ahead of both drain accesses.
 module lsu_load_pipe
   import lsu_pkg::*;
 (
@@ -40,6 +41,7 @@ module lsu_load_pipe
   // Atomic read issued by the drain
   input  logic atomic_issue,
   input  logic atomic_raise,
+  input  logic atomic_held,
   input  logic [DWORD_W-1:0] atomic_addr,
   input  logic [7:0] atomic_mask,
   input  logic [AGE_W-1:0] atomic_age,
@@ -88,6 +90,7 @@ module lsu_load_pipe
   output logic drain_read_grant,
   output logic drain_write_grant,
   output logic slot_idle,
+  output logic slot_held,
 
   // Data array access
   output logic [WAYS-1:0] access_enable,
@@ -163,6 +166,7 @@ module lsu_load_pipe
   logic i_load_q;
   logic i_access_q;
   logic i_atomic_q;
+  logic i_held_q;
   logic [AGE_W-1:0] i_load_age_q;
   logic [DWORD_W-1:0] i_addr_q;
   logic [7:0] i_mask_q;
@@ -188,10 +192,12 @@ module lsu_load_pipe
       i_load_q <= 1'b0;
       i_access_q <= 1'b0;
       i_atomic_q <= 1'b0;
+      i_held_q <= 1'b0;
     end else begin
       i_load_q <= load_take;
       i_access_q <= load_take || atomic_taken;
       i_atomic_q <= atomic_taken;
+      i_held_q <= atomic_taken && atomic_held;
     end
   end
 
@@ -215,8 +221,10 @@ module lsu_load_pipe
   logic load_grant;
   logic [WAYS-1:0] write_ways;
 
+  // An atomic whose fill is held has only FILL_HOLD cycles to execute, so its read also goes ahead of the
+  // drain's read and write, which wait a cycle
   assign data_write_fill = fill_request;
-  assign data_write_drain = drain_write_request && !fill_request;
+  assign data_write_drain = drain_write_request && !fill_request && !i_held_q;
   assign tag_write_grant = tag_write_request;
   assign engine_read_grant = engine_read_request && !tag_write_request;
 
@@ -231,7 +239,8 @@ module lsu_load_pipe
   end
 
   assign line_grant = line_read_request && !write_ways[line_read_way];
-  assign drain_read = drain_read_request && !line_grant && !write_ways[drain_way] && (drain_raise || !i_access_q);
+  assign drain_read = drain_read_request && !line_grant && !write_ways[drain_way] && !i_held_q
+    && (drain_raise || !i_access_q);
   assign load_grant = i_access_q && !data_write_fill && !data_write_drain && !tag_write_request
     && !engine_read_request && !line_grant && !drain_read;
 
@@ -241,6 +250,7 @@ module lsu_load_pipe
   assign load_read_grant = load_grant;
   assign load_read_set = i_addr_q[8:3];
   assign slot_idle = !i_access_q;
+  assign slot_held = i_held_q;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin

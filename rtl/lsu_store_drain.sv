@@ -71,6 +71,7 @@ module lsu_store_drain
   // Atomic read through the load pipeline
   output logic atomic_issue,
   output logic atomic_raise,
+  output logic atomic_held,
   output logic [DWORD_W-1:0] issue_addr,
   output logic [7:0] issue_mask,
   output logic [AGE_W-1:0] issue_age,
@@ -108,6 +109,7 @@ module lsu_store_drain
 
   // Array slot
   input  logic slot_idle,
+  input  logic slot_held,
   output logic drain_raise,
   output logic drain_read_request,
   output logic drain_write_request,
@@ -295,7 +297,8 @@ module lsu_store_drain
     end
   end
 
-  assign op_request = (drain_q == DRAIN_LOOKUP);
+  // The lookup waits while a held atomic is in stage I, since the engine's read would take that atomic's slot
+  assign op_request = (drain_q == DRAIN_LOOKUP) && !slot_held;
   assign op_code = TOP_OWN;
   assign op_line = line_q;
 
@@ -408,7 +411,9 @@ module lsu_store_drain
   assign atomic_wait_line = candidate_line_q;
   assign atomic_wait_age = candidate_age_q;
 
-  // An atomic whose line fill is held for it is favoured like the one at the retirement pointer
+  // An atomic whose line fill is held for it is favoured like the one at the retirement pointer. The candidate
+  // registers also load the drain head in the cycle the shared read mux gives it, so only a candidate that is
+  // still the atomic on offer counts.
   logic held_for_candidate;
   logic held_for_flight;
 
@@ -416,8 +421,8 @@ module lsu_store_drain
     held_for_candidate = 1'b0;
     held_for_flight = 1'b0;
     for (int m = 0; m < MISS_IDS; m++) begin
-      if (hold_valid[m] && (entry_line[m] == candidate_line_q)) begin
-        held_for_candidate = 1'b1;
+      if (hold_valid[m] && (hold_age[m] == candidate_age_q) && (entry_line[m] == candidate_line_q)) begin
+        held_for_candidate = candidate_valid_q && (candidate_age_q == atomic_age);
       end
       if (hold_valid[m] && (entry_line[m] == flight_addr_q[DWORD_W-1:3]) && (hold_age[m] == flight_age_q)) begin
         held_for_flight = 1'b1;
@@ -444,6 +449,7 @@ module lsu_store_drain
   assign atomic_issue = atomic_valid && issue_ok_q && (issue_ok_age_q == atomic_age) && !flight_q && (backoff_q == '0)
     && !flush_valid;
   assign atomic_raise = (atomic_age == retire_age) || held_for_candidate;
+  assign atomic_held = held_for_candidate;
   assign issue_addr = atomic_addr;
   assign issue_mask = atomic_mask;
   assign issue_age = atomic_age;
