@@ -183,10 +183,11 @@ module lsu_store_drain
 
   assign head_line = head_addr[DWORD_W-1:3];
 
+  // Only a hold for the head store itself raises the drain, not one for a load or an atomic of its line
   always_comb begin
     held_for_head = 1'b0;
     for (int m = 0; m < MISS_IDS; m++) begin
-      if (hold_valid[m] && (entry_line[m] == head_line)) begin
+      if (hold_valid[m] && (hold_age[m] == head_age) && (entry_line[m] == head_line)) begin
         held_for_head = 1'b1;
       end
     end
