@@ -36,7 +36,11 @@ read_sdc {*}$read_dirs $::env(SYNTH_SDC)
 # settings tried on the first placements, this one with high effort gave the best placed slack.
 set_timing_derate -late -cell_delay 1.10
 
-synthesize -effort high -stages $out/stages
+# Best of four draws
+# The netlist hangs on the order in which gatesyn meets the gates, and any change of the RTL draws it anew. At 1 GHz
+# one draw came out 60 ps short of the clock by the estimate where the best of four met it, so four are built
+# and the one that rates best by the estimate is kept.
+synthesize -effort high -tries 4 -stages $out/stages
 write_netlist $out/latina_lsu.v
 
 # Reports
