@@ -3670,6 +3670,8 @@ module latina_lsu_tb;
 
   `include "lsu_port_cases.svh"
 
+  `include "lsu_slot_cases.svh"
+
   task automatic test_directed();
     quiet_profile();
     errors_before = error_count;
@@ -4319,6 +4321,7 @@ module latina_lsu_tb;
         for (int delay = 1; delay < 5; delay++)
           case_snoop_before_atomic(kind, delay, miss_offset);
     port_atomic_cases();
+    slot_atomic_cases();
     mixed_traffic(45, 25, 25, 3, 80);
     retire_stall_pct = 10;
     flush_per_mille = 3;
