@@ -271,7 +271,135 @@
     case_done("held_atomic_ahead_of_drains");
   endtask
 
+  // Load L misses and is issued again only 120 cycles after its replay, so its fill stays held for it. A store
+  // to L, older than the NOP, is taken at edge s, `gap` edges after the load, and retires at once. It asked for
+  // nothing by the last beat, so the hold is not its own and none of the conditions that raise the drain holds:
+  // under a load at every edge from s-4 the drain may only take free array slots, and no load of the stream may
+  // replay with cause 6 (Stores and the drain, L2 channels).
+  task automatic late_store_trial(int trial);
+    bit [29:0] load_line;
+    bit [29:0] stream_line;
+    lsu_op store;
+    lsu_op nop;
+    lsu_op load;
+    lsu_op last;
+    lsu_op stream[$];
+    longint store_edge;
+    longint first_offer;
+    longint conflict_edge;
+    int conflict_age;
+    int conflicts;
+    int gaps;
+    int gap;
+    bit disturbed;
+    string name;
+    gap = 40 + 4 * trial;
+    name = $sformatf("late_store_under_loads_gap_%0d", gap);
+    load_line = slot_line(128 + trial, 32 + trial);
+    stream_line = slot_line(144 + trial, 36 + trial);
+    warm(stream_line, 2);
+    wait_quiet(400);
+    wait_drained();
+
+    // Program order
+    store = add_store(dword_address(load_line, 1 + trial), 8'h0F, {$urandom(), $urandom()});
+    store.hold_issue = 1;
+    nop = add_nop(stream_line);
+    load = add_load(dword_address(load_line, 0), 8'hFF);
+    for (int i = 0; i < SLOT_STREAM_LOADS; i++) begin
+      stream.push_back(add_load(dword_address(stream_line, i % 8), 8'hFF));
+      stream[i].hold_issue = 1;
+    end
+    last = stream[SLOT_STREAM_LOADS - 1];
+    grant_override[load_line] = 2;
+
+    // Miss of L and its late reissue
+    wait_for(load, "taken", 100);
+    load.hold_issue = 1;
+    store_edge = load.taken_edge + gap;
+    while (load.replays == 0 && now < store_edge - 20)
+      cycles(1);
+    load.issue_after = load.replayed_at + 120;
+    load.hold_issue = 0;
+
+    // Store at s, loads from s-4
+    store.issue_after = store_edge - 1;
+    store.hold_issue = 0;
+    foreach (stream[i]) begin
+      stream[i].issue_after = store_edge - 5;
+      stream[i].hold_issue = 0;
+    end
+
+    // Replays until the stream's last result
+    first_offer = -1;
+    conflict_edge = -1;
+    conflict_age = 0;
+    conflicts = 0;
+    gaps = 0;
+    disturbed = 0;
+    while ((last.first_taken_edge < 0 || now < last.first_taken_edge + 4) && now < store_edge + 200) begin
+      cycles(1);
+      if (first_offer >= 0 && (rob_flush_valid || snp_req_valid && snp_req_ready || l2_fill_valid && l2_fill_ready))
+        disturbed = 1;
+      if (first_offer >= 0 && ldr_valid && ldr_replay && ldr_cause == 3'(CAUSE_CONFLICT)) begin
+        if (conflicts == 0) begin
+          conflict_edge = now - 4;
+          conflict_age = int'(ldr_age);
+        end
+        conflicts++;
+      end
+      if (last.first_taken_edge >= 0 && last.first_taken_edge <= now)
+        continue;
+      if (ld_valid && ld_present != null && ld_present != load) begin
+        if (first_offer < 0)
+          first_offer = now + 1;
+      end else if (first_offer >= 0) begin
+        gaps++;
+      end
+    end
+
+    // Set-up reached
+    if (load.first_cause != CAUSE_MISS || !line_fill_edge.exists(load_line) || line_fill_edge[load_line] >= store_edge)
+      fail($sformatf("%s: set-up, %s did not miss and have its line installed before edge %0d (first cause %0d)",
+                     name, load.describe(), store_edge, load.first_cause));
+    else if (store.taken_edge != store_edge || store.retired_edge != store_edge + 5)
+      fail($sformatf("%s: set-up, the store was taken at edge %0d and retired at %0d, edges %0d and %0d were planned",
+                     name, store.taken_edge, store.retired_edge, store_edge, store_edge + 5));
+    else if (first_offer != store_edge - 4 || last.first_taken_edge < 0 || gaps > 0)
+      fail($sformatf("%s: set-up, the load stream was first offered for edge %0d (edge %0d was planned), left %0d cycles without a load or did not end in time",
+                     name, first_offer, store_edge - 4, gaps));
+    else if (disturbed || load.taken || load.done)
+      fail($sformatf("%s: set-up, a flush, a snoop, a fill beat or the reissue of %s came inside the load stream",
+                     name, load.describe()));
+    else if (conflicts > 0)
+      fail($sformatf("%s: load age %0d, taken at edge %0d, replayed with cause 6 (%0d such replays in the stream); the store to line %h, taken at %0d and retired at %0d, asked for nothing by the last beat at %0d, so the fill is held for %s and not for the store, no condition raises the drain, and under a load at every edge no load may replay with cause 6",
+                     name, conflict_age, conflict_edge, conflicts, load_line, store_edge, store.retired_edge,
+                     line_fill_edge[load_line], load.describe()));
+    note($sformatf("%s: fill %0d, store %0d, stream %0d to %0d, cause 6 replays %0d", name, line_fill_edge[load_line],
+                   store_edge, first_offer, last.first_taken_edge, conflicts));
+
+    release_nop(nop);
+    wait_quiet(1000);
+    grant_override.delete(load_line);
+  endtask
+
+  task automatic case_late_store_under_loads();
+    int saved_hold;
+    int errors;
+    saved_hold = int'(reg_fill_hold);
+    cfg_write(12'h00C, 32'd255);
+    for (int trial = 0; trial < 4; trial++) begin
+      errors = error_count;
+      late_store_trial(trial);
+      if (error_count != errors)
+        break;
+    end
+    cfg_write(12'h00C, 32'(saved_hold));
+    case_done("late_store_drains_in_free_slots");
+  endtask
+
   task automatic slot_atomic_cases();
     case_unfavoured_atomic_under_loads();
     case_held_atomic_beside_drain();
+    case_late_store_under_loads();
   endtask
