@@ -9,22 +9,29 @@ way, and two 64x256 tag macros, the main tag and a duplicate for snoops. It come
 grades from one RTL, 800 MHz (`latina_lsu`) and 1 GHz (`latina_lsu_1ghz`), with the same
 outline, pins, macros and power grid.
 
-![Routed layout](runs/img/r18_1ghz_routed.png)
+![Routed layout](runs/img/r19_1ghz_routed.png)
 
-The routed layout of the 1 GHz grade (run 18): the data macros stand as four facing pairs in one
+The routed layout of the 1 GHz grade (run 19): the data macros stand as four facing pairs in one
 band, the tags in the north strip west of the middle, the queues in the west column.
 
-**The current design is commit `0a23bef` (run 18, `runs/r18_port_faults.rst`), and both grades
-are signed off.** Its RTL mends six faults at the ports that release 1.2 has. The worst hung the
-core: a full queue was never reported while the core flushed younger work every FULL_TIMEOUT/2
-cycles. The others dropped a clean line beside a free invalid way, lost the event after a counter
-clear, repeated a report before the core's flush, cost a stream of snoops a cycle for a drain that
-changes nothing, and kept an atomic whose fill is held waiting behind an older atomic. Each has a
-bench case that fails on the old RTL. Both grades were laid out again from the new netlists, and
-`make signoff` of each, from clean clones of commit `6149edb` (the RTL and layout scripts of
-`0a23bef`), gave `SIGNOFF PASS` with 28 checks passed, and the project's own checks passed. No
-release run (`--release`) has been made of it yet, so the last release is still release 1.2,
-whose hand-off views carry the six faults.
+**The current design is commit `1ca40fc` (run 19, `runs/r19_slot_faults.rst`).** Its RTL mends
+three faults of the array slot that run 18's design has: an atomic that is not favoured could
+lower `ld_ready` and execute ahead of a load, an atomic whose fill is held could lose the slot to
+older stores that drain until its hold ended, and a retired store could drain ahead of loads for a
+fill held for a load. Each has a bench case that fails on the RTL before its mend. Synthesis now
+keeps the best of four draws by its estimate, since the new RTL's first draw missed the 1 GHz
+clock. Both grades were laid out again. `make signoff` of each grade, from clean clones of commit
+`1ca40fc`, had not finished at the time of this commit: every check that had reported passed,
+and the project's own checks passed, but the design is not signed off until both runs end in
+`SIGNOFF PASS` (run record). No release run (`--release`) has been
+made of it, so the last release is still release 1.2, whose hand-off views carry these faults
+and the six that run 18 mended.
+
+Run 18 (commit `0a23bef`, `runs/r18_port_faults.rst`) mended six faults at the ports of release
+1.2 (a hang of a full queue under flushes of younger work, a clean line dropped beside a free
+invalid way, the event after a counter clear, a repeated report, a lost snoop cycle, and an atomic
+whose fill is held waiting behind an older atomic), and both grades were signed off in `make
+signoff` from clean clones of `6149edb`.
 
 Release 1.2 is commit `5165ac6` (run 17, `runs/r17_bench_and_draws.rst`). Its RTL and
 layouts are those of commit `034865a`, first released in run 16 (`runs/r16_release.rst`); the
@@ -69,8 +76,10 @@ outline as numbers and still prints the estimate from the netlist.
 
 Each target is stated as the requirements state it, with the 1 GHz grade's own target beside it
 where it differs. Figures are the sign-off command's own, on the layout after the ECO round, from
-run 18's `make signoff` of each grade, unless the row names another source. Release 1.2's
-figures are in run 16's and run 17's records.
+run 18's `make signoff` of each grade, unless the row names another source, so they belong to
+run 18's design. Run 19's layouts of the current design have the flow's own figures and the
+checks that had reported in its record. Release 1.2's figures are in run 16's and run 17's
+records.
 
 | Target | 800 MHz (run 18) | 1 GHz (run 18) |
 | --- | --- | --- |
@@ -113,27 +122,31 @@ Known weaknesses, none of which a sign-off check covers:
   the same snoops, so it changes no port, but that is not proven. Every survivor has a reason in
   `tb/pending`: an order the interface leaves free, no behaviour that it defines, a term that
   others cover, or an event counter that only a million events or more would carry.
-- An atomic whose fill is held does not always get the array slot within `FILL_HOLD` cycles while
-  older retired stores are still draining, so the snoop of its line can be answered before the
-  atomic has used the line (seen in private runs while the run 18 cases were written, on both the
-  new and the old RTL). It is not mended, so the signed-off design has it, and it has no bench case
-  (`tb/pending`).
+  On run 19's RTL no mutant draw had finished when its record was written.
+- A held atomic still yields the array slot to fill beats, tag writes, snoop and victim reads and
+  the tag engine's reads for snoops, misses and scrubs, which the interface ranks above it. Only
+  the drain's accesses now wait for it.
+- The bench judges a hold-off report against a window narrower than the interface's, which also
+  counts from the last lock of the snoop's line, so a legal late report would fail the bench
+  (`tb/pending`, `ord_holdoff_window`).
 - The bench checks an ordering replay after a victim eviction by set, so a flag on the wrong line
   of a set with a real eviction passes. The rule's exception for a waiting snoop's data is met only
   when `l2_wb_ready` stays low for long, which no sign-off run does.
 - Hold buffers pad input ports against registers clocked after the mean arrival (hold external
   delay 0 counted from the mean), now only on branches that can spare the setup. Counted by cause
-  on run 18's layouts, input ports take 1,159 of 3,493 hold buffers at 800 MHz and 1,035 of 1,991
-  at 1 GHz, and shift 837 and 515.
+  on run 19's layouts, input ports take 1,372 of 3,091 hold buffers at 800 MHz and 1,224 of 3,038
+  at 1 GHz, and shift 749 and 495.
 - The DRC deck judges a sample of the die's windows: 98 of the 486 in each sign-off run. Run 18's
-  layouts passed the release draw in `make signoff` and draws with seeds 2 and 3 (run 18), 188 and
-  184 distinct windows of the 486 with nothing found.
+  layouts passed the release draw in `make signoff` and draws with seeds 2 and 3, 188 and 184
+  distinct windows of the 486 with nothing found. Run 19's layouts were judged on the release draw
+  alone.
 - The 1 GHz grade's setup margin is +15.4 ps (run 18), down from +45.7 ps in release 1.2, on the
   path from `rob_flush_age[2]` into the load queue's hold-back bits (`held_q`), which run 18's
   kept floor lengthened. Its hold margin at FF is +6.5 ps. The 800 MHz grade's worst setup path
   ends at the same bits, at +50.0 ps.
-- `make ci` runs far past its 20-minute aim: in a clean clone of run 18's records on an otherwise
-  idle machine, the 800 MHz lane's function checks alone ran for over an hour. The testbench's
+- `make ci` runs far past its 20-minute aim: the CI of run 18's records took 8,712 s, and in a
+  clean clone of them on an otherwise idle machine the 800 MHz lane's function checks alone ran
+  for over an hour. The testbench's
   main process compiles as one C++ function of about 159,000 lines (the case tasks are inlined
   into it), which took over 35 minutes for each of the bench, coverage and mutant builds. Keeping
   the case tasks apart is not possible as they stand, since they use the bench's module
