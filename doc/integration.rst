@@ -888,7 +888,8 @@ Known weaknesses and open items
 None of these is covered by a sign-off check.
 
 * The current design is commit ``1ca40fc`` (run 19), which mends six faults at the ports of
-  release 1.2 (run 18) and three faults of the array slot (run 19). It has not been released:
+  release 1.2 (run 18) and three faults of the array slot (run 19), and both grades are signed
+  off. It has not been released:
   release 1.2 is commit ``5165ac6`` (run 17), with the RTL and layouts of commit ``034865a`` (run
   16), and its hand-off views carry all nine: a full queue is never reported while the core
   flushes younger work every FULL_TIMEOUT/2 cycles (a hang), a clean line can be evicted beside a

@@ -30,15 +30,14 @@ Run  Design                 Stage reached           WNS    TNS     Hold   Overfl
 18   800 MHz, ``0a23bef``   sign-off (PASS)         +50.0  0       +8.1   0          0    23,952
 18   1 GHz, ``0a23bef``     sign-off (PASS)         +15.4  0       +6.5   0          0    23,924
 19   1 GHz, ``eada4b7``     global route (stops)    -27.2  -231.7  +10.1  0          n/a  n/a
-19   800 MHz, ``1ca40fc``   ECO round; sign-off     +46.2  0       +9.0   0          0    24,031
-19   1 GHz, ``1ca40fc``     ECO round; sign-off     +3.0   0       +9.6   0          0    23,994
+19   800 MHz, ``1ca40fc``   sign-off (PASS)         +53.7  0       +7.5   0          0    24,031
+19   1 GHz, ``1ca40fc``     sign-off (PASS)         +15.9  0       +9.1   0          0    23,994
 ===  =====================  ======================  =====  ======  =====  =========  ===  ==========
 
 Run 02's placements time ideal clocks before timing repair; runs 03 and 04 are routed and
 extracted, and the figures of runs 04, 06 to 08, 10 and 11 are the sign-off command's own. Run
-19's figures are the flow's own: global routes for the first 1 GHz layout, which stopped before
-detailed routing, and the layout after the ECO round for the others, whose sign-off had not
-ended when the record was written. Run 10
+19's first 1 GHz layout, which stopped before detailed routing, has the flow's own figures on
+global routes. Run 10
 ran only the slack, clocks and electrical groups, and hold there and in run 11 is the worst over
 every mode and corner. Area is the synthesized cell
 area for run 01 and the design area reported by the flow otherwise.
@@ -61,8 +60,8 @@ area for run 01 and the design area reported by the flow otherwise.
 - Run 16: release 1.2, the fill hold fixed for an atomic, bench cases for the surviving mutants, the placed ``scan_en`` tree kept at its built sizes, and both grades signed off and released (``r16_release.rst``)
 - Run 17: release 1.2 again from the commit that holds the whole bench, with the same layouts, an eviction window that holds under stalls, the model check at TT and further DRC draws (``r17_bench_and_draws.rst``)
 - Run 18: six faults at the ports mended with a bench case each, the placed ``scan_en`` tree held and stripped through timing-driven placement, and both grades laid out again and signed off (``r18_port_faults.rst``)
-- Run 19: three faults of the array slot mended with a bench case each, synthesis from the best of four draws, and both grades laid out again; sign-off unfinished at the record (``r19_slot_faults.rst``)
+- Run 19: three faults of the array slot mended with a bench case each, synthesis from the best of four draws, and both grades laid out again and signed off (``r19_slot_faults.rst``)
 
-``signoff.csv`` holds the sign-off figures of run 18 for both grades (``latina_lsu`` and
+``signoff.csv`` holds the sign-off figures of run 19 for both grades (``latina_lsu`` and
 ``latina_lsu_1ghz``), written by the command's ``--record`` in each grade's ``make signoff``.
 

@@ -8,8 +8,7 @@ cycles. A third fault of the same cause was found while mending the first: a ret
 drained ahead of loads for a fill that was held for a load. Each has a bench case that fails on
 the RTL before its mend. The new netlist at 1 GHz missed the floor for detailed routing, so
 synthesis now keeps the best of four draws. ``make signoff`` of each grade, from clean clones of
-commit ``1ca40fc``, had not finished when this record was written, and every check that had
-reported by then passed.
+commit ``1ca40fc``, gave ``SIGNOFF PASS`` with 28 checks passed.
 
 RTL
 ---
@@ -128,48 +127,45 @@ b      ``make signoff GRADE=1ghz PNR_THREADS=8 SIGNOFF_FLAGS="--record -j 6"``
 The project's own checks in ``make signoff`` passed in both: floorplan and scan enable targets
 (54.26% and 54.25% placed), Vt mix (SLVT 3.45% of 65,280 cells and 12.67% of 64,868), macro
 clock lead and hold, scan shift of 16 of 16 chains, and the four-state reset check with 31 of 31
-outputs known. The command's checks that had reported at 03:35 UTC, after 3 hours 35 minutes,
-all passed. In clone a, in the command's order::
+outputs known. Both runs ended at about 04:00 UTC::
 
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 51 s
-    PASS  design       14 of 14 items passed, 51 s
-    PASS  structure    7 of 7 items passed, 60 s
-    PASS  crossings    5 of 5 items passed, 220 s
-    PASS  placement    4 of 4 items passed, 577 s
-    PASS  lvs          7 of 7 items passed, 811 s
-    PASS  grid         7 of 7 items passed, 3682 s
-    PASS  rtl          7 of 7 items passed, 4749 s
-    PASS  equiv        6 of 6 items passed, 7371 s
-    PASS  bench        16 of 16 items passed, 10777 s
-    PASS  coverage     3 of 3 items passed, 10985 s
-    PASS  electrical   19 of 19 items passed, 11320 s
-    PASS  slack        54 of 54 items passed, 11327 s
-    PASS  corners      14 of 14 items passed, 11327 s
-    PASS  routing      6 of 6 items passed, 12142 s
-    PASS  power        4 of 4 items passed, 12319 s
-    PASS  macros       11 of 11 items passed, 12353 s
-    PASS  gatesim      24 of 24 items passed, 12531 s
-    PASS  ir           2 of 2 items passed, 12654 s
-    PASS  drc          3 of 3 items passed, 12853 s
+    a: PASS  bench        16 of 16 items passed, 10777 s
+    a: PASS  slack        54 of 54 items passed, 11327 s
+    a: PASS  mutants      2 of 2 items passed, 13198 s
+    a:         note: survivor 21 (all): rtl/lsu_miss_unit.sv:159: 'atomic_wait_line == pipe_line' stuck at 0, ...
+    a:         note: survivor 22 (all): rtl/lsu_tag_ctrl.sv:671: '!scrub_valid_q' stuck at 1, ...
+    a: SIGNOFF PASS latina_lsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    b: PASS  slack        54 of 54 items passed, 7918 s
+    b: PASS  mutants      2 of 2 items passed, 14066 s
+    b: figures: ... synth_cells=53465 ... power_mw=61.48 ... setup_slack_ns=0.015932 hold_slack_ns=0.009124 ...
+    b: SIGNOFF PASS latina_lsu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Clone b had passed lock, size, structure, design, crossings, grid, equiv, rtl, lvs, placement,
-parasitics, electrical, slack (at 7,918 s), corners, bench, coverage, power, exceptions,
-constrained, clocks, sdc, macros, ir and routing. Still running were the clock, exception and
-constraint groups and the mutant check in clone a, and gatesim, drc and the mutant check in clone
-b. The command writes its figures and the record (``runs/signoff.csv``) only at its end, so
-neither grade's sign-off slack, power or IR figure is known here, and ``runs/signoff.csv`` still
-holds run 18's record. A preview run of the slack, electrical and clock groups on the same
-layouts (``signoff run CONFIG --only slack,clocks,electrical -j 4``, stopped before its clock
-group ended) had passed slack, 54 of 54, in both grades.
+The records of both runs are in ``runs/signoff.csv``.
+
+=====================================  ===============  ===============  ===============  ===============
+Figure (sign-off command)              800 MHz, run 18  800 MHz, run 19  1 GHz, run 18    1 GHz, run 19
+=====================================  ===============  ===============  ===============  ===============
+setup, worst mode and corner           +50.0 ps         +53.7 ps         +15.4 ps         +15.9 ps
+hold at FF                             +8.1 ps          +7.5 ps          +6.5 ps          +9.1 ps
+port-register skew (limit 5%)          47.9 ps          53.0 ps          38.0 ps          25.6 ps
+cells after synthesis                  52,901           52,959           53,448           53,465
+power at the power virus               48.1 mW          48.8 mW          60.1 mW          61.5 mW
+IR drop VDD / VSS at the virus         0.82 / 0.71%     0.92 / 0.67%     1.03 / 0.78%     1.02 / 0.84%
+line / branch coverage                 99.4 / 98.7%     99.4 / 98.9%     99.4 / 98.7%     99.4 / 98.9%
+mutants, release draw (main, control)  93.3 / 100%      93.3 / 100%      93.3 / 100%      93.3 / 100%
+=====================================  ===============  ===============  ===============  ===============
+
+The release draw's survivors are 21 and 22 again, with their reasons in ``tb/pending``. The
+sustained workload's power and IR run and the IR maps, which ``make signoff`` runs after the
+command, were still running when this record was committed, so its sustained figures are not
+given here.
 
 ``make check-models`` passed on both grades' views with the bound at 25 ps: worst optimism
 -0.2 ps in both, worst pessimism 17.0 ps at 800 MHz (``cfg_araddr[8]``) and 15.9 ps at 1 GHz
 (``rob_flush_age[5]``), both setup at SS in ``shift``.
 
-The bench's twelve runs took far longer to compile than in run 18 (the bench check reported after
-10,777 s against 5,306 s): the three new cases sit in the bench's one large main process, whose
-compile is the long pole of the command.
+The bench check reported after 10,777 s at 800 MHz, against 5,306 s in run 18: the three new
+cases sit in the bench's one large main process, whose compile is the long pole of the command.
 
 Not run
 -------

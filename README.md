@@ -14,16 +14,16 @@ outline, pins, macros and power grid.
 The routed layout of the 1 GHz grade (run 19): the data macros stand as four facing pairs in one
 band, the tags in the north strip west of the middle, the queues in the west column.
 
-**The current design is commit `1ca40fc` (run 19, `runs/r19_slot_faults.rst`).** Its RTL mends
+**The current design is commit `1ca40fc` (run 19, `runs/r19_slot_faults.rst`), and both grades
+are signed off.** Its RTL mends
 three faults of the array slot that run 18's design has: an atomic that is not favoured could
 lower `ld_ready` and execute ahead of a load, an atomic whose fill is held could lose the slot to
 older stores that drain until its hold ended, and a retired store could drain ahead of loads for a
 fill held for a load. Each has a bench case that fails on the RTL before its mend. Synthesis now
 keeps the best of four draws by its estimate, since the new RTL's first draw missed the 1 GHz
-clock. Both grades were laid out again. `make signoff` of each grade, from clean clones of commit
-`1ca40fc`, had not finished at the time of this commit: every check that had reported passed,
-and the project's own checks passed, but the design is not signed off until both runs end in
-`SIGNOFF PASS` (run record). No release run (`--release`) has been
+clock. Both grades were laid out again, and `make signoff` of each, from clean clones of commit
+`1ca40fc`, gave `SIGNOFF PASS` with 28 checks passed, and the project's own checks passed. No
+release run (`--release`) has been
 made of it, so the last release is still release 1.2, whose hand-off views carry these faults
 and the six that run 18 mended.
 
@@ -76,32 +76,30 @@ outline as numbers and still prints the estimate from the netlist.
 
 Each target is stated as the requirements state it, with the 1 GHz grade's own target beside it
 where it differs. Figures are the sign-off command's own, on the layout after the ECO round, from
-run 18's `make signoff` of each grade, unless the row names another source, so they belong to
-run 18's design. Run 19's layouts of the current design have the flow's own figures and the
-checks that had reported in its record. Release 1.2's figures are in run 16's and run 17's
-records.
+run 19's `make signoff` of each grade, unless the row names another source. Release 1.2's
+figures are in run 16's and run 17's records.
 
-| Target | 800 MHz (run 18) | 1 GHz (run 18) |
+| Target | 800 MHz (run 19) | 1 GHz (run 19) |
 | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C: 800 MHz, and 1 GHz for the faster grade; setup uncertainty 38 ps, hold 8 ps; hold also met at FF | setup +50.0 ps, worst over every mode and corner; hold +31.2 ps at SS, +8.1 ps at FF | setup +15.4 ps; hold +18.5 ps at SS, +6.5 ps at FF |
-| Control clock 400 MHz (500 MHz), divided from the core clock, synchronous; scan shift clock 100 MHz, asynchronous | `ctrl_clk` gated from `clk` on the same tree, timed with it (port skew 2.5 ps, limit 125); `scan_clk` at 10 ns in `shift`, setup +1,176 ps | port skew 5.8 ps, limit 100; `scan_clk` setup +920 ps |
-| Modes: functional, scan shift, scan capture; full scan and clock gating | slack met in all three, 54 of 54 items; 16 chains, every chain shifts (own scan shift simulation); 9,945 clock pins on the gated tree in every mode | the same: 54 of 54, 16 chains shift, 9,945 clock pins |
+| Core clock at SS, 0.63 V, 100 C: 800 MHz, and 1 GHz for the faster grade; setup uncertainty 38 ps, hold 8 ps; hold also met at FF | setup +53.7 ps, worst over every mode and corner; hold +27.4 ps at SS, +7.5 ps at FF | setup +15.9 ps; hold +22.5 ps at SS, +9.1 ps at FF |
+| Control clock 400 MHz (500 MHz), divided from the core clock, synchronous; scan shift clock 100 MHz, asynchronous | `ctrl_clk` gated from `clk` on the same tree, timed with it (port skew 2.7 ps, limit 125); `scan_clk` at 10 ns in `shift`, setup +1,176 ps | port skew 4.9 ps, limit 100; `scan_clk` setup +937 ps |
+| Modes: functional, scan shift, scan capture; full scan and clock gating | slack met in all three, 54 of 54 items; 16 chains, every chain shifts (own scan shift simulation); 9,946 clock pins on the gated tree in every mode | the same: 54 of 54, 16 chains shift, 9,946 clock pins |
 | West inputs: 500 ps (400 ps) | constraints at 500 ps passed the sdc check; setup met | at 400 ps; setup met |
 | East outputs: 625 ps (500 ps) | constraints at 625 ps passed the sdc check; setup met | at 500 ps; setup met |
 | North L2 and snoop channels: 560 ps (448 ps) each way; AXI4-Lite: 1,125 ps (900 ps) | constraints passed the sdc check; setup met | at 448 and 900 ps; setup met |
-| Port-register skew within 5% of the period | 47.9 ps, limit 62.5 | 38.0 ps, limit 50 |
+| Port-register skew within 5% of the period | 53.0 ps, limit 62.5 | 25.6 ps, limit 50 |
 | Load-to-use latency for a hit at most 5 cycles | 4 cycles (bench) | 4 cycles (bench at 1.0 ns) |
 | Sustained rate one load per cycle | 1.000 (bench, `+test=workload`) | 1.000 |
 | A snoop every cycle (power virus) | 1.000 snoops taken per cycle on the virus and on miss and no-change streams (bench) | 1.000 (goal of the grade's limits) |
-| Outline: rectangle 1.5:1, long side east-west, 54% utilization, fixed at RTL freeze; the 1 GHz grade in the same outline with at most 10% more standard-cell area | 261.63 x 174.42 um, 54.28% placed (own floorplan check); die area 45,634 um2 within its goal of 45,565 to 45,702 | the same die; 54.19% placed, within its budget (own floorplan check) |
+| Outline: rectangle 1.5:1, long side east-west, 54% utilization, fixed at RTL freeze; the 1 GHz grade in the same outline with at most 10% more standard-cell area | 261.63 x 174.42 um, 54.26% placed (own floorplan check); die area 45,634 um2 within its goal of 45,565 to 45,702 | the same die; 54.25% placed, within its budget (own floorplan check) |
 | Layers: signals M1 to M7; M8 and M9 carry power only | no signal net above M7, no supply above M9 | the same |
-| Vt mix: SLVT at most 35% of cells; LVT unrestricted | SLVT 2.00% of 64,910 cells (own check) | SLVT 11.37% of 63,928 cells |
-| Static IR drop at most 3% per rail at 1.25 times power-virus power, bumps on a 50 um array | VDD 0.82% and VSS 0.71% at the virus (48.1 mW), so 1.03% and 0.89% at 1.25 times; an estimate, see below | VDD 1.03% and VSS 0.78% at the virus (60.1 mW), so 1.28% and 0.98% at 1.25 times; an estimate |
-| `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 105.9 to 426.8 ps on the placed design (own check) | 156.5 to 414.5 ps (own check) |
-| About 50,000 instances and 10 SRAM macros | 52,901 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 64,910 placed cells | 53,448 after synthesis at 1.0 ns; 63,928 placed |
-| Coverage (sign-off bar: 90% of lines and branches) | 99.4% of lines, 98.7% of branches | the same |
-| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw; 86.7% and 95.0% with seed 2, 93.3% and 100% with seed 3 (run 18, outside `make signoff`) | 93.3% and 100% on the release draw |
-| DRC and LVS with no class of error beyond a stock block's | DRC passed on three draws of 98 windows, 188 of 486 distinct; LVS traced the metal to every pin | DRC passed on three draws, 184 of 486 distinct; LVS the same |
+| Vt mix: SLVT at most 35% of cells; LVT unrestricted | SLVT 3.45% of 65,280 cells (own check) | SLVT 12.67% of 64,868 cells |
+| Static IR drop at most 3% per rail at 1.25 times power-virus power, bumps on a 50 um array | VDD 0.92% and VSS 0.67% at the virus (48.8 mW), so 1.15% and 0.84% at 1.25 times; an estimate, see below | VDD 1.02% and VSS 0.84% at the virus (61.5 mW), so 1.27% and 1.05% at 1.25 times; an estimate |
+| `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 157.9 to 399.4 ps on the placed design (own check) | 107.7 to 405.8 ps (own check) |
+| About 50,000 instances and 10 SRAM macros | 52,959 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 65,280 placed cells | 53,465 after synthesis at 1.0 ns; 64,868 placed |
+| Coverage (sign-off bar: 90% of lines and branches) | 99.4% of lines, 98.9% of branches | the same |
+| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw; on run 18's RTL 86.7% and 95.0% with seed 2, 93.3% and 100% with seed 3 (outside `make signoff`) | 93.3% and 100% on the release draw |
+| DRC and LVS with no class of error beyond a stock block's | DRC passed on the release draw of 98 windows; LVS traced the metal to every pin | DRC passed on the release draw; LVS the same |
 | Reset: no control output unknown after reset | 31 of 31 known on the RTL and the netlist (own four-state check) | the same |
 
 The IR figure is the drop that sign-off measured at the power of the power virus, scaled by
@@ -109,7 +107,7 @@ The IR figure is the drop that sign-off measured at the power of the power virus
 fakerams have typical-only views and no power model of their own beyond Liberty and the stated
 macro power. The block is flat, so the whole IR-drop limit is its own. The power virus is the
 heaviest workload in both grades: 48.1 against 40.2 mW at 800 MHz and 60.1 against 50.3 mW at
-1 GHz for the sustained workload (run 18). `make ir-maps` draws the maps of both workloads (the
+1 GHz for the sustained workload (run 18; run 19's sustained runs were not recorded). `make ir-maps` draws the maps of both workloads (the
 1 GHz grade's of run 11 are in `runs/img/`).
 
 Known weaknesses, none of which a sign-off check covers:
@@ -122,7 +120,8 @@ Known weaknesses, none of which a sign-off check covers:
   the same snoops, so it changes no port, but that is not proven. Every survivor has a reason in
   `tb/pending`: an order the interface leaves free, no behaviour that it defines, a term that
   others cover, or an event counter that only a million events or more would carry.
-  On run 19's RTL no mutant draw had finished when its record was written.
+  On run 19's RTL the release draw leaves 21 and 22 again (93.3% and 100%); the seed 2 and 3
+  draws were not run on it.
 - A held atomic still yields the array slot to fill beats, tag writes, snoop and victim reads and
   the tag engine's reads for snoops, misses and scrubs, which the interface ranks above it. Only
   the drain's accesses now wait for it.
@@ -140,10 +139,10 @@ Known weaknesses, none of which a sign-off check covers:
   layouts passed the release draw in `make signoff` and draws with seeds 2 and 3, 188 and 184
   distinct windows of the 486 with nothing found. Run 19's layouts were judged on the release draw
   alone.
-- The 1 GHz grade's setup margin is +15.4 ps (run 18), down from +45.7 ps in release 1.2, on the
-  path from `rob_flush_age[2]` into the load queue's hold-back bits (`held_q`), which run 18's
-  kept floor lengthened. Its hold margin at FF is +6.5 ps. The 800 MHz grade's worst setup path
-  ends at the same bits, at +50.0 ps.
+- The 1 GHz grade's setup margin is +15.9 ps (run 19), down from +45.7 ps in release 1.2, on the
+  load queue's hold-back bits (`held_q`), which run 18's kept floor lengthened. Synthesis reaches
+  it only with the best of four draws: the first draw of run 19's RTL missed the clock by 60 ps.
+  Its hold margin at FF is +9.1 ps.
 - `make ci` runs far past its 20-minute aim: the CI of run 18's records took 8,712 s, and in a
   clean clone of them on an otherwise idle machine the 800 MHz lane's function checks alone ran
   for over an hour. The testbench's
