@@ -3672,70 +3672,73 @@ module latina_lsu_tb;
 
   `include "lsu_slot_cases.svh"
 
+  // In the case lists of the tests, here and in the case files, and in the test dispatch, each call runs as a
+  // process of its own (fork ... join), which the bench's simulator compiles as a function of its own. Called
+  // directly, every case is inlined into one function for the whole bench, whose compilation took about an hour.
   task automatic test_directed();
-    quiet_profile();
+    fork quiet_profile(); join
     errors_before = error_count;
     setup_pool(2, 4, 0);
-    case_tag_parity();
-    case_parity_set_cleaned();
-    case_config_registers();
-    case_cold_and_hit();
+    fork case_tag_parity(); join
+    fork case_parity_set_cleaned(); join
+    fork case_config_registers(); join
+    fork case_cold_and_hit(); join
     for (int delay = 0; delay <= 4; delay++)
-      case_store_after_load(delay);
+      fork case_store_after_load(delay); join
     for (int stage = 0; stage <= 5; stage++)
-      case_snoop_stage(stage);
-    case_load_and_atomic_miss();
-    case_retired_atomic_snoop();
-    case_store_then_atomic();
-    case_set_conflicts();
-    case_full_store_queue();
-    case_sq_full_stream();
-    case_stores_wait_under_loads();
-    case_recent_line_kept();
-    case_installed_line_kept(11);
-    case_installed_line_kept(63);
-    case_capture_mode();
-    case_full_load_queue();
-    case_full_load_queue_short();
-    case_flag_in_entry(21, 0, 0);
-    case_flag_in_entry(37, 1, 0);
-    case_flag_in_entry(37, 0, 0);
-    case_flag_in_entry(26, 0, 1);
+      fork case_snoop_stage(stage); join
+    fork case_load_and_atomic_miss(); join
+    fork case_retired_atomic_snoop(); join
+    fork case_store_then_atomic(); join
+    fork case_set_conflicts(); join
+    fork case_full_store_queue(); join
+    fork case_sq_full_stream(); join
+    fork case_stores_wait_under_loads(); join
+    fork case_recent_line_kept(); join
+    fork case_installed_line_kept(11); join
+    fork case_installed_line_kept(63); join
+    fork case_capture_mode(); join
+    fork case_full_load_queue(); join
+    fork case_full_load_queue_short(); join
+    fork case_flag_in_entry(21, 0, 0); join
+    fork case_flag_in_entry(37, 1, 0); join
+    fork case_flag_in_entry(37, 0, 0); join
+    fork case_flag_in_entry(26, 0, 1); join
     for (int delay = 0; delay <= 4; delay++)
-      case_load_at_report(delay);
-    case_lock_table();
-    case_snoop_forwarded_load();
-    case_late_store_atomic();
-    case_atomic_result_waits();
-    case_partial_drain();
-    case_fill_hold();
-    case_forwarding();
+      fork case_load_at_report(delay); join
+    fork case_lock_table(); join
+    fork case_snoop_forwarded_load(); join
+    fork case_late_store_atomic(); join
+    fork case_atomic_result_waits(); join
+    fork case_partial_drain(); join
+    fork case_fill_hold(); join
+    fork case_forwarding(); join
     for (int entry = 0; entry < 4; entry++)
-      case_fill_ready_set_update(entry);
-    case_age_pair(32, 36, 0);
-    case_age_pair(19, 38, 1);
-    case_age_pair(6, 25, 1);
-    case_full_queue_youngest_entry();
-    case_used_line_kept_beside(26, 29);
-    case_store_joins_waiting_miss(2, 0);
-    case_store_joins_waiting_miss(3, 1);
-    case_waiting_miss_beside_retired_store();
-    case_atomic_joins_waiting_miss(1, 0, 255);
-    case_atomic_joins_waiting_miss(2, 1, 255);
+      fork case_fill_ready_set_update(entry); join
+    fork case_age_pair(32, 36, 0); join
+    fork case_age_pair(19, 38, 1); join
+    fork case_age_pair(6, 25, 1); join
+    fork case_full_queue_youngest_entry(); join
+    fork case_used_line_kept_beside(26, 29); join
+    fork case_store_joins_waiting_miss(2, 0); join
+    fork case_store_joins_waiting_miss(3, 1); join
+    fork case_waiting_miss_beside_retired_store(); join
+    fork case_atomic_joins_waiting_miss(1, 0, 255); join
+    fork case_atomic_joins_waiting_miss(2, 1, 255); join
     // FILL_HOLD at its reset value: the held atomic must get the array slot within the hold, even when its first
     // try loses the slot to another line's install
     for (int lag = 0; lag < 10; lag++) begin
-      case_atomic_joins_waiting_miss(1, 0, 16, lag);
-      case_atomic_joins_waiting_miss(2, 1, 16, lag);
+      fork case_atomic_joins_waiting_miss(1, 0, 16, lag); join
+      fork case_atomic_joins_waiting_miss(2, 1, 16, lag); join
     end
-    case_hold_of_flushed_load(3);
-    draw3_cases();
-    draw4_cases();
-    draw5_cases();
-    draw6_cases();
-    draw7_cases();
-    draw8_cases();
-    port_directed_cases();
+    fork case_hold_of_flushed_load(3); join
+    fork draw3_cases(); join
+    fork draw4_cases(); join
+    fork draw5_cases(); join
+    fork draw6_cases(); join
+    fork draw7_cases(); join
+    fork draw8_cases(); join
+    fork port_directed_cases(); join
   endtask
 
   // Atomics
@@ -4297,37 +4300,37 @@ module latina_lsu_tb;
   endtask
 
   task automatic test_atomics();
-    quiet_profile();
+    fork quiet_profile(); join
     errors_before = error_count;
-    case_every_atomic();
-    case_two_atomics();
-    case_holdoff(0);
-    case_holdoff(1);
-    case_holdoff_each_entry();
-    case_holdoff_oldest_of_two();
-    case_holdoff_oldest_in_last_entry();
-    case_atomic_beside_writeback();
-    case_locked_victim_race();
-    case_atomic_holdoff_relock();
-    case_atomic_contended();
-    case_atomic_behind_store();
-    case_atomic_held_fill();
-    case_lock_table();
-    case_reserved_lock_entry();
-    case_load_miss_for_waiting_atomic();
-    case_oldest_only();
+    fork case_every_atomic(); join
+    fork case_two_atomics(); join
+    fork case_holdoff(0); join
+    fork case_holdoff(1); join
+    fork case_holdoff_each_entry(); join
+    fork case_holdoff_oldest_of_two(); join
+    fork case_holdoff_oldest_in_last_entry(); join
+    fork case_atomic_beside_writeback(); join
+    fork case_locked_victim_race(); join
+    fork case_atomic_holdoff_relock(); join
+    fork case_atomic_contended(); join
+    fork case_atomic_behind_store(); join
+    fork case_atomic_held_fill(); join
+    fork case_lock_table(); join
+    fork case_reserved_lock_entry(); join
+    fork case_load_miss_for_waiting_atomic(); join
+    fork case_oldest_only(); join
     for (int kind = 0; kind < 2; kind++)
       for (int miss_offset = 1; miss_offset < 4; miss_offset++)
         for (int delay = 1; delay < 5; delay++)
-          case_snoop_before_atomic(kind, delay, miss_offset);
-    port_atomic_cases();
-    slot_atomic_cases();
-    mixed_traffic(45, 25, 25, 3, 80);
+          fork case_snoop_before_atomic(kind, delay, miss_offset); join
+    fork port_atomic_cases(); join
+    fork slot_atomic_cases(); join
+    fork mixed_traffic(45, 25, 25, 3, 80); join
     retire_stall_pct = 10;
     flush_per_mille = 3;
     odd_op_pct = 10;
     setup_pool(3, 4, 50);
-    run_traffic(6000);
+    fork run_traffic(6000); join
     case_done("atomics_random");
   endtask
 
@@ -4608,18 +4611,18 @@ module latina_lsu_tb;
   endfunction
 
   task automatic test_snoops();
-    quiet_profile();
+    fork quiet_profile(); join
     errors_before = error_count;
-    case_snoop_states();
-    case_snoop_pending_miss();
-    case_set_conflicts();
-    case_fill_hold();
-    case_snoop_streams();
-    port_snoop_cases();
-    mixed_traffic(55, 35, 5, 25, 60);
+    fork case_snoop_states(); join
+    fork case_snoop_pending_miss(); join
+    fork case_set_conflicts(); join
+    fork case_fill_hold(); join
+    fork case_snoop_streams(); join
+    fork port_snoop_cases(); join
+    fork mixed_traffic(55, 35, 5, 25, 60); join
     fill_ready_gap_pct = 20;
     setup_pool(2, 10, 52);
-    run_traffic(8000);
+    fork run_traffic(8000); join
     case_done("snoops_random");
   endtask
 
@@ -4627,12 +4630,12 @@ module latina_lsu_tb;
 
   task automatic test_resets();
     bit [31:0] value;
-    quiet_profile();
+    fork quiet_profile(); join
     errors_before = error_count;
     setup_pool(2, 10, 0);
 
     // No tag was ever written with bad parity
-    cfg_expect(12'h010, 32'd0);
+    fork cfg_expect(12'h010, 32'd0); join
     case_done("no_parity_error_after_power_up");
 
     snoop_generator = 1;
@@ -4643,13 +4646,13 @@ module latina_lsu_tb;
     for (int round = 0; round < 6; round++) begin
       generate_ops = 1;
       axi_queue.push_back(make_read(12'h100 + 12'(4 * pick(8))));
-      cycles(100 + pick(200));
+      fork cycles(100 + pick(200)); join
       hold_valids_in_reset = 1;
-      core_reset(round < 3 ? 4 : 4 + pick(20));
+      fork core_reset(round < 3 ? 4 : 4 + pick(20)); join
       hold_valids_in_reset = 0;
     end
     generate_ops = 0;
-    wait_quiet(4000);
+    fork wait_quiet(4000); join
     case_done("core_reset_alone_in_traffic");
 
     // The first access after the tag walk
@@ -4657,45 +4660,45 @@ module latina_lsu_tb;
       lsu_op load;
       lsu_op store;
       core_reset_left = 4;
-      cycles(2);
+      fork cycles(2); join
       load = add_load(dword_address(make_line(20, 1), 0), 8'hFF);
       store = add_store(dword_address(make_line(20, 1), 1), 8'hFF, 64'h42);
-      wait_up();
-      wait_for(load, "taken", 10);
+      fork wait_up(); join
+      fork wait_for(load, "taken", 10); join
       if (load.first_taken_edge != core_up_edge + 1)
         fail("the first load after the tag walk was not taken in the first cycle its ready allowed");
       if (store.first_taken_edge != core_up_edge + 1)
         fail("the first store after the tag walk was not taken in the first cycle its ready allowed");
-      wait_quiet(1000);
+      fork wait_quiet(1000); join
     end
     case_done("access_in_first_cycle_after_tag_walk");
 
     // Control reset alone: registers return to their reset values while core traffic goes on
-    cfg_write(12'h004, 32'd99);
-    cfg_write(12'h00C, 32'd3);
+    fork cfg_write(12'h004, 32'd99); join
+    fork cfg_write(12'h00C, 32'd3); join
     generate_ops = 1;
     for (int round = 0; round < 4; round++) begin
       axi_txn first;
       hold_valids_in_reset = 1;
       axi_queue.push_back(make_read(12'h004));
-      cycles(pick(6));
+      fork cycles(pick(6)); join
       ctrl_reset_left = round < 2 ? 8 : 8 + pick(10);
-      cycles(2);
+      fork cycles(2); join
       first = make_read(12'h014);
       first.expect_value = 32'h4C53_0001;
       axi_queue.push_back(first);
-      wait_ctrl_up();
+      fork wait_ctrl_up(); join
       hold_valids_in_reset = 0;
-      cycles(12);
+      fork cycles(12); join
       if (!first.done || first.addr_edge != ctrl_up_edge + 2)
         fail("the first configuration read after a control reset was not taken at the first edge its ready allowed");
-      cfg_expect(12'h004, 32'd256);
-      cfg_expect(12'h00C, 32'd16);
-      cfg_write(12'h004, 32'd99);
+      fork cfg_expect(12'h004, 32'd256); join
+      fork cfg_expect(12'h00C, 32'd16); join
+      fork cfg_write(12'h004, 32'd99); join
     end
     generate_ops = 0;
-    wait_quiet(4000);
-    cfg_write(12'h004, 32'd256);
+    fork wait_quiet(4000); join
+    fork cfg_write(12'h004, 32'd256); join
     case_done("control_reset_alone_in_traffic");
 
     // Core reset in each cycle of a configuration write and read: the transfers complete
@@ -4706,28 +4709,28 @@ module latina_lsu_tb;
       read = make_read(12'h004);
       axi_queue.push_back(write);
       axi_queue.push_back(read);
-      cycles(offset);
+      fork cycles(offset); join
       core_reset_left = 4;
-      cycles(40);
+      fork cycles(40); join
       if (!write.done || !read.done)
         fail($sformatf("a configuration transfer was lost to a core reset %0d cycles in", offset));
-      wait_up();
-      cfg_expect(12'h008, 32'(40 + offset));
+      fork wait_up(); join
+      fork cfg_expect(12'h008, 32'(40 + offset)); join
     end
-    cfg_write(12'h008, 32'd64);
+    fork cfg_write(12'h008, 32'd64); join
     case_done("core_reset_in_each_cycle_of_a_configuration_transfer");
 
     // Counters read 0 during a core reset
     begin
       axi_txn read;
       core_reset_left = 30;
-      cycles(6);
+      fork cycles(6); join
       read = make_read(12'h100);
       axi_queue.push_back(read);
-      cycles(20);
+      fork cycles(20); join
       if (!read.done || read.rdata != 0)
         fail("a counter read during a core reset did not return 0");
-      wait_up();
+      fork wait_up(); join
     end
     case_done("counter_read_during_core_reset");
 
@@ -4735,38 +4738,38 @@ module latina_lsu_tb;
     for (int offset = 0; offset < 8; offset++) begin
       axi_queue.push_back(make_write(12'h00C, 32'd5));
       axi_queue.push_back(make_read(12'h014));
-      cycles(offset);
+      fork cycles(offset); join
       ctrl_reset_left = 8;
-      cycles(2);
-      wait_ctrl_up();
+      fork cycles(2); join
+      fork wait_ctrl_up(); join
       axi_queue.delete();
-      cfg_expect(12'h014, 32'h4C53_0001);
-      cfg_expect(12'h00C, 32'd16);
+      fork cfg_expect(12'h014, 32'h4C53_0001); join
+      fork cfg_expect(12'h00C, 32'd16); join
     end
     case_done("control_reset_in_each_cycle_of_a_configuration_transfer");
 
     // Both resets at their minimum length, in either order and overlap, from traffic
     for (int round = 0; round < 6; round++) begin
       generate_ops = 1;
-      cycles(50 + pick(100));
+      fork cycles(50 + pick(100)); join
       hold_valids_in_reset = 1;
       if (round % 2 == 0) begin
         core_reset_left = 4;
-        cycles(pick(4));
+        fork cycles(pick(4)); join
         ctrl_reset_left = 8;
       end else begin
         ctrl_reset_left = 8;
-        cycles(pick(8));
+        fork cycles(pick(8)); join
         core_reset_left = 4;
       end
-      cycles(2);
-      wait_up();
-      wait_ctrl_up();
+      fork cycles(2); join
+      fork wait_up(); join
+      fork wait_ctrl_up(); join
       hold_valids_in_reset = 0;
-      cfg_expect(12'h004, 32'd256);
+      fork cfg_expect(12'h004, 32'd256); join
     end
     generate_ops = 0;
-    wait_quiet(4000);
+    fork wait_quiet(4000); join
     case_done("both_resets_at_minimum_length");
   endtask
 
@@ -4801,20 +4804,20 @@ module latina_lsu_tb;
     bit [29:0] lines[$];
     longint start_loads;
     longint start_cycle;
-    quiet_profile();
+    fork quiet_profile(); join
     for (int i = 0; i < 16; i++) begin
       lines.push_back(make_line(140 + i, 8 + i));
-      warm(lines[i], 1 + i % 2);
+      fork warm(lines[i], 1 + i % 2); join
     end
-    start_stream(lines);
-    cycles(200);
+    fork start_stream(lines); join
+    fork cycles(200); join
     start_loads = loads_taken;
     start_cycle = now;
     $display("FIGURE sustained_start_ns %0d", longint'($realtime) + 1);
-    cycles(STEADY_CYCLES);
+    fork cycles(STEADY_CYCLES); join
     $display("FIGURE sustained_end_ns %0d", longint'($realtime));
     $display("FIGURE load_rate %0.3f", real'(loads_taken - start_loads) / real'(now - start_cycle));
-    stop_stream();
+    fork stop_stream(); join
   endtask
 
   // Every way of both load sets holds a shared line, so each load reads eight rows of live data. A load never
@@ -4834,7 +4837,7 @@ module latina_lsu_tb;
     longint start_loads;
     int start_replays;
     int replays;
-    quiet_profile();
+    fork quiet_profile(); join
 
     // Two load sets with complementary index and tag bits below the top index bit
     for (int i = 0; i < 8; i++) begin
@@ -4842,7 +4845,7 @@ module latina_lsu_tb;
       load_lines.push_back(make_line(24'h5A5A50 + i, 10));
     end
     foreach (load_lines[i])
-      warm(load_lines[i], 1);
+      fork warm(load_lines[i], 1); join
 
     // Store lines held in M in the neighbouring sets, and snoop lines that stay absent
     for (int i = 0; i < 2; i++) begin
@@ -4850,13 +4853,13 @@ module latina_lsu_tb;
       store_lines.push_back(make_line(24'hA5A5A7 - i, 20));
     end
     foreach (store_lines[i])
-      warm(store_lines[i], 3);
+      fork warm(store_lines[i], 3); join
     for (int i = 0; i < 8; i++) begin
       absent_lines.push_back(make_line(24'h5A5A60 + i, 10));
       absent_lines.push_back(make_line(24'hA5A59F - i, 21));
     end
 
-    start_stream(load_lines);
+    fork start_stream(load_lines); join
     queue_full = 0;
     store_count = 0;
     snoop_count = 0;
@@ -4914,9 +4917,9 @@ module latina_lsu_tb;
           queue_snoop(line, snoop_count % 2);
         snoop_count++;
       end
-      cycles(1);
+      fork cycles(1); join
     end
-    stop_stream();
+    fork stop_stream(); join
   endtask
 
   // Random traffic
@@ -4950,7 +4953,7 @@ module latina_lsu_tb;
       // queue up and evictions are reported long before their set's request
       if (seed % 3 == 2)
         req_ready_pct = round % 4 >= 2 ? 10 : drawn_ready_pct;
-      cycles(500);
+      fork cycles(500); join
       case (pick(6))
         0: cfg_write(12'h004, 32'(16 + pick(300)));
         1: cfg_write(12'h008, 32'(8 + pick(100)));
@@ -4961,8 +4964,8 @@ module latina_lsu_tb;
     end
     generate_ops = 0;
     req_ready_pct = drawn_ready_pct;
-    wait_quiet(6000);
-    cfg_write(12'h000, 32'h0);
+    fork wait_quiet(6000); join
+    fork cfg_write(12'h000, 32'h0); join
     case_done("random");
   endtask
 
@@ -4987,13 +4990,13 @@ module latina_lsu_tb;
     wait_ctrl_up();
 
     case (test_name)
-      "directed": test_directed();
-      "atomics": test_atomics();
-      "snoops": test_snoops();
-      "resets": test_resets();
-      "workload": test_workload();
-      "power_virus": test_power_virus();
-      default: test_random();
+      "directed": fork test_directed(); join
+      "atomics": fork test_atomics(); join
+      "snoops": fork test_snoops(); join
+      "resets": fork test_resets(); join
+      "workload": fork test_workload(); join
+      "power_virus": fork test_power_virus(); join
+      default: fork test_random(); join
     endcase
 
     finish_run();

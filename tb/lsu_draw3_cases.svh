@@ -355,17 +355,17 @@
   endtask
 
   task automatic draw3_cases();
-    case_victim_order(5);
-    case_victim_order(6);
-    case_victim_order(36);
-    case_victim_order_upper_pair(36);
-    case_install_into_empty_way(13);
-    case_miss_table_full();
-    case_held_fill_drains_under_loads();
+    fork case_victim_order(5); join
+    fork case_victim_order(6); join
+    fork case_victim_order(36); join
+    fork case_victim_order_upper_pair(36); join
+    fork case_install_into_empty_way(13); join
+    fork case_miss_table_full(); join
+    fork case_held_fill_drains_under_loads(); join
     for (int round = 0; round < 2; round++)
-      case_fill_hold_ends(round);
-    case_snoop_state_change_time();
-    case_flag_entries(9, 9, 24'h80_0058);
-    case_flag_entries(33, 36, 59);
-    case_flag_entries(20, 29, 61, 1);
+      fork case_fill_hold_ends(round); join
+    fork case_snoop_state_change_time(); join
+    fork case_flag_entries(9, 9, 24'h80_0058); join
+    fork case_flag_entries(33, 36, 59); join
+    fork case_flag_entries(20, 29, 61, 1); join
   endtask

@@ -81,7 +81,7 @@
 
   task automatic draw4_cases();
     for (int first = 0; first < 4; first++)
-      case_younger_flushes_beside_atomic(first);
-    case_result_check_high_bit(0);
-    case_result_check_high_bit(1);
+      fork case_younger_flushes_beside_atomic(first); join
+    fork case_result_check_high_bit(0); join
+    fork case_result_check_high_bit(1); join
   endtask

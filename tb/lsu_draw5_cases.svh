@@ -144,7 +144,7 @@
   endtask
 
   task automatic draw5_cases();
-    case_victim_after_own_way(19);
+    fork case_victim_after_own_way(19); join
     for (int lag = 0; lag < 3; lag++)
-      case_victim_beside_invalidation(23, lag);
+      fork case_victim_beside_invalidation(23, lag); join
   endtask

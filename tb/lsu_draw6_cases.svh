@@ -82,5 +82,5 @@
   endtask
 
   task automatic draw6_cases();
-    case_replayed_load_in_every_entry();
+    fork case_replayed_load_in_every_entry(); join
   endtask

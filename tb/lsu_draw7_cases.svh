@@ -80,11 +80,11 @@
     longint beside;
 
     // The tag walk empties every set, so each new line goes to way 0
-    core_reset(4);
-    drain_read_beside_fill(0, -1, alone);
+    fork core_reset(4); join
+    fork drain_read_beside_fill(0, -1, alone); join
     for (int beat_at = 4; beat_at <= 5; beat_at++)
       for (int phase = 0; phase < 4; phase++) begin
-        drain_read_beside_fill(phase, beat_at, beside);
+        fork drain_read_beside_fill(phase, beat_at, beside); join
         if (alone >= 0 && beside >= 0 && beside > alone + 3)
           fail($sformatf("drain_read_beside_fill_%0d_%0d: the snoop was answered %0d cycles after the retirement, %0d without the fill",
                          beat_at, phase, beside, alone));

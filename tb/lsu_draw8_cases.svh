@@ -87,6 +87,6 @@
   endtask
 
   task automatic draw8_cases();
-    core_reset(4);
-    upgrade_beside_other_sets(12, 3);
+    fork core_reset(4); join
+    fork upgrade_beside_other_sets(12, 3); join
   endtask

@@ -427,11 +427,11 @@
   endtask
 
   task automatic port_snoop_cases();
-    snoop_stream_beside_drain("snoop_stream_beside_drain_into_m_line", 3, 0, 0, 0, 0, 0);
-    snoop_stream_beside_drain("snoop_stream_beside_drain_into_m_line_same_set", 3, 0, 1, 0, 0, 1);
-    snoop_stream_beside_drain("snoop_stream_beside_drain_into_line_made_m", 2, 0, 0, 1, 0, 2);
-    snoop_stream_beside_drain("snoop_stream_beside_drain_into_e_line", 2, 0, 0, 0, 1, 3);
-    snoop_stream_beside_drain("snoop_stream_beside_store_miss_granted_m", 3, 1, 0, 0, 1, 4);
+    fork snoop_stream_beside_drain("snoop_stream_beside_drain_into_m_line", 3, 0, 0, 0, 0, 0); join
+    fork snoop_stream_beside_drain("snoop_stream_beside_drain_into_m_line_same_set", 3, 0, 1, 0, 0, 1); join
+    fork snoop_stream_beside_drain("snoop_stream_beside_drain_into_line_made_m", 2, 0, 0, 1, 0, 2); join
+    fork snoop_stream_beside_drain("snoop_stream_beside_drain_into_e_line", 2, 0, 0, 0, 1, 3); join
+    fork snoop_stream_beside_drain("snoop_stream_beside_store_miss_granted_m", 3, 1, 0, 0, 1, 4); join
   endtask
 
   function automatic void release_slow_fill(bit [29:0] line);
@@ -553,15 +553,15 @@
   endtask
 
   task automatic port_atomic_cases();
-    younger_atomic_held_fill(0, 160);
-    younger_atomic_held_fill(1, 164);
+    fork younger_atomic_held_fill(0, 160); join
+    fork younger_atomic_held_fill(1, 164); join
   endtask
 
   task automatic port_directed_cases();
-    case_full_queue_under_flushes(1);
-    case_full_queue_under_flushes(0);
-    case_victim_beside_stale_pinned_tag();
-    case_counter_clear_beside_events();
-    case_report_hold_back(0);
-    case_report_hold_back(1);
+    fork case_full_queue_under_flushes(1); join
+    fork case_full_queue_under_flushes(0); join
+    fork case_victim_beside_stale_pinned_tag(); join
+    fork case_counter_clear_beside_events(); join
+    fork case_report_hold_back(0); join
+    fork case_report_hold_back(1); join
   endtask

@@ -399,7 +399,7 @@
   endtask
 
   task automatic slot_atomic_cases();
-    case_unfavoured_atomic_under_loads();
-    case_held_atomic_beside_drain();
-    case_late_store_under_loads();
+    fork case_unfavoured_atomic_under_loads(); join
+    fork case_held_atomic_beside_drain(); join
+    fork case_late_store_under_loads(); join
   endtask
