@@ -263,20 +263,27 @@ $(BUILD)/eco/$(DESIGN)_small.png: $(BUILD)/eco/$(DESIGN).png
 	convert $< -resize 800x -colors 64 PNG8:$@
 
 # Continuous integration
-# The 800 MHz grade's steps and the 1 GHz grade's run side by side, each in its own build folder. Every step
-# runs, and the target fails at the end if any of them failed.
-CI_STEPS := ci-lock ci-function reset-x-check reset-x-check-bad place check-floorplan check-floorplan-bad \
-  ci-scan-shift equivalence-place early
+# Three lanes side by side: the 800 MHz grade's function checks, its layout steps, and the 1 GHz grade's steps,
+# each grade in its own build folder (the function checks write only under build/ci). Every step runs, and the
+# target fails at the end if any of them failed.
+CI_FUNCTION_STEPS := ci-lock ci-function
+CI_STEPS := reset-x-check reset-x-check-bad place check-floorplan check-floorplan-bad ci-scan-shift \
+  equivalence-place early
 CI_GRADE_STEPS := ci-bench place check-floorplan equivalence-place early
 CI_LANE_STEPS ?= $(CI_STEPS)
 
 ci:
 	mkdir -p build/ci
+	$(MAKE) --no-print-directory ci-lane CI_LANE_STEPS="$(CI_FUNCTION_STEPS)" > build/ci/latina_lsu_function.log 2>&1 & \
+	function=$$!; \
 	$(MAKE) --no-print-directory ci-lane GRADE=1ghz CI_LANE_STEPS="$(CI_GRADE_STEPS)" > build/ci/latina_lsu_1ghz.log 2>&1 & \
 	grade=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory ci-lane || status=1; \
+	wait $$function || status=1; \
 	wait $$grade || status=1; \
+	echo "=== 800 MHz grade, function checks"; \
+	cat build/ci/latina_lsu_function.log; \
 	echo "=== 1 GHz grade"; \
 	cat build/ci/latina_lsu_1ghz.log; \
 	exit $$status
