@@ -143,13 +143,6 @@ Known weaknesses, none of which a sign-off check covers:
   load queue's hold-back bits (`held_q`), which run 18's kept floor lengthened. Synthesis reaches
   it only with the best of four draws: the first draw of run 19's RTL missed the clock by 60 ps.
   Its hold margin at FF is +9.1 ps.
-- `make ci` runs far past its 20-minute aim: the CI of run 18's records took 8,712 s, and in a
-  clean clone of them on an otherwise idle machine the 800 MHz lane's function checks alone ran
-  for over an hour. The testbench's
-  main process compiles as one C++ function of about 159,000 lines (the case tasks are inlined
-  into it), which took over 35 minutes for each of the bench, coverage and mutant builds. Keeping
-  the case tasks apart is not possible as they stand, since they use the bench's module
-  variables.
 - The root clock multiplexer is built from plain gates and is not glitch-free, so `test_mode`
   and `scan_en` must change only while both clocks are low. The model check samples 65 ports a
   grade, and compares neither hold at SS nor setup at FF.
@@ -179,7 +172,7 @@ Everything is built by `make` from this checkout and the installed tools. The re
 
 | Target | What it does |
 | --- | --- |
-| `make ci` | the test command: lock comparison, design, bench, mutant and coverage checks, the four-state reset check, synthesis, floorplan and placement, the floorplan, scan and scan enable target checks with their bad cases, the scan shift on the placed netlist, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed DEF; beside it, for the 1 GHz grade, the bench, placement, floorplan check, equivalence and early sign-off run |
+| `make ci` | the test command: lock comparison, design, bench, mutant and coverage checks, the four-state reset check, synthesis, floorplan and placement, the floorplan, scan and scan enable target checks with their bad cases, the scan shift on the placed netlist, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed DEF; the 800 MHz grade's function checks, its layout steps and the 1 GHz grade's bench, placement, floorplan check, equivalence and early sign-off run go in three lanes side by side; 884 s in a clean clone of commit `23a0910` on 15 cores |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage; each stage redoes only when its inputs' content changes |
 | `make eco` | the ECO round on the routed database: timing repair, buffers at bare ports, faster clock buffers for late registers |
 | `make views` | hand-off views from the database after the ECO round: LEF, a Liberty model per mode group and corner, the context files, netlist, SPEF, SDC per mode, pin order |
