@@ -32,6 +32,8 @@ Run  Design                 Stage reached           WNS    TNS     Hold   Overfl
 19   1 GHz, ``eada4b7``     global route (stops)    -27.2  -231.7  +10.1  0          n/a  n/a
 19   800 MHz, ``1ca40fc``   sign-off (PASS)         +53.7  0       +7.5   0          0    24,031
 19   1 GHz, ``1ca40fc``     sign-off (PASS)         +15.9  0       +9.1   0          0    23,994
+20   800 MHz, ``23a0910``   release 1.3 (PASS)      +53.7  0       +7.5   0          0    24,031
+20   1 GHz, ``23a0910``     release 1.3 (PASS)      +15.9  0       +9.1   0          0    23,994
 ===  =====================  ======================  =====  ======  =====  =========  ===  ==========
 
 Run 02's placements time ideal clocks before timing repair; runs 03 and 04 are routed and
@@ -61,7 +63,9 @@ area for run 01 and the design area reported by the flow otherwise.
 - Run 17: release 1.2 again from the commit that holds the whole bench, with the same layouts, an eviction window that holds under stalls, the model check at TT and further DRC draws (``r17_bench_and_draws.rst``)
 - Run 18: six faults at the ports mended with a bench case each, the placed ``scan_en`` tree held and stripped through timing-driven placement, and both grades laid out again and signed off (``r18_port_faults.rst``)
 - Run 19: three faults of the array slot mended with a bench case each, synthesis from the best of four draws, and both grades laid out again and signed off (``r19_slot_faults.rst``)
+- Run 20, release 1.3: the bench's cases compiled as separate processes, and the release runs of run 19's layouts with further mutant and DRC draws (``r20_release.rst``)
 
 ``signoff.csv`` holds the sign-off figures of run 19 for both grades (``latina_lsu`` and
 ``latina_lsu_1ghz``), written by the command's ``--record`` in each grade's ``make signoff``.
+Run 20's release runs compared their figures with it.
 

@@ -14,18 +14,17 @@ outline, pins, macros and power grid.
 The routed layout of the 1 GHz grade (run 19): the data macros stand as four facing pairs in one
 band, the tags in the north strip west of the middle, the queues in the west column.
 
-**The current design is commit `1ca40fc` (run 19, `runs/r19_slot_faults.rst`), and both grades
-are signed off.** Its RTL mends
-three faults of the array slot that run 18's design has: an atomic that is not favoured could
-lower `ld_ready` and execute ahead of a load, an atomic whose fill is held could lose the slot to
-older stores that drain until its hold ended, and a retired store could drain ahead of loads for a
-fill held for a load. Each has a bench case that fails on the RTL before its mend. Synthesis now
-keeps the best of four draws by its estimate, since the new RTL's first draw missed the 1 GHz
-clock. Both grades were laid out again, and `make signoff` of each, from clean clones of commit
-`1ca40fc`, gave `SIGNOFF PASS` with 28 checks passed, and the project's own checks passed. No
-release run (`--release`) has been
-made of it, so the last release is still release 1.2, whose hand-off views carry these faults
-and the six that run 18 mended.
+**The current design is release 1.3, commit `23a0910` (run 20, `runs/r20_release.rst`), and
+both grades are signed off.** Its RTL and layouts are those of commit `1ca40fc` (run 19,
+`runs/r19_slot_faults.rst`), and `signoff run --release` of each grade gave `SIGNOFF PASS` with
+29 checks passed and the same figures as run 19. The later commits add run 19's records, run
+each bench case as a process of its own so that the bench compiles in minutes, and split CI into
+three lanes; they change no RTL or layout script. Run 19's RTL mends three faults of the array slot that run 18's design has: an atomic
+that is not favoured could lower `ld_ready` and execute ahead of a load, an atomic whose fill is
+held could lose the slot to older stores that drain until its hold ended, and a retired store
+could drain ahead of loads for a fill held for a load. Each has a bench case that fails on the RTL
+before its mend. Synthesis keeps the best of four draws by its estimate, since the new RTL's
+first draw missed the 1 GHz clock.
 
 Run 18 (commit `0a23bef`, `runs/r18_port_faults.rst`) mended six faults at the ports of release
 1.2 (a hang of a full queue under flushes of younger work, a clean line dropped beside a free
@@ -33,7 +32,8 @@ invalid way, the event after a counter clear, a repeated report, a lost snoop cy
 whose fill is held waiting behind an older atomic), and both grades were signed off in `make
 signoff` from clean clones of `6149edb`.
 
-Release 1.2 is commit `5165ac6` (run 17, `runs/r17_bench_and_draws.rst`). Its RTL and
+Release 1.2 was commit `5165ac6` (run 17, `runs/r17_bench_and_draws.rst`), and its hand-off
+views carry run 18's six faults and run 19's three. Its RTL and
 layouts are those of commit `034865a`, first released in run 16 (`runs/r16_release.rst`); the
 later commits add bench cases, interface rules and the model check at TT, and change no RTL or
 layout script. Both grades were rebuilt from clones of `5165ac6` to the same DEF as in the
@@ -76,8 +76,8 @@ outline as numbers and still prints the estimate from the netlist.
 
 Each target is stated as the requirements state it, with the 1 GHz grade's own target beside it
 where it differs. Figures are the sign-off command's own, on the layout after the ECO round, from
-run 19's `make signoff` of each grade, unless the row names another source. Release 1.2's
-figures are in run 16's and run 17's records.
+run 19's `make signoff` of each grade, which run 20's release runs gave again, unless the row
+names another source. Release 1.2's figures are in run 16's and run 17's records.
 
 | Target | 800 MHz (run 19) | 1 GHz (run 19) |
 | --- | --- | --- |
@@ -98,30 +98,28 @@ figures are in run 16's and run 17's records.
 | `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 157.9 to 399.4 ps on the placed design (own check) | 107.7 to 405.8 ps (own check) |
 | About 50,000 instances and 10 SRAM macros | 52,959 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 65,280 placed cells | 53,465 after synthesis at 1.0 ns; 64,868 placed |
 | Coverage (sign-off bar: 90% of lines and branches) | 99.4% of lines, 98.9% of branches | the same |
-| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw; on run 18's RTL 86.7% and 95.0% with seed 2, 93.3% and 100% with seed 3 (outside `make signoff`) | 93.3% and 100% on the release draw |
-| DRC and LVS with no class of error beyond a stock block's | DRC passed on the release draw of 98 windows; LVS traced the metal to every pin | DRC passed on the release draw; LVS the same |
+| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw; 86.7% and 95.0% with seed 2, 93.3% and 100% with seed 3 (run 20, outside `make signoff`) | 93.3% and 100% on the release draw |
+| DRC and LVS with no class of error beyond a stock block's | DRC passed on the release draw of 98 windows, and with seeds 2 and 3 on 186 distinct windows of 486 (run 20); LVS traced the metal to every pin | DRC passed the same three draws, 187 distinct windows; LVS the same |
 | Reset: no control output unknown after reset | 31 of 31 known on the RTL and the netlist (own four-state check) | the same |
 
 The IR figure is the drop that sign-off measured at the power of the power virus, scaled by
 1.25, since a static drop grows with the current. Power and IR are estimates, because the
 fakerams have typical-only views and no power model of their own beyond Liberty and the stated
 macro power. The block is flat, so the whole IR-drop limit is its own. The power virus is the
-heaviest workload in both grades: 48.1 against 40.2 mW at 800 MHz and 60.1 against 50.3 mW at
-1 GHz for the sustained workload (run 18; run 19's sustained runs were not recorded). `make ir-maps` draws the maps of both workloads (the
+heaviest workload in both grades: 48.8 against 40.6 mW at 800 MHz and 61.5 against 50.7 mW at
+1 GHz for the sustained workload (run 20). `make ir-maps` draws the maps of both workloads (the
 1 GHz grade's of run 11 are in `runs/img/`).
 
 Known weaknesses, none of which a sign-off check covers:
 
-- On the RTL of run 18 the release draw of mutants leaves 21 and 22 (93.3% and 100%), the seed 3
-  draw 13 and 31 (93.3% and 100%), and the seed 2 draw 1, 5, 12 and 16, and 108 in control logic
-  (86.7% and 95.0%), the same numbers as on release 1.2. Seed 2's survivor 1 is a new mutant,
+- On the RTL of runs 18 and 19 the release draw of mutants leaves 21 and 22 (93.3% and 100%),
+  the seed 3 draw 13 and 31 (93.3% and 100%), and the seed 2 draw 1, 5, 12 and 16, and 108 in
+  control logic (86.7% and 95.0%), the same numbers as on release 1.2. Seed 2's survivor 1 is a new mutant,
   drawn from the snoop hold-off that run 18 narrowed: it drops the hold of a snoop whose own line
   has an open tag read-modify-write. Read in the RTL, the drain's pin and the install term hold
   the same snoops, so it changes no port, but that is not proven. Every survivor has a reason in
   `tb/pending`: an order the interface leaves free, no behaviour that it defines, a term that
   others cover, or an event counter that only a million events or more would carry.
-  On run 19's RTL the release draw leaves 21 and 22 again (93.3% and 100%); the seed 2 and 3
-  draws were not run on it.
 - A held atomic still yields the array slot to fill beats, tag writes, snoop and victim reads and
   the tag engine's reads for snoops, misses and scrubs, which the interface ranks above it. Only
   the drain's accesses now wait for it.
@@ -137,8 +135,8 @@ Known weaknesses, none of which a sign-off check covers:
   at 1 GHz, and shift 749 and 495.
 - The DRC deck judges a sample of the die's windows: 98 of the 486 in each sign-off run. Run 18's
   layouts passed the release draw in `make signoff` and draws with seeds 2 and 3, 188 and 184
-  distinct windows of the 486 with nothing found. Run 19's layouts were judged on the release draw
-  alone.
+  distinct windows of the 486 with nothing found, and run 19's layouts the same three draws in
+  run 20, 186 and 187 distinct windows.
 - The 1 GHz grade's setup margin is +15.9 ps (run 19), down from +45.7 ps in release 1.2, on the
   load queue's hold-back bits (`held_q`), which run 18's kept floor lengthened. Synthesis reaches
   it only with the best of four draws: the first draw of run 19's RTL missed the clock by 60 ps.
