@@ -609,6 +609,7 @@ module latina_lsu
     .miss_op_way(miss_op_way),
     .miss_op_state(miss_op_state),
     .drain_op_request(drain_op_request),
+    .drain_op_first(drain_held),
     .drain_op_code(drain_op_code),
     .drain_op_line(drain_op_line),
     .snoop_op_done(snoop_op_done),
@@ -698,7 +699,8 @@ module latina_lsu
   logic drain_read_grant;
   logic drain_write_grant;
   logic slot_idle;
-  logic slot_held;
+  logic fill_pause;
+  logic drain_held;
   logic pipe_miss_request;
   logic [LINE_W-1:0] pipe_miss_line;
   logic pipe_miss_excl;
@@ -771,6 +773,7 @@ module latina_lsu
     .line_read_address(line_read_address),
     .line_read_grant(line_read_grant),
     .drain_raise(drain_raise),
+    .drain_held(drain_held),
     .drain_read_request(drain_read_request),
     .drain_write_request(drain_write_request),
     .drain_way(drain_way),
@@ -778,7 +781,7 @@ module latina_lsu
     .drain_read_grant(drain_read_grant),
     .drain_write_grant(drain_write_grant),
     .slot_idle(slot_idle),
-    .slot_held(slot_held),
+    .fill_pause(fill_pause),
     .access_enable(access_enable),
     .access_write(access_write),
     .access_address(access_address),
@@ -898,6 +901,7 @@ module latina_lsu
     .l2_fill_data(l2_fill_data),
     .l2_fill_state(l2_fill_state),
     .fill_block(fill_block),
+    .fill_pause(fill_pause),
     .open_next_valid(open_next_valid),
     .open_next_set(open_next_set),
     .fill_request(fill_request),
@@ -1071,8 +1075,8 @@ module latina_lsu
     .result_way(result_way),
     .result_state(result_state),
     .slot_idle(slot_idle),
-    .slot_held(slot_held),
     .drain_raise(drain_raise),
+    .drain_held(drain_held),
     .drain_read_request(drain_read_request),
     .drain_write_request(drain_write_request),
     .drain_way(drain_way),

@@ -5,9 +5,9 @@
 // way or the forwarded store in M, so O drives the east pins exactly four edges after the load was taken.
 // An atomic's read uses the same stages and enters I only in a cycle without a new load; for a favoured
 // atomic ld_ready drops for one cycle to make that room.
-// The arbiter gives the tag macro and each data way to one user per cycle, in the order fill beat, drain
-// write, tag write, engine read, line read, load, drain read. The read of an atomic whose fill is held goes
-// ahead of both drain accesses.
+// The arbiter gives the tag macro and each data way to one user per cycle. An atomic or store that a
+// fill is held for has only FILL_HOLD cycles to use its line, so the users that could take its slot are
+// kept out of its way rather than ranked below it.
 module lsu_load_pipe
   import lsu_pkg::*;
 (
@@ -83,6 +83,7 @@ module lsu_load_pipe
   input  logic [7:0] line_read_address,
   output logic line_read_grant,
   input  logic drain_raise,
+  input  logic drain_held,
   input  logic drain_read_request,
   input  logic drain_write_request,
   input  logic [2:0] drain_way,
@@ -90,7 +91,7 @@ module lsu_load_pipe
   output logic drain_read_grant,
   output logic drain_write_grant,
   output logic slot_idle,
-  output logic slot_held,
+  output logic fill_pause,
 
   // Data array access
   output logic [WAYS-1:0] access_enable,
@@ -167,6 +168,9 @@ module lsu_load_pipe
   logic i_access_q;
   logic i_atomic_q;
   logic i_held_q;
+  logic held_ready_q;
+  logic held_steady_q;
+  logic a_held_q;
   logic [AGE_W-1:0] i_load_age_q;
   logic [DWORD_W-1:0] i_addr_q;
   logic [7:0] i_mask_q;
@@ -174,8 +178,10 @@ module lsu_load_pipe
   logic i_clock;
   logic i_enable;
 
+  // A held atomic is taken only after it has waited ready for two cycles, in which the fill channel and the
+  // tag engine pause, so that no fill beat and no tag write can take its cycle in I
   assign load_take = ld_valid && ld_ready_q;
-  assign atomic_taken = atomic_issue && !load_take && !core_block;
+  assign atomic_taken = atomic_issue && !load_take && !core_block && (!atomic_held || held_steady_q);
   assign i_enable = load_take || atomic_taken;
   assign ld_ready = ld_ready_q;
   assign lq_accept = load_take;
@@ -193,11 +199,15 @@ module lsu_load_pipe
       i_access_q <= 1'b0;
       i_atomic_q <= 1'b0;
       i_held_q <= 1'b0;
+      held_ready_q <= 1'b0;
+      held_steady_q <= 1'b0;
     end else begin
       i_load_q <= load_take;
       i_access_q <= load_take || atomic_taken;
       i_atomic_q <= atomic_taken;
       i_held_q <= atomic_taken && atomic_held;
+      held_ready_q <= atomic_held;
+      held_steady_q <= atomic_held && held_ready_q;
     end
   end
 
@@ -221,12 +231,18 @@ module lsu_load_pipe
   logic load_grant;
   logic [WAYS-1:0] write_ways;
 
-  // An atomic whose fill is held has only FILL_HOLD cycles to execute, so its read also goes ahead of the
-  // drain's read and write, which wait a cycle
+  // Held atomic. In I it goes ahead of the engine read, the line read and the drain, which wait a cycle.
+  // The engine also waits while the atomic is in A, because an operation opened then would make its set
+  // pending in T.
+  logic engine_hold;
+
+  assign engine_hold = held_ready_q || i_held_q || a_held_q;
+  assign fill_pause = held_ready_q;
+
   assign data_write_fill = fill_request;
   assign data_write_drain = drain_write_request && !fill_request && !i_held_q;
   assign tag_write_grant = tag_write_request;
-  assign engine_read_grant = engine_read_request && !tag_write_request;
+  assign engine_read_grant = engine_read_request && !tag_write_request && !engine_hold;
 
   always_comb begin
     write_ways = '0;
@@ -238,11 +254,13 @@ module lsu_load_pipe
     end
   end
 
-  assign line_grant = line_read_request && !write_ways[line_read_way];
+  // Held store. Its drain read goes ahead of snoop and victim reads.
+  assign line_grant = line_read_request && !write_ways[line_read_way] && !i_held_q
+    && !(drain_read_request && drain_held);
   assign drain_read = drain_read_request && !line_grant && !write_ways[drain_way] && !i_held_q
     && (drain_raise || !i_access_q);
   assign load_grant = i_access_q && !data_write_fill && !data_write_drain && !tag_write_request
-    && !engine_read_request && !line_grant && !drain_read;
+    && !engine_read_grant && !line_grant && !drain_read;
 
   assign line_read_grant = line_grant;
   assign drain_read_grant = drain_read;
@@ -250,7 +268,6 @@ module lsu_load_pipe
   assign load_read_grant = load_grant;
   assign load_read_set = i_addr_q[8:3];
   assign slot_idle = !i_access_q;
-  assign slot_held = i_held_q;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -297,11 +314,13 @@ module lsu_load_pipe
       a_access_q <= 1'b0;
       a_atomic_q <= 1'b0;
       a_slot_q <= 1'b0;
+      a_held_q <= 1'b0;
     end else begin
       a_load_q <= i_load_q && !flushed(i_load_age_q, flush_valid, flush_age);
       a_access_q <= i_access_q;
       a_atomic_q <= i_atomic_q;
       a_slot_q <= load_grant;
+      a_held_q <= i_held_q;
     end
   end
 
@@ -581,7 +600,7 @@ module lsu_load_pipe
   logic room_request;
 
   assign gap_request = return_request && !return_taken && (gap_wait_q == '0);
-  assign room_request = atomic_issue && atomic_raise && load_take;
+  assign room_request = atomic_issue && atomic_raise && !atomic_taken && (!atomic_held || held_ready_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -79,6 +79,7 @@ module lsu_miss_unit
   input  logic [127:0] l2_fill_data,
   input  logic [1:0] l2_fill_state,
   input  logic fill_block,
+  input  logic fill_pause,
   input  logic open_next_valid,
   input  logic [SET_W-1:0] open_next_set,
   output logic fill_request,
@@ -296,7 +297,7 @@ module lsu_miss_unit
       fill_ready_q <= 1'b0;
       fill_valid_q <= 1'b0;
     end else begin
-      fill_ready_q <= !core_block && !fill_block && !fill_set_open;
+      fill_ready_q <= !core_block && !fill_block && !fill_pause && !fill_set_open;
       fill_valid_q <= fill_take;
     end
   end

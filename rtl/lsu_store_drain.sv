@@ -109,8 +109,8 @@ module lsu_store_drain
 
   // Array slot
   input  logic slot_idle,
-  input  logic slot_held,
   output logic drain_raise,
+  output logic drain_held,
   output logic drain_read_request,
   output logic drain_write_request,
   output logic [2:0] drain_way,
@@ -205,10 +205,12 @@ module lsu_store_drain
 
   // The raise is registered, one cycle late, to keep the store-queue picks out of the slot arbiter
   logic raise_q;
+  logic held_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       raise_q <= 1'b0;
+      held_q <= 1'b0;
     end else begin
       raise_q <= (partial_q && retired_present)
         || (store_full && retired_present)
@@ -216,10 +218,12 @@ module lsu_store_drain
         || (atomic_valid && (atomic_age == retire_age) && retired_present)
         || snoop_drain_urgent
         || (head_valid && held_for_head);
+      held_q <= head_valid && held_for_head;
     end
   end
 
   assign drain_raise = raise_q;
+  assign drain_held = held_q;
 
   // Drain sequence. The head line is copied into the drain at the start, so the miss table, the tag engine
   // and the victim choice see a register close to them rather than the store queue's head.
@@ -298,8 +302,7 @@ module lsu_store_drain
     end
   end
 
-  // The lookup waits while a held atomic is in stage I, since the engine's read would take that atomic's slot
-  assign op_request = (drain_q == DRAIN_LOOKUP) && !slot_held;
+  assign op_request = (drain_q == DRAIN_LOOKUP);
   assign op_code = TOP_OWN;
   assign op_line = line_q;
 
@@ -311,7 +314,10 @@ module lsu_store_drain
   assign drain_write_request = (drain_q == DRAIN_WRITE);
   assign drain_way = way_q;
   assign drain_address = head_addr[8:1];
-  assign fill_block = (drain_read_request && drain_read_grant) || (drain_q == DRAIN_READ_WAIT) || (drain_q == DRAIN_WRITE);
+  // Fill beats also stop while a held store looks its line up and asks for the slot, so none of them is
+  // written into its way when it reads
+  assign fill_block = (drain_read_request && drain_read_grant) || (drain_q == DRAIN_READ_WAIT) || (drain_q == DRAIN_WRITE)
+    || (held_q && ((drain_q == DRAIN_LOOKUP) || (drain_q == DRAIN_READ)));
 
   // Byte merge into the row read back
   logic [127:0] merged_row;
@@ -446,11 +452,14 @@ module lsu_store_drain
     end
   end
 
-  // The store queue drops flushed entries one edge late, so no atomic is issued in a flush cycle
-  assign atomic_issue = atomic_valid && issue_ok_q && (issue_ok_age_q == atomic_age) && !flight_q && (backoff_q == '0)
-    && !flush_valid;
+  // The store queue drops flushed entries one edge late, so no atomic is issued in a flush cycle. The held
+  // flag leaves the flush out, to keep the flush pins off the slot arbiter's pause of other users.
+  logic issuable;
+
+  assign issuable = atomic_valid && issue_ok_q && (issue_ok_age_q == atomic_age) && !flight_q && (backoff_q == '0);
+  assign atomic_issue = issuable && !flush_valid;
   assign atomic_raise = (atomic_age == retire_age) || held_for_candidate;
-  assign atomic_held = held_for_candidate;
+  assign atomic_held = issuable && held_for_candidate;
   assign issue_addr = atomic_addr;
   assign issue_mask = atomic_mask;
   assign issue_age = atomic_age;

@@ -58,6 +58,7 @@ module lsu_tag_ctrl
   input  logic [2:0] miss_op_way,
   input  logic [1:0] miss_op_state,
   input  logic drain_op_request,
+  input  logic drain_op_first,
   input  logic [2:0] drain_op_code,
   input  logic [LINE_W-1:0] drain_op_line,
   output logic snoop_op_done,
@@ -139,7 +140,7 @@ module lsu_tag_ctrl
   logic [SET_W-1:0] scrub_set_q;
   logic [2:0] scrub_way_q;
 
-  // Requester pick
+  // Requester pick, the drain of a held store first
   logic [REQUESTERS-1:0] requests;
   logic [1:0] pick;
   logic [2:0] pick_code;
@@ -158,7 +159,9 @@ module lsu_tag_ctrl
     pick_line = drain_op_line;
     pick_way = '0;
     pick_state = MESI_I;
-    if (requests[RQ_SNOOP]) begin
+    if (drain_op_request && drain_op_first) begin
+      pick = 2'(RQ_DRAIN);
+    end else if (requests[RQ_SNOOP]) begin
       pick = 2'(RQ_SNOOP);
       pick_code = snoop_op_code;
       pick_line = snoop_op_line;
@@ -658,7 +661,7 @@ module lsu_tag_ctrl
       scrub_set_q <= '0;
       scrub_way_q <= '0;
     end else if (scrub_valid_q) begin
-      if ((engine_q == ENGINE_IDLE) && !walk_busy && (pick == 2'(RQ_SCRUB))) begin
+      if (engine_read_grant && (pick == 2'(RQ_SCRUB))) begin
         scrub_valid_q <= 1'b0;
       end
     end else if (main_error || dup_error) begin
