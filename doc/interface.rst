@@ -178,7 +178,7 @@ Ready              Low when
 ld_ready           core reset or tag walk, all 40 load-queue entries in use, one cycle to make room for an atomic result or for a favoured atomic's read, the cycle after edge f+1 of a flush sampled at edge f
 st_ready           core reset or tag walk, all ``SQ_DEPTH`` store-queue entries in use, the cycle after edge f+1 of a flush sampled at edge f
 snp_req_ready      core reset or tag walk, or both entries of the snoop unit's input buffer in use
-l2_fill_ready      core reset or tag walk, a tag read-modify-write of a set with a fill due is open, or the beat cannot be written yet
+l2_fill_ready      core reset or tag walk, a tag read-modify-write of a set with a fill due is open, a store or atomic for which a fill is held is about to use its line, or the beat cannot be written yet
 cfg_awready        control reset, or a write already in progress
 cfg_wready         control reset, or a write already in progress
 cfg_arready        control reset, or a read already in progress
@@ -345,10 +345,13 @@ A drain that goes ahead of loads asks for the array slot in four cycles after it
 before it gives its pin back. Only a fill beat written into its way, a snoop or victim read
 or the read of an atomic for which a fill is held can take the slot from it in that time, so
 up to three such cycles in a row delay its write, and the answer to a snoop waiting on its
-pin, by those cycles only. For example, when the
-lines of a store and of another fill are each the first line of an empty set, both are in way
-0, and fill beats that take the slot in two of the drain's cycles make the store land two
-cycles later.
+pin, by those cycles only. For example, when the lines of a store and of another fill are
+each the first line of an empty set, both are in way 0, and fill beats that take the slot in
+two of the drain's cycles make the store land two cycles later. A store for which a fill is
+held has its lookup taken ahead of every other request for the tags, no fill beat is taken
+while it looks its line up and asks for the slot, and its read goes ahead of snoop and
+victim reads, so only the read of an atomic for which a fill is held can take one of its
+cycles.
 
 
 Atomics
@@ -386,8 +389,10 @@ locks the line.
 Two atomics are favoured: the one at the retirement pointer, and one for which a just-filled
 line is held (see `L2 channels`_). A favoured atomic takes the array slot ahead of loads
 (a load in A then replays with cause 6) and executes before any other atomic that is ready.
-An atomic for which a fill is held also takes it ahead of the drain's read and write, which
-then wait a cycle. Other atomics execute only in cycles that no load wants.
+An atomic for which a fill is held gets the slot at its first try. While it waits to be
+taken, the tag engine starts no read-modify-write and ``l2_fill_ready`` falls, and it is taken
+only after two cycles of waiting, so no fill beat, tag write, snoop or victim read or drain
+access takes its cycle. Other atomics execute only in cycles that no load wants.
 
 An atomic does not lock a line for which a snoop is waiting, unless the line's fill is held
 for that atomic. So an atomic that the hold-off limit flagged, and that the core issues again
@@ -614,11 +619,11 @@ snoop taken at edge s is valid after edge s+3. Only these hold the stream:
 
 A snoop taken at edge s that changes the state of a clean line (a share of an E line, or an
 invalidate of an S or E line) has its response valid after edge s+7, when the tag engine is
-idle, ``snp_resp_ready`` is high and no other snoop, fill, drain or miss waits. A snoop may
-also wait while an atomic to its line is executing, from the cycle the atomic reads the line
-until it has locked the line or given up, and the order of the two is free. Either the atomic
-locks first and the snoop is held off as for any lock, or the atomic gives up and asks for
-the line again after the snoop's answer.
+idle, ``snp_resp_ready`` is high and no other snoop, fill, drain, miss or atomic for which a
+fill is held waits. A snoop may also wait while an atomic to its line is executing, from the
+cycle the atomic reads the line until it has locked the line or given up, and the order of
+the two is free. Either the atomic locks first and the snoop is held off as for any lock, or
+the atomic gives up and asks for the line again after the snoop's answer.
 
 ===========  ==========  ===============  ===============  ==============================
 Snoop type   Line state  New state        Data on l2_wb    Response hit, dirty

@@ -97,24 +97,36 @@ Array slot
 ----------
 
 The data macros and the main tag macro are single-ported, so in each cycle exactly one user
-gets them. This is the array slot, and it is granted in this order:
+gets each of them. This is the array slot. A load or an atomic needs the main tag and every
+data way, and the other users need one data way or the main tag. The arbiter grants in this
+order, each user only if what it needs is still free:
 
 1. fill beat write,
 2. tag write (the second half of a tag read-modify-write),
 3. an atomic that a fill is held for,
 4. drain write,
-5. snoop or victim data read,
-6. raised drain read,
-7. the atomic at the retirement pointer,
-8. load,
-9. any other atomic,
-10. drain read.
+5. drain read of a store that a fill is held for,
+6. snoop or victim data read,
+7. raised drain read,
+8. tag engine read (the first half of a tag read-modify-write),
+9. the atomic at the retirement pointer,
+10. load,
+11. any other atomic,
+12. drain read.
 
-An atomic gets a fill held for it only for FILL_HOLD cycles, and one that loses the slot
-comes back about nine cycles later, so a stream of retired stores could take both of its
-tries. Its read therefore goes ahead of the drain, whose write waits a cycle and whose tag
-lookup is not started in that cycle. The atomic at the retirement pointer needs no such
-rank, since its result waits for the older stores anyway.
+A fill is held for an atomic or a store only for FILL_HOLD cycles, and an atomic that loses
+the slot comes back about seven cycles later, so rank alone would let two lost tries use up
+the hold. Fill beats and tag writes are also fixed a cycle or two ahead and cannot be made
+to wait. So the arbiter keeps the other users out of a held access's way. Once a held atomic
+is ready to execute, the tag engine starts nothing and the fill channel takes no beat, and
+the atomic is taken only after it has been ready for two cycles, when no beat or tag write
+can be due in its cycle in I. The engine goes on waiting while the atomic is in I and A, so
+no read-modify-write of its set is open when it checks its line in T. For a held store, the
+engine takes the drain's lookup first, no fill beat is taken while the drain looks its line
+up and asks for the slot, and its read goes ahead of snoop and victim reads. A held access
+therefore gets the slot on its first try, and once a held store's drain has done its lookup,
+only the one cycle of a held atomic in I can delay its read or write. The atomic at the
+retirement pointer needs no such help, since its result waits for the older stores anyway.
 
 The drain read is raised above loads in the cases listed in the interface document,
 section Stores and the drain. Each of those cases exists because something outside waits
@@ -124,8 +136,8 @@ loses the slot replays, so its result timing is not affected.
 
 The drain is split into a read and a write. Between them the line is pinned, which makes
 snoops and the victim choice wait and makes loads to the line replay. The write ranks above
-snoop and victim reads and so follows within 4 cycles, with only fill beats, tag writes and
-the read of an atomic that a fill is held for able to delay it. The store-queue entry is freed only
+snoop and victim reads and so follows within 4 cycles, with only fill beats and the read of
+an atomic that a fill is held for able to delay it. The store-queue entry is freed only
 when the write lands, so a load that reads the row in between still forwards from the
 entry.
 
@@ -235,8 +247,9 @@ retire that load.
 After a fill completes, snoops to that line are held off until the line has been used once
 by the oldest store or atomic waiting for it, or else by the load that missed (recorded by
 age in the miss table entry), or until FILL_HOLD cycles have passed. A held store or atomic
-gets the array slot within that time, since a fill held for a retired store raises the drain
-and an atomic with a held fill is favoured. Without the hold a contended line could be
+gets the array slot within that time, since a fill held for a retired store raises the drain,
+an atomic with a held fill is favoured, and the other users of the slot are kept out of their
+way (see Array slot). Without the hold a contended line could be
 snooped away before the requester ever uses it. The hold goes to a waiting store or atomic
 rather than to a load, because otherwise a stream of loads and snoops could take the line
 each time before the atomic runs, and victim choice skips a held line, as it skips locked
