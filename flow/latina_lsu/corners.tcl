@@ -122,6 +122,15 @@ proc hold_buffer_kinds {cells_before {pattern *}} {
   return $kinds
 }
 
+# A global route that finds no congestion stores no markers, and the report that it is asked for then
+# holds those that an earlier route left in the database, so they go before each route
+proc drop_route_markers {} {
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+}
+
 # Markers in a report of the router's kind; a report that was not written has none
 proc marker_count {report} {
   if {![file exists $report]} {

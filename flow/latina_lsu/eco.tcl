@@ -181,6 +181,7 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] cells new, moved or resized, $touched nets to route again"
 
 # Route of the touched nets
+drop_route_markers
 file delete $reports/congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 set overflow [marker_count $reports/congestion.rpt]

@@ -18,14 +18,9 @@ set_wire_rc -clock -layer M5
 # M2 and M3 keep a share of their tracks for the pin access of the dense queue rows. A placement that
 # overflows those shares by a few edges is routed again with smaller ones, since the edges still have
 # free tracks. Overflow at the smallest shares stops the run here.
-# A route that finds no congestion writes no report and leaves the last route's markers in place, so
-# both go first.
 set_global_routing_layer_adjustment M4-M7 0.0
 foreach {m2_share m3_share} {0.25 0.1 0.15 0.05 0.1 0.0 0.05 0.0 0.0 0.0} {
-  set markers [$block findMarkerCategory "Global route"]
-  if {$markers ne "NULL"} {
-    odb::dbMarkerCategory_destroy $markers
-  }
+  drop_route_markers
   file delete $reports/congestion.rpt
   set_global_routing_layer_adjustment M2 $m2_share
   set_global_routing_layer_adjustment M3 $m3_share
@@ -59,6 +54,7 @@ repair_timing -hold -hold_margin 10 -setup_margin [hold_repair_setup_margin]
 set hold_buffers [hold_buffer_kinds $cells_before]
 detailed_placement
 check_placement -verbose
+drop_route_markers
 file delete $reports/congestion_repaired.rpt
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 set overflow [marker_count $reports/congestion_repaired.rpt]
@@ -66,7 +62,7 @@ puts "route: global route overflow on $overflow gcell edges after repair"
 
 # An incremental route that overflows gets one whole route again
 if {$overflow > 0} {
-  odb::dbMarkerCategory_destroy [$block findMarkerCategory "Global route"]
+  drop_route_markers
   file delete $reports/congestion_repaired.rpt
   global_route -congestion_report_file $reports/congestion_repaired.rpt -congestion_iterations 100
   set overflow [marker_count $reports/congestion_repaired.rpt]
