@@ -29,8 +29,12 @@ buffer_ports -inputs -outputs
 size_scan_enable_port_buffer 1
 repair_design
 
-# Legalization stretches a few nets past their slew limit, so repair runs once more on legal places
+# Legalization stretches a few nets past their slew limit, so repair runs once more on legal places.
+# It can also carry scan enable loads far from their leaf: one flop 98 um away took 440 ps of insertion at
+# 1 GHz behind a BUFx2 that repair gave it, against the 420 ps target. Such loads are hung on a nearer net
+# of the tree, repair buffers included, before that repair.
 detailed_placement
+rehome_scan_enable_loads [ord::microns_to_dbu 40]
 estimate_parasitics -placement
 repair_design
 detailed_placement
