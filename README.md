@@ -9,17 +9,26 @@ way, and two 64x256 tag macros, the main tag and a duplicate for snoops. It come
 grades from one RTL, 800 MHz (`latina_lsu`) and 1 GHz (`latina_lsu_1ghz`), with the same
 outline, pins, macros and power grid.
 
-![Routed layout](runs/img/r19_1ghz_routed.png)
+![Routed layout](runs/img/r21_1ghz_routed.png)
 
-The routed layout of the 1 GHz grade (run 19): the data macros stand as four facing pairs in one
+The routed layout of the 1 GHz grade (run 21): the data macros stand as four facing pairs in one
 band, the tags in the north strip west of the middle, the queues in the west column.
 
-**The current design is release 1.3, commit `23a0910` (run 20, `runs/r20_release.rst`), and
-both grades are signed off.** Its RTL and layouts are those of commit `1ca40fc` (run 19,
-`runs/r19_slot_faults.rst`), and `signoff run --release` of each grade gave `SIGNOFF PASS` with
-29 checks passed and the same figures as run 19. The later commits add run 19's records, run
-each bench case as a process of its own so that the bench compiles in minutes, and split CI into
-three lanes; they change no RTL or layout script. Run 19's RTL mends three faults of the array slot that run 18's design has: an atomic
+**The current design is commit `f4c3bdc` (run 21, `runs/r21_held_slot.rst`), and both grades
+are signed off:** `make signoff` of each grade gave `SIGNOFF PASS` with 28 checks passed. Its
+RTL mends a fault of release 1.3: an atomic or a retired store whose just-filled line is held for
+it could lose the array slot for its whole hold to other lines' fill beats, their install tag
+writes, the tag engine's reads and snoop or victim reads, so the L2 could snoop the line away
+before it was used. The fill channel and the tag engine now pause for a held access, which then
+gets the slot at its first try. Two bench cases fail on the RTL of release 1.3 and pass on the
+new one. Both grades were laid out again, with two mends of the layout flow (stale route markers
+in the ECO round's overflow count, and scan enable loads carried away by legalization). No
+release run was made of run 21.
+
+The last release is 1.3, commit `23a0910` (run 20, `runs/r20_release.rst`), whose RTL and
+layouts are those of commit `1ca40fc` (run 19, `runs/r19_slot_faults.rst`); its hand-off views
+carry run 21's fault. `signoff run --release` of each grade gave `SIGNOFF PASS` with 29 checks
+passed. Run 19's RTL mends three faults of the array slot that run 18's design has: an atomic
 that is not favoured could lower `ld_ready` and execute ahead of a load, an atomic whose fill is
 held could lose the slot to older stores that drain until its hold ended, and a retired store
 could drain ahead of loads for a fill held for a load. Each has a bench case that fails on the RTL
@@ -76,71 +85,72 @@ outline as numbers and still prints the estimate from the netlist.
 
 Each target is stated as the requirements state it, with the 1 GHz grade's own target beside it
 where it differs. Figures are the sign-off command's own, on the layout after the ECO round, from
-run 19's `make signoff` of each grade, which run 20's release runs gave again, unless the row
-names another source. Release 1.2's figures are in run 16's and run 17's records.
+run 21's `make signoff` of each grade, unless the row names another source. Release 1.3's figures
+are in run 19's and run 20's records, release 1.2's in run 16's and run 17's.
 
-| Target | 800 MHz (run 19) | 1 GHz (run 19) |
+| Target | 800 MHz (run 21) | 1 GHz (run 21) |
 | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C: 800 MHz, and 1 GHz for the faster grade; setup uncertainty 38 ps, hold 8 ps; hold also met at FF | setup +53.7 ps, worst over every mode and corner; hold +27.4 ps at SS, +7.5 ps at FF | setup +15.9 ps; hold +22.5 ps at SS, +9.1 ps at FF |
-| Control clock 400 MHz (500 MHz), divided from the core clock, synchronous; scan shift clock 100 MHz, asynchronous | `ctrl_clk` gated from `clk` on the same tree, timed with it (port skew 2.7 ps, limit 125); `scan_clk` at 10 ns in `shift`, setup +1,176 ps | port skew 4.9 ps, limit 100; `scan_clk` setup +937 ps |
-| Modes: functional, scan shift, scan capture; full scan and clock gating | slack met in all three, 54 of 54 items; 16 chains, every chain shifts (own scan shift simulation); 9,946 clock pins on the gated tree in every mode | the same: 54 of 54, 16 chains shift, 9,946 clock pins |
+| Core clock at SS, 0.63 V, 100 C: 800 MHz, and 1 GHz for the faster grade; setup uncertainty 38 ps, hold 8 ps; hold also met at FF | setup +63.8 ps, worst over every mode and corner; hold +18.8 ps at SS, +6.1 ps at FF | setup +9.1 ps; hold +10.6 ps at SS, +5.6 ps at FF |
+| Control clock 400 MHz (500 MHz), divided from the core clock, synchronous; scan shift clock 100 MHz, asynchronous | `ctrl_clk` gated from `clk` on the same tree, timed with it (port skew 5.5 ps, limit 125); `scan_clk` at 10 ns in `shift`, setup +1,041 ps | port skew 7.8 ps, limit 100; `scan_clk` setup +934 ps |
+| Modes: functional, scan shift, scan capture; full scan and clock gating | slack met in all three, 54 of 54 items; 16 chains, every chain shifts (own scan shift simulation); 9,951 clock pins on the gated tree in every mode | the same: 54 of 54, 16 chains shift, 9,951 clock pins |
 | West inputs: 500 ps (400 ps) | constraints at 500 ps passed the sdc check; setup met | at 400 ps; setup met |
 | East outputs: 625 ps (500 ps) | constraints at 625 ps passed the sdc check; setup met | at 500 ps; setup met |
 | North L2 and snoop channels: 560 ps (448 ps) each way; AXI4-Lite: 1,125 ps (900 ps) | constraints passed the sdc check; setup met | at 448 and 900 ps; setup met |
-| Port-register skew within 5% of the period | 53.0 ps, limit 62.5 | 25.6 ps, limit 50 |
+| Port-register skew within 5% of the period | 27.6 ps, limit 62.5 | 24.1 ps, limit 50 |
 | Load-to-use latency for a hit at most 5 cycles | 4 cycles (bench) | 4 cycles (bench at 1.0 ns) |
 | Sustained rate one load per cycle | 1.000 (bench, `+test=workload`) | 1.000 |
 | A snoop every cycle (power virus) | 1.000 snoops taken per cycle on the virus and on miss and no-change streams (bench) | 1.000 (goal of the grade's limits) |
-| Outline: rectangle 1.5:1, long side east-west, 54% utilization, fixed at RTL freeze; the 1 GHz grade in the same outline with at most 10% more standard-cell area | 261.63 x 174.42 um, 54.26% placed (own floorplan check); die area 45,634 um2 within its goal of 45,565 to 45,702 | the same die; 54.25% placed, within its budget (own floorplan check) |
+| Outline: rectangle 1.5:1, long side east-west, 54% utilization, fixed at RTL freeze; the 1 GHz grade in the same outline with at most 10% more standard-cell area | 261.63 x 174.42 um, 54.32% placed (own floorplan check); die area 45,634 um2 within its goal of 45,565 to 45,702 | the same die; 54.31% placed, within its budget (own floorplan check) |
 | Layers: signals M1 to M7; M8 and M9 carry power only | no signal net above M7, no supply above M9 | the same |
-| Vt mix: SLVT at most 35% of cells; LVT unrestricted | SLVT 3.45% of 65,280 cells (own check) | SLVT 12.67% of 64,868 cells |
-| Static IR drop at most 3% per rail at 1.25 times power-virus power, bumps on a 50 um array | VDD 0.92% and VSS 0.67% at the virus (48.8 mW), so 1.15% and 0.84% at 1.25 times; an estimate, see below | VDD 1.02% and VSS 0.84% at the virus (61.5 mW), so 1.27% and 1.05% at 1.25 times; an estimate |
-| `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 157.9 to 399.4 ps on the placed design (own check) | 107.7 to 405.8 ps (own check) |
-| About 50,000 instances and 10 SRAM macros | 52,959 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 65,280 placed cells | 53,465 after synthesis at 1.0 ns; 64,868 placed |
+| Vt mix: SLVT at most 35% of cells; LVT unrestricted | SLVT 2.76% of 64,669 cells (own check) | SLVT 12.80% of 66,701 cells |
+| Static IR drop at most 3% per rail at 1.25 times power-virus power, bumps on a 50 um array | VDD 0.83% and VSS 0.60% at the virus (48.9 mW), so 1.04% and 0.75% at 1.25 times; an estimate, see below | VDD 1.00% and VSS 0.71% at the virus (61.0 mW), so 1.25% and 0.89% at 1.25 times; an estimate |
+| `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 204.3 to 424.7 ps on the placed design (own check) | 140.5 to 412.2 ps (own check) |
+| About 50,000 instances and 10 SRAM macros | 53,178 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 64,669 placed cells | 53,758 after synthesis at 1.0 ns; 66,701 placed |
 | Coverage (sign-off bar: 90% of lines and branches) | 99.4% of lines, 98.9% of branches | the same |
-| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw; 86.7% and 95.0% with seed 2, 93.3% and 100% with seed 3 (run 20, outside `make signoff`) | 93.3% and 100% on the release draw |
-| DRC and LVS with no class of error beyond a stock block's | DRC passed on the release draw of 98 windows, and with seeds 2 and 3 on 186 distinct windows of 486 (run 20); LVS traced the metal to every pin | DRC passed the same three draws, 187 distinct windows; LVS the same |
+| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw; the seed 2 and 3 draws were last run on run 19's RTL (run 20: 86.7% and 95.0%, 93.3% and 100%) | 93.3% and 100% on the release draw |
+| DRC and LVS with no class of error beyond a stock block's | DRC passed on the release draw of 98 windows; LVS traced the metal to every pin | the same |
 | Reset: no control output unknown after reset | 31 of 31 known on the RTL and the netlist (own four-state check) | the same |
 
 The IR figure is the drop that sign-off measured at the power of the power virus, scaled by
 1.25, since a static drop grows with the current. Power and IR are estimates, because the
 fakerams have typical-only views and no power model of their own beyond Liberty and the stated
 macro power. The block is flat, so the whole IR-drop limit is its own. The power virus is the
-heaviest workload in both grades: 48.8 against 40.6 mW at 800 MHz and 61.5 against 50.7 mW at
-1 GHz for the sustained workload (run 20). `make ir-maps` draws the maps of both workloads (the
+heaviest workload in both grades: 48.9 against 40.7 mW at 800 MHz and 61.0 against 50.6 mW at
+1 GHz for the sustained workload (run 21). `make ir-maps` draws the maps of both workloads (the
 1 GHz grade's of run 11 are in `runs/img/`).
 
 Known weaknesses, none of which a sign-off check covers:
 
-- On the RTL of runs 18 and 19 the release draw of mutants leaves 21 and 22 (93.3% and 100%),
-  the seed 3 draw 13 and 31 (93.3% and 100%), and the seed 2 draw 1, 5, 12 and 16, and 108 in
-  control logic (86.7% and 95.0%), the same numbers as on release 1.2. Seed 2's survivor 1 is a new mutant,
+- On the RTL of runs 18, 19 and 21 the release draw of mutants leaves 21 and 22 (93.3% and 100%).
+  On that of runs 18 and 19 the seed 3 draw leaves 13 and 31 (93.3% and 100%), and the seed 2
+  draw 1, 5, 12 and 16, and 108 in control logic (86.7% and 95.0%), the same numbers as on release
+  1.2; those two draws were not run on run 21's RTL. Seed 2's survivor 1 is a new mutant,
   drawn from the snoop hold-off that run 18 narrowed: it drops the hold of a snoop whose own line
   has an open tag read-modify-write. Read in the RTL, the drain's pin and the install term hold
   the same snoops, so it changes no port, but that is not proven. Every survivor has a reason in
   `tb/pending`: an order the interface leaves free, no behaviour that it defines, a term that
   others cover, or an event counter that only a million events or more would carry.
-- A held atomic still yields the array slot to fill beats, tag writes, snoop and victim reads and
-  the tag engine's reads for snoops, misses and scrubs, which the interface ranks above it. Only
-  the drain's accesses now wait for it.
 - The bench judges a hold-off report against a window narrower than the interface's, which also
   counts from the last lock of the snoop's line, so a legal late report would fail the bench
-  (`tb/pending`, `ord_holdoff_window`).
+  (`tb/pending`, `ord_holdoff_window`). A held atomic behind other lines' installs locks about 23
+  cycles after the snoop of its line, so the case for it lets the core go before the limit.
 - The bench checks an ordering replay after a victim eviction by set, so a flag on the wrong line
   of a set with a real eviction passes. The rule's exception for a waiting snoop's data is met only
   when `l2_wb_ready` stays low for long, which no sign-off run does.
 - Hold buffers pad input ports against registers clocked after the mean arrival (hold external
   delay 0 counted from the mean), now only on branches that can spare the setup. Counted by cause
-  on run 19's layouts, input ports take 1,372 of 3,091 hold buffers at 800 MHz and 1,224 of 3,038
-  at 1 GHz, and shift 749 and 495.
+  on run 21's layouts, input ports take 1,114 of 2,797 hold buffers at 800 MHz and 1,176 of 3,913
+  at 1 GHz, and shift 692 and 695.
 - The DRC deck judges a sample of the die's windows: 98 of the 486 in each sign-off run. Run 18's
   layouts passed the release draw in `make signoff` and draws with seeds 2 and 3, 188 and 184
   distinct windows of the 486 with nothing found, and run 19's layouts the same three draws in
-  run 20, 186 and 187 distinct windows.
-- The 1 GHz grade's setup margin is +15.9 ps (run 19), down from +45.7 ps in release 1.2, on the
-  load queue's hold-back bits (`held_q`), which run 18's kept floor lengthened. Synthesis reaches
-  it only with the best of four draws: the first draw of run 19's RTL missed the clock by 60 ps.
-  Its hold margin at FF is +9.1 ps.
+  run 20, 186 and 187 distinct windows. Run 21's layouts passed the release draw alone.
+- The 1 GHz grade's setup margin is +9.1 ps (run 21), against +15.9 ps in run 19 and +45.7 ps in
+  release 1.2, on the path from `rob_flush_age` to the load queue's hold-back bits (`held_q`),
+  which run 18's kept floor lengthened. The best of four synthesis draws of run 21's RTL missed the
+  clock by 32 ps by its own estimate, and by the layout flow's own timing the clock was missed by
+  7.1 ps after the clock tree and 2.7 ps on global routes, and met by 1.3 ps after the ECO round.
+  Its hold margin at FF is +5.6 ps.
 - The root clock multiplexer is built from plain gates and is not glitch-free, so `test_mode`
   and `scan_en` must change only while both clocks are low. The model check samples 65 ports a
   grade, and compares neither hold at SS nor setup at FF.
@@ -170,7 +180,7 @@ Everything is built by `make` from this checkout and the installed tools. The re
 
 | Target | What it does |
 | --- | --- |
-| `make ci` | the test command: lock comparison, design, bench, mutant and coverage checks, the four-state reset check, synthesis, floorplan and placement, the floorplan, scan and scan enable target checks with their bad cases, the scan shift on the placed netlist, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed DEF; the 800 MHz grade's function checks, its layout steps and the 1 GHz grade's bench, placement, floorplan check, equivalence and early sign-off run go in three lanes side by side; 884 s in a clean clone of commit `23a0910` on 15 cores |
+| `make ci` | the test command: lock comparison, design, bench, mutant and coverage checks, the four-state reset check, synthesis, floorplan and placement, the floorplan, scan and scan enable target checks with their bad cases, the scan shift on the placed netlist, equivalence of the placed netlist with the RTL, and the early sign-off run on the placed DEF; the 800 MHz grade's function checks, its layout steps and the 1 GHz grade's bench, placement, floorplan check, equivalence and early sign-off run go in three lanes side by side; 790 s in a clean clone of commit `eadded1` on 15 cores |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage; each stage redoes only when its inputs' content changes |
 | `make eco` | the ECO round on the routed database: timing repair, buffers at bare ports, faster clock buffers for late registers |
 | `make views` | hand-off views from the database after the ECO round: LEF, a Liberty model per mode group and corner, the context files, netlist, SPEF, SDC per mode, pin order |
