@@ -38,6 +38,8 @@ Run  Design                 Stage reached           WNS     TNS     Hold   Overf
 21   1 GHz, ``92d8e2c``     placement (own check)   -133.1  n/a     +9.6   n/a        n/a  23,569
 21   800 MHz, ``f4c3bdc``   sign-off (PASS)         +63.8   0       +6.1   0          0    23,986
 21   1 GHz, ``f4c3bdc``     sign-off (PASS)         +9.1    0       +5.6   0          0    24,135
+22   800 MHz, ``8487c7a``   release 1.4 (PASS)      +63.8   0       +6.1   0          0    23,986
+22   1 GHz, ``8487c7a``     release 1.4 (PASS)      +9.1    0       +5.6   0          0    24,135
 ===  =====================  ======================  ======  ======  =====  =========  ===  ==========
 
 Run 02's placements time ideal clocks before timing repair; runs 03 and 04 are routed and
@@ -71,7 +73,9 @@ area for run 01 and the design area reported by the flow otherwise.
 - Run 19: three faults of the array slot mended with a bench case each, synthesis from the best of four draws, and both grades laid out again and signed off (``r19_slot_faults.rst``)
 - Run 20, release 1.3: the bench's cases compiled as separate processes, and the release runs of run 19's layouts with further mutant and DRC draws (``r20_release.rst``)
 - Run 21: a held atomic or store keeps every array slot user out of its way, two mends of the layout flow, and both grades laid out again and signed off (``r21_held_slot.rst``)
+- Run 22, release 1.4: the release runs of run 21's layouts with further mutant and DRC draws, the model check and the hand-off (``r22_release.rst``)
 
 ``signoff.csv`` holds the sign-off figures of run 21 for both grades (``latina_lsu`` and
 ``latina_lsu_1ghz``), written by the command's ``--record`` in each grade's ``make signoff``.
+Run 22's release runs compared their figures with it.
 
