@@ -887,8 +887,8 @@ Known weaknesses and open items
 
 None of these is covered by a sign-off check.
 
-* The current design is commit ``f4c3bdc`` (run 21), signed off in ``make signoff`` of each
-  grade but not released. It mends a fault of the array slot that release 1.3 has: an atomic or a
+* The current design is release 1.4, commit ``8487c7a`` (run 22), with the RTL and layouts of
+  commit ``f4c3bdc`` (run 21). It mends a fault of the array slot that release 1.3 has: an atomic or a
   retired store whose just-filled line is held for it can lose the slot for its whole hold to other
   lines' fill beats, installs, tag engine reads and snoop or victim reads, so the L2 can snoop the
   line away before it is used. Release 1.3 is commit ``23a0910`` (run 20), with the RTL and
@@ -903,9 +903,8 @@ None of these is covered by a sign-off check.
   atomic that is not favoured can lower ``ld_ready``, and a retired store can drain ahead of loads
   for a fill held for a load.
 * On the RTL of runs 18, 19 and 21 the release draw of mutants leaves survivors 21 and 22 (93.3%
-  and 100%). On that of runs 18 and 19 the seed 3 draw leaves 13 and 31, and the seed 2 draw 1, 5,
-  12 and 16, and 108 in control logic (86.7% and 95.0%); those two draws were not run on run 21's
-  RTL. Seed 2's survivor 1 is new, a mutant of the narrowed snoop hold-off that, read in
+  and 100%), the seed 3 draw 13 and 31, and the seed 2 draw 1, 5, 12 and 16, and 108 in control
+  logic (86.7% and 95.0%). Seed 2's survivor 1 is new, a mutant of the narrowed snoop hold-off that, read in
   the RTL but not proven, changes no port. Every survivor has a reason in ``tb/pending``.
 * The bench checks the ordering replay of an eviction by set, so a flag on the wrong line of a set
   with a real eviction passes. The rule's exception for a waiting snoop's data is met only when

@@ -14,20 +14,23 @@ outline, pins, macros and power grid.
 The routed layout of the 1 GHz grade (run 21): the data macros stand as four facing pairs in one
 band, the tags in the north strip west of the middle, the queues in the west column.
 
-**The current design is commit `f4c3bdc` (run 21, `runs/r21_held_slot.rst`), and both grades
-are signed off:** `make signoff` of each grade gave `SIGNOFF PASS` with 28 checks passed. Its
-RTL mends a fault of release 1.3: an atomic or a retired store whose just-filled line is held for
-it could lose the array slot for its whole hold to other lines' fill beats, their install tag
-writes, the tag engine's reads and snoop or victim reads, so the L2 could snoop the line away
-before it was used. The fill channel and the tag engine now pause for a held access, which then
-gets the slot at its first try. Two bench cases fail on the RTL of release 1.3 and pass on the
-new one. Both grades were laid out again, with two mends of the layout flow (stale route markers
-in the ECO round's overflow count, and scan enable loads carried away by legalization). No
-release run was made of run 21.
+**The current design is release 1.4, commit `8487c7a` (run 22, `runs/r22_release.rst`), and both
+grades are signed off.** Its RTL and layouts are those of commit `f4c3bdc` (run 21,
+`runs/r21_held_slot.rst`), where `make signoff` of each grade gave `SIGNOFF PASS` with 28 checks
+passed, and `signoff run --release` of each grade gave `SIGNOFF PASS` with 29 checks passed and
+the same figures. The later commits add run 21's records, a note in the bench's pending list
+and the README, and change no RTL, bench or layout script. Run 21's RTL mends a fault of release 1.3: an atomic or a retired store whose
+just-filled line is held for it could lose the array slot for its whole hold to other lines'
+fill beats, their install tag writes, the tag engine's reads and snoop or victim reads, so the
+L2 could snoop the line away before it was used. The fill channel and the tag engine now pause
+for a held access, which then gets the slot at its first try. Two bench cases fail on the RTL of
+release 1.3 and pass on the new one. Both grades were laid out again, with two mends of the
+layout flow (stale route markers in the ECO round's overflow count, and scan enable loads
+carried away by legalization).
 
-The last release is 1.3, commit `23a0910` (run 20, `runs/r20_release.rst`), whose RTL and
-layouts are those of commit `1ca40fc` (run 19, `runs/r19_slot_faults.rst`); its hand-off views
-carry run 21's fault. `signoff run --release` of each grade gave `SIGNOFF PASS` with 29 checks
+Release 1.3 was commit `23a0910` (run 20, `runs/r20_release.rst`), whose RTL and layouts are
+those of commit `1ca40fc` (run 19, `runs/r19_slot_faults.rst`); its hand-off views carry run
+21's fault. `signoff run --release` of each grade gave `SIGNOFF PASS` with 29 checks
 passed. Run 19's RTL mends three faults of the array slot that run 18's design has: an atomic
 that is not favoured could lower `ld_ready` and execute ahead of a load, an atomic whose fill is
 held could lose the slot to older stores that drain until its hold ended, and a retired store
@@ -85,7 +88,8 @@ outline as numbers and still prints the estimate from the netlist.
 
 Each target is stated as the requirements state it, with the 1 GHz grade's own target beside it
 where it differs. Figures are the sign-off command's own, on the layout after the ECO round, from
-run 21's `make signoff` of each grade, unless the row names another source. Release 1.3's figures
+run 21's `make signoff` of each grade, which run 22's release runs gave again, unless the row
+names another source. Release 1.3's figures
 are in run 19's and run 20's records, release 1.2's in run 16's and run 17's.
 
 | Target | 800 MHz (run 21) | 1 GHz (run 21) |
@@ -107,8 +111,8 @@ are in run 19's and run 20's records, release 1.2's in run 16's and run 17's.
 | `scan_en` tree insertion at SS (grade's target 420 ps; 545 ps at 800 MHz) | 204.3 to 424.7 ps on the placed design (own check) | 140.5 to 412.2 ps (own check) |
 | About 50,000 instances and 10 SRAM macros | 53,178 cells after synthesis with the 10 macros, `SQ_DEPTH` 16; 64,669 placed cells | 53,758 after synthesis at 1.0 ns; 66,701 placed |
 | Coverage (sign-off bar: 90% of lines and branches) | 99.4% of lines, 98.9% of branches | the same |
-| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw; the seed 2 and 3 draws were last run on run 19's RTL (run 20: 86.7% and 95.0%, 93.3% and 100%) | 93.3% and 100% on the release draw |
-| DRC and LVS with no class of error beyond a stock block's | DRC passed on the release draw of 98 windows; LVS traced the metal to every pin | the same |
+| Mutants (sign-off bar: 85% of 30, 70% of 20 in control logic) | 93.3% and 100% on the release draw; 86.7% and 95.0% with seed 2, 93.3% and 100% with seed 3 (run 22, outside `make signoff`) | 93.3% and 100% on the release draw |
+| DRC and LVS with no class of error beyond a stock block's | DRC passed on the release draw of 98 windows, and with seeds 2 and 3 on 187 distinct windows of 486 (run 22); LVS traced the metal to every pin | DRC passed the same three draws, 185 distinct windows; LVS the same |
 | Reset: no control output unknown after reset | 31 of 31 known on the RTL and the netlist (own four-state check) | the same |
 
 The IR figure is the drop that sign-off measured at the power of the power virus, scaled by
@@ -121,10 +125,9 @@ heaviest workload in both grades: 48.9 against 40.7 mW at 800 MHz and 61.0 again
 
 Known weaknesses, none of which a sign-off check covers:
 
-- On the RTL of runs 18, 19 and 21 the release draw of mutants leaves 21 and 22 (93.3% and 100%).
-  On that of runs 18 and 19 the seed 3 draw leaves 13 and 31 (93.3% and 100%), and the seed 2
-  draw 1, 5, 12 and 16, and 108 in control logic (86.7% and 95.0%), the same numbers as on release
-  1.2; those two draws were not run on run 21's RTL. Seed 2's survivor 1 is a new mutant,
+- On the RTL of runs 18, 19 and 21 the release draw of mutants leaves 21 and 22 (93.3% and 100%),
+  the seed 3 draw 13 and 31 (93.3% and 100%), and the seed 2 draw 1, 5, 12 and 16, and 108 in
+  control logic (86.7% and 95.0%), the same numbers as on release 1.2. Seed 2's survivor 1 is a new mutant,
   drawn from the snoop hold-off that run 18 narrowed: it drops the hold of a snoop whose own line
   has an open tag read-modify-write. Read in the RTL, the drain's pin and the install term hold
   the same snoops, so it changes no port, but that is not proven. Every survivor has a reason in
@@ -144,7 +147,8 @@ Known weaknesses, none of which a sign-off check covers:
 - The DRC deck judges a sample of the die's windows: 98 of the 486 in each sign-off run. Run 18's
   layouts passed the release draw in `make signoff` and draws with seeds 2 and 3, 188 and 184
   distinct windows of the 486 with nothing found, and run 19's layouts the same three draws in
-  run 20, 186 and 187 distinct windows. Run 21's layouts passed the release draw alone.
+  run 20, 186 and 187 distinct windows, and run 21's layouts the same three draws in run 22, 187
+  and 185 distinct windows.
 - The 1 GHz grade's setup margin is +9.1 ps (run 21), against +15.9 ps in run 19 and +45.7 ps in
   release 1.2, on the path from `rob_flush_age` to the load queue's hold-back bits (`held_q`),
   which run 18's kept floor lengthened. The best of four synthesis draws of run 21's RTL missed the
