@@ -192,9 +192,9 @@ empty home folder.
 Not run
 -------
 
-No release run (``--release``) was made, so release 1.3 stays the last release and its hand-off
-views carry the mended fault. The mutant draws with seeds 2 and 3, further DRC draws, ``make
-check-models`` and the hand-off folders were not run on the new RTL and layouts. The interface's
+No release run (``--release``), no mutant draws with seeds 2 and 3, no further DRC draws, no
+``make check-models`` and no hand-off folders were made in this run; run 22 made them on these
+layouts (release 1.4). The interface's
 response time of a snoop that changes a clean line's state (edge s+7) now also needs no atomic for
 which a fill is held to be waiting, since the tag engine pauses for one; no other figure of the
 interface changed.
